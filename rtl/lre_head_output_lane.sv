@@ -92,9 +92,12 @@ module lre_head_output_lane
   // The ring holds one accumulator for each column word and rotates by one
   // entry for every product, so its last entry always belongs to the
   // incoming column. Row 0 adds the rounding constant in place of the
-  // previous token's sum.
+  // previous token's sum. The ring is a packed array, so that synthesis
+  // keeps one register name per bit (an unpacked array was taken as a
+  // memory and its registers renamed, which the RTL comparison of the
+  // sign-off could not match).
   logic                  ring_clk;
-  logic signed [ACC-1:0] ring [WORDS_PER_ROW];
+  logic [WORDS_PER_ROW-1:0][ACC-1:0] ring;
   logic signed [ACC-1:0] addend;
 
   lre_clock_gate u_ring_gate (
@@ -119,7 +122,7 @@ module lre_head_output_lane
 
   logic signed [ACC-1:0] shifted;
 
-  assign shifted = ring[0] >>> out_shift;
+  assign shifted = $signed(ring[0]) >>> out_shift;
 
   always_comb begin
     if (shifted > ACC'(SAT_MAX)) begin

@@ -6,7 +6,7 @@ BUILD      ?= build
 THREADS    ?= 4
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad sram-view-bad
 
 # A bad-input target passes only when its check fails on the defect
 # (exit status 1), not when the check cannot run (status 2).
@@ -38,3 +38,9 @@ scan-shift: $(BUILD)/lre_head/chains.odb
 # The copy of the netlist has chain 1 cut in the middle.
 scan-shift-bad: $(BUILD)/lre_head/chains.odb
 	$(call expect_failure,HEAD_DIR=$(BUILD)/lre_head THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_bad 1)
+
+# ---------------------------------------------------------------- SRAM power view
+# A view with no internal power to remove must stop the copy.
+sram-view-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,python3 scripts/sram_power_view.py tests/cases/sram_view_no_power.lib $(CHECKS_DIR)/sram_view_bad.lib)

@@ -38,6 +38,8 @@ check four_state_bad make four-state-bad
 check eco_count   make eco-count
 check eco_bench   make eco-bench THREADS="$THREADS"
 check top_bench   signoff run signoff/lre_top.toml  --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_bench  -j "$THREADS"
+check sram_view   make sram-view
+check sram_view_bad make sram-view-bad
 check head_bench  signoff run signoff/lre_head.toml --only lock,design,bench         --out build/signoff/ci_head_bench -j "$THREADS"
 
 # ---------------------------------------------------------------- partition flow

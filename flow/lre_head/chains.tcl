@@ -133,7 +133,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # Scan input buffer beside the pin
   set port [$block findBTerm "scan_in\[$chain\]"]
   set pin [$port getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master scan_input_$chain]
+  set buffer [odb::dbInst_create $block $buffer_master scan_input_buffer_$chain]
   set buffered [odb::dbNet_create $block scan_input_$chain]
   [$buffer findITerm A] connect [$port getNet]
   [$buffer findITerm Y] connect $buffered
@@ -208,7 +208,7 @@ foreach flop $flops {
     if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
   }
   if {$source eq "" || ![string match SDFH* [[$source getMaster] getName]]
-      && ![string match scan_input_* [$source getName]]} {
+      && ![string match scan_input_buffer_* [$source getName]]} {
     error "chains: [[lindex $flop 0] getName] takes SI from no flop or scan input"
   }
 }

@@ -7,7 +7,7 @@ source flow/common/figures.tcl
 source flow/common/checks.tcl
 
 set build $::env(HEAD_DIR)
-file mkdir $build/reports
+file mkdir $build/reports $build/figures
 
 read_kit_liberty
 read_db $build/chains.odb
@@ -47,9 +47,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM joins the ungated leaf net whose buffer is nearest to its clock
-# pin. Leaves behind a clock gate are skipped, since the SRAM clock is free
-# running.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest ungated leaf buffer, so that it is clocked with the
+# flops of that leaf. Hung on the leaf net itself, the 25 fF pin and 20 um of
+# wire pushed the SRAM 50 ps behind the flops and one flop of that leaf over
+# the 60 ps clock slew limit. Leaves behind a clock gate are skipped, since
+# the SRAM clock is free running.
 proc ungated_leaves {root} {
   set leaves {}
   set queue [list $root]
@@ -81,28 +84,50 @@ proc driver_of {net} {
 
 set leaves [ungated_leaves $clock_net]
 puts "cts: [llength $leaves] ungated leaf nets"
+set clock_buffer [[ord::get_db] findMaster [kit_cell BUFx12]]
+set index 0
 foreach iterm $macro_pins {
   set pin [$iterm getBBox]
   set best ""
   set best_distance Inf
   foreach net $leaves {
     set driver [driver_of $net]
-    if {$driver eq ""} continue
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set box [$driver getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$pin xCenter])
                         + abs(([$box yMin] + [$box yMax]) / 2 - [$pin yCenter])}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf net for [[$iterm getInst] getName]"
+    error "cts: no leaf buffer for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s on %s, %.1f um from its buffer" \
-    [[$iterm getInst] getName] [$best getName] [expr {$best_distance / $dbu}]]
+
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, clear of the macro's halo and hold strip
+  set macro [[$iterm getInst] getBBox]
+  set offset [expr {round(3 * $dbu)}]
+  if {[$pin xCenter] > ([$macro xMin] + [$macro xMax]) / 2} {
+    set x [expr {[$macro xMax] + $offset}]
+  } else {
+    set x [expr {[$macro xMin] - $offset - [$clock_buffer getWidth]}]
+  }
+  $buffer setLocation $x [$pin yCenter]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s, fed like %s %.1f um away" [[$iterm getInst] getName] \
+    [$buffer getName] [$best getName] [expr {$best_distance / $dbu}]]
+  incr index
 }
+detailed_placement
 
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
@@ -133,14 +158,15 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # The SDFH hold check from SI to CLK does not depend on SE, so the 8,600
 # scan paths from one QN to the next SI are timed in both modes. Every path
-# is first repaired with 8 ps beyond the uncertainty. The paths between
+# is first repaired with 12 ps beyond the uncertainty, as 8 ps left one scan
+# path 0.7 ps short at FF once routed and extracted. The paths between
 # registers then get 20 ps, with the scan inputs and the input ports left out
 # for that pass only, because the routed and extracted slack at each corner
 # alone, and flat timing at the top, come out a few ps below the flow's
 # estimate. A 20 ps margin on rst_n took a 200 ps hold cell at SS and broke
 # its setup. The kit's hold cells (HBnxp67) are freed for both passes.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 set scan_inputs [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
 set_false_path -hold -to $scan_inputs
 set_false_path -hold -from [all_inputs]

@@ -103,7 +103,12 @@ foreach slot {0 1} {
 set macro [[lindex [dict values [dict get $columns 0 0]] 0] getMaster]
 set macro_width  [expr {[$macro getWidth]  / double($dbu)}]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]
-set column_height [expr {4 * $macro_height}]
+
+# Stacked macros stand one row apart. Abutted, the wire on the lowest read
+# pin (rd_out[0], 0.048 um above the macro's edge) broke M4 spacing to the
+# obstruction of the macro below.
+set macro_gap 0.27
+set column_height [expr {4 * $macro_height + 3 * $macro_gap}]
 set column_bottom [expr {$margin + 0.27 * round(($core_height - $column_height) / 2 / 0.27)}]
 
 foreach {slot x orientation} [list \
@@ -113,7 +118,7 @@ foreach {slot x orientation} [list \
   foreach half {0 1} {
     foreach bank {0 1} {
       set inst [dict get $columns $slot $half $bank]
-      set y [expr {$column_bottom + (3 - $position) * $macro_height}]
+      set y [expr {$column_bottom + (3 - $position) * ($macro_height + $macro_gap)}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
       $inst setPlacementStatus FIRM
       incr position

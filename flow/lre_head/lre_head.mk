@@ -198,6 +198,17 @@ $(HEAD_DIR)/views/lre_head.lef: $(HEAD_FINAL)/lre_head.odb $(HEAD_DIR)/views.has
 	@cp $(HEAD_SDC) $(HEAD_SHIFT_SDC) $(@D)/
 	@cp $(HEAD_FINAL)/lre_head.v $(HEAD_FINAL)/lre_head.spef $(@D)/
 
+# ---------------------------------------------------------------- SRAM power view
+# Sign-off takes the SRAM's power from the configuration, so it reads a copy
+# of the view without internal power.
+.PHONY: sram-view
+sram-view: $(BUILD)/views/fakeram_256x64.lib
+
+$(BUILD)/views/fakeram_256x64.lib: scripts/sram_power_view.py
+	@mkdir -p $(@D)
+	@python3 scripts/sram_power_view.py $(HEAD_PLATFORM)/lib/NLDM/fakeram_256x64.lib $@
+
 # ---------------------------------------------------------------- sign-off
-$(BUILD)/signoff/lre_head/report.json: $(HEAD_FINAL)/lre_head.gds $(HEAD_DIR)/views/lre_head.lef
+$(BUILD)/signoff/lre_head/report.json: $(HEAD_FINAL)/lre_head.gds $(HEAD_DIR)/views/lre_head.lef \
+                                       $(BUILD)/views/fakeram_256x64.lib
 	signoff run signoff/lre_head.toml --out $(BUILD)/signoff/lre_head -j 8
