@@ -26,7 +26,11 @@ TOP_ENV       := FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="$(TOP_VT)" KIT_MACROS= THR
                  TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_DIR)/synth/lre_top.v \
                  TOP_FLOORPLAN=$(TOP_DIR)/floorplan/lre_top.odb \
                  TOP_SCAN_DATABASE=$(TOP_DIR)/scan/lre_top.odb \
-                 TOP_OUTLINE=$(TOP_DIR)/floorplan/outline.tcl
+                 TOP_OUTLINE=$(TOP_DIR)/floorplan/outline.tcl \
+                 TOP_PLACED=$(TOP_DIR)/place/lre_top.odb \
+                 TOP_CHAINS=$(TOP_DIR)/chains/lre_top.odb \
+                 TOP_CTS=$(TOP_DIR)/cts/lre_top.odb \
+                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb
 TOP_OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-scan top-place top-clean top-force
@@ -131,3 +135,71 @@ $(TOP_DIR)/scan/lre_top.odb: $(TOP_DIR)/scan.hash
 
 $(TOP_DIR)/place/lre_top.odb: $(TOP_DIR)/place.hash
 	$(call top_stage,place)
+
+# ============================================================================
+# Chains, clock tree, routing and GDS
+# ============================================================================
+
+.PHONY: top-chains top-cts top-route top-final
+
+top-chains: $(TOP_DIR)/chains/lre_top.odb
+top-cts:    $(TOP_DIR)/cts/lre_top.odb
+top-route:  $(TOP_DIR)/route/lre_top.odb
+top-final:  $(TOP_DIR)/final/lre_top.gds
+
+$(eval $(call top_hash,chains,$(TOP_DIR)/place/lre_top.odb flow/lre_top/chains.tcl,$(TOP_VT)))
+$(eval $(call top_hash,cts,$(TOP_DIR)/chains/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/cts.tcl flow/common/checks.tcl,$(TOP_VT)))
+$(eval $(call top_hash,route,$(TOP_DIR)/cts/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/route.tcl flow/common/checks.tcl,$(TOP_VT)))
+
+$(TOP_DIR)/chains/lre_top.odb: $(TOP_DIR)/chains.hash
+	$(call top_stage,chains)
+
+$(TOP_DIR)/cts/lre_top.odb: $(TOP_DIR)/cts.hash
+	$(call top_stage,cts)
+
+$(TOP_DIR)/route/lre_top.odb: $(TOP_DIR)/route.hash
+	$(call top_stage,route)
+
+$(eval $(call top_hash,final,$(TOP_DIR)/route/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
+
+$(TOP_DIR)/final/lre_top.odb: $(TOP_DIR)/final.hash
+	$(call top_stage,finish)
+	@mkdir -p $(TOP_DIR)/final
+	@mv $(TOP_DIR)/finish/lre_top.* $(TOP_DIR)/finish/final_timing.rpt $(TOP_DIR)/final/
+
+# ---------------------------------------------------------------- GDS
+# The partitions' cells come from their own GDS, the SRAMs inside them stay
+# empty cells, and any other warning fails the stream.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS     := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(TOP_HEAD_LEF)
+TOP_GDS_IN   := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                $(BUILD)/lre_head/final/lre_head.gds
+TOP_GDS_KNOWN := GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU
+
+$(TOP_DIR)/final/lre_top.gds: $(TOP_DIR)/final/lre_top.odb $(BUILD)/lre_head/final/lre_head.gds
+	@rm -f $@
+	@echo "top: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TOP_PLATFORM)/KLayout/asap7.lyt --output $(TOP_DIR)/final/klayout.lyt \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)/final
+	@GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
+	  -rd design_name=lre_top \
+	  -rd in_def=$(TOP_DIR)/final/lre_top.def \
+	  -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(TOP_DIR)/final/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@! grep -i "error\|warning" $(TOP_DIR)/logs/gds.log | grep -v "$(TOP_GDS_KNOWN)" \
+	  || { rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------- sign-off
+.PHONY: top-signoff
+top-signoff: $(BUILD)/signoff/lre_top/report.json
+
+$(BUILD)/signoff/lre_top/report.json: $(TOP_DIR)/final/lre_top.gds $(BUILD)/signoff/lre_head/report.json
+	signoff run signoff/lre_top.toml --out $(BUILD)/signoff/lre_top -j 8

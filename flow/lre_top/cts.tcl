@@ -1,0 +1,412 @@
+# ============================================================================
+# cts.tcl                    Top clock trees and timing repair
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+set out_dir  $::env(TOP_OUT)
+set_thread_count $::env(THREADS)
+
+source $flow_dir/libraries.tcl
+source flow/common/checks.tcl
+read_db $::env(TOP_CHAINS)
+if {!$head_timing_views} {
+  error "cts: the partition's timing views are missing"
+}
+read_sdc_strict $::env(TOP_SDC)
+set_kit_parasitics
+set_kit_dont_use
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Given the partitions' clock pins, the tree builder puts them and every
+# clock gate on a macro tree and delays a separate register tree, which
+# spread the flops' arrivals over 670 ps. The partitions' pins are therefore
+# held apart, and the flops and clock gates of each clock get one tree.
+set clock_net [[$block findBTerm clk] getNet]
+set head_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend head_pins $iterm
+    $iterm disconnect
+  }
+}
+if {[llength $head_pins] != 8} {
+  error "cts: [llength $head_pins] partition clock pins on clk"
+}
+
+clock_tree_synthesis \
+  -buf_list [kit_cell BUFx12] \
+  -root_buf [kit_cell BUFx12] \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -no_insertion_delay
+
+# ---------------------------------------------------------------- partition trunk
+# The partitions' clock pins lie along the spine, in pairs across it. Each
+# pair, and each of u_head3 and u_head4, gets a chain of five buffers from a
+# hub in the top column, so that every branch has the same depth. Delay
+# cells then even out what the wire lengths leave.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster [kit_cell BUFx12]]
+proc clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set port_box [[$block findBTerm clk] getBBox]
+set hub_x [expr {[$port_box xCenter] / double($dbu)}]
+set spine_y 200.0
+set net [clock_buffer head_clock_root $hub_x 4.0 $clock_net]
+set net [clock_buffer head_clock_rise $hub_x [expr {$spine_y / 2}] $net]
+set hub [clock_buffer head_clock_hub $hub_x $spine_y $net]
+
+set taps {}
+foreach iterm $head_pins {
+  set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+  dict lappend taps [format %.0f $x] $iterm
+}
+set tap_nets {}
+set tap_index 0
+dict for {x pins} $taps {
+  set net $hub
+  for {set stage 1} {$stage <= 5} {incr stage} {
+    set net [clock_buffer head_clock_${tap_index}_$stage \
+      [expr {$hub_x + ($x - $hub_x) * $stage / 5.0}] $spine_y $net]
+  }
+  foreach iterm $pins { $iterm connect $net }
+  dict set tap_nets $tap_index $pins
+  incr tap_index
+}
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc_strict $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- spine balance
+# Each partition's internal latency is its view's max_clock_tree_path at
+# the corner. The spine registers are the top flops with a net shared with a
+# partition pin.
+proc view_latency {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $text -> value]} {
+    error "cts: no max_clock_tree_path in $path"
+  }
+  return $value
+}
+
+proc mean_arrival {pins scene} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) } [$path tag] -> corner] && $corner eq $scene} {
+        set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+        incr count
+        break
+      }
+    }
+    $paths finish
+  }
+  if {$count == 0} {
+    set vertex [lindex [[lindex $pins 0] vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set tags {}
+    while {[$paths has_next]} { lappend tags [[$paths next] tag] }
+    $paths finish
+    error "cts: no clock arrival at the $scene corner, tags $tags"
+  }
+  return [expr {$total / $count}]
+}
+
+# Spine registers launch into a partition input or capture from a partition
+# output, through the spine's repeaters and merge gates.
+proc is_register {inst} { return [string match SDFH* [[$inst getMaster] getName]] }
+
+proc spine_walk {start_iterms direction} {
+  set found {}
+  set seen {}
+  set frontier $start_iterms
+  for {set depth 0} {$depth < 24 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach iterm $frontier {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {$direction eq "back" && ![$other isOutputSignal]} continue
+        if {$direction eq "forward" && [$other isOutputSignal]} continue
+        if {[is_register $inst]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {[$pin getSigType] ni {SIGNAL CLOCK}} continue
+          if {($direction eq "back") != [$pin isOutputSignal]} { lappend next $pin }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $found]
+}
+
+set head_clock_pins {}
+set head_inputs {}
+set head_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend head_clock_pins [sta::find_pin "[$inst getName]/clk"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} { lappend head_outputs $iterm } else { lappend head_inputs $iterm }
+  }
+}
+set spine_instances [lsort -unique [concat [spine_walk $head_inputs back] [spine_walk $head_outputs forward]]]
+set spine_clock_pins [lmap name $spine_instances { sta::find_pin "$name/CLK" }]
+if {[llength $spine_clock_pins] == 0 || [llength $head_clock_pins] != 8} {
+  error "cts: [llength $spine_clock_pins] spine registers and [llength $head_clock_pins] partition clock pins"
+}
+
+# ---------------------------------------------------------------- delay cells
+# Clock arrivals are evened out with delay cells. Each round puts at most
+# one cell ahead of a pin, the largest whose delay fits the gap, and the
+# delay it gave updates that cell's estimate.
+set delay_estimate {HB4xp67 95.0 HB2xp67 60.0 HB1xp67 40.0 BUFx2 12.0}
+set delay_index 0
+
+proc pick_delay {gap} {
+  foreach {cell delay} $::delay_estimate {
+    if {$delay <= $gap + 3} { return $cell }
+  }
+  return ""
+}
+
+proc insert_delay {iterm cell} {
+  set block [ord::get_db_block]
+  set name clock_delay_$::delay_index
+  incr ::delay_index
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster ${cell}_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set feed [$iterm getNet]
+  $iterm disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $net
+  $iterm connect $net
+  lassign [[$iterm getInst] getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+}
+
+proc learn_delay {cell delay} {
+  if {$delay > 1} { dict set ::delay_estimate $cell $delay }
+}
+
+# ---------------------------------------------------------------- trunk balance
+# Every branch is brought within 8 ps of the latest one at SS.
+proc tap_arrival {pins} { return [mean_arrival [lmap iterm $pins { sta::find_pin "[[$iterm getInst] getName]/clk" }] slow] }
+for {set round 0} {$round < 16} {incr round} {
+  set arrivals [dict map {index pins} $tap_nets { tap_arrival $pins }]
+  if {$round > 0} {
+    dict for {index cell} $inserted { learn_delay $cell [expr {[dict get $arrivals $index] - [dict get $previous $index]}] }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts "cts: trunk arrivals [dict map {index value} $arrivals { format %.1f $value }]"
+  set inserted {}
+  dict for {index arrival} $arrivals {
+    set gap [expr {$latest - $arrival}]
+    if {$gap <= 8} continue
+    set cell [pick_delay $gap]
+    if {$cell eq ""} continue
+    insert_delay [[$block findInst head_clock_${index}_5] findITerm A] $cell
+    dict set inserted $index $cell
+  }
+  if {[dict size $inserted] == 0} break
+  set previous $arrivals
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- gated and free flops
+# The tree builder clocks the flops behind a clock gate about 110 ps after
+# the free ones, since the gate and its own tree come on top of the same
+# depth. The free flops of each leaf net therefore move behind a delay and a
+# clock buffer of their own until the two groups' mean arrivals at SS are
+# within 10 ps.
+proc clock_path {iterm} {
+  set net [$iterm getNet]
+  set gated 0
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gated] }
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  error "cts: no clock port behind [[$iterm getInst] getName]"
+}
+
+foreach clock {clk hclk} {
+  set free_groups {}
+  set free_pins {}
+  set gated_pins {}
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set iterm [$inst findITerm CLK]
+    lassign [clock_path $iterm] root gated
+    if {$root ne $clock} continue
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$gated} {
+      lappend gated_pins $pin
+    } else {
+      lappend free_pins $pin
+      dict lappend free_groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  set drivers {}
+  dict for {name iterms} $free_groups {
+    set leaf [$block findNet $name]
+    set driver [odb::dbInst_create $block $buffer_master free_clock_$delay_index]
+    set net [odb::dbNet_create $block free_clock_$delay_index]
+    incr delay_index
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $leaf
+    [$driver findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [[lindex $iterms 0] getInst] first
+    lassign [$first getLocation] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lappend drivers [$driver findITerm A]
+  }
+  estimate_parasitics -placement
+  set gated_mean [mean_arrival $gated_pins slow]
+  for {set step 0} {$step < 12} {incr step} {
+    set free_mean [mean_arrival $free_pins slow]
+    if {$step > 0} { learn_delay $cell [expr {$free_mean - $last_mean}] }
+    set gap [expr {$gated_mean - $free_mean}]
+    puts [format "cts: %s free flops %.1f ps ahead of the gated ones (%d free in %d leaves, %d gated)" \
+      $clock $gap [llength $free_pins] [dict size $free_groups] [llength $gated_pins]]
+    if {$gap < 10} break
+    set cell [pick_delay $gap]
+    if {$cell eq ""} break
+    foreach input $drivers { insert_delay $input $cell }
+    set last_mean $free_mean
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- register delay
+# The top's flops are clocked at the partitions' internal latency, the pin's
+# arrival plus the view's max_clock_tree_path at SS. Delay cells go between
+# the clock pin and the root of the flops' tree until the spine registers
+# are within 10 ps of it.
+set internal_slow [view_latency $::env(HEAD_LIB_SLOW)]
+set register_root [[$block findInst clkbuf_0_clk] findITerm A]
+set head_arrival [mean_arrival $head_clock_pins slow]
+for {set step 0} {$step < 24} {incr step} {
+  set spine [mean_arrival $spine_clock_pins slow]
+  if {$step > 0} { learn_delay $cell [expr {$spine - $last_spine}] }
+  set gap [expr {$head_arrival + $internal_slow - $spine}]
+  puts [format "cts: spine registers %.1f ps ahead of the partitions' registers" $gap]
+  if {$gap < 10} break
+  set cell [pick_delay $gap]
+  if {$cell eq ""} break
+  insert_delay $register_root $cell
+  set last_spine $spine
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+set balance [open $out_dir/spine_balance.rpt w]
+puts $balance [format "%-6s %10s %10s %10s %10s %10s" corner head_pin internal head_regs spine_regs difference]
+foreach {scene view} [list slow $::env(HEAD_LIB_SLOW) fast $::env(HEAD_LIB_FAST)] {
+  set internal [view_latency $view]
+  set head_pin [mean_arrival $head_clock_pins $scene]
+  set spine [mean_arrival $spine_clock_pins $scene]
+  puts $balance [format "%-6s %10.1f %10.1f %10.1f %10.1f %10.1f" $scene $head_pin $internal \
+    [expr {$head_pin + $internal}] $spine [expr {$spine - $head_pin - $internal}]]
+}
+puts $balance "\n[llength $spine_clock_pins] spine registers, [llength $head_clock_pins] partition clock pins (ps)"
+close $balance
+puts [exec cat $out_dir/spine_balance.rpt]
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set report $out_dir/timing.rpt
+set file [open $report w]
+puts $file "Timing after the clock tree, func SDC with scan_en free\n\nBefore repair"
+close $file
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# As in the partition, every path gets 12 ps of hold margin, and the paths
+# between registers 20 ps.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 12 -max_buffer_percent 20
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
+set_false_path -hold -from [all_inputs]
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+
+detailed_placement
+check_placement -verbose
+check_supplies
+estimate_parasitics -placement
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set file [open $report a]
+puts $file "\nAfter repair"
+close $file
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_clock_skew -setup -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -scenes slow -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -scenes fast -digits 1 >> $report
+puts [exec cat $report]
+
+write_db $out_dir/lre_top.odb
