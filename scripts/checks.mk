@@ -44,3 +44,66 @@ scan-shift-bad: $(BUILD)/lre_head/chains.odb
 sram-view-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,python3 scripts/sram_power_view.py tests/cases/sram_view_no_power.lib $(CHECKS_DIR)/sram_view_bad.lib)
+
+# ---------------------------------------------------------------- floorplan, top
+# The copy of the placed top has u_head0 moved 5 um to the left, so its
+# channel to u_head1 is 17 um. The check must fail on that channel and not
+# merely stop.
+.PHONY: floorplan-check-top-bad
+
+floorplan-check-top-bad: top-place
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' \
+	  'read_db $(TOP_DIR)/place/lre_top.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set inst [$$block findInst u_head0]' \
+	  'lassign [$$inst getLocation] x y' \
+	  '$$inst setPlacementStatus PLACED' \
+	  '$$inst setLocation [expr {$$x - 5 * [$$block getDbUnitsPerMicron]}] $$y' \
+	  '$$inst setPlacementStatus FIRM' \
+	  'write_db $(CHECKS_DIR)/lre_top_moved.odb' > $(CHECKS_DIR)/move_partition.tcl
+	@$(CHECK_OPENROAD) $(CHECKS_DIR)/move_partition.tcl > $(CHECKS_DIR)/move_partition.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/move_partition.log; exit 1; }
+	$(call expect_failure,CHECK_LEVEL=lre_top CHECK_DB=$(CHECKS_DIR)/lre_top_moved.odb CHECK_FLOW=flow/lre_top \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_top_bad.log 2>&1)
+	@grep '^MISS' $(CHECKS_DIR)/floorplan_top_bad.log
+	@grep -q '^MISS  channel  *u_head0/u_head1  *17.000 um' $(CHECKS_DIR)/floorplan_top_bad.log \
+	  || { echo "$@: the 17 um channel was not reported"; exit 1; }
+
+# ---------------------------------------------------------------- flat timing
+# Both levels' routed netlists and parasitics from their sign-off runs. Each
+# corner and mode is a session of its own, and the sessions run one after
+# another, because each takes about 5 GB.
+FLAT_TOP_DIR  ?= $(BUILD)/signoff/lre_top
+FLAT_HEAD_DIR ?= $(BUILD)/signoff/lre_head
+FLAT_STA      := sta -no_init -no_splash -threads $(THREADS) -exit
+FLAT_ENV      := FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_HEAD_DIR=$(FLAT_HEAD_DIR)
+
+.PHONY: flat-timing flat-timing-bad
+
+flat-timing:
+	@worst=0; \
+	for run in func/SS func/FF shift/SS shift/FF; do \
+	  mode=$${run%/*}; corner=$${run#*/}; reports=$(CHECKS_DIR)/flat_timing/$$run; \
+	  mkdir -p $$reports; \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$$reports \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $$reports/flat_timing.log 2>&1; \
+	  status=$$?; \
+	  echo "flat-timing $$mode $$corner: status $$status"; \
+	  tail -n 15 $$reports/flat_timing.log; \
+	  [ $$status -gt $$worst ] && worst=$$status; \
+	done; \
+	exit $$worst
+
+# The copy of the functional SDC gives clk a 700 ps period, 300 ps short of
+# the target, so setup must fail at SS.
+flat-timing-bad:
+	@rm -rf $(CHECKS_DIR)/flat_timing_bad
+	@mkdir -p $(CHECKS_DIR)/flat_timing_bad
+	@sed 's/-name clk  -period 1000 /-name clk  -period 700 /' constraints/lre_top_func.sdc \
+	  > $(CHECKS_DIR)/flat_timing_bad/lre_top_func.sdc
+	@! cmp -s constraints/lre_top_func.sdc $(CHECKS_DIR)/flat_timing_bad/lre_top_func.sdc \
+	  || { echo "$@: the clk period was not found"; exit 1; }
+	$(call expect_failure,$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_SDC=$(CHECKS_DIR)/flat_timing_bad/lre_top_func.sdc FLAT_REPORTS=$(CHECKS_DIR)/flat_timing_bad \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_bad/flat_timing.log 2>&1)
