@@ -51,6 +51,9 @@ check floorplan_bad make floorplan-check-bad
 # ---------------------------------------------------------------- top constraints
 check top_synth   make top-synth THREADS="$THREADS"
 check top_early   signoff run signoff/lre_top.toml --early build/lre_top/synth/lre_top.v --out build/signoff/ci_top_early -j "$THREADS"
+check top_place   make top-place THREADS="$THREADS"
+check floorplan_top make floorplan-check-top
+check floorplan_top_bad make floorplan-check-top-bad
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -14,6 +14,7 @@ gds   = "build/lre_top/final/lre_top.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+lib  = "build/views/fakeram_256x64.lib"
 
 [[macro]]
 name = "lre_head"

@@ -134,6 +134,7 @@ HEAD_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 $(eval $(call head_hash,chains,flow/lre_head/chains.tcl $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,cts,flow/lre_head/cts.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,route,flow/lre_head/route.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
+$(eval $(call head_hash,eco,flow/lre_head/eco_extract.tcl flow/lre_head/eco.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,finish,flow/lre_head/finish.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,views,flow/lre_head/views.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_SHIFT_SDC) $(HEAD_KIT),$(HEAD_VT)))
 
@@ -164,6 +165,19 @@ HEAD_GDS_KNOWN := GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU
 
 $(HEAD_FINAL)/lre_head.odb: $(HEAD_DIR)/routed.odb $(HEAD_DIR)/finish.hash
 	$(call head_stage,finish)
+
+# ---------------------------------------------------------------- hold and slew ECO
+# Repairs on the extracted wires of the routed layout, with the extraction
+# in a session of its own. Not yet part of the flow: its detailed route
+# stopped twice on a pin without access point (DRT-1231).
+.PHONY: head-eco
+head-eco: $(HEAD_DIR)/routed_eco.odb
+
+$(HEAD_DIR)/eco/routed.spef: $(HEAD_DIR)/routed.odb $(HEAD_DIR)/eco.hash
+	$(call head_stage,eco_extract)
+
+$(HEAD_DIR)/routed_eco.odb: $(HEAD_DIR)/eco/routed.spef
+	$(call head_stage,eco)
 
 $(HEAD_FINAL)/lre_head.gds: $(HEAD_FINAL)/lre_head.odb
 	@rm -f $@
@@ -211,4 +225,4 @@ $(BUILD)/views/fakeram_256x64.lib: scripts/sram_power_view.py
 # ---------------------------------------------------------------- sign-off
 $(BUILD)/signoff/lre_head/report.json: $(HEAD_FINAL)/lre_head.gds $(HEAD_DIR)/views/lre_head.lef \
                                        $(BUILD)/views/fakeram_256x64.lib
-	signoff run signoff/lre_head.toml --out $(BUILD)/signoff/lre_head -j 8
+	signoff run signoff/lre_head.toml --out $(BUILD)/signoff/lre_head -j 8 --record

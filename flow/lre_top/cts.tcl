@@ -97,7 +97,7 @@ read_sdc_strict $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- spine balance
+# ---------------------------------------------------------------- spine measurement
 # Each partition's internal latency is its view's max_clock_tree_path at
 # the corner. The spine registers are the top flops with a net shared with a
 # partition pin.
@@ -250,22 +250,25 @@ for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
 }
 
-# ---------------------------------------------------------------- gated and free flops
-# The tree builder clocks the flops behind a clock gate about 110 ps after
-# the free ones, since the gate and its own tree come on top of the same
-# depth. The free flops of each leaf net therefore move behind a delay and a
-# clock buffer of their own until the two groups' mean arrivals at SS are
-# within 10 ps.
+# ---------------------------------------------------------------- flop groups
+# The tree builder clocks the flops behind a clock gate 100 ps or more after
+# the free ones, and the gates' own trees differ by up to 250 ps among
+# themselves. The flops are therefore taken in groups: those behind each
+# clock gate, and the free flops of each leaf net, which move behind a
+# clock buffer of their own. Delay cells go ahead of a gate's clock pin or
+# of that buffer until every group's mean arrival at SS is within 10 ps of
+# the latest group's mean before the first cell, which stays the target so
+# that one cell too many cannot raise it.
 proc clock_path {iterm} {
   set net [$iterm getNet]
-  set gated 0
+  set gate ""
   for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
-    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gated] }
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gate] }
     set driver ""
     foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
     if {$driver eq ""} break
     if {[string match ICG* [[$driver getMaster] getName]]} {
-      set gated 1
+      if {$gate eq ""} { set gate $driver }
       set net [[$driver findITerm CLK] getNet]
     } else {
       set net [[$driver findITerm A] getNet]
@@ -275,23 +278,23 @@ proc clock_path {iterm} {
 }
 
 foreach clock {clk hclk} {
+  set group_pins {}
+  set group_inputs {}
   set free_groups {}
-  set free_pins {}
-  set gated_pins {}
   foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
     set iterm [$inst findITerm CLK]
-    lassign [clock_path $iterm] root gated
+    lassign [clock_path $iterm] root gate
     if {$root ne $clock} continue
     set pin [sta::find_pin "[$inst getName]/CLK"]
-    if {$gated} {
-      lappend gated_pins $pin
+    if {$gate ne ""} {
+      set key [$gate getName]
+      dict lappend group_pins $key $pin
+      dict set group_inputs $key [$gate findITerm CLK]
     } else {
-      lappend free_pins $pin
       dict lappend free_groups [[$iterm getNet] getName] $iterm
     }
   }
-  set drivers {}
   dict for {name iterms} $free_groups {
     set leaf [$block findNet $name]
     set driver [odb::dbInst_create $block $buffer_master free_clock_$delay_index]
@@ -308,45 +311,59 @@ foreach clock {clk hclk} {
     lassign [$first getLocation] x y
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
-    lappend drivers [$driver findITerm A]
+    set key [$driver getName]
+    dict set group_pins $key [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/CLK" }]
+    dict set group_inputs $key [$driver findITerm A]
   }
   estimate_parasitics -placement
-  set gated_mean [mean_arrival $gated_pins slow]
-  for {set step 0} {$step < 12} {incr step} {
-    set free_mean [mean_arrival $free_pins slow]
-    if {$step > 0} { learn_delay $cell [expr {$free_mean - $last_mean}] }
-    set gap [expr {$gated_mean - $free_mean}]
-    puts [format "cts: %s free flops %.1f ps ahead of the gated ones (%d free in %d leaves, %d gated)" \
-      $clock $gap [llength $free_pins] [dict size $free_groups] [llength $gated_pins]]
-    if {$gap < 10} break
-    set cell [pick_delay $gap]
-    if {$cell eq ""} break
-    foreach input $drivers { insert_delay $input $cell }
-    set last_mean $free_mean
+
+  set previous {}
+  for {set round 0} {$round < 12} {incr round} {
+    set means [dict map {key pins} $group_pins { mean_arrival $pins slow }]
+    dict for {key cell} $previous { learn_delay $cell [expr {[dict get $means $key] - [dict get $last_means $key]}] }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    if {$round == 0} { set target $latest }
+    puts [format "cts: %s, %d groups, means %.1f to %.1f ps" $clock [dict size $means] $earliest $latest]
+    set previous {}
+    dict for {key mean} $means {
+      set gap [expr {$target - $mean}]
+      if {$gap < 10} continue
+      set cell [pick_delay $gap]
+      if {$cell eq ""} continue
+      insert_delay [dict get $group_inputs $key] $cell
+      dict set previous $key $cell
+    }
+    if {[dict size $previous] == 0} break
+    set last_means $means
     estimate_parasitics -placement
   }
 }
 detailed_placement
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- register delay
-# The top's flops are clocked at the partitions' internal latency, the pin's
-# arrival plus the view's max_clock_tree_path at SS. Delay cells go between
-# the clock pin and the root of the flops' tree until the spine registers
-# are within 10 ps of it.
+# ---------------------------------------------------------------- spine balance
+# The spine registers are clocked at the partitions' internal latency, the
+# pin's arrival plus the view's max_clock_tree_path at SS. Delay cells go
+# between the clock pin and the root of the flops' tree while the spine
+# registers are early, or ahead of the partitions' trunk hub while they are
+# late, until the two are within 10 ps.
 set internal_slow [view_latency $::env(HEAD_LIB_SLOW)]
 set register_root [[$block findInst clkbuf_0_clk] findITerm A]
-set head_arrival [mean_arrival $head_clock_pins slow]
+set trunk_input [[$block findInst head_clock_hub] findITerm A]
 for {set step 0} {$step < 24} {incr step} {
+  set head_arrival [mean_arrival $head_clock_pins slow]
   set spine [mean_arrival $spine_clock_pins slow]
-  if {$step > 0} { learn_delay $cell [expr {$spine - $last_spine}] }
+  if {$step > 0} {
+    learn_delay $cell [expr {abs(($head_arrival - $spine) - $last_difference)}]
+  }
   set gap [expr {$head_arrival + $internal_slow - $spine}]
   puts [format "cts: spine registers %.1f ps ahead of the partitions' registers" $gap]
-  if {$gap < 10} break
-  set cell [pick_delay $gap]
+  if {abs($gap) < 10} break
+  set cell [pick_delay [expr {abs($gap)}]]
   if {$cell eq ""} break
-  insert_delay $register_root $cell
-  set last_spine $spine
+  insert_delay [expr {$gap > 0 ? $register_root : $trunk_input}] $cell
+  set last_difference [expr {$head_arrival - $spine}]
   estimate_parasitics -placement
 }
 detailed_placement

@@ -201,5 +201,6 @@ $(TOP_DIR)/final/lre_top.gds: $(TOP_DIR)/final/lre_top.odb $(BUILD)/lre_head/fin
 .PHONY: top-signoff
 top-signoff: $(BUILD)/signoff/lre_top/report.json
 
-$(BUILD)/signoff/lre_top/report.json: $(TOP_DIR)/final/lre_top.gds $(BUILD)/signoff/lre_head/report.json
-	signoff run signoff/lre_top.toml --out $(BUILD)/signoff/lre_top -j 8
+$(BUILD)/signoff/lre_top/report.json: $(TOP_DIR)/final/lre_top.gds $(BUILD)/signoff/lre_head/report.json \
+                                      $(BUILD)/views/fakeram_256x64.lib
+	signoff run signoff/lre_top.toml --out $(BUILD)/signoff/lre_top -j 8 --record

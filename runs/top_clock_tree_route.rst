@@ -1,0 +1,97 @@
+=================================
+Top Level: Clock Trees and Route
+=================================
+
+1. Runs
+=======
+
+Run top-cts-1 to top-cts-4 took the placed top (RTL of commit cd3a46f,
+partition views of the routed partition) through scan stitching and the
+clock tree stage, each rerun from the chains database after a change to
+``flow/lre_top/cts.tcl``. Run top-route-1 then routed the result of
+top-cts-4 with the stage scripts of commit 6b9ff93. Its partition views
+were written before the partition's hold ECO, so the top was built again
+for sign-off (section 4).
+
+2. Clock trees
+==============
+
+The first tree (top-cts-1) was the stock one. Given the partitions' clock
+pins, which carry their internal latency in the timing view, the tree
+builder put those pins and every clock gate on a macro tree and delayed a
+separate register tree to match. The flops' clock arrivals at SS then
+spread over 670 ps, and hold repair stopped on its buffer limit::
+
+    [INFO RSZ-0046] Found 5750 endpoints with hold violations.
+        0 |  0 |    0 | ... | -228.923 | -350475.188 | u_distributor/token_data[24]$_DFF_P_/SI
+    final | 60 | 3273 | ... | -152.974 |  -22137.064 | u_collector/u_out_buffer/...
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The stage was rebuilt in four steps, each measured at SS with placement
+parasitics.
+
+- One tree for the flops and clock gates of each clock (``-no_insertion_delay``),
+  with the partitions' pins held apart.
+- A trunk of its own for the partitions: a buffer beside the clock pin, one
+  up the top column, a hub at the spine, and five buffers to each pair of
+  partitions across the spine (three pairs) and to ``u_head3`` and ``u_head4``.
+  Delay cells even out the branches, from 381 to 464 ps before to 458 to
+  476 ps after.
+- The tree clocked the flops behind a clock gate 112 ps (``clk``) and 100 ps
+  (``hclk``) after the free flops, as in the partition. Each leaf's free flops
+  were moved behind a buffer and delay cells of their own until the two
+  groups were within 10 ps.
+- Delay cells between the clock pin and the flops' tree until the spine
+  registers (323 flops that launch into or capture from a partition pin)
+  were clocked with the partitions' registers.
+
+The table below gives the clock arrivals of top-cts-4, from the stage's
+``spine_balance.rpt`` and a probe of its database.
+
+====================================== ============ ============
+Clock arrival (ps)                     SS           FF
+====================================== ============ ============
+Partition clock pins, mean             463.0        272.4
+Partition internal latency (view)      293.9        193.6
+Partition registers, mean              756.8        466.0
+Spine registers, mean                  752.2        414.4
+Spine minus partition registers        -4.7         -51.6
+``clk`` free flops (391), mean         757.4        \-
+``clk`` gated flops (3,328), mean      762.0        \-
+``hclk`` free flops (54), mean         392.6        \-
+``hclk`` gated flops (257), mean       386.6        \-
+====================================== ============ ============
+
+The spine registers are balanced at SS, where setup binds. At FF they are
+clocked 52 ps ahead of the partitions' registers, because the delay cells
+speed up more than the partitions' trees, so paths from the top into a
+partition need hold repair at FF.
+
+3. Timing and routing
+=====================
+
+The stage figures of top-cts-4 and top-route-1 are given below (setup at
+SS, hold at FF, func constraints with ``scan_en`` left free).
+
+====================== ================ ================ ================
+Figure                 top-cts-1        top-cts-4        top-route-1
+====================== ================ ================ ================
+Hold before repair     -228.9 ps        -111.9 ps        \-
+Hold buffers           3,273, stopped   42               \-
+Setup after repair     \-               -2.5 ps          -13.8 ps (GR)
+Hold after repair      \-               +20.1 ps         +15.6 ps (GR)
+Global route usage     \-               \-               9.45%, overflow 0
+Router markers         \-               \-               0
+====================== ================ ================ ================
+
+The worst setup path after the tree runs from the ``state_store_ready``
+input to the enable of a clock gate in the collector's store buffer: the
+gate is clocked about 210 ps ahead of the mean flop arrival from which the
+port budget counts. Detailed routing on 4 threads took 64 minutes.
+
+4. Not covered
+==============
+
+The top's fill, GDS and sign-off are recorded with the run that used the
+partition's final views. The congestion map and layout picture are from
+that run.
