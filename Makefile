@@ -39,3 +39,24 @@ floorplan-check-bad: head-place
 floorplan-check-top: top-place
 	CHECK_LEVEL=lre_top CHECK_DB=$(BUILD)/lre_top/place/lre_top.odb CHECK_FLOW=flow/lre_top \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------- pictures for runs/
+# Generated from the final layouts; the PNG files in runs/ are committed.
+KIT_LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS  := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef,$(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef,$(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef,$(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef,$(KIT_LEF_DIR)/fakeram_256x64.lef
+
+.PHONY: pictures
+pictures: runs/lre_head_routed.png runs/lre_top_routed.png runs/lre_top_congestion.png
+
+runs/lre_head_routed.png: $(BUILD)/lre_head/final/lre_head.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/lre_head/final/lre_head.def \
+	  -rd lefs=$(PICTURE_LEFS) -rd out=$@ -rd width=600 -rd layers=M3,M4,M5,M6
+
+runs/lre_top_routed.png: $(BUILD)/lre_top/final/lre_top.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/lre_top/final/lre_top.def \
+	  -rd lefs=$(PICTURE_LEFS),$(BUILD)/lre_head/views/lre_head.lef -rd out=$@ -rd width=900 \
+	  -rd layers=OUTLINE,M4,M5,M6,M7
+
+runs/lre_top_congestion.png: $(BUILD)/lre_top/final/lre_top.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/lre_top/final/lre_top.def \
+	  $(BUILD)/lre_head/views/lre_head.lef $@ > runs/lre_top_congestion.txt

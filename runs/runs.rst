@@ -20,6 +20,10 @@ bench-stalls-1             c8cbc7d RTL bench     \-        \-       \-       \- 
 head-route-1               9c2da77 routed, GDS   +18.6     0        -0.7     0          6     12,269       head_clock_tree_route.rst
 top-place-1                fb98714 placement     +12.3     0        \-       0 (est.)   \-    2,235 (top)  top_floorplan_placement.rst
 top-place-2                9e44a9a placement     +67.2     0        \-       0 (est.)   \-    2,401 (top)  top_floorplan_placement.rst
+head-route-2               cd3a46f routed, GDS   +4.9      0        -5.5     0          0     12,354.5     head_signoff.rst
+top-cts-4                  6b9ff93 clock tree    -2.5      -6.8     +20.1    \-         \-    \-           top_clock_tree_route.rst
+top-route-1                6b9ff93 routed        -13.8 GR  -45.3    +15.6 GR 0          0     \-           top_clock_tree_route.rst
+top-cts-5                  d36fe66 clock tree    -12.8     -77.0    +19.0    \-         \-    \-           top_clock_tree_route.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

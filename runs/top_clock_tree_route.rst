@@ -89,7 +89,37 @@ input to the enable of a clock gate in the collector's store buffer: the
 gate is clocked about 210 ps ahead of the mean flop arrival from which the
 port budget counts. Detailed routing on 4 threads took 64 minutes.
 
-4. Not covered
+4. Second placement
+===================
+
+With the partition views of head-route-2 the top was placed again, and the
+same tree stage (top-cts-5) left the gated groups far apart: the 79 groups
+of ``clk`` (one for each clock gate, one for the free flops of each leaf)
+had mean arrivals from 567 to 911 ps. The stage now brings every group to
+the latest group's mean of its clock, and balances the spine registers
+and the partitions' trunk in either direction. Delay cells that aimed at a
+rising target pushed the whole tree to about 1 ns, so the target is the
+latest mean before the first cell. The result is given below.
+
+========================================== ==================
+Figure (top-cts-5, commit d36fe66)         Value
+========================================== ==================
+``clk`` group means at SS                  898 to 929 ps
+``hclk`` group means at SS                 398 to 417 ps
+Spine minus partition registers, SS        -5.1 ps
+Spine minus partition registers, FF        +87.1 ps
+Setup after repair                         -12.8 ps, TNS -77.0 ps
+Hold after repair                          +19.0 ps
+========================================== ==================
+
+The worst setup paths run from the ``state_load_data`` inputs to the load
+skid buffer, whose flops are clocked about 105 ps ahead of the mean arrival
+from which the port budget counts. At global route, with the clock nets
+allowed down to M2, the trunk and the delay cells came out far later than
+their M5 estimate (setup -406.5 ps and hold -315.1 ps before repair), so the
+route stage now keeps clocks on M5 to M7.
+
+5. Not covered
 ==============
 
 The top's fill, GDS and sign-off are recorded with the run that used the

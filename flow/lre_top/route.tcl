@@ -20,9 +20,11 @@ set build $out_dir
 # Global route
 # ============================================================================
 
-# Signals and clocks use M2 to M7, and only M7 crosses the partitions. M8
-# and M9 carry the supply alone. Any overflow left fails the stage.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Signals use M2 to M7, and only M7 crosses the partitions. M8 and M9
+# carry the supply alone. Clocks stay on M5 to M7, whose resistance the
+# tree stage balanced with: on M2 and M3 the partitions' trunk came out
+# about 400 ps late at global route. Any overflow left fails the stage.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 utl::teeStringBegin
