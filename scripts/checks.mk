@@ -6,7 +6,7 @@ BUILD      ?= build
 THREADS    ?= 4
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad sram-view-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad sram-view-bad
 
 # A bad-input target passes only when its check fails on the defect
 # (exit status 1), not when the check cannot run (status 2).
@@ -38,6 +38,13 @@ scan-shift: $(BUILD)/lre_head/chains.odb
 # The copy of the netlist has chain 1 cut in the middle.
 scan-shift-bad: $(BUILD)/lre_head/chains.odb
 	$(call expect_failure,HEAD_DIR=$(BUILD)/lre_head THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_bad 1)
+
+# The top's own chains, 32 on clk and 33 on hclk, with empty partitions.
+scan-shift-top: $(BUILD)/lre_top/chains/lre_top.odb
+	@SHIFT_LEVEL=lre_top TOP_DIR=$(BUILD)/lre_top THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top
+
+scan-shift-top-bad: $(BUILD)/lre_top/chains/lre_top.odb
+	$(call expect_failure,SHIFT_LEVEL=lre_top TOP_DIR=$(BUILD)/lre_top THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_bad 33)
 
 # ---------------------------------------------------------------- SRAM power view
 # A view with no internal power to remove must stop the copy.

@@ -38,7 +38,7 @@ proc driver {net} {
 
 set summary [open $out/chains.txt w]
 puts $summary [format "%-6s %-7s %s" chain length inversions]
-for {set chain 0} {$chain < $chains} {incr chain} {
+foreach chain [lsort -integer [dict keys $listed]] {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set start [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || $start eq "NULL"} {
@@ -105,4 +105,4 @@ foreach net [$block getNets] {
   }
 }
 
-write_verilog $out/lre_head.v
+write_verilog $out/[$block getName].v

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh                     Scan shift simulation of the lre_head chains
+# run.sh                     Scan shift simulation of a level's chains
 # ============================================================================
 
 set -u
@@ -8,10 +8,33 @@ cd "$(dirname "$0")/../.."
 
 out=${1:-build/checks/scan_shift}
 cut_chain=${2:-}
-head_dir=${HEAD_DIR:-build/lre_head}
+level=${SHIFT_LEVEL:-lre_head}
 threads=${THREADS:-4}
-database=$head_dir/chains.odb
-order=$head_dir/chains.txt
+
+# The partition's four chains, or the top's two (32 on clk, 33 on hclk)
+# with the partitions as empty shells.
+case "$level" in
+  lre_head)
+    head_dir=${HEAD_DIR:-build/lre_head}
+    database=$head_dir/chains.odb
+    order=$head_dir/chains.txt
+    expected_chains=4
+    bench=scripts/scan_shift/scan_shift_tb.sv
+    shells=""
+    ;;
+  lre_top)
+    top_dir=${TOP_DIR:-build/lre_top}
+    database=$top_dir/chains/lre_top.odb
+    order=$top_dir/chains/chains.txt
+    expected_chains=2
+    bench=scripts/scan_shift/scan_shift_top_tb.sv
+    shells="rtl/lre_pkg.sv scripts/scan_shift/lre_head_shell.sv"
+    ;;
+  *)
+    echo "scan_shift: CANNOT RUN: unknown level $level"
+    exit 2
+    ;;
+esac
 
 # Status 1 is a failed check and 2 a check that could not run, so that a
 # bad-input run can tell them apart.
@@ -24,8 +47,8 @@ for tool in openroad yosys verilator timeout awk; do
   command -v "$tool" > /dev/null || broken "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || broken "FLOW_HOME is not set"
-[ -f "$database" ] || broken "no $database, which make head-chains builds"
-[ -f "$order" ] || broken "no $order, which make head-chains writes"
+[ -f "$database" ] || broken "no $database, which the level's chains stage builds"
+[ -f "$order" ] || broken "no $order, which the level's chains stage writes"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -37,7 +60,7 @@ SHIFT_DB=$database SHIFT_ORDER=$order SHIFT_OUT=$out \
 grep '^scan_shift: ' "$out/netlist.log"
 
 chains=$(awk 'NR > 1 { count++ } END { print count + 0 }' "$out/chains.txt")
-[ "$chains" -eq 4 ] || broken "$chains chains traced, the bench drives 4"
+[ "$chains" -eq "$expected_chains" ] || broken "$chains chains traced, the bench drives $expected_chains"
 read -ra plusargs <<< "$(awk 'NR > 1 { printf "+length%d=%d +inversions%d=%d ", $1, $2, $1, $3 }' "$out/chains.txt")"
 
 # ---------------------------------------------------------------- cut chain
@@ -54,9 +77,9 @@ if [ -n "$cut_chain" ]; then
     /\);$/ { inside = 0 }
     { print }
     END { print cuts + 0 > count_file }
-  ' "$out/lre_head.v" > "$out/lre_head_cut.v" || broken "netlist cut failed"
+  ' "$out/$level.v" > "$out/${level}_cut.v" || broken "netlist cut failed"
   [ "$(cat "$out/cut.count")" -eq 1 ] || broken "scan input of $victim not found in the netlist"
-  mv "$out/lre_head_cut.v" "$out/lre_head.v"
+  mv "$out/${level}_cut.v" "$out/$level.v"
   echo "scan_shift: chain $cut_chain cut at position $middle, SI of $victim tied low"
 fi
 
@@ -83,7 +106,7 @@ timeout 600 yosys -q -l "$out/cells.log" \
 # PINMISSING: the netlist leaves unused outputs unconnected.
 timeout 1800 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-PINMISSING \
   --top-module scan_shift_tb -Mdir "$out/obj" \
-  scripts/scan_shift/scan_shift_tb.sv "$out/lre_head.v" "$out/cells.v" "$out/sram.v" \
+  $shells "$bench" "$out/$level.v" "$out/cells.v" "$out/sram.v" \
   scripts/scan_shift/cells.sv > "$out/compile.log" 2>&1 \
   || { grep -m 5 '^%' "$out/compile.log"; broken "verilator failed, see $out/compile.log"; }
 

@@ -1,0 +1,151 @@
+// ============================================================================
+// scan_shift_top_tb.sv       Shift through the top's own chains
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = 2;
+  localparam int PORTS  = 34;
+
+  // Chain c of the bench is chain FIRST + c of the top
+  localparam int FIRST  = 32;
+
+  // Each chain is flushed once, then checked over its whole length
+  localparam int EXTRA_CYCLES = 16;
+
+  // ==========================================================================
+  // Chain figures
+  // ==========================================================================
+
+  // From the netlist trace: +length<c>=L +inversions<c>=N
+  int length [CHAINS];
+  int inversions [CHAINS];
+  int cycles;
+  bit figures_missing = 1'b0;
+
+  initial begin
+    cycles = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", FIRST + c), length[c])) figures_missing = 1'b1;
+      if (!$value$plusargs($sformatf("inversions%0d=%%d", FIRST + c), inversions[c])) figures_missing = 1'b1;
+      if (2 * length[c] + EXTRA_CYCLES > cycles) cycles = 2 * length[c] + EXTRA_CYCLES;
+    end
+  end
+
+  // ==========================================================================
+  // Top in shift mode
+  // ==========================================================================
+
+  // Both clocks run at 200 MHz in shift mode.
+  logic              clk = 1'b0;
+  logic              hclk = 1'b0;
+  logic [PORTS-1:0]  scan_in_ports;
+  logic [PORTS-1:0]  scan_out_ports;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  always #2.5 clk = ~clk;
+  always #2.5 hclk = ~hclk;
+
+  assign scan_in_ports = {scan_in, 32'd0};
+  assign scan_out      = scan_out_ports[FIRST +: CHAINS];
+
+  lre_top dut (
+    .clk               (clk),
+    .rst_n             (1'b1),
+    .tok_valid         (1'b0),
+    .tok_ready         (),
+    .tok_data          (128'd0),
+    .out_valid         (),
+    .out_ready         (1'b0),
+    .out_data          (),
+    .state_load_valid  (1'b0),
+    .state_load_ready  (),
+    .state_load_data   (128'd0),
+    .state_store_valid (),
+    .state_store_ready (1'b0),
+    .state_store_data  (),
+    .hclk              (hclk),
+    .hresetn           (1'b1),
+    .hsel              (1'b0),
+    .haddr             (12'd0),
+    .htrans            (2'd0),
+    .hwrite            (1'b0),
+    .hsize             (3'd0),
+    .hwdata            (32'd0),
+    .hready            (1'b1),
+    .hreadyout         (),
+    .hresp             (),
+    .hrdata            (),
+    .scan_en           (1'b1),
+    .scan_in           (scan_in_ports),
+    .scan_out          (scan_out_ports)
+  );
+
+  // ==========================================================================
+  // Shift and compare
+  // ==========================================================================
+
+  // A bit driven in cycle k leaves the chain in cycle k + length, inverted
+  // once for every inverting stage.
+  bit       sent [CHAINS][$];
+  bit [31:0] random_state [CHAINS];
+  int       compared [CHAINS];
+  int       mismatches [CHAINS];
+  bit       expected;
+  bit       failed;
+
+  initial begin
+    #1;
+    if (figures_missing) begin
+      $display("scan_shift: FAIL, chain figures missing on the command line");
+      $finish;
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      random_state[c] = 32'h2545_F491 + 32'(c) * 32'h9E37_79B9;
+      compared[c]     = 0;
+      mismatches[c]   = 0;
+    end
+
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      for (int c = 0; c < CHAINS; c++) begin
+        if (cycle >= length[c]) begin
+          expected = sent[c][cycle - length[c]] ^ inversions[c][0];
+          compared[c]++;
+          if (scan_out[c] !== expected) begin
+            if (mismatches[c] == 0) begin
+              $display("scan_shift: chain %0d first mismatch in cycle %0d, scan_out %b, expected %b",
+                       FIRST + c, cycle, scan_out[c], expected);
+            end
+            mismatches[c]++;
+          end
+        end
+
+        // xorshift32
+        random_state[c] ^= random_state[c] << 13;
+        random_state[c] ^= random_state[c] >> 17;
+        random_state[c] ^= random_state[c] << 5;
+        scan_in[c] = random_state[c][0];
+        sent[c].push_back(random_state[c][0]);
+      end
+    end
+
+    failed = 1'b0;
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("scan_shift: chain %0d, length %0d, %0d inversions, %0d bits compared, %0d mismatches",
+               FIRST + c, length[c], inversions[c], compared[c], mismatches[c]);
+      if (mismatches[c] != 0 || compared[c] < length[c] + EXTRA_CYCLES) failed = 1'b1;
+    end
+    $display("scan_shift: %0d shift cycles", cycles);
+    if (failed) begin
+      $display("scan_shift: FAIL");
+    end else begin
+      $display("scan_shift: PASS");
+    end
+    $finish;
+  end
+
+endmodule
