@@ -95,4 +95,7 @@ loads behind a buffer of their own, and routes the 40 nets again.
   The stage now removes that net's wire and routes again, up to six times.
   That loop has not run yet.
 
-The two misses therefore stay open, as rows in ``signoff/pending``.
+The two misses therefore stay open, as rows in ``signoff/pending``. With
+those rows the same layout's full run (``--record``, figures unchanged)
+ends SIGNOFF OPEN: 25 checks pass, slack and electrical are open, and the
+figures are in ``runs/signoff.csv``.
