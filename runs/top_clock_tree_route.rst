@@ -119,9 +119,43 @@ allowed down to M2, the trunk and the delay cells came out far later than
 their M5 estimate (setup -406.5 ps and hold -315.1 ps before repair), so the
 route stage now keeps clocks on M5 to M7.
 
-5. Not covered
+5. Second route
+===============
+
+Run top-route-2 routed top-cts-5 (commit 565e603, clocks on M5 to M7) in
+43 minutes on 6 threads, with no router markers, and wrote the GDS with
+the partitions' GDS merged. Global route used 9.6% of the tracks, without
+overflow. Its figures are the flow's own, on extracted wires.
+
+========================== ===================
+Figure (top-route-2)       Value
+========================== ===================
+Top cells, routed          18,075 (3,140 um2)
+Setup at SS                -108.3 ps, TNS -981.7 ps
+Hold at SS                 -49.9 ps
+Hold at FF                 -60.7 ps
+Router markers             0
+========================== ===================
+
+The worst setup paths run from the distributor's receive registers to the
+partitions' ``rx_data`` pins::
+
+    52.4  916.2 v max_cap283/Y (BUFx24_ASAP7_75t_R)
+   515.4 1431.6 v u_head5/rx_data[101] (lre_head)
+   353.8 1353.8   clock network delay (propagated)
+  -108.3   slack (VIOLATED)
+
+Each receive bit is one net to all eight partitions, and that net took
+515 ps once extracted, where neither estimate had seen a slew or load
+fault. The clocks are also off: the partitions' pins arrive at 354 ps once
+extracted, against 629 ps in the trial global route on which the tree stage
+balanced, so the spine registers (739 ps) are 86 ps late. The place, tree
+and route stages now cut wires every 150 um. The spine balance on
+extracted wires is still open.
+
+6. Not covered
 ==============
 
-The top's fill, GDS and sign-off are recorded with the run that used the
-partition's final views. The congestion map and layout picture are from
-that run.
+The top's full sign-off of top-route-2 was started at the end of this
+record's work, and its congestion map and layout picture are not yet
+committed.

@@ -57,7 +57,7 @@ set buffer_master [[ord::get_db] findMaster [kit_cell BUFx12]]
 proc clock_buffer {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -209,7 +209,7 @@ proc insert_delay {iterm cell} {
   set name clock_delay_$::delay_index
   incr ::delay_index
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster ${cell}_ASAP7_75t_R] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   set feed [$iterm getNet]
   $iterm disconnect
@@ -298,7 +298,7 @@ foreach clock {clk hclk} {
   dict for {name iterms} $free_groups {
     set leaf [$block findNet $name]
     set driver [odb::dbInst_create $block $buffer_master free_clock_$delay_index]
-    set net [odb::dbNet_create $block free_clock_$delay_index]
+    set net [odb::dbNet_create $block free_clock_${delay_index}_out]
     incr delay_index
     $net setSigType CLOCK
     [$driver findITerm A] connect $leaf
@@ -351,23 +351,45 @@ estimate_parasitics -placement
 set internal_slow [view_latency $::env(HEAD_LIB_SLOW)]
 set register_root [[$block findInst clkbuf_0_clk] findITerm A]
 set trunk_input [[$block findInst head_clock_hub] findITerm A]
-for {set step 0} {$step < 24} {incr step} {
-  set head_arrival [mean_arrival $head_clock_pins slow]
-  set spine [mean_arrival $spine_clock_pins slow]
-  if {$step > 0} {
-    learn_delay $cell [expr {abs(($head_arrival - $spine) - $last_difference)}]
+
+proc balance_spine {estimate} {
+  global head_clock_pins spine_clock_pins internal_slow register_root trunk_input
+  for {set step 0} {$step < 24} {incr step} {
+    set head_arrival [mean_arrival $head_clock_pins slow]
+    set spine [mean_arrival $spine_clock_pins slow]
+    if {$step > 0} {
+      learn_delay $cell [expr {abs(($head_arrival - $spine) - $last_difference)}]
+    }
+    set gap [expr {$head_arrival + $internal_slow - $spine}]
+    puts [format "cts: spine registers %.1f ps ahead of the partitions' registers (%s)" $gap $estimate]
+    if {abs($gap) < 10} break
+    set cell [pick_delay [expr {abs($gap)}]]
+    if {$cell eq ""} break
+    insert_delay [expr {$gap > 0 ? $register_root : $trunk_input}] $cell
+    set last_difference [expr {$head_arrival - $spine}]
+    if {$estimate eq "placement"} {
+      estimate_parasitics -placement
+    } else {
+      estimate_parasitics -global_routing
+    }
   }
-  set gap [expr {$head_arrival + $internal_slow - $spine}]
-  puts [format "cts: spine registers %.1f ps ahead of the partitions' registers" $gap]
-  if {abs($gap) < 10} break
-  set cell [pick_delay [expr {abs($gap)}]]
-  if {$cell eq ""} break
-  insert_delay [expr {$gap > 0 ? $register_root : $trunk_input}] $cell
-  set last_difference [expr {$head_arrival - $spine}]
-  estimate_parasitics -placement
 }
+balance_spine placement
 detailed_placement
-estimate_parasitics -placement
+
+# Once routed and extracted, the trunk came out 270 ps faster than the
+# placement estimate and the flops' tree 170 ps, which left the spine
+# registers 86 ps late. The balance is repeated on a trial global route with
+# the route stage's layers, but that estimate still gave the partitions'
+# pins 629 ps against 354 ps extracted.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route
+estimate_parasitics -global_routing
+balance_spine "global route"
+detailed_placement
+global_route
+estimate_parasitics -global_routing
 
 set balance [open $out_dir/spine_balance.rpt w]
 puts $balance [format "%-6s %10s %10s %10s %10s %10s" corner head_pin internal head_regs spine_regs difference]
@@ -378,9 +400,13 @@ foreach {scene view} [list slow $::env(HEAD_LIB_SLOW) fast $::env(HEAD_LIB_FAST)
   puts $balance [format "%-6s %10.1f %10.1f %10.1f %10.1f %10.1f" $scene $head_pin $internal \
     [expr {$head_pin + $internal}] $spine [expr {$spine - $head_pin - $internal}]]
 }
-puts $balance "\n[llength $spine_clock_pins] spine registers, [llength $head_clock_pins] partition clock pins (ps)"
+puts $balance "\n[llength $spine_clock_pins] spine registers, [llength $head_clock_pins] partition clock pins (ps), trial global route"
 close $balance
 puts [exec cat $out_dir/spine_balance.rpt]
+
+# Repair works on the placement estimate, and the route stage repairs again
+# on its own global route.
+estimate_parasitics -placement
 
 # ============================================================================
 # Timing repair
@@ -394,7 +420,7 @@ report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
-repair_design
+repair_design -max_wire_length 150
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # As in the partition, every path gets 12 ps of hold margin, and the paths

@@ -147,8 +147,12 @@ hold_spare_cells $spare_cells
 # ============================================================================
 
 # Repeaters for the spine nets join no region, and settle along the spine.
+# The receive bus reaches all eight partitions on one net a bit, so wires
+# are cut every 150 um: left whole, one such net took 515 ps once routed
+# and extracted, where the placement estimate had seen no slew or load
+# fault on it.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 150
 detailed_placement
 check_placement -verbose
 

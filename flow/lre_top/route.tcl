@@ -55,7 +55,7 @@ report_worst_slack -min -digits 1 >> $report
 # is routed again from the start after the repair. Slew is repaired 10%
 # inside the Liberty limit, since a few SRAM data nets came out 1% over it
 # once extracted.
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -max_wire_length 150
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]

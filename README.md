@@ -8,63 +8,111 @@ is built in ASAP7 at 1.0 GHz as eight identical hardened head partitions
 L-shaped outline, and is planned for one metal-only respin (revision B).
 
 <img src="runs/lre_top_placed.png" width="480" alt="lre_top placed: eight partitions in an L, top column under the notch corner">
-<img src="runs/lre_head_routed.png" width="150" alt="lre_head routed, M2 to M5: SRAM columns left and right, logic between">
+<img src="runs/lre_head_routed.png" width="150" alt="lre_head routed, M3 to M6">
 
-The design is **not signed off**. Both levels are placed, and the partition
-is routed to GDS with six router markers and a hold shortfall of 0.7 ps. No level has been through a full
-`signoff run` with SIGNOFF PASS.
+The design is **not signed off**. The partition is routed to GDS and its
+full `signoff run` ends with two open items (hold 5.5 ps short at FF on
+three scan paths, and eight scan enable pins 3% over the slew limit at FF),
+listed in `signoff/pending`. The top is routed
+to GDS with no router markers, but misses timing in the flow's own
+extracted figures (setup -108.3 ps on the receive bus, hold -60.7 ps at FF),
+and its first full sign-off is under way.
+
+The figures below and the open list come from commit COMMIT_PLACEHOLDER.
+
+## RTL freeze
+
+The RTL is frozen at commit cd3a46f, the last change to `rtl/` (the output
+lanes' accumulator ring as a packed array, so that synthesis keeps its
+register names). After it, an RTL change needs a reason from a report, a
+review case or a failing test. The outlines that the frozen RTL gives at the
+planned 53% starting utilization of the partition are given below.
+
+| Level | Outline | Die area |
+|---|---|---|
+| `lre_head` | 119.23 x 184.14 µm rectangle | 21,955.4 µm² |
+| `lre_top` | L in a 716.15 x 395.28 µm box, notch 317.47 x 189.27 µm | 222,992.2 µm² |
 
 ## Targets and measured results
 
-The figures below come from the runs named in the last column, whose
-commits are given in `runs/runs.rst`. Figures through the SRAMs rest on the kit's typical-only
-SRAM view and are estimates. Placement figures use ideal clocks.
+Each figure names its run, and `runs/runs.rst` gives the commit of each run.
+Figures through the SRAMs rest on the kit's typical-only SRAM view, and
+power and IR drop take the SRAMs at the stated 0.7 mW each, so those are
+estimates. "Sign-off" means the machine's `signoff run`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 1,024 core cycles per token per head | 1,024.0 | bench `workload`, commit 33a292d |
-| Bench runs | all pass | 12 of 12 | `signoff run --only bench`, both levels |
-| Line and branch coverage | 90% each | 100% and 100% | `signoff run --only coverage`, lre_top, commit 92bba8d |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants`, lre_top, commit 33a292d |
-| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +18.6 ps routed and extracted (flow's figure); top +67.2 ps placed | head-route-1, top-place-2 |
-| Hold at FF | 10 ps uncertainty | partition -0.7 ps routed (flow's figure); top not yet | head-route-1 |
-| Partition cells | about 25,000 (ceiling 50,000) | 32,401 at synthesis, 33,733 placed | head-place-1 |
-| Top cells | about 12,000 (ceiling 24,000) | 10,278 at synthesis, 11,868 placed | top-place-2 |
-| Partition starting utilization | 53% | 52.6% after scan swap, 53.7% placed | head-place-1 |
-| Partition outline | from 53% | 119.23 x 184.14 µm | head-place-1 |
-| Top outline | L, notch about a quarter of the box | 716.15 x 395.28 µm box, notch 317.47 x 189.27 µm (21.2%) | top-floorplan-1 |
-| Channels between partitions | at most 12 µm | 12.0 µm | top-floorplan-1 |
-| SLVT share | at most 35% per level | partition 20.7%, top 16.8% | head-place-1, top-place-1 |
-| Spares | 2 to 3% of cell area, within 15 µm of every lane | partition 2.53%, 152 clusters, every lane cell within 7.2 µm; top 2.33%, 60 clusters, register block, crossing and collector within 9.9 µm | head-place-1, top-place-2 |
-| Top global route | no overflow | 0 (trial route after placement) | top-place-2 |
+| Throughput, sustained workload | at most 1,024 core cycles per token per head | 1,024.0 | sign-off bench, head-route-2 |
+| Bench runs | all pass | 12 of 12, both levels | sign-off bench, head-route-2 |
+| Line and branch coverage | 90% each | 100% and 100% | sign-off coverage, lre_top, commit 92bba8d |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off mutants, commit 33a292d |
+| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +4.9 ps (sign-off); top -108.3 ps (flow's extracted figure) | head-route-2, top-route-2 |
+| Hold at FF | 10 ps uncertainty | partition -5.5 ps, three scan paths (sign-off, open); top -60.7 ps (flow's extracted figure) | head-route-2, top-route-2 |
+| Partition cells | about 25,000 (ceiling 50,000) | 32,418 at synthesis, 42,016 routed | head-route-2 |
+| Top cells | about 12,000 (ceiling 24,000) | 10,278 at synthesis, 18,075 routed | top-route-2 |
+| Partition utilization | 53% at the start | 53.8% placed, 58.3% routed | head-route-2 |
+| Channels between partitions | at most 12 µm | 12.0 µm, spine 11.88 µm | floorplan target check, top-place-2 |
+| SLVT share | at most 35% per level | partition 16.9% routed, top 16.8% placed | head-route-2, top-place-2 |
+| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.46%, lanes within 8.5 µm; top 2.33%, collector within 9.9 µm, register block 8.4 µm | floorplan target check |
+| Clock slew at TT | at most 60 ps (ASAP7) | partition 56.3 ps | head-route-2 |
+| Partition power, workload | not bounded | 24.76 mW, SRAMs 6.83 mW (estimate) | head-route-2 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.397% (estimate); top not yet measured | head-route-2, top-route-2 |
+| DRC, LVS | clean | partition clean; top 0 router markers, sign-off DRC and LVS not yet run | head-route-2, top-route-2 |
+| Spine registers against partition registers | clocked together (review case R12) | spine registers 86 ps after the partitions' registers at SS once extracted, against -5.1 ps in the tree stage's estimate | top-route-2 |
+| Flat timing across the levels | no negative slack | not yet run on the routed levels | |
 | Revision B gates | at most 30 per change | 8 (saturation, per partition), 21 (ordered grant) | `make eco-count` (synthesis estimate) |
-| Static IR drop | 1.0% partition, 2.0% top | not yet measured | |
-| Router markers, DRC, LVS, antennas | clean | partition 6 router markers (metal spacing); DRC, LVS and antennas not yet run | head-route-1 |
 
 ## Status
 
 Closed:
 - Specification, interface specification, integration notes and the design
   review table (R1 to R12, C1 to C5, A1) in `doc/`.
-- RTL of both levels, the reference model and the self-checking testbench,
-  which passes all twelve runs and catches every drawn mutant.
-- Constraints for both modes at both levels, synthesis, floorplan, scan swap,
-  power grid and placement of both levels, with spare clusters.
+- RTL of both levels, frozen at commit cd3a46f, the reference model and the
+  self-checking testbench, which passes all twelve runs and catches every
+  drawn mutant.
+- Constraints for both modes at both levels, and the flow of both levels
+  from RTL to GDS: synthesis, floorplan, scan swap and stitching, power
+  grid, placement with spare clusters, clock trees, routing, fill and GDS.
+  The partition writes its LEF and a Liberty view for each corner, each in
+  a session of its own.
+- The partition's full sign-off: every check passes but the two open items
+  below (hold and slew at FF).
 - Revision B drafted as RTL patches in `eco/`, counted within 30 spare gates
   each, and passing the bench in revision B mode.
-- Own checks: the floorplan and scan target check, the four-state reset
-  simulation and the scan shift simulation through the partition's chains,
-  each seen to fail on a bad input.
+- Own checks, each seen to fail on a bad input: the floorplan target check
+  at both levels (utilization, channels, spare map, SLVT, pins and layers),
+  the four-state reset simulation, the scan shift simulation through the
+  partition's chains, and the SRAM power view.
 
 Open:
-- The partition's six router markers, its 0.7 ps hold shortfall at FF and
-  six slew misses of 2.2 ps, its views and its full sign-off; the clock
-  tree, routing, GDS and sign-off of the top.
-- Hold at the fast corner, IR drop, DRC and LVS, flat timing across the
-  levels, power from the workload.
+- Partition: hold at FF 5.5 ps short on three scan paths and eight scan
+  enable pins at 328.3 ps against 320 ps at FF (`signoff/pending`). The
+  repair stage on the routed layout (`make head-eco`) has not finished: its
+  router stopped on a pin without access point (DRT-1231).
+- Partition: the clock gates' flops are clocked about 210 ps after the free
+  flops, which cost over 5,000 hold buffers. The top's group balancing
+  (`flow/lre_top/cts.tcl`) is not yet applied to the partition.
+- Top timing (top-route-2, flow's extracted figures): setup -108.3 ps, where
+  one net of the receive bus reaches all eight partitions and took 515 ps,
+  and hold -60.7 ps at FF. The tree stage balances the spine on estimated
+  wires, and the extracted trunk came out 270 ps faster than that estimate.
+  The next top run cuts long wires every 150 µm.
+- The top's full sign-off: its structure check lists ten constant `hrdata`
+  bits and seventeen unread inputs (`htrans[0]`, `hwdata[31:16]`) that the
+  register map makes so; they need `[[allow]]` entries with their reason.
+- Flat timing across the levels (`make flat-timing`) has run only on a
+  placed stand-in of the top.
+- The scan shift simulation covers the partition's four chains, not the
+  top's two.
+- The top's placement regions are not kept after global placement (the
+  placer diverges with them), so its units are moved into their boxes by
+  rank.
+- An RTL assertion in `lre_head_transmit.sv` fires at time zero when a
+  simulation starts with every register at one. The sign-off bench starts
+  from zeros.
 - The revision B ECO on the routed databases, its equivalence and the layer
   comparison.
-- The RTL freeze.
+- CI has not run on this commit (last full CI: commit 0c52166, 14 of 14).
 
 ## Using the repository
 
@@ -78,6 +126,10 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 | `make test` | The landing checks that CI runs, ending in a line `N passed, N failed` |
 | `make head-place` | Partition from RTL to a placed database in `build/lre_head/` |
 | `make top-place` | Top from RTL to a placed database in `build/lre_top/` |
+| `make head-signoff`, `make top-signoff` | Each level to GDS and its full sign-off, recorded in `runs/signoff.csv` |
+| `make flat-timing` | Flat timing of both levels from their sign-off outputs, SS and FF |
+| `make floorplan-check`, `make floorplan-check-top` | Own layout target checks |
+| `make pictures` | Layout pictures and the top's congestion map in `runs/` |
 | `make eco-count` | Revision B spare-gate count |
 | `make four-state`, `make scan-shift` | Own simulations of reset and scan shift |
 | `signoff run signoff/lre_head.toml` | Sign-off of the partition (likewise `lre_top`) |
