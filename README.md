@@ -18,7 +18,8 @@ to GDS with no router markers, but misses timing in the flow's own
 extracted figures (setup -108.3 ps on the receive bus, hold -60.7 ps at FF),
 and its first full sign-off is under way.
 
-The figures below and the open list come from commit COMMIT_PLACEHOLDER.
+The figures below come from runs head-route-2 (commit cd3a46f) and
+top-route-2 (commit 565e603), and the lists from commit 71b1580 and after.
 
 ## RTL freeze
 
@@ -82,7 +83,7 @@ Closed:
 - Own checks, each seen to fail on a bad input: the floorplan target check
   at both levels (utilization, channels, spare map, SLVT, pins and layers),
   the four-state reset simulation, the scan shift simulation through the
-  partition's chains, and the SRAM power view.
+  partition's four chains and the top's two, and the SRAM power view.
 
 Open:
 - Partition: hold at FF 5.5 ps short on three scan paths and eight scan
@@ -102,8 +103,6 @@ Open:
   register map makes so; they need `[[allow]]` entries with their reason.
 - Flat timing across the levels (`make flat-timing`) has run only on a
   placed stand-in of the top.
-- The scan shift simulation covers the partition's four chains, not the
-  top's two.
 - The top's placement regions are not kept after global placement (the
   placer diverges with them), so its units are moved into their boxes by
   rank.
@@ -112,7 +111,8 @@ Open:
   from zeros.
 - The revision B ECO on the routed databases, its equivalence and the layer
   comparison.
-- CI has not run on this commit (last full CI: commit 0c52166, 14 of 14).
+- The last full CI run, in a fresh clone of commit c70dc8d with an empty
+  HOME, passed 19 of 19 checks in 18 minutes.
 
 ## Using the repository
 
