@@ -47,8 +47,20 @@ reason = "the core reset pin is asynchronous and enters a two-stage reset synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["hresetn", "u_reset.u_core_sync*"]
-reason = "each domain sees the other's reset through a two-stage synchronizer"
+from   = ["hresetn"]
+to     = ["u_crossing.u_fabric_reset_sync*"]
+reason = "hresetn reaches the clk domain only through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_core_sync*"]
+reason = "the clk domain's reset reaches the hclk domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_head*.scan_in"]
+reason = "the partitions take scan_in only while scan_en is high, which the functional mode holds low"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,3 +72,17 @@ reason = "four-phase handshake and status levels, each through a two-stage synch
 scheme = "qualified"
 from   = ["u_crossing.hold_enable", "u_crossing.hold_shift", "u_crossing.command_hold"]
 reason = "held register values, captured in the clk domain only after the synchronized request shows them stable"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]",
+          "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
+          "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave treats SEQ as NONSEQ, so htrans[0] is not read, and no writable field lies above bit 15 (LRE State Engine: Interface Specification, section 6)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[16]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]",
+          "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "bits 31:16 of every register read zero, but for the ones of the ID value 0x4C524501 (LRE State Engine: Interface Specification, section 6)"

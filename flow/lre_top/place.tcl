@@ -146,6 +146,15 @@ hold_spare_cells $spare_cells
 # Repair and legalization
 # ============================================================================
 
+# A tie cell beside each load. One TIELO in the corner of the die held ten
+# hrdata bits over 394 um of wire, at 0.72 ns of slew.
+foreach vt $vt_tags {
+  foreach {cell pin} {TIELOx1 L TIEHIx1 H} {
+    set lib_pin [lindex [get_lib_pins */${cell}_ASAP7_75t_$vt/$pin] 0]
+    if {$lib_pin ne ""} { repair_tie_fanout -separation 1 $lib_pin }
+  }
+}
+
 # Repeaters for the spine nets join no region, and settle along the spine.
 # The receive bus reaches all eight partitions on one net a bit, so wires
 # are cut every 150 um: left whole, one such net took 515 ps once routed
