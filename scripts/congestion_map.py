@@ -175,7 +175,7 @@ def main():
           f"{100 * share:.2f}% of tiles above 50%")
 
     # PNG, white at 0%, through yellow to red at 100% and above
-    scale = 4
+    scale = 10
     raw = bytearray()
     for row in reversed(range(rows)):
         line = bytearray([0])

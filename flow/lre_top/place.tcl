@@ -146,6 +146,10 @@ hold_spare_cells $spare_cells
 # Repair and legalization
 # ============================================================================
 
+# A buffer at every port, so that no port meets logic or a partition pin
+# directly (71 did in top-route-2).
+buffer_ports
+
 # A tie cell beside each load. One TIELO in the corner of the die held ten
 # hrdata bits over 394 um of wire, at 0.72 ns of slew.
 foreach vt $vt_tags {
