@@ -352,7 +352,7 @@ set internal_slow [view_latency $::env(HEAD_LIB_SLOW)]
 set register_root [[$block findInst clkbuf_0_clk] findITerm A]
 set trunk_input [[$block findInst head_clock_hub] findITerm A]
 
-proc balance_spine {estimate} {
+proc balance_spine {} {
   global head_clock_pins spine_clock_pins internal_slow register_root trunk_input
   for {set step 0} {$step < 24} {incr step} {
     set head_arrival [mean_arrival $head_clock_pins slow]
@@ -361,35 +361,25 @@ proc balance_spine {estimate} {
       learn_delay $cell [expr {abs(($head_arrival - $spine) - $last_difference)}]
     }
     set gap [expr {$head_arrival + $internal_slow - $spine}]
-    puts [format "cts: spine registers %.1f ps ahead of the partitions' registers (%s)" $gap $estimate]
+    puts [format "cts: spine registers %.1f ps ahead of the partitions' registers" $gap]
     if {abs($gap) < 10} break
     set cell [pick_delay [expr {abs($gap)}]]
     if {$cell eq ""} break
     insert_delay [expr {$gap > 0 ? $register_root : $trunk_input}] $cell
     set last_difference [expr {$head_arrival - $spine}]
-    if {$estimate eq "placement"} {
-      estimate_parasitics -placement
-    } else {
-      estimate_parasitics -global_routing
-    }
+    estimate_parasitics -placement
   }
 }
-balance_spine placement
+balance_spine
 detailed_placement
+estimate_parasitics -placement
 
 # Once routed and extracted, the trunk came out 270 ps faster than the
 # placement estimate and the flops' tree 170 ps, which left the spine
-# registers 86 ps late. The balance is repeated on a trial global route with
-# the route stage's layers, but that estimate still gave the partitions'
-# pins 629 ps against 354 ps extracted.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route
-estimate_parasitics -global_routing
-balance_spine "global route"
-detailed_placement
-global_route
-estimate_parasitics -global_routing
+# registers 86 ps late. A second balance on a trial global route did not
+# help: its estimate gave the partitions' pins 629 ps against 354 ps
+# extracted, and delay cells added after it carry no routed wire, which
+# threw the loop off by up to 130 ps.
 
 set balance [open $out_dir/spine_balance.rpt w]
 puts $balance [format "%-6s %10s %10s %10s %10s %10s" corner head_pin internal head_regs spine_regs difference]
@@ -400,13 +390,9 @@ foreach {scene view} [list slow $::env(HEAD_LIB_SLOW) fast $::env(HEAD_LIB_FAST)
   puts $balance [format "%-6s %10.1f %10.1f %10.1f %10.1f %10.1f" $scene $head_pin $internal \
     [expr {$head_pin + $internal}] $spine [expr {$spine - $head_pin - $internal}]]
 }
-puts $balance "\n[llength $spine_clock_pins] spine registers, [llength $head_clock_pins] partition clock pins (ps), trial global route"
+puts $balance "\n[llength $spine_clock_pins] spine registers, [llength $head_clock_pins] partition clock pins (ps)"
 close $balance
 puts [exec cat $out_dir/spine_balance.rpt]
-
-# Repair works on the placement estimate, and the route stage repairs again
-# on its own global route.
-estimate_parasitics -placement
 
 # ============================================================================
 # Timing repair
