@@ -24,7 +24,8 @@ head-route-2               cd3a46f routed, GDS   +4.9      0        -5.5     0  
 top-cts-4                  6b9ff93 clock tree    -2.5      -6.8     +20.1    \-         \-    \-           top_clock_tree_route.rst
 top-route-1                6b9ff93 routed        -13.8 GR  -45.3    +15.6 GR 0          0     \-           top_clock_tree_route.rst
 top-cts-5                  d36fe66 clock tree    -12.8     -77.0    +19.0    \-         \-    \-           top_clock_tree_route.rst
-top-route-2                565e603 routed, GDS   -108.3    -981.7   -60.7    0          0     3,140 (top)  top_clock_tree_route.rst
+top-route-2                565e603 sign-off      -164.3    \-       -85.2    0          clean 3,140 (top)  top_clock_tree_route.rst
+top-route-3                60a37f9 routed, GDS   -94.3     -1,218.6 -127.1   0          0     \-           top_clock_tree_route.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

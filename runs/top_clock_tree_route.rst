@@ -153,9 +153,96 @@ balanced, so the spine registers (739 ps) are 86 ps late. The place, tree
 and route stages now cut wires every 150 um. The spine balance on
 extracted wires is still open.
 
-6. Not covered
+6. Sign-off
+===========
+
+The first full ``signoff run signoff/lre_top.toml`` ran on top-route-2, with
+the nets that shared a name with their driving buffer or delay cell renamed
+in the final database (323 of them, to ``NAME_out``): the first try stopped
+in the netlist reader on such a name. The tree stage now names those nets
+so itself. The run was not recorded, and ended SIGNOFF FAIL with 22 checks
+passing, seven failing and ``levels`` open (the partition's run is OPEN).
+
+====================== =====================================================
+Figure                 top-route-2 sign-off
+====================== =====================================================
+Power (workload)       201.7 mW, each partition at its own 24.76 mW
+Static IR drop         1.29% (9.0 mV), limit 2.0%, fed at the M9 bumps
+Clock latency          706 ps
+Clock skew             123 ps
+DRC                    clean in the 576 windows drawn of 2,880
+LVS                    clean (metal and vias traced to the cells' pins)
+Setup at SS            -164.3 ps, 99 endpoints
+Hold                   -85.2 ps at FF, 239 endpoints
+====================== =====================================================
+
+The failures are listed below with their causes.
+
+=========== ============================================== ====================================================
+Check       Figure                                         Cause
+=========== ============================================== ====================================================
+gatesim     0 of 24 runs, from the all-ones start           the partitions' RTL assertion in the transmit unit
+                                                           fires before the registered reset reaches them
+structure   10 constant outputs, 17 unread inputs          reserved register bits and AHB-Lite inputs; now
+                                                           listed with their reason (passes with --only)
+crossings   scan_in into the partitions; hresetn into      now listed as static and narrowed to the clk
+            the hclk domain's clock gates                  domain's synchronizer (passes with --only)
+slack       setup -164.3 ps, hold -85.2 ps at FF,          spine clocks balanced on estimated wires; receive
+            hold -101.8 ps on scan_in[32] in shift          bus nets of 700 um; input paths to the load skid
+clocks      156 ps clock slew at TT on one reset copy      a free-flop buffer placed at its first flop, far
+                                                           from the others on its leaf
+electrical  86 pins at up to 0.72 ns of slew, one pin      ten hrdata bits on one tie cell 394 um away; 71
+            94.3 fF against 92.2 fF, 71 unbuffered ports   ports without a buffer
+record      no row in runs/signoff.csv                     diagnostic run, not recorded
+=========== ============================================== ====================================================
+
+The place stage now buffers every port, puts a tie beside each load and
+cuts wires every 150 um, and a top placed with them (one thread, trial)
+inserted 328 input and 316 output buffers and 31 tie cells. The routed top
+with those changes was not signed off.
+
+7. Flat timing
 ==============
 
-The top's full sign-off of top-route-2 was started at the end of this
-record's work, and its congestion map and layout picture are not yet
-committed.
+``make flat-timing`` linked both levels' sign-off netlists (354,267 leaf
+cells) with the top's SPEF and each partition copy's SPEF, every driver
+annotated, and failed. Its figures are given below (ps).
+
+========================== ========== ==========
+Figure (func)              SS         FF
+========================== ========== ==========
+Setup, worst               -444.4     -110.5
+Hold, worst                -71.5      -85.2
+Setup across the pins      -444.4     -110.5
+Hold across the pins       -42.9      +39.9
+Setup inside partitions    +4.9       +384.1
+Hold inside partitions     +20.6      -5.5
+Partition registers        821.8      481.4
+Spine launch registers     693.1      478.2
+Spine capture registers    700.2      471.8
+========================== ========== ==========
+
+Inside the partitions flat timing agrees with the partition's own sign-off
+(+4.9 ps setup, -5.5 ps hold at FF). Across the pins it is 280 ps worse at
+SS than the top's sign-off on the partition's timing view, because the
+partitions' registers are clocked 122 ps after the spine registers, where
+review case R12 asks for them to be clocked together. The spine balance on
+extracted wires is therefore the first fix for the top.
+
+8. Third route
+==============
+
+Run top-route-3 (the tree stage of commit 60a37f9 with the place stage of
+commit 71b1580, that is without the port buffers and ties, in a build
+folder of its own) cut wires every 150 um and balanced
+the spine on the placement estimate only. Its flow figures on extracted
+wires were setup -94.3 ps, now from the partitions' ``tx_data`` to the
+collector, and hold -127.1 ps at FF, with no router markers. It was not
+signed off.
+
+9. Not covered
+==============
+
+No top run with the fixes of this record has been signed off, and the
+spine balance on extracted wires is open. The partition's ECO and its own
+tree balance are open too (LRE Run Record, head partition second route).

@@ -14,9 +14,11 @@ The design is **not signed off**. The partition is routed to GDS and its
 full `signoff run` ends with two open items (hold 5.5 ps short at FF on
 three scan paths, and eight scan enable pins 3% over the slew limit at FF),
 listed in `signoff/pending`. The top is routed
-to GDS with no router markers, but misses timing in the flow's own
-extracted figures (setup -108.3 ps on the receive bus, hold -60.7 ps at FF),
-and its first full sign-off is under way.
+to GDS with no router markers, and its first full `signoff run` ends FAIL:
+DRC, LVS, IR drop (1.29%), power and 18 other checks pass, and timing
+(setup -164 ps, hold -85 ps at FF), clock slew, electrical limits and the
+gate-level simulation from the all-ones start fail, each listed with its
+cause in `signoff/pending` and `runs/top_clock_tree_route.rst`.
 
 The figures below come from runs head-route-2 (commit cd3a46f) and
 top-route-2 (commit 565e603), and the lists from commit 71b1580 and after.
@@ -47,20 +49,20 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Bench runs | all pass | 12 of 12, both levels | sign-off bench, head-route-2 |
 | Line and branch coverage | 90% each | 100% and 100% | sign-off coverage, lre_top, commit 92bba8d |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off mutants, commit 33a292d |
-| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +4.9 ps (sign-off); top -108.3 ps (flow's extracted figure) | head-route-2, top-route-2 |
-| Hold at FF | 10 ps uncertainty | partition -5.5 ps, three scan paths (sign-off, open); top -60.7 ps (flow's extracted figure) | head-route-2, top-route-2 |
+| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +4.9 ps; top -164.3 ps (both sign-off) | head-route-2, top-route-2 |
+| Hold at FF | 10 ps uncertainty | partition -5.5 ps, three scan paths; top -85.2 ps (both sign-off, open) | head-route-2, top-route-2 |
 | Partition cells | about 25,000 (ceiling 50,000) | 32,418 at synthesis, 42,016 routed | head-route-2 |
 | Top cells | about 12,000 (ceiling 24,000) | 10,278 at synthesis, 18,075 routed | top-route-2 |
 | Partition utilization | 53% at the start | 53.8% placed, 58.3% routed | head-route-2 |
 | Channels between partitions | at most 12 µm | 12.0 µm, spine 11.88 µm | floorplan target check, top-place-2 |
 | SLVT share | at most 35% per level | partition 16.9% routed, top 16.8% placed | head-route-2, top-place-2 |
 | Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.46%, lanes within 8.5 µm; top 2.33%, collector within 9.9 µm, register block 8.4 µm | floorplan target check |
-| Clock slew at TT | at most 60 ps (ASAP7) | partition 56.3 ps | head-route-2 |
-| Partition power, workload | not bounded | 24.76 mW, SRAMs 6.83 mW (estimate) | head-route-2 |
+| Clock slew at TT | at most 60 ps (ASAP7) | partition 56.3 ps; top 156 ps on one reset copy flop (open) | head-route-2, top-route-2 |
+| Power, workload | not bounded | partition 24.76 mW (SRAMs 6.83 mW), whole block 201.7 mW (estimates) | head-route-2, top-route-2 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.397% (estimate); top not yet measured | head-route-2, top-route-2 |
 | DRC, LVS | clean | partition clean; top 0 router markers, sign-off DRC and LVS not yet run | head-route-2, top-route-2 |
-| Spine registers against partition registers | clocked together (review case R12) | spine registers 86 ps after the partitions' registers at SS once extracted, against -5.1 ps in the tree stage's estimate | top-route-2 |
-| Flat timing across the levels | no negative slack | not yet run on the routed levels | |
+| Spine registers against partition registers | clocked together (review case R12) | flat timing: spine registers 122 ps ahead of the partitions' registers at SS, against -5.1 ps in the tree stage's estimate | top-route-2 |
+| Flat timing across the levels | no negative slack | fails: setup -444.4 ps at SS and -110.5 ps at FF across the partition pins, partition registers clocked 122 ps after the spine registers; inside the partitions +4.9 ps setup, -5.5 ps hold at FF | `make flat-timing`, head-route-2 with top-route-2 |
 | Revision B gates | at most 30 per change | 8 (saturation, per partition), 21 (ordered grant) | `make eco-count` (synthesis estimate) |
 
 ## Status
@@ -93,22 +95,28 @@ Open:
 - Partition: the clock gates' flops are clocked about 210 ps after the free
   flops, which cost over 5,000 hold buffers. The top's group balancing
   (`flow/lre_top/cts.tcl`) is not yet applied to the partition.
-- Top timing (top-route-2, flow's extracted figures): setup -108.3 ps, where
-  one net of the receive bus reaches all eight partitions and took 515 ps,
-  and hold -60.7 ps at FF. The tree stage balances the spine on estimated
-  wires, and the extracted trunk came out 270 ps faster than that estimate.
-  The next top run cuts long wires every 150 µm.
-- The top's full sign-off: its structure check lists ten constant `hrdata`
-  bits and seventeen unread inputs (`htrans[0]`, `hwdata[31:16]`) that the
-  register map makes so; they need `[[allow]]` entries with their reason.
-- Flat timing across the levels (`make flat-timing`) has run only on a
-  placed stand-in of the top.
+- Top (top-route-2): setup -164.3 ps from the partitions' `tx_data` to the
+  collector and on the receive bus, hold -85.2 ps at FF on `state_load_data`
+  and -101.8 ps on `scan_in[32]` in shift, one clock pin at 156 ps of slew,
+  86 pins over the slew limit behind one distant tie cell, 71 unbuffered
+  ports, and no recorded run. The tree stage balances the spine clocks on
+  estimated wires, and the extracted trunk came out 270 ps faster than the
+  estimate. The place stage now buffers ports, places ties beside their
+  loads and cuts wires every 150 µm. A top routed with the last of these
+  alone (top-route-3) gave setup -94.3 ps and hold -127.1 ps at FF (flow's
+  extracted figures); none with all three was routed or signed off.
+- Gate-level simulation at the top fails from the all-ones start: the
+  partitions' RTL assertion in `lre_head_transmit.sv` fires before the
+  registered reset reaches them. The assertion needs a seen-reset
+  qualifier, an RTL change after freeze that this failing check gives the
+  reason for.
+- Flat timing across the levels (`make flat-timing`) fails at SS and FF on
+  the spine (review case R12 not met). Its bad-input case tightens the
+  clock, which fails as the real design does, so it has not yet shown a
+  failure on a design that otherwise passes.
 - The top's placement regions are not kept after global placement (the
   placer diverges with them), so its units are moved into their boxes by
   rank.
-- An RTL assertion in `lre_head_transmit.sv` fires at time zero when a
-  simulation starts with every register at one. The sign-off bench starts
-  from zeros.
 - The revision B ECO on the routed databases, its equivalence and the layer
   comparison.
 - The last full CI run, in a fresh clone of commit c70dc8d with an empty
