@@ -222,6 +222,10 @@ Spine launch registers     693.1      478.2
 Spine capture registers    700.2      471.8
 ========================== ========== ==========
 
+In shift mode (200 MHz) setup passes (+257.4 ps at SS, +502.6 ps at FF),
+and hold fails by the same paths as in the top's sign-off (-101.8 ps at SS
+on ``scan_in[32]``, -85.2 ps at FF).
+
 Inside the partitions flat timing agrees with the partition's own sign-off
 (+4.9 ps setup, -5.5 ps hold at FF). Across the pins it is 280 ps worse at
 SS than the top's sign-off on the partition's timing view, because the
