@@ -119,8 +119,8 @@ Open:
   rank.
 - The revision B ECO on the routed databases, its equivalence and the layer
   comparison.
-- The last full CI run, in a fresh clone of commit c70dc8d with an empty
-  HOME, passed 19 of 19 checks in 18 minutes.
+- The last full CI run, in a fresh clone of commit 640557d with an empty
+  HOME, passed 19 of 19 checks in 20 minutes.
 
 ## Using the repository
 
