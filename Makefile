@@ -15,6 +15,7 @@ include $(wildcard flow/lre_head/lre_head.mk)
 include $(wildcard flow/lre_top/lre_top.mk)
 include $(wildcard eco/eco.mk)
 include $(wildcard scripts/checks.mk)
+include $(wildcard flow/common/handoff.mk)
 
 # ---------------------------------------------------------------- landing checks
 test:

@@ -41,6 +41,7 @@
       "rtl/lre_top_distributor.sv",
       "rtl/lre_top_collector.sv",
       "rtl/lre_top_context.sv",
+      "rtl/lre_top_spine_stage.sv",
       "rtl/lre_top.sv",
       "tb/lre_tb_pkg.sv",
       "tb/lre_tb.sv"

@@ -24,6 +24,7 @@
     "rtl/lre_top_distributor.sv",
     "rtl/lre_top_collector.sv",
     "rtl/lre_top_context.sv",
+    "rtl/lre_top_spine_stage.sv",
     "rtl/lre_top.sv"
   ],
   "inc": [],

@@ -104,7 +104,117 @@ A1   The synthesized partition cells take         serious  The partition outline
      outline.
 ==== ============================================ ======== ============================================ ======================
 
-2. Runs and Checks
+2. Spine Pipeline Change
+========================
+
+After the first full pass the spine was pipelined (LRE State Engine
+Specification, section 5.3), an RTL change after freeze whose reason is the
+top's setup miss of -164.3 ps and the flat timing miss of -444.4 ps at SS
+across the partition pins. Cases S1 to S5 come from a review of the plan's
+change. Cases V1 to V11 come from a review of the changed specification and
+interface specification, made from the requirements and those two documents
+alone, with nothing else of the design. Every case has its fix in the
+documents, and the RTL follows them. The cases are listed below.
+
+==== ============================================ ======== ============================================ ======================
+No.  Failing case                                 Severity Fix, or reason for none                      Covered by
+==== ============================================ ======== ============================================ ======================
+S1   A short core reset with credits and a        serious  The partitions' reset passes the stages at   resets (core),
+     granted burst in the stages left a stale              the same depth and clears their valid,       four-state
+     credit, so a later head-major burst lost a            credit, permit, request and grant registers.
+     beat, and a cut burst reached ``out_*``.              The reset is stretched to four cycles and
+                                                           the top column leaves it four cycles later.
+S2   Partitions behind different numbers of       serious  Every partition is behind two stages each    stalls, revision B
+     stages broke grant order once every output            way.                                         bench
+     was pending after a long stall.
+S3   Two or three beats launched before a         serious  ``rx_load_ready`` is a one-cycle permit for  save_restore
+     falling ``rx_load_ready`` reached the                 the whole image, and the partition writes
+     partition anyway.                                     every beat of an active load as it arrives.
+S4   A stage register on ``scan_in`` or           minor    Scan wiring and ``scan_en`` are not staged.  scan shift (both
+     ``scan_en`` shifted a top chain's bit into a                                                       levels)
+     partition chain.
+S5   A credit count grown by the stage depth let  minor    Each count equals the partition's two token  head_major
+     a head-major burst deliver one beat more              buffers, because a stage holds no beat.
+     than the partition holds.
+V1   With the ordered grant of revision B, the    serious  Revision B grants strictly in head order     revision B bench
+     lowest waiting head goes first, so after a            from a pointer that waits at the next head,
+     stall a head's next output overtakes the              which needs one token to every head in each
+     higher heads of the current token.                    layer step (Interface Specification,
+                                                           section 6.2).
+V2   Load and token beats share the receive bus,  serious  Token beats go first, and                    save_restore
+     and a load during back-to-back tokens had no          ``state_load_ready`` may fall for a few
+     stated outcome.                                       cycles during a load.
+V3   The documents gave different cycles for the  minor    Entry and exit are given once, from the      resets (core)
+     end of the core reset.                                ``rst_n`` pin, in the Interface
+                                                           Specification, section 7.1.
+V4   The top's flop estimate left out the stages  minor    The specification gives the synthesized      top synthesis
+     and the skid buffers.                                 5,911 flops.
+V5   With the left branch ORing three buses, the  minor    The bus of ``u_spine_head05`` joins that of  top global route
+     spine next to ``u_spine_head16`` carried              ``u_spine_head16`` after its registers, and
+     about 418 wires against 433 tracks.                   ``u_spine_head4``'s joins
+                                                           ``u_spine_head3``'s.
+V6   A save cannot take 512 cycles with a grant   minor    The specification gives at least 1,216       none, a stated rate
+     of 19 cycles for eight beats.                         cycles a save.
+V7   The head-major stall bound of 1,024 cycles   minor    The bound adds the credit's way back and     head_major
+     left out the credit's way back and an                 names an ``out_ready`` stall.
+     ``out_ready`` stall.
+V8   An output that becomes ready just after a    minor    The window of seven cycles is stated.        none, a stated order
+     store grant has left goes after that burst.
+V9   A core reset during a burst cuts it off on   minor    The outcome is stated: valid falls without   resets (core)
+     ``out_*`` with no stated outcome.                     a transfer and the receiver drops the
+                                                           partial output.
+V10  The partition's spare area used the old      minor    The range is given from the placed cell      spare map
+     cell area.                                            area.
+V11  "One token per head and slot every 1,024     minor    The rate is given per head, of either slot.  workload
+     cycles" over-claimed with both layers in
+     use.
+==== ============================================ ======== ============================================ ======================
+
+3. Findings of the First Full Pass
+==================================
+
+The first full pass (routing and sign-off of both levels) was read as a
+whole. Its findings are listed below with the runs that show their fixes in
+``runs/``.
+
+==== ============================================ ======== ============================================ ======================
+No.  Failing case                                 Severity Fix, or reason for none                      Covered by
+==== ============================================ ======== ============================================ ======================
+F1   Each ``rx_data`` bit was one net of about    serious  The spine is pipelined (section 2 above).    top sign-off, flat
+     700 µm to eight partitions, 515 ps                                                                 timing
+     extracted.
+F2   Flops behind clock gates were thought to be  serious  Measured, the gated and free flop groups    head-route-3 tree
+     clocked 210 ps after the free flops, at a             are within 9 ps at SS. The 5,532 hold        report
+     cost of 5,000 hold buffers.                           cells were 5,253 on scan paths (QN to SI),
+                                                           which need delay whatever the tree. The 210
+                                                           ps is the clock gates' own pins, seen only
+                                                           by the gating checks.
+F3   Hold -5.5 ps on three scan paths and eight   serious  Scan enable split into groups of at most 12  head sign-off
+     ``scan_en`` pins at 328.3 ps against 320              loads at placement, slew repaired 20%
+     ps at FF in the partition.                            inside the limit, hold margins of 20 ps
+                                                           (25 ps between registers).
+F4   Spine registers balanced on estimated wires  serious  Each stage is clocked from the trunk of its flat timing
+     came out 122 ps ahead of the partitions'              partitions and balanced to their latency.
+     registers once extracted.
+F5   The partition's transmit assertion fired     serious  The assertions wait for a seen reset.        top sign-off
+     from the all-ones start of gate-level                                                              (gatesim)
+     simulation at the top.
+F6   Port buffers, ties beside their loads and    minor    The three are routed and signed off          top sign-off
+     wire repeaters were never routed together.            together.
+F7   The top's units are moved into their boxes   minor    The rank method stands, and the spine        top placement
+     by rank after global placement.                       stages are left free (Specification,
+                                                           section 8.2).
+F8   At a density of 0.60 the partition's cells   minor    Global placement at 0.45: the same SRAM      head-place trials
+     crowded the upper three quarters of the               wire length and 20 ps more setup slack.
+     core.
+F9   The routed partition picture could not be    minor    A larger picture with the macros, lanes      README pictures
+     read at its size.                                     and spine stages marked.
+F10  The partition synthesizes to 32,418 cells    minor    The specification states the corrected       head synthesis
+     against an estimate of 25,000.                        planned size. The design is neither padded
+                                                           nor cut.
+==== ============================================ ======== ============================================ ======================
+
+4. Runs and Checks
 ==================
 
 The last column of the findings names runs of the ``lre_top`` testbench and

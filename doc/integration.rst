@@ -6,131 +6,326 @@ Integration Notes
 ========
 
 The LRE state engine is delivered as one hard block, ``lre_top``, built in
-ASAP7 for 1.0 GHz. It contains eight hardened ``lre_head`` partitions and the
-top logic inside an L-shaped outline. Its ports and registers are given in LRE
-State Engine: Interface Specification, and its organization and floorplan in
-the LRE State Engine Specification.
+ASAP7 for a 1.0 GHz core clock. It contains eight hardened ``lre_head``
+partitions and the top logic inside an L-shaped outline, and is routed on M1
+to M7 with its supply on M8 and M9. Its ports and registers are specified in
+LRE State Engine: Interface Specification, and its organization, floorplan
+and budgets in the LRE State Engine Specification.
 
-The block is handed over in the views below, which the Makefile builds into
-``build/``. None had been built when these notes were written.
+Two revisions are handed over. Revision A is the base layout. Revision B is
+the metal-only respin, which changes the negative clamp of the state update
+and adds the ordered grant bit of section 8. Both have the same outline, pins
+and views.
 
-========= ==============================================================
-View      Content
-========= ==============================================================
-GDS       ``lre_top`` with the partitions, placed and routed to M9
-LEF       Abstract with the outline, pins and blockages
-Liberty   Timing model of ``lre_top``, one file each for SS (0.63 V,
-          100 C) and FF
-Netlist   Verilog, with ``lre_head`` as a module of its own
-SPEF      Parasitics of the top and of ``lre_head``, one file a corner
-SDC       ``func`` and ``shift`` modes
-========= ==============================================================
+The block is not signed off. Every figure below names the run that made it,
+and the items that are still open are listed in section 10. The SRAMs are the
+kit's abstract ``fakeram_256x64`` macros, with one typical Liberty view and no
+layout, so they are empty cells in the GDS, and every timing and power figure
+that involves them is an estimate.
 
-The SRAMs are the kit's abstract ``fakeram`` macros. They have one typical
-Liberty view (0.7 V, 25 C) and no layout, so they are empty cells in the GDS,
-and every timing or power figure that involves them is an estimate.
-
-2. Clocks
-=========
-
-The core clock ``clk`` runs at 1.0 GHz and drives the core, every stream port
-and the partitions. The fabric clock ``hclk`` runs at 400 MHz and drives only
-the AHB-Lite slave and the register block. Both shift at 200 MHz. The two
-clocks are asynchronous, and every path between them passes a synchronizer
-inside the block, so the chip's constraints must put them in separate
-asynchronous groups. The block's own ``clk`` tree balances the partitions
-against the top's registers, and its insertion delay is given in the Liberty
-view.
-
-3. Resets
-=========
-
-Both resets are active low. Every flip-flop has a synchronous reset, so each
-clock must run while its reset is low. The rules are:
-
-- ``rst_n`` may be asserted and released at any time. It is synchronized
-  inside the block and must stay low for at least two ``clk`` cycles.
-- ``hresetn`` must be released on a rising edge of ``hclk``, within the
-  AHB-Lite budget, because it is used without a synchronizer.
-- The resets need no order. After both have ended, the block refreshes its
-  copies of ``CTRL`` and ``SHIFTh`` within 64 ``clk`` cycles and then sets
-  ``STATUS.CORE_READY``. Until then the stream ports stay idle, so the
-  projection unit, the vector unit and the DMA need no reset sequencing.
-
-4. Port Budgets
-===============
-
-The budgets below apply in both directions, as input and output delay, to the
-ports of each interface. They assume a ``BUFx4_ASAP7_75t_R`` driver and a
-10 fF load on every port.
-
-==================== =================================== =========
-Interface            Ports                               Budget
-==================== =================================== =========
-Token input          ``tok_*``                           400 ps
-Output stream        ``out_*``                           450 ps
-State port           ``state_load_*``, ``state_store_*`` 550 ps
-AHB-Lite             ``h*``                              1.1 ns
-Every port, shift    all                                 2.0 ns
-==================== =================================== =========
-
-5. Outline and Pins
+2. Outline and Pins
 ===================
 
-The outline is an L with a bounding box of about 650 x 395 µm. The notch, about
-295 x 190 µm at the upper right, is left to the NPU's scratchpad. The block
-places no shape in the notch on any layer, and the LEF must describe the L so
-that the chip's floorplan can place the scratchpad inside the bounding box. The
-pin sides are given below.
+The outline is an L in a bounding box of 716.148 x 395.28 µm. The notch, of
+317.466 x 189.27 µm at the upper right corner (x from 398.682 µm, y from
+206.01 µm), is left to the NPU's scratchpad. The block has no shape in the
+notch on any layer, and its abstract blocks every layer over the L only. The
+kit's technology LEF defines no overlap layer, so a placer that checks the
+macro's SIZE alone sees the whole box, and the scratchpad must be allowed to
+overlap it there.
 
-====================== ==================================================
-Interface              Edge
-====================== ==================================================
-Token input, output    Bottom edge, below the notch corner
-State port             Both notch edges, next to the notch corner
-AHB-Lite               Outer left edge, near the bottom
-Clock, reset, scan     Bottom edge
-====================== ==================================================
+The pins are grouped as below. Positions are from the abstract of run
+top-route-2 and are measured along the edge from the lower left corner.
 
-The block routes signals on M1 to M7 and its supply on M8 and M9. The chip
-must not route over the block on any layer below M8.
+====================== ===== =============================== ===== =====================
+Interface              Pins  Edge                            Layer Position (µm)
+====================== ===== =============================== ===== =====================
+Token input            130   Bottom                          M5    x 406.8 to 419.2
+Clock, reset, scan     71    Bottom                          M5    x 420.3 to 427.0
+Output stream          130   Bottom                          M5    x 428.1 to 440.5
+State load             130   Notch, vertical (x = 398.682)   M4    y 207.0 to 225.6
+State store            130   Notch, horizontal (y = 206.01)  M5    x 399.7 to 418.3
+AHB-Lite               88    Outer left                      M4    y 0.1 to 8.9
+VDD, VSS               2     Feed points over the L          M9    section 6
+====================== ===== =============================== ===== =====================
 
-6. Supply
+The chip routes nothing over the block, because the block uses every layer
+from M1 to M9 over the whole L. The pins on the bottom edge lie under the top
+column, which sits below the notch corner.
+
+The partition ``lre_head`` is 119.232 x 184.14 µm. Its 277 signal pins are on
+M5 along its top edge (x from 33.7 to 75.5 µm), and its supply pins are M6
+straps. It is placed eight times inside ``lre_top`` and is not placed by the
+chip. Its views are handed over so that the top's netlist and GDS can be read
+with their hierarchy.
+
+3. Clocks
 =========
 
-VDD and VSS are straps on M8 and M9 over the whole L. The chip's grid connects
-to the M9 straps at feed points that will be stated with the block's power grid
-run. The block's static IR drop budget of 3% a rail at the sustained workload
-(1.0% in a partition, 2.0% in the top grid) is measured from those feed points,
-so the chip's own drop to them comes on top. The macros draw about 45 mW at the
-sustained workload (estimate), and the logic power will be stated from the
-workload run.
+The clocks are given below. The two clocks are asynchronous, and every path
+between them passes a synchronizer inside the block, so the chip's
+constraints must put them in separate asynchronous groups. Capture runs in
+the ``func`` configuration.
 
-7. Scan
-=======
+========= ========== ========== =========================================
+Clock     ``func``   ``shift``  Drives
+========= ========== ========== =========================================
+``clk``   1.0 GHz    200 MHz    Every stream port, the top logic and the
+                                partitions
+``hclk``  400 MHz    200 MHz    The AHB-Lite slave and the register block
+========= ========== ========== =========================================
 
-The block has 34 scan chains on ``scan_in[33:0]`` and ``scan_out[33:0]``, with
-one ``scan_en``. Both clocks shift at 200 MHz, and capture runs in the ``func``
-configuration. The chain order and the inverted chain outputs are given in the
-Interface Specification, section 10. No chain crosses a clock domain. A
-partition chain holds about 2,100 flip-flops (estimate).
+The top's clock tree drives the partitions' ``clk`` pins and its own
+registers. The partition's internal latency, from its ``clk`` pin to its
+registers, is given below for a rising edge. It is the clock tree path of the
+partition's timing view, written by ``make handoff`` from the final database
+of run head-route-2.
 
-8. Software After a Reset
-=========================
+====== ============== ============== ===================
+Corner Earliest (ps)  Latest (ps)    Conditions
+====== ============== ============== ===================
+SS     221.3          298.6          0.63 V, 100 C
+TT     167.4          230.8          0.70 V, 25 C
+FF     137.0          193.1          0.77 V, 0 C
+====== ============== ============== ===================
+
+The latency of the block itself is given below for a rising edge, from its
+``clk`` and ``hclk`` pins to the top's own registers, as reported in the same
+sessions on the final database of run top-route-2. The partitions' pins
+arrived at 354 ps at SS in that run, and their registers about 220 to 300 ps
+later. These figures will be replaced from the next sign-off run, because the
+spine is being pipelined (LRE State Engine Specification, section 5.3), and
+its stages are clocked near the partitions' internal latency.
+
+====== ================ ================
+Corner ``clk`` (ps)     ``hclk`` (ps)
+====== ================ ================
+SS     611.6 to 786.0   248.7 to 311.3
+TT     475.4 to 639.3   191.5 to 235.2
+FF     384.3 to 567.4   158.9 to 194.2
+====== ================ ================
+
+4. Resets
+=========
+
+Both resets are active low and may be applied alone. Every flip-flop has a
+synchronous reset, so each clock must run while its reset is low. The effect
+of each reset alone is given below, and the port detail is in LRE State
+Engine: Interface Specification, section 7.
+
+============ ================================================================
+Reset        Effect of this reset alone
+============ ================================================================
+``rst_n``    May be asserted and released at any time, and must stay low for
+             at least two ``clk`` cycles. It is synchronized inside the block
+             and reaches the partitions through the spine stages. Buffered
+             tokens, unsent results and the command in progress are lost, and
+             ``BUSY`` ends. SRAM contents and every register keep their
+             values. ``tok_ready``, ``state_load_ready``, ``out_valid`` and
+             ``state_store_valid`` stay low, and ``STATUS.CORE_READY`` reads
+             0, until the core has refreshed its copies of the registers,
+             within 64 ``clk`` cycles after the reset ends.
+``hresetn``  Must be released on a rising edge of ``hclk`` within the
+             AHB-Lite budget, because it is used without a synchronizer. A
+             transfer in the first ``hclk`` cycle after the reset is served.
+             While it is low, ``hreadyout`` is high and transfers are
+             ignored. Every register returns to its reset value, so
+             ``ENABLE`` becomes 0. Accepted tokens, results and a started
+             save or load complete, and ``CORE_READY`` stays 1.
+============ ================================================================
+
+The resets need no order. The refresh request after either reset stays
+pending until both domains are out of reset, so the projection unit, the
+vector unit and the DMA need no reset sequencing.
+
+5. Modes and Scan
+=================
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). The
+block has 34 scan chains on ``scan_in[33:0]`` and ``scan_out[33:0]`` with one
+``scan_en``, and no chain crosses a clock domain. A chain output is the
+inverse of its last flip-flop's state, because the kit's scan flip-flop has
+only an inverted output. The chains are listed below.
+
+=========== ====================== ========== ======================== ===================
+Chain       Logic                  Clock      Flip-flops               Run
+=========== ====================== ========== ======================== ===================
+4h to 4h+3  Partition ``u_headh``  ``clk``    2,155 each               head-route-2
+32          Top                    ``clk``    3,719                    top-route-2
+33          Top                    ``hclk``   311                      top-route-2
+=========== ====================== ========== ======================== ===================
+
+Scan wiring and ``scan_en`` are not staged in the spine, so the pipelining of
+the spine changes no chain.
+
+6. Power Grid
+=============
+
+VDD and VSS are straps on M7, M8 and M9 at a pitch of 10.8 µm over the whole
+L. The chip feeds each supply on M9 under bumps of 16 µm on a 50 µm grid,
+VDD centred at (25 + 50i, 25 + 50j) µm and VSS at (50 + 50i, 50 + 50j) µm.
+Bumps over the notch are left out, which gives 88 VDD and 70 VSS feed points
+(run top-route-2). The M9 straps under each bump are the supply pins of the
+abstract.
+
+The static IR drop limit of 3% a rail at the sustained workload is shared out
+between the levels, because their drops add. It is measured from the feed
+points above, so the chip's own drop to the bumps comes on top. The shares
+and the figures measured so far are given below.
+
+=============== ====== ============================ =================================
+Level           Limit  Measured                     Run
+=============== ====== ============================ =================================
+Partition       1.0%   0.397% (estimate)            head-route-2, sign-off
+Top grid        2.0%   1.29%                        top-route-2, sign-off (not
+                                                    recorded)
+Whole block     3.0%   1.69%, the sum of the two
+=============== ====== ============================ =================================
+
+The block drew 201.7 mW at the sustained workload in the same top run, with
+each SRAM at the stated mean of 0.7 mW (estimate).
+
+7. Port Budgets
+===============
+
+The budgets below apply to the ports of each interface in both directions,
+as input and output delay, so ``tok_ready`` has a 400 ps output delay. They
+assume a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load on every port, and
+count from the mean clock latency of the block's registers, which the
+hand-off SDC gives as a reference pin.
+
+==================== =================================== ========= =========
+Interface            Ports                               ``func``  ``shift``
+==================== =================================== ========= =========
+Token input          ``tok_*``                           400 ps    2.0 ns
+Output stream        ``out_*``                           450 ps    2.0 ns
+State port           ``state_load_*``, ``state_store_*`` 550 ps    2.0 ns
+AHB-Lite             ``h*``                              1.1 ns    2.0 ns
+Scan                 ``scan_*``                          none      2.0 ns
+==================== =================================== ========= =========
+
+``rst_n`` is asynchronous and bounded to one ``clk`` period of wire. The
+pipelined spine adds cycles between the top column and the partitions, but
+no port, pin, budget or beat format changes.
+
+8. Revision B
+=============
+
+Revision B adds ``CTRL`` bit 1, ``ORDERED``, which is reserved in revision A.
+With the bit set, the collector grants the lowest-numbered partition with a
+waiting output. With it clear, the grant stays round-robin. Store bursts are
+always granted round-robin. The bit is cleared by ``hresetn`` and reaches the
+core within 64 ``clk`` cycles of its write, like ``ENABLE``. The ``ID``
+register is the same in both revisions, so software tells them apart by
+writing ``ORDERED`` and reading it back (0 in revision A).
+
+Revision B also stores -32,767 where a negative overflow of the state update
+stored -32,768. The output saturation is unchanged. Neither change touches a
+pin, so the abstract is the same for both revisions.
 
 The steps that software must take after each reset are given below.
 
 ============== ================================================================
 Reset          Steps
 ============== ================================================================
-``hresetn``    Every register is back at its reset value, so ``ENABLE`` and the
-               shifts are 0. Rewrite every ``SHIFTh``, then ``CTRL``, and send
-               no token until 64 ``clk`` cycles after the last ``SHIFTh``
-               write. ``BUSY`` reads 1 until a command started before the
+``hresetn``    Rewrite every ``SHIFTh``, then ``CTRL`` (with ``ORDERED`` in
+               revision B), and send no token until 64 ``clk`` cycles after the
+               last write. ``BUSY`` reads 1 until a command started before the
                reset has completed.
-``rst_n``      Wait for ``STATUS.CORE_READY``. The registers keep their values.
-               Buffered tokens, unsent results and a command in progress are
-               lost, so discard a partial save image and repeat the command.
-               Reload each slot or restart it with START, because an update or
-               load cut short leaves the slot partly written.
+``rst_n``      Wait for ``STATUS.CORE_READY``. Discard a partial save image and
+               repeat the command. Reload each slot or restart it with START,
+               because an update or load cut short leaves the slot partly
+               written.
 ============== ================================================================
+
+9. Hand-off Views
+=================
+
+``make handoff`` writes the views of both levels and both revisions from the
+final databases into ``build/handoff/LEVEL/REVISION/``, with ``A`` and ``B``
+as the revisions. It never starts a flow stage. Revision A is read from
+``build/LEVEL/final/``, and revision B from ``LEVEL.odb`` and ``LEVEL.gds``
+in ``build/LEVEL/revb/``. A revision whose database is missing is skipped
+with a line naming the missing files, and the target then fails, so an
+incomplete hand-off cannot pass. ``HANDOFF_PARTS="lre_head/A lre_top/A"``
+writes revision A alone. Every corner is written by an OpenROAD session of
+its own, because with several corners loaded the fast view takes the slow
+clock-to-output. The files of one level and revision are listed below.
+
+=============================================== ======== =============================================
+File                                            View     Content
+=============================================== ======== =============================================
+``LEVEL.gds``                                   GDS      Copy of the final GDS (the top's holds the
+                                                         partitions)
+``LEVEL.lef``                                   LEF      Abstract, obstructions cut back to the L
+``LEVEL_ss.lib``, ``LEVEL_tt.lib``,             Liberty  Timing view of one corner
+``LEVEL_ff.lib``
+``LEVEL.v``                                     Verilog  Netlist without fill and tap cells
+``LEVEL_physical.v``                            Verilog  Netlist with every cell and the supply pins,
+                                                         for LVS
+``LEVEL_ss.spef``, ``LEVEL_tt.spef``,           SPEF     Parasitics of one corner, extracted with the
+``LEVEL_ff.spef``                                        kit's RC rules
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``         SDC      Constraints of one mode, read on the final
+                                                         database and written back by ``write_sdc``
+``manifest.txt``                                         Each file with its level, revision, corner or
+                                                         mode, size and sha256, the source databases
+                                                         and the commit
+=============================================== ======== =============================================
+
+The views have the following properties, which integration should know.
+
+- The timing views are written with ``write_timing_model`` from the ``func``
+  SDC without its driving cell, which would otherwise be counted into every
+  arc, and with ``scan_en`` free, so that the shift arcs stay in the view.
+- The top's view has no arcs on ``scan_in``, because ``func`` cuts the scan
+  paths, and none on its unread and constant AHB-Lite bits.
+- The kit's RC rules hold one corner, so the three SPEF files of a level hold
+  the same parasitics.
+- The SDC files need only the netlist and the kit's Liberty views. The
+  delays of each port count from a register clock pin near the mean latency
+  (``-reference_pin``).
+- ``lre_top.v`` instantiates ``lre_head``, which ``lre_head.v`` defines.
+
+``make handoff`` was run on the final databases of runs head-route-2 and
+top-route-2 with four sessions at a time, one thread each. Revision A of
+both levels was written in 2 minutes 41 seconds. A corner took 53 to 58 s for
+the partition and 45 to 46 s for the top, and a mode 20 to 38 s. Revision B
+was skipped as missing, and the target failed as intended.
+
+10. Open Items
+==============
+
+The items below are open. Each is listed with its figure in
+``signoff/pending`` or in the project's README, and the views above will be
+written again once they are closed.
+
+==================================== ========================================================
+Item                                 Effect on integration
+==================================== ========================================================
+Top timing (top-route-2): setup      The hand-off views of revision A come from a layout that
+-164.3 ps at SS, hold -85.2 ps at    misses timing. The spine is being pipelined to close it,
+FF, flat timing -444.4 ps across     with no change at the ports
+the partition pins
+Partition hold -5.5 ps at FF on      None at the ports. The repair stage on the routed layout
+three scan paths, eight scan enable  has not finished
+pins at 328.3 ps of slew against
+320 ps
+Top clock slew 156 ps on one flop,   Fixed in the place stage, not yet routed again
+ten ``hrdata`` bits on one distant
+tie, 71 unbuffered ports
+Gate-level simulation of the top     The partitions' assertion fires before the registered
+from the all-ones start              reset reaches them. Function at the ports is unaffected
+No recorded full sign-off of the     The top's IR drop and power above are from an unrecorded
+top                                  run
+Revision B on the routed databases,  Revision B views cannot be written yet
+its equivalence and the layer
+comparison
+Top timing view: clock tree path     The earliest ``clk`` latency reads above the latest at SS
+                                     and TT. ``write_timing_model`` appears to take a
+                                     partition's pin arrival without its own tree. Take the
+                                     block's latency from section 3 until this is resolved
+Shift timing of the top's scan       The top's view has no scan arcs, and shift is timed from
+ports                                ``lre_top_shift.sdc`` alone
+Top placement regions and the        Internal only. No effect at the ports
+partition's gated clock branches
+==================================== ========================================================

@@ -99,12 +99,15 @@ offered, once the addressed partition is found to have one. ``ENABLE`` is applie
 boundaries only, so a token whose header was accepted always completes.
 
 Tokens are expected in token-major order, every head of a layer before any
-head's next token. In that order the engine sustains one token per head and
-slot every 1,024 ``clk`` cycles. A head-major burst is accepted, and its
+head's next token. In that order the engine sustains one token per head, of
+either slot, every 1,024 ``clk`` cycles, so with both layers in use each
+slot of a head advances every 2,048 cycles. A head-major burst is accepted, and its
 outputs are correct, but a third token for a head whose two buffers are
 full holds ``tok_ready`` low for every head until that head frees a buffer,
-which takes up to one token time (1,024 cycles) after its current token
-started.
+which takes one token time (1,024 cycles) after its current token
+started, plus about ten cycles for the buffer's credit to reach the top.
+While ``out_ready`` holds that head's finished result, the wait lasts as
+long as the stall.
 
 4. Output Stream
 ================
@@ -117,7 +120,10 @@ in bits [16n+15:16n], n = 0 to 7, as signed 16-bit values.
 The outputs of one head slot leave in token order. The outputs of
 different heads are interleaved by the collector's grant, which is
 round-robin over the partitions with a waiting output. The nine beats of
-one output are never interleaved with another output.
+one output are never interleaved with another output. A partition with an
+output and a store burst waiting sends the output first, but an output that
+becomes ready after a store burst has been granted to its partition, up to
+seven cycles before that burst leaves, follows the burst.
 
 A stall of ``out_ready`` never loses or reorders a result. Each partition
 holds one finished result, and a token that would overwrite it waits before
@@ -143,7 +149,9 @@ A save is started by writing ``CMD`` with OP = 0. The engine sends the
 slot's image on ``state_store_*`` as 512 beats and then ends the command.
 A load is started by writing ``CMD`` with OP = 1. ``state_load_ready``
 rises once the slot can be written, and falls after the 512th beat has been
-accepted. The command ends when all 512 beats have been accepted and
+accepted. Token beats take the receive bus first, so ``state_load_ready``
+also falls for a few cycles at a time while a token is being sent, and the
+load then moves at the rate the bus leaves it. The command ends when all 512 beats have been accepted and
 written. ``state_load_ready`` is low whenever no load is in progress.
 
 Store beats leave the partition in bursts of eight, and a waiting output
@@ -228,15 +236,21 @@ Write to ``CMD`` while ``CORE_READY`` = 0 The command logic is on ``clk`` and in
 7.1 Core reset
 --------------
 
-``rst_n`` is synchronized to ``clk`` by two flip-flops, so the core enters
-reset two to three cycles after ``rst_n`` falls and leaves it three to four
-cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least two
-``clk`` cycles while ``clk`` runs. While the core is in reset and until the
+``rst_n`` is synchronized to ``clk`` by two flip-flops and then stretched,
+so the core enters reset two to three cycles after ``rst_n`` falls and
+leaves it nine to ten cycles after ``rst_n`` rises. A cycle here is counted
+in rising ``clk`` edges: the core's registers are first reset at the third or
+fourth edge after ``rst_n`` falls and first run at the tenth or eleventh edge
+after it rises. ``rst_n`` must stay low for at least two ``clk`` cycles while
+``clk`` runs. While the core is in reset and until the
 refresh of section 7.3 is complete, ``tok_ready``, ``state_load_ready``,
 ``out_valid`` and ``state_store_valid`` are low. A core reset discards
 every buffered token, every result not yet sent, and the command in
 progress, which ends ``BUSY``. A beat accepted before the core entered
-reset is lost. The slot contents in the SRAMs are not reset: a slot whose
+reset is lost. An output or store burst that has started on ``out_*`` or
+``state_store_*`` is cut off: ``out_valid`` and ``state_store_valid`` fall
+without a transfer, and the rest of that output or image is not sent. The
+receiver must drop a partial output and a partial image after a core reset. The slot contents in the SRAMs are not reset: a slot whose
 update or load was cut short holds a mix of old and new values, and must be
 loaded again or restarted with START. The registers on ``hclk`` keep their
 values. ``STATUS.CORE_READY`` is 0 from the start of the core reset until
@@ -309,12 +323,12 @@ granted burst, so the top merges the transmit buses with OR gates.
 Port                   Dir   Width   Description
 ====================== ===== ======= ================================================
 ``clk``                in    1       Core clock
-``rst_n``              in    1       Synchronous reset, active low, registered in the top
+``rst_n``              in    1       Synchronous reset, active low, through the spine stages
 ``rx_valid``           in    1       ``rx_data`` holds a beat for this partition
 ``rx_load``            in    1       The beat is state load data (shared by all partitions)
 ``rx_data``            in    128     Receive bus (shared by all partitions)
 ``rx_credit``          out   1       One-cycle pulse: a token buffer has been freed
-``rx_load_ready``      out   1       The pending load may send its beats
+``rx_load_ready``      out   1       One-cycle pulse: the pending load may send its image
 ``tx_req``             out   2       [0] an output is waiting, [1] a store burst is waiting
 ``tx_grant``           in    2       One-cycle pulse: send one burst of that kind
 ``tx_valid``           out   1       ``tx_data`` holds a beat of the granted burst
@@ -330,9 +344,11 @@ so the receive bus has no ready signal. A token header needs one token
 credit. Each partition starts with two credits after reset, and returns one
 on ``rx_credit`` when a token buffer is freed. A command beat (a header
 with OP = LOAD or SAVE) needs no credit, because the top sends one command
-at a time. Load data beats (``rx_load`` = 1) are sent only while
-``rx_load_ready`` is high, and ``rx_load_ready`` stays high until the 512th
-beat has arrived. Load data beats may come between the beats of a
+at a time. A partition pulses ``rx_load_ready`` for one cycle when a
+pending load starts on its idle slot. The pulse admits the whole image, so
+the top may then send the 512 load data beats (``rx_load`` = 1) at any rate,
+because the partition writes each beat in the cycle it arrives. The top sends
+no load beat before the pulse and no more than 512 after it. Load data beats may come between the beats of a
 token, but no other header may come between a token header and its 20th
 beat. A header with OP = 3 is ignored.
 

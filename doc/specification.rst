@@ -18,10 +18,14 @@ The sizing parameter ``LANES`` is set once in ``lre_pkg`` and is never
 overridden. It is 4, and 2 is the accepted alternative. Two lanes would
 bring the partition nearer its estimate of 25,000 cells, but a token would
 then take 2,048 cycles, twice the throughput limit, so the design uses 4.
-At 4 lanes the partition has 32,401 cells at synthesis (run head-place-1). A token takes
-4,096/``LANES`` core cycles, so with 4 lanes every head of a layer advances one
-token every 1,024 cycles when tokens arrive in token-major order. The
-testbench's workload run measures this rate.
+The planned size of the partition at 4 lanes is therefore about 32,400
+cells at synthesis (32,415 in run head-route-3) and about 35,000 placed, not
+the 25,000 of the first estimate. Routed, it reaches about 47,000, because
+each of the 8,600 scan paths takes a hold cell. This stays under the ceiling
+of 50,000 cells. A token takes 4,096/``LANES`` core cycles, so with 4 lanes
+the eight heads of one layer each advance one token every 1,024 cycles when
+tokens arrive in token-major order. With both layers in use, each slot
+advances every 2,048 cycles. The testbench's workload run measures this rate.
 
 The ports, beat formats, registers, resets and the outcome where requests meet
 are given in LRE State Engine: Interface Specification. Figures marked as
@@ -103,8 +107,8 @@ bank is enabled in a cycle. The address within a macro is
 (w mod 512) >> 1 = 8·(i mod 32) + (c >> 1).
 
 A state beat m (Interface Specification, section 5.1) is words 2m and 2m+1,
-one in each bank, so a save or load moves one beat a cycle and a slot in 512
-cycles. The ``fakeram`` models are abstract, with one typical Liberty view
+one in each bank, so the memories move one beat a cycle and a slot in 512
+cycles. A save is slower at the top (section 5.3). The ``fakeram`` models are abstract, with one typical Liberty view
 (0.7 V, 25 C) and no layout, so every timing and power figure that involves the
 macros is an estimate.
 
@@ -232,8 +236,9 @@ about 25,000 cells (estimate).
 5.2 Top
 -------
 
-The top contains the units below, about 3,000 flops and 7,000 other cells
-(estimate), or about 12,000 cells with the clock tree and spares.
+The top contains the units below. The plan's estimate was about 3,000 flops
+and 7,000 other cells. With the two output skid buffers (about 2,200 flops)
+and the spine stages (1,932 flops) it has 5,911 flops at synthesis.
 
 ==================== =========================================================================
 Unit                 Content
@@ -243,7 +248,9 @@ Distributor          Header decode, shift insertion, token credits, ``rx`` bus w
 Collector            Round-robin grant of whole bursts, skid buffer for each destination
 Context controller   One save or load at a time, ``state_load_*`` and ``state_store_*`` beats
 Register block       AHB-Lite slave on ``hclk``, crossings to and from ``clk``
-Spine                ``rst_n`` synchronizer and register, spine registers, OR merge of ``tx``
+Reset                ``rst_n`` synchronizer, minimum reset length, reset order of the levels
+Spine stages         Two register stages each way between the top column and every partition,
+                     OR merge of ``tx`` at each stage
 ==================== =========================================================================
 
 The distributor sends a beat only when the partition has credit, so the
@@ -252,6 +259,76 @@ output, or eight store beats) only when its skid buffer for that destination
 can take the whole burst, so a stall on ``state_store_ready`` never holds
 ``out_*`` and the reverse. A partition with both kinds waiting sends the output
 first.
+
+5.3 Spine stages
+----------------
+
+Every signal between the top column and a partition passes two register
+stages in the spine channel, in each direction. A branch stage serves one arm
+and a partition stage serves the partitions above and below one spine
+position, as given below with the median x of its registers in run
+top-place-3. Every partition sits behind exactly two stages each way, so the
+cycle counts between the top column and each partition are equal, and bursts
+reach the collector in the order in which they were granted.
+
+======================= ============ ============================ ==============
+Instance                Level        Serves                       Placed x (µm)
+======================= ============ ============================ ==============
+``u_spine_left``        Branch       ``u_head0-2``, ``u_head5-7`` 400
+``u_spine_right``       Branch       ``u_head3``, ``u_head4``     452
+``u_spine_head05``      Partition    ``u_head0``, ``u_head5``     120
+``u_spine_head16``      Partition    ``u_head1``, ``u_head6``     196
+``u_spine_head27``      Partition    ``u_head2``, ``u_head7``     313
+``u_spine_head3``       Partition    ``u_head3``                  519
+``u_spine_head4``       Partition    ``u_head4``                  610
+======================= ============ ============================ ==============
+
+The stages are placed freely along the spine. Held to boxes 38 µm wide at
+evenly spaced points (a branch stage at x = 232 and 481, each partition
+stage over its partitions), global routing overflowed by 16,298 around the
+left branch, whose buses to the column and to ``u_spine_head27`` ran side by
+side over the pins of ``u_head2`` and ``u_head7``. Placed freely, the left
+branch settles by the column and each partition stage spreads between it
+and its partitions' pins, so a single-cycle segment reaches about 350 µm
+for the farthest registers of ``u_spine_head05``, against the 200 µm aimed
+at. The two stages still leave each segment with several hundred ps of
+setup margin at SS (section 9.1).
+
+Toward the partitions a stage registers ``rx_valid`` of the partitions it
+serves, ``rx_load``, ``rx_data`` and ``tx_grant``. The ``rx_data`` register is
+clock-gated by the valids that it carries. Toward the top column a stage
+registers ``rx_credit``, ``rx_load_ready`` and ``tx_req`` of each partition,
+and the OR of the transmit buses (``tx_valid``, ``tx_last``, ``tx_data``) of
+the partitions or stages below it. The bus of ``u_spine_head05`` joins that of
+``u_spine_head16`` by an OR after the latter's registers, and that of
+``u_spine_head4`` joins ``u_spine_head3``'s in the same way, so one transmit
+bus runs along every part of the spine and each partition still passes two
+stages. With two buses side by side, the spine next to ``u_spine_head16``
+would carry about 418 wires against 433 tracks. The transmit registers are not gated,
+because a partition drives zero outside its burst and a held beat would be
+merged into the next one. A stage register holds no beat of its own, so each
+partition's token credit count stays at its two token buffers, and the
+collector grants one burst at a time and waits for its last beat, so the added
+cycles need no count of their own.
+
+A value in a top column register in cycle t is in the partition's port
+register in cycle t+3, and a value in a partition's port register reaches the
+top column register in the same way. The first beat of a burst is therefore in
+the collector's register eight cycles after its ``tx_grant`` register, and the
+request of that kind is low there from the seventh cycle. After the last beat
+the collector waits two cycles before the next grant, so an output burst holds
+the grant for 20 cycles and a store burst for 19. The outputs of eight heads
+take 160 cycles of every 1,024, and a save moves at most eight beats every 19
+cycles, so a slot takes at least 1,216 cycles to save, against 512 for a load.
+
+A load starts with a one-cycle permit on ``rx_load_ready`` (Interface
+Specification, section 9). The top sets its own permit on the pulse of the
+command's partition and keeps it until the image's 512th beat is on the
+receive bus, which comes before the next command can start. A core reset also
+clears it. Scan wiring and ``scan_en`` are not staged, because shift is timed
+at 5 ns and ``scan_en`` is constant in ``func``. The receive bus carries about
+168 beats in 1,024 cycles at the workload, so the three cycles of latency cost
+no throughput.
 
 6. Command Ordering
 ===================
@@ -291,17 +368,39 @@ has four scan chains and the top one chain for each clock domain, 34 in all
 after placement.
 
 The top's clock tree drives the partitions' ``clk`` pins and its own registers.
-The top registers on spine paths are clocked at the partitions' internal clock
-latency, taken from each partition's timing view, because a spine path closes
-in one cycle only with balanced clocks. Flat timing across both levels checks
-this.
+Each spine stage is clocked from the trunk branch of the partitions that it
+serves, near the partitions' internal clock latency taken from their timing
+views. The short stage segments leave margin for the remaining skew at both
+corners. Flat timing across both levels checks this in both modes.
 
 7.2 Resets
 ----------
 
 Every flip-flop has a synchronous reset, because the kit's scan flip-flops have
-no asynchronous reset. ``rst_n`` is synchronized by ``lre_sync`` and reaches the
-partitions through a register. ``hresetn`` is deasserted on an ``hclk`` edge by
+no asynchronous reset. ``rst_n`` is synchronized by ``lre_sync`` and stretched
+to at least four cycles, three more than the synchronized reset. The stretched
+reset travels to the partitions through the two spine stages, one register at
+each, and resets each stage's valid, credit, permit, request and grant
+registers on its way. The top column enters reset with the stretched reset and
+leaves it four cycles after it. The order is given below, counted from the
+first cycle in which the synchronized reset is low (cycle 0) and from the
+first cycle in which the stretched reset is high again (cycle r, at least 4).
+
+==================== ===================== ==========================
+Logic                Registers reset from  Registers free from
+==================== ===================== ==========================
+Top column           1                     r+5
+Branch stages        2                     r+2
+Partition stages     3                     r+3
+Partitions           3                     r+3
+==================== ===================== ==========================
+
+A credit, beat or request that a partition sent before its reset is dropped
+by a stage in reset or by the top column, which stays in reset long after the
+last of them could arrive (cycle 5). A beat or grant that the top sent before
+its reset is dropped by a stage or by the partition's own reset.
+The top's first beat after the reset reaches a partition in cycle r+8, after
+every partition has left reset. ``hresetn`` is deasserted on an ``hclk`` edge by
 the AHB-Lite master, so it is the ``hclk`` domain's synchronous reset directly
 and is timed as an input. The effect of each reset alone is given below, and
 the port-level detail is in the Interface Specification, section 7.
@@ -421,6 +520,18 @@ AHB-Lite               Outer left, next to the bottom margin        88
 Clock, reset, scan     Bottom                                       71
 ====================== ============================================ =======
 
+The units of the column are placed in three boxes: the register block at
+the lower end, the crossing above it, and the distributor, collector and
+context controller at the upper end. A first global placement runs without
+the boxes, because this placer counts the notch and every blockage against
+each region and diverged (GPL-0304) with them. Each unit's cells are then
+moved into their box by rank: a cell keeps its order along x and along y
+from the first placement, spread evenly over the box, and detailed
+placement legalizes them. The first placement already gathers each unit,
+so the move keeps its internal order, and the picture of run top-place-3 in
+``runs/`` shows the units in their boxes. The spine stages are not boxed
+(section 5.3).
+
 The top routes signals on M1 to M7 in its channels, margins and column, and
 only on M7 over the partitions. M7 is vertical, so every horizontal top wire
 uses the spine or a margin. M8 and M9 carry power only.
@@ -444,11 +555,14 @@ AHB-Lite             func         1.1 ns
 Every port           shift        2.0 ns
 ==================== ============ ============
 
-A spine path is one cycle from a partition's port register to a top register.
-The farthest partition pins (``u_head0`` and ``u_head5``, about 22 µm from the
-left edge) are 337 µm from the top column along the spine, plus up to 12 µm
-across it, so a spine path is at most 350 µm. The partition port budgets follow
-from this and are kept in the partition's own configuration.
+A spine path is one cycle between two spine stages, or between a stage and a
+partition's port register or the top column. With the stages placed freely
+(section 5.3) the longest segment is about 350 µm. A segment of that length
+takes about 250 ps of wire and repeaters at SS, so the stages leave several
+hundred ps for clock skew between the branches. The first routed top without
+stages read -164.3 ps at SS in sign-off, with single nets of about 700 µm to
+eight partitions. The partition port budgets follow from the stage
+positions and are kept in the partition's own configuration.
 
 9.2 Power and IR drop
 ---------------------
@@ -465,7 +579,8 @@ a partition and 44.8 mW for the engine (estimate). With ``LANES`` = 2 it is
 --------------------
 
 SLVT cells are at most 35% of the cells at each level. Spares take 2 to 3% of
-each level's cell area, about 92 to 138 µm² in a partition (estimate). A spare
+each level's cell area, about 120 to 180 µm² in a partition at its placed
+cell area of about 5,900 µm². A spare
 cluster holds an inverter, NAND2, NOR2, XOR2, MUX2 and a scan flop, and one lies
 within 15 µm of every update lane, every output lane, the collector and the
 register block. Spare flops sit on existing clock leaves and scan chains. The

@@ -110,15 +110,28 @@
    output logic                             state_store_valid,
    input  logic                             state_store_ready,
    output logic [BEAT_BITS-1:0]             state_store_data
-@@ -117,7 +118,7 @@
-     assign store_requests[h] = request[h][TX_STORE];
+@@ -96,6 +97,7 @@
+   logic                   burst_open;
+   logic [1:0]             settle;
+   logic                   grant_idle;
++  logic                   out_waiting;
+   logic                   grant_out;
+   logic                   grant_store;
+ 
+@@ -121,10 +123,11 @@
+     end
    end
  
--  assign out_start     = out_pointer;
-+  assign out_start     = ordered_grant ? 3'd0 : out_pointer;
-   assign out_rotated   = HEADS'({out_requests, out_requests} >> out_start);
-   assign store_rotated = HEADS'({store_requests, store_requests} >> store_pointer);
+-  assign out_pick    = out_start + out_offset;
++  assign out_pick    = out_start + (ordered_grant ? 3'd0 : out_offset);
+   assign store_pick  = store_pointer + store_offset;
+   assign grant_idle  = !burst_open && (settle == 2'd0);
+-  assign grant_out   = grant_idle && (|out_requests) && out_room;
++  assign out_waiting = ordered_grant ? out_rotated[0] : (|out_requests);
++  assign grant_out   = grant_idle && out_waiting && out_room;
+   assign grant_store = grant_idle && !grant_out && (|store_requests) && store_room;
  
+   // ==========================================================================
 --- a/rtl/lre_top.sv
 +++ b/rtl/lre_top.sv
 @@ -62,6 +62,7 @@
@@ -161,7 +174,7 @@
      .shift_copy        (shift_copy),
      .command_start     (command_start),
      .command_copy      (command_copy),
-@@ -219,6 +224,7 @@
+@@ -222,6 +227,7 @@
      .out_ready         (out_ready),
      .out_data          (out_data),
      .copies_valid      (copies_valid),
@@ -171,35 +184,36 @@
      .state_store_data  (state_store_data)
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -116,8 +116,10 @@
+@@ -119,7 +119,12 @@
  
  The outputs of one head slot leave in token order. The outputs of
  different heads are interleaved by the collector's grant, which is
 -round-robin over the partitions with a waiting output. The nine beats of
--one output are never interleaved with another output.
 +round-robin over the partitions with a waiting output. With
-+``CTRL.ORDERED`` set, the grant goes instead to the lowest-numbered
-+partition with a waiting output. The nine beats of one output are never
-+interleaved with another output.
- 
- A stall of ``out_ready`` never loses or reorders a result. Each partition
- holds one finished result, and a token that would overwrite it waits before
-@@ -182,7 +184,7 @@
++``CTRL.ORDERED`` set, the grant instead waits for the partition after the
++last one granted, in ascending order and from ``u_head0`` again after
++``u_head7``, so the outputs of every token leave in head order. This needs
++one token for every head in each step of a layer, because a head that gets
++no token holds back the outputs of the heads after it. The nine beats of
+ one output are never interleaved with another output. A partition with an
+ output and a store burst waiting sends the output first, but an output that
+ becomes ready after a store burst has been granted to its partition, up to
+@@ -190,7 +195,7 @@
  Register  Bits    Field          Description
  ========= ======= ============== ==========================================================
  CTRL      [0]     ENABLE         1: token headers may be accepted
 -CTRL      [1]     reserved       Kept for a collector grant mode; reads zero
-+CTRL      [1]     ORDERED        1: outputs granted in ascending head order, 0: round-robin
++CTRL      [1]     ORDERED        1: outputs granted in strict ascending head order, 0: round-robin
  STATUS    [0]     BUSY           A save or load is pending or running
  STATUS    [1]     CORE_READY     Core out of reset and its register copies refreshed
  CMD       [2:0]   HEAD           Head of the slot to save or load
-@@ -293,7 +295,8 @@
+@@ -307,7 +312,8 @@
  ``out_ready`` held low                           Each partition stops before the last row of its next token;
                                                   no result is lost; the store stream keeps moving
  ``state_store_ready`` held low                   The save waits; outputs keep moving
 -Two partitions with results waiting              Round-robin over partitions, one whole output at a time
-+Two partitions with results waiting              Round-robin over partitions, or the lowest head first with
-+                                                 ``CTRL.ORDERED`` set, one whole output at a time
++Two partitions with results waiting              Round-robin over partitions, or strict ascending head order
++                                                 with ``CTRL.ORDERED`` set, one whole output at a time
  Output and store burst waiting in one partition  The output is sent first
  ================================================ ============================================================
  

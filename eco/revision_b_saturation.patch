@@ -4,7 +4,7 @@
 
 --- a/rtl/lre_head_update_lane.sv
 +++ b/rtl/lre_head_update_lane.sv
-@@ -113,7 +113,7 @@
+@@ -123,7 +123,7 @@
      if (clamp_high) begin
        write_element <= SAT_MAX;
      end else if (clamp_low) begin

@@ -301,8 +301,18 @@ module lre_head_sequencer
   // Assertions
   // ==========================================================================
 
+  // Simulation starts with every register at an unknown or all-ones value,
+  // so the checks wait until a reset has been applied.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_valid && write_valid && read_slot == write_slot
                 && read_word[BANK_BITS-1:0] == write_word[BANK_BITS-1:0]));
       assert (!(command_running && ((read_valid && read_slot == command_slot)

@@ -43,14 +43,21 @@ module lre_head_state_mux
   end
 
   // ==========================================================================
-  // Load ready
+  // Load permit
   // ==========================================================================
+
+  // One pulse when the load starts on the idle slot. It admits the whole
+  // image, because every beat of an active load is written in the cycle it
+  // arrives, and a level would reach the top late through the spine stages.
+  logic load_was_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_load_ready <= 1'b0;
+      load_was_active <= 1'b0;
+      rx_load_ready   <= 1'b0;
     end else begin
-      rx_load_ready <= load_active && !command_done;
+      load_was_active <= load_active;
+      rx_load_ready   <= load_active && !load_was_active;
     end
   end
 

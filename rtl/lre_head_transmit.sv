@@ -179,8 +179,18 @@ module lre_head_transmit
   // Assertions
   // ==========================================================================
 
+  // Simulation starts with every register at an unknown or all-ones value,
+  // so the checks wait until a reset has been applied.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(grant[TX_OUT] && grant[TX_STORE]));
       assert (!grant[TX_OUT] || (result_ready && !busy));
       assert (!grant[TX_STORE] || (store_waiting && !busy));

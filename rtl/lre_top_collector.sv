@@ -11,9 +11,9 @@ module lre_top_collector
 
   input  logic [HEADS-1:0][1:0]            tx_req,
   output logic [HEADS-1:0][1:0]            tx_grant,
-  input  logic [HEADS-1:0]                 tx_valid,
-  input  logic [HEADS-1:0]                 tx_last,
-  input  logic [HEADS-1:0][BEAT_BITS-1:0]  tx_data,
+  input  logic [1:0]                       tx_valid,
+  input  logic [1:0]                       tx_last,
+  input  logic [1:0][BEAT_BITS-1:0]        tx_data,
 
   output logic                             out_valid,
   input  logic                             out_ready,
@@ -28,8 +28,7 @@ module lre_top_collector
   localparam int BEAT_FIELDS  = BEAT_BITS + 2;
 
   // The store buffer holds four beats more than a burst, so the next store
-  // burst is granted while those four still wait for the DMA. At half the
-  // DMA rate they cover the grant latency, and the save runs at DMA speed.
+  // burst is granted while those four still wait for the DMA.
   localparam int STORE_DEPTH  = STORE_BURST + 4;
 
   // Cycles after a burst's last beat before the next grant, so that every
@@ -40,32 +39,19 @@ module lre_top_collector
   // Transmit merge
   // ==========================================================================
 
-  // A partition drives zero outside its burst. The stages follow the spine,
-  // from u_head0 and u_head5 at the left end and from u_head4 at the right
-  // end, to the top column between u_head2 and u_head3.
-  logic [HEADS-1:0][BEAT_FIELDS-1:0] head_beat;
-  logic [BEAT_FIELDS-1:0]            left_stage0;
-  logic [BEAT_FIELDS-1:0]            left_stage1;
-  logic [BEAT_FIELDS-1:0]            left_stage2;
-  logic [BEAT_FIELDS-1:0]            right_stage0;
-  logic [BEAT_FIELDS-1:0]            right_stage1;
-  logic [BEAT_FIELDS-1:0]            merged;
+  // One bus from each branch stage, already ORed over its partitions. Both
+  // are zero outside the granted burst.
+  logic [BEAT_FIELDS-1:0] merged;
 
-  for (genvar h = 0; h < HEADS; h++) begin : g_head_beat
-    assign head_beat[h] = {tx_valid[h], tx_last[h], tx_data[h]};
-  end
-
-  assign left_stage0  = head_beat[0] | head_beat[5];
-  assign left_stage1  = left_stage0 | head_beat[1] | head_beat[6];
-  assign left_stage2  = left_stage1 | head_beat[2] | head_beat[7];
-  assign right_stage0 = head_beat[4];
-  assign right_stage1 = right_stage0 | head_beat[3];
-  assign merged       = left_stage2 | right_stage1;
+  assign merged = {tx_valid[0], tx_last[0], tx_data[0]} | {tx_valid[1], tx_last[1], tx_data[1]};
 
   // ==========================================================================
-  // Spine registers
+  // Column registers
   // ==========================================================================
 
+  // Requests and beats pass the same two stages, so a burst's requests and
+  // beats keep the relative timing that the grant and settle logic expects.
+  // Only the grant-to-beat distance grows, which the open burst covers.
   logic                  beat_valid;
   logic                  beat_last;
   logic [BEAT_BITS-1:0]  beat_data;
@@ -92,7 +78,8 @@ module lre_top_collector
   // ==========================================================================
 
   // Each kind has its own round-robin pointer, the partition after the last
-  // one granted. Forcing out_start to zero gives ascending head order.
+  // one granted. An output grant that waits for the pointer's own partition
+  // gives ascending head order.
   logic [HEADS-1:0]       out_requests;
   logic [HEADS-1:0]       store_requests;
   logic [2:0]             out_pointer;

@@ -20,10 +20,10 @@ module lre_top_context
   input  logic       command_sent,
 
   input  logic       copies_valid,
-  output logic       load_open,
   output logic       load_allow,
+  output logic       load_permit,
   input  logic       load_sent,
-  input  logic       load_head_ready,
+  input  logic       load_start,
   input  logic       state_load_valid,
   input  logic       state_load_ready,
 
@@ -78,7 +78,7 @@ module lre_top_context
   assign port_at_last   = load_beat ? (port_count == BEFORE_LAST) : (port_count == LAST_BEAT);
   assign port_at_all    = load_beat ? (port_count == LAST_BEAT) : (port_count == ALL_BEATS);
   assign port_full_next = port_at_all || (port_beat && port_at_last);
-  assign load_allow     = load_open && load_head_ready && copies_valid && !port_full_next;
+  assign load_allow     = load_permit && copies_valid && !port_full_next;
   assign done_beat      = command_load ? load_sent : store_beat;
   assign finish         = command_active && done_beat && (done_count == LAST_BEAT);
 
@@ -103,6 +103,8 @@ module lre_top_context
   // Command state
   // ==========================================================================
 
+  logic load_open;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_active  <= 1'b0;
@@ -121,6 +123,23 @@ module lre_top_context
         command_pending <= 1'b0;
         load_open       <= command_load;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Load permit
+  // ==========================================================================
+
+  // The partition pulses rx_load_ready once, when the load starts on its
+  // idle slot, and the pulse admits the whole image. The permit ends with
+  // the image's last beat on the bus, before the next command can start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_permit <= 1'b0;
+    end else if (finish) begin
+      load_permit <= 1'b0;
+    end else if (load_open && load_start) begin
+      load_permit <= 1'b1;
     end
   end
 

@@ -26,10 +26,10 @@ module lre_top_distributor
   input  logic [2:0]            command_head,
   input  logic                  command_slot,
   output logic                  command_sent,
-  input  logic                  load_open,
   input  logic                  load_allow,
+  input  logic                  load_permit,
   output logic                  load_sent,
-  output logic                  load_head_ready,
+  output logic                  load_start,
 
   output logic [HEADS-1:0]      rx_valid,
   output logic                  rx_load,
@@ -41,7 +41,7 @@ module lre_top_distributor
   localparam logic [4:0] BODY_BEATS = 5'(TOKEN_BEATS - 1);
 
   // ==========================================================================
-  // Spine registers from the partitions
+  // Column registers from the spine
   // ==========================================================================
 
   logic [HEADS-1:0] credit_return;
@@ -57,7 +57,7 @@ module lre_top_distributor
     end
   end
 
-  assign load_head_ready = load_ready[command_head];
+  assign load_start = load_ready[command_head];
 
   // ==========================================================================
   // Token input register
@@ -217,7 +217,7 @@ module lre_top_distributor
 
   assign command_sent    = command_pending && !token_valid && port_idle && !tok_ready;
   assign token_open_here = !port_idle && (bus_head == command_head);
-  assign load_sent       = load_valid && load_open && load_head_ready && !token_valid && !token_open_here;
+  assign load_sent       = load_valid && load_permit && !token_valid && !token_open_here;
   assign bus_send        = token_valid || command_sent || load_sent;
 
   always_comb begin

@@ -50,9 +50,20 @@ proc microns {value} {
 # Partition starting utilization is 53%. Placement adds repair buffers, so
 # the placed figure may rise a little above it. The top has no locked bound.
 set limits [dict create \
-  lre_head {utilization {51.0 56.0} top_layer M6 pin_edge top halo_um 1.0 chains 4} \
-  lre_top  {utilization {}          top_layer M7 pin_edge any halo_um 0.0 chains 2}]
+  lre_head {utilization {51.0 56.0} top_layer M6 pin_edge top halo_um 1.0 chains 4 box {119.232 184.14}} \
+  lre_top  {utilization {}          top_layer M7 pin_edge any halo_um 0.0 chains 2 box {716.148 395.28}}]
 set limit [dict get $limits $level]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The outline was fixed at RTL freeze, to the nanometre.
+lassign [dict get $limit box] frozen_width frozen_height
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+result frozen_outline [expr {abs($die_width - $frozen_width) < 0.0005 && abs($die_height - $frozen_height) < 0.0005}] \
+  [format "box %.3f x %.3f um (frozen %.3f x %.3f um)" $die_width $die_height $frozen_width $frozen_height]
 
 # ============================================================================
 # Utilization

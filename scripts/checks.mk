@@ -114,3 +114,145 @@ flat-timing-bad:
 	$(call expect_failure,$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_SDC=$(CHECKS_DIR)/flat_timing_bad/lre_top_func.sdc FLAT_REPORTS=$(CHECKS_DIR)/flat_timing_bad \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_bad/flat_timing.log 2>&1)
+
+# ---------------------------------------------------------------- floorplan, outline
+# The copy of the placed partition has its die 0.432 um wider than the
+# frozen outline. The check must name the outline among its misses.
+.PHONY: floorplan-check-outline-bad
+
+floorplan-check-outline-bad: head-place
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' \
+	  'read_db $(HEAD_DIR)/placed.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set die [$$block getDieArea]' \
+	  'set wider [odb::Rect]' \
+	  '$$wider init [$$die xMin] [$$die yMin] [expr {[$$die xMax] + 432}] [$$die yMax]' \
+	  '$$block setDieArea $$wider' \
+	  'write_db $(CHECKS_DIR)/lre_head_wider.odb' > $(CHECKS_DIR)/widen_outline.tcl
+	@$(CHECK_OPENROAD) $(CHECKS_DIR)/widen_outline.tcl > $(CHECKS_DIR)/widen_outline.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/widen_outline.log; exit 1; }
+	$(call expect_failure,CHECK_LEVEL=lre_head CHECK_DB=$(CHECKS_DIR)/lre_head_wider.odb CHECK_FLOW=flow/lre_head \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_outline_bad.log 2>&1)
+	@grep '^MISS' $(CHECKS_DIR)/floorplan_outline_bad.log
+	@grep -q '^MISS  frozen_outline  *box 119.664 x 184.140' $(CHECKS_DIR)/floorplan_outline_bad.log \
+	  || { echo "$@: the moved outline was not reported"; exit 1; }
+
+# ---------------------------------------------------------------- layer comparison
+# Base against revision B GDS of both levels, or one pair given as
+# LAYER_BASE and LAYER_REVISION. The GDS files are not rebuilt here.
+COMPARE_LAYERS := $(PYTHON_EXE) scripts/compare_layers.py --threads $(THREADS)
+LAYER_PAIRS    := $(if $(LAYER_BASE),$(LAYER_BASE):$(LAYER_REVISION), \
+                    $(BUILD)/lre_head/final/lre_head.gds:$(BUILD)/lre_head/revb/lre_head.gds \
+                    $(BUILD)/lre_top/final/lre_top.gds:$(BUILD)/lre_top/revb/lre_top.gds)
+
+.PHONY: layer-compare layer-compare-bad
+
+layer-compare:
+	@worst=0; \
+	for pair in $(LAYER_PAIRS); do \
+	  $(COMPARE_LAYERS) $${pair%%:*} $${pair#*:}; status=$$?; \
+	  echo "layer-compare $${pair#*:}: status $$status"; \
+	  [ $$status -gt $$worst ] && worst=$$status; \
+	done; \
+	exit $$worst
+
+# The copy of the partition's base GDS has its lowest NAND2x1 moved right
+# by one placement site of the kit (0.054 um).
+LAYER_BAD_BASE ?= $(BUILD)/lre_head/final/lre_head.gds
+LAYER_BAD_DIR  := $(CHECKS_DIR)/layer_compare_bad
+
+layer-compare-bad:
+	@rm -rf $(LAYER_BAD_DIR)
+	@mkdir -p $(LAYER_BAD_DIR)
+	@printf '%s\n' \
+	  'import klayout.db as db' \
+	  'layout = db.Layout()' \
+	  'layout.read("$(LAYER_BAD_BASE)")' \
+	  'nands = [inst for inst in layout.top_cell().each_inst() if inst.cell.name.startswith("NAND2x1_")]' \
+	  'inst = min(nands, key=lambda inst: (inst.dcplx_trans.disp.y, inst.dcplx_trans.disp.x))' \
+	  'print("moved", inst.cell.name, "at", inst.dcplx_trans.disp, "by 0.054 um")' \
+	  'inst.transform(db.DTrans(0.054, 0.0))' \
+	  'layout.write("$(LAYER_BAD_DIR)/moved.gds")' > $(LAYER_BAD_DIR)/move_cell.py
+	@$(PYTHON_EXE) $(LAYER_BAD_DIR)/move_cell.py > $(LAYER_BAD_DIR)/move_cell.log 2>&1 \
+	  || { tail -n 20 $(LAYER_BAD_DIR)/move_cell.log; exit 1; }
+	@cat $(LAYER_BAD_DIR)/move_cell.log
+	$(call expect_failure,$(COMPARE_LAYERS) $(LAYER_BAD_BASE) $(LAYER_BAD_DIR)/moved.gds > $(LAYER_BAD_DIR)/compare.log 2>&1)
+	@grep '^FAIL' $(LAYER_BAD_DIR)/compare.log
+	@grep -qE '^FAIL  base layers differ: [0-9]+/[0-9]+ ' $(LAYER_BAD_DIR)/compare.log \
+	  || { echo "$@: no base layer was named"; exit 1; }
+
+# ---------------------------------------------------------------- spare map
+# The map reads the database after the chain stage or later. The list of
+# spares that revision B uses lies beside the revision B database.
+SPARE_HEAD_DB   ?= $(BUILD)/lre_head/final/lre_head.odb
+SPARE_TOP_DB    ?= $(BUILD)/lre_top/final/lre_top.odb
+SPARE_HEAD_USED ?= $(BUILD)/lre_head/revb/spares_used.txt
+SPARE_TOP_USED  ?= $(BUILD)/lre_top/revb/spares_used.txt
+SPARE_MAP_DIR   ?= runs
+spare_map = SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_USED=$(3) SPARE_OUT=$(4) \
+            $(CHECK_OPENROAD) scripts/spare_map.tcl
+
+.PHONY: spare-map spare-map-bad
+
+spare-map:
+	@mkdir -p $(SPARE_MAP_DIR)
+	@$(call spare_map,lre_head,$(SPARE_HEAD_DB),$(SPARE_HEAD_USED),$(SPARE_MAP_DIR)/spare_map_lre_head.rst); \
+	head=$$?; \
+	$(call spare_map,lre_top,$(SPARE_TOP_DB),$(SPARE_TOP_USED),$(SPARE_MAP_DIR)/spare_map_lre_top.rst); \
+	top=$$?; \
+	echo "spare-map: lre_head status $$head, lre_top status $$top"; \
+	exit $$(( head > top ? head : top ))
+
+# The copy of the partition's database loses every spare cluster within
+# 20 um of the centre of update lane 0, with the scan chain closed over each
+# deleted flop. The clusters lie about 8 um apart, so the loss of the nearest
+# one alone still leaves every cell of the lane within 15 um of a spare.
+SPARE_BAD_DIR := $(CHECKS_DIR)/spare_map_bad
+
+spare-map-bad:
+	@rm -rf $(SPARE_BAD_DIR)
+	@mkdir -p $(SPARE_BAD_DIR)
+	@printf '%s\n' \
+	  'read_db $(SPARE_HEAD_DB)' \
+	  'set block [ord::get_db_block]' \
+	  'set sum_x 0.0' \
+	  'set sum_y 0.0' \
+	  'set count 0' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {![regexp {^g_lane\\?\[0\\?\]\.u_update/} [$$inst getName]]} continue' \
+	  '  set box [$$inst getBBox]' \
+	  '  set sum_x [expr {$$sum_x + ([$$box xMin] + [$$box xMax]) / 2}]' \
+	  '  set sum_y [expr {$$sum_y + ([$$box yMin] + [$$box yMax]) / 2}]' \
+	  '  incr count' \
+	  '}' \
+	  'set radius [expr {20 * [$$block getDbUnitsPerMicron]}]' \
+	  'set clusters {}' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {![regexp {^(spare_\d+)_nand$$} [$$inst getName] -> cluster]} continue' \
+	  '  lassign [$$inst getLocation] x y' \
+	  '  if {hypot($$x - $$sum_x / $$count, $$y - $$sum_y / $$count) < $$radius} { lappend clusters $$cluster }' \
+	  '}' \
+	  'foreach cluster $$clusters {' \
+	  '  [$$block findNet $${cluster}_low] setDoNotTouch 0' \
+	  '  set flop [$$block findInst $${cluster}_flop]' \
+	  '  set chain [[$$flop findITerm SI] getNet]' \
+	  '  foreach iterm [[[$$flop findITerm QN] getNet] getITerms] {' \
+	  '    if {[$$iterm isInputSignal]} { $$iterm disconnect; $$iterm connect $$chain }' \
+	  '  }' \
+	  '  foreach kind {inverter nand nor xor mux flop tie} {' \
+	  '    set inst [$$block findInst $${cluster}_$$kind]' \
+	  '    $$inst setDoNotTouch 0' \
+	  '    odb::dbInst_destroy $$inst' \
+	  '  }' \
+	  '  odb::dbNet_destroy [$$block findNet $${cluster}_low]' \
+	  '}' \
+	  'puts "deleted [llength $$clusters] clusters: $$clusters"' \
+	  'write_db $(SPARE_BAD_DIR)/lre_head.odb' > $(SPARE_BAD_DIR)/delete_clusters.tcl
+	@$(CHECK_OPENROAD) $(SPARE_BAD_DIR)/delete_clusters.tcl > $(SPARE_BAD_DIR)/delete_clusters.log 2>&1 \
+	  || { tail -n 20 $(SPARE_BAD_DIR)/delete_clusters.log; exit 1; }
+	@grep '^deleted' $(SPARE_BAD_DIR)/delete_clusters.log
+	$(call expect_failure,$(call spare_map,lre_head,$(SPARE_BAD_DIR)/lre_head.odb,,$(SPARE_BAD_DIR)/spare_map_lre_head.rst) > $(SPARE_BAD_DIR)/spare_map.log 2>&1)
+	@grep '^MISS' $(SPARE_BAD_DIR)/spare_map.log
+	@grep -q '^MISS  g_lane\[0\]\.u_update has no ' $(SPARE_BAD_DIR)/spare_map.log \
+	  || { echo "$@: update lane 0 was not reported"; exit 1; }

@@ -47,6 +47,7 @@ check head_place  make head-place THREADS="$THREADS"
 check head_early  signoff run signoff/lre_head.toml --early build/lre_head/placed.odb --out build/signoff/ci_head_early -j "$THREADS"
 check floorplan   make floorplan-check
 check floorplan_bad make floorplan-check-bad
+check outline_bad make floorplan-check-outline-bad
 
 # ---------------------------------------------------------------- top constraints
 check top_synth   make top-synth THREADS="$THREADS"

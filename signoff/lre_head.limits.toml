@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline, fixed at RTL freeze: 119.232 x 184.14 um at the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 21954
+max = 21956

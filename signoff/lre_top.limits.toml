@@ -78,3 +78,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_token_cycles"
 max = 1024
+
+# Outline, fixed at RTL freeze: an L in a 716.148 x 395.28 um box (the figure counts the box)
+[[goal]]
+figure = "die_area_um2"
+min = 283078
+max = 283080

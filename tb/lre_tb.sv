@@ -22,8 +22,13 @@ module lre_tb;
   localparam int SETTLE_CYCLES  = 70;
   localparam int READY_CYCLES   = 70;
 
-  // One row of a token at four lanes
+  // One row and one token at four lanes
   localparam int ROW_CYCLES     = 16;
+  localparam int TOKEN_CYCLES   = ROWS * ROW_CYCLES;
+
+  // A token buffer holds v for every row, so it is freed no earlier than the
+  // start of the token's last rows; three rows are left for k·v computed ahead
+  localparam int FREE_CYCLES    = (ROWS - 4) * ROW_CYCLES;
 
   // Core reset reaches the ports 3 cycles after rst_n falls, plus one port register
   localparam int RESET_CYCLES   = 4;
@@ -220,6 +225,7 @@ module lre_tb;
   longint  output_cycle [HEADS][$];
   longint  output_end_cycle [HEADS][$];
   longint  accept_cycle [HEADS][$];
+  int      output_order [$];
 
   function automatic void apply_token(Token token);
     int     index;
@@ -341,10 +347,12 @@ module lre_tb;
         if (source_beat == 0) begin
           last_present_cycle = source_present_cycle;
           last_header_cycle  = cycle;
+          source_token.header_cycle = cycle;
           apply_token(source_token);
         end
         source_beat++;
         if (source_beat == TOKEN_BEATS) begin
+          source_token.last_beat_cycle = cycle;
           source_token = null;
           source_beat  = 0;
         end else if (source_beat == TOKEN_BEATS - 1 && source_token.late_cycles > 0) begin
@@ -366,7 +374,7 @@ module lre_tb;
           source_wait  = 0;
         end
         if (source_token != null && source_wait == 0) begin
-          if (source_beat == 0 && !tok_valid) source_present_cycle = cycle + 1;
+          if (source_beat == 0) source_present_cycle = cycle + 1;
           tok_valid <= 1'b1;
           tok_data  <= source_token.beat[source_beat];
         end else begin
@@ -407,6 +415,7 @@ module lre_tb;
     if (sink_data[0][127:4] != '0) report_error($sformatf("output header %h has reserved bits set", sink_data[0]));
     output_cycle[head].push_back(sink_header_cycle);
     output_end_cycle[head].push_back(cycle);
+    output_order.push_back(head);
 
     if (expected[index].size() == 0) begin
       report_error($sformatf("output for slot %0d.%0d with no token outstanding", head, slot));
@@ -436,6 +445,9 @@ module lre_tb;
 
     if (ports_judged && out_valid === 1'bx) report_error("out_valid is unknown");
     if (out_valid && out_ready) begin
+      // a burst cut by a core reset must not reach out_* afterwards
+      if (sink_beat == 0 && !outputs_pending())
+        report_error($sformatf("out_* beat %h with no output outstanding", out_data));
       if (sink_beat == 0) sink_header_cycle = cycle;
       sink_data[sink_beat] = out_data;
       sink_beat++;
@@ -519,6 +531,7 @@ module lre_tb;
   int           load_slot = 0;
   int           load_count = 0;
   int           loads_done = 0;
+  longint       load_first_cycle = 0;
   bit           load_abort = 1'b0;
   logic [127:0] load_image [IMAGE_BEATS];
 
@@ -533,6 +546,7 @@ module lre_tb;
       state_load_valid <= 1'b0;
     end else begin
       if (state_load_valid && state_load_ready) begin
+        if (load_count == 0) load_first_cycle = cycle;
         load_count++;
         if (load_count == IMAGE_BEATS) begin
           load_active = 1'b0;
@@ -730,6 +744,7 @@ module lre_tb;
   bit     watch_first_ready = 1'b0;
   bit     ports_judged = 1'b0;
   longint first_ready_cycle = -1;
+  bit     refresh_pending = 1'b0;
 
   always @(posedge clk) begin
     rst_low_cycles = rst_n ? 0 : rst_low_cycles + 1;
@@ -738,6 +753,14 @@ module lre_tb;
     // Nothing may move while the core is in reset
     if (rst_low_cycles > RESET_CYCLES && (tok_ready !== 1'b0 || out_valid !== 1'b0 || state_load_ready !== 1'b0 || state_store_valid !== 1'b0))
       report_error("a stream port is active while the core is in reset");
+
+    // After a reset shorter than the synchronizer's delay, the core's own
+    // reset and refresh still keep the ports idle until tok_ready rises
+    if (refresh_pending) begin
+      if (tok_ready === 1'b1) refresh_pending = 1'b0;
+      else if (out_valid !== 1'b0 || state_load_ready !== 1'b0 || state_store_valid !== 1'b0)
+        report_error("a stream port is active after a core reset, before tok_ready has risen");
+    end
 
     if (watch_first_ready && rst_n && tok_ready === 1'b1) begin
       watch_first_ready = 1'b0;
@@ -877,6 +900,117 @@ module lre_tb;
   function automatic int shift_value(int kv0, int out0, int kv1, int out1);
     return kv0 | out0 << 4 | kv1 << 8 | out1 << 12;
   endfunction
+
+  // a token that starts its slot again where the bench lost track of it
+  function automatic Token next_token(int head, int slot);
+    return workload_token(head, slot, !state_known[2 * head + slot]);
+  endfunction
+
+  // ------------------------------------------------------------ head-major wait
+  // Token n of a burst to an idle head needs the buffer of token n-2, which
+  // is freed late in that token (Interface Specification, section 3.2)
+  function automatic void check_buffer_wait(Token burst [$], string what);
+    longint earliest;
+    longint latest;
+    for (int n = 2; n < burst.size(); n++) begin
+      earliest = burst[0].last_beat_cycle + (n - 2) * TOKEN_CYCLES + FREE_CYCLES;
+      latest   = burst[0].header_cycle + (n - 1) * TOKEN_CYCLES + 64;
+      if (burst[n].header_cycle < 0)
+        report_error($sformatf("%s: token %0d of head %0d not accepted", what, n, burst[n].head));
+      else if (burst[n].header_cycle < earliest)
+        report_error($sformatf("%s: token %0d of head %0d accepted at clk %0d with both buffers full, not before clk %0d",
+                               what, n, burst[n].head, burst[n].header_cycle, earliest));
+      else if (burst[n].header_cycle > latest)
+        report_error($sformatf("%s: token %0d of head %0d waited until clk %0d, over one token time (clk %0d)",
+                               what, n, burst[n].head, burst[n].header_cycle, latest));
+    end
+  endfunction
+
+  // ------------------------------------------------------------ grant order
+  // One token for every head, the first for head `first`, with out_ready
+  // low until all eight outputs wait. The output of `first` fills the
+  // collector's output buffer, and the other seven then leave in grant order.
+  task automatic fill_outputs(int first, string what, output int base);
+    base = output_order.size();
+    sink_hold_low = 1'b1;
+    send(next_token(first, 0));
+    for (int h = 0; h < HEADS; h++)
+      if (h != first) send(next_token(h, 0));
+    wait_source_idle(600, what);
+    repeat (TOKEN_CYCLES + 400) @(posedge clk);
+    if (output_order.size() != base) report_error($sformatf("%s: an output left while out_ready was low", what));
+  endtask
+
+  // after `first`, ascending head order or round-robin from the next head
+  task automatic drain_in_order(int first, bit ascending, int base, string what);
+    int    expected_order [HEADS];
+    int    place = 1;
+    string seen = "";
+
+    expected_order[0] = first;
+    for (int h = 0; h < HEADS; h++)
+      if (ascending && h != first) expected_order[place++] = h;
+      else if (!ascending && h > 0) expected_order[h] = (first + h) % HEADS;
+
+    sink_hold_low = 1'b0;
+    wait_drained(1000, what);
+    for (int n = base; n < output_order.size(); n++) seen = {seen, $sformatf(" %0d", output_order[n])};
+    if (output_order.size() != base + HEADS) begin
+      report_error($sformatf("%s: %0d outputs, expected %0d (heads%s)", what, output_order.size() - base, HEADS, seen));
+      return;
+    end
+    foreach (expected_order[n])
+      if (output_order[base + n] != expected_order[n]) begin
+        report_error($sformatf("%s: outputs left from heads%s, place %0d should be head %0d",
+                               what, seen, n, expected_order[n]));
+        return;
+      end
+  endtask
+
+  task automatic grant_order_case(int first, bit ascending, string what);
+    int base;
+    fill_outputs(first, what, base);
+    drain_in_order(first, ascending, base, what);
+  endtask
+
+  // ------------------------------------------------------------ core reset
+  // The core drops every buffered token, unsent result and command. A slot
+  // with a token outstanding holds a mix of old and new values.
+  function automatic void discard_core_work();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (expected[s].size() != 0) state_known[s] = 1'b0;
+      expected[s].delete();
+    end
+    if (load_active) state_known[load_slot] = 1'b0;
+    source_queue.delete();
+    source_abort    = 1'b1;
+    sink_discard    = 1'b1;
+    load_abort      = 1'b1;
+    save_active     = 1'b0;
+    store_half_rate = 1'b0;
+  endfunction
+
+  // rst_n low for two clk cycles, the shortest reset that the Interface
+  // Specification allows, from just after the current clk edge
+  task automatic pulse_core_reset(output longint rise_cycle);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    reset_disturbance = 1'b1;
+    $display("rst_n low at %0.1f ns for two cycles, source beat %0d, sink beat %0d", $realtime, source_beat, sink_beat);
+    repeat (2) @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b1;
+    rise_cycle = cycle;
+    repeat (RESET_CYCLES - 2) @(posedge clk);
+    #(0.2 * clk_period);
+    discard_core_work();
+    refresh_pending   = 1'b1;
+    watch_first_ready = 1'b1;
+    first_ready_cycle = -1;
+    @(posedge clk);
+    #(0.2 * clk_period);
+    reset_disturbance = 1'b0;
+  endtask
 
   // ------------------------------------------------------------ bring-up
   task automatic boot();
@@ -1068,6 +1202,9 @@ module lre_tb;
 
   // ------------------------------------------------------------ output and store stalls
   task automatic test_stalls();
+    int    base;
+    string seen = "";
+
     boot();
     configure(shift_value(3, 9, 6, 12));
     send_round(1'b1);
@@ -1082,9 +1219,22 @@ module lre_tb;
     wait_save_done(8000, "save while out_ready is low");
     repeat (300) @(posedge clk);
     if (outputs_checked != 16) report_error($sformatf("%0d outputs passed while out_ready was low", outputs_checked - 16));
+    base = output_order.size();
     sink_hold_low = 1'b0;
     wait_drained(5000, "outputs held by out_ready");
     wait_idle_command("save while out_ready is low");
+
+    // every head had an output waiting, so the first eight leave in turn
+    if (output_order.size() < base + HEADS) report_error("fewer than eight outputs after the stall");
+    for (int n = base; n < base + HEADS && n < output_order.size(); n++) seen = {seen, $sformatf(" %0d", output_order[n])};
+    for (int n = base + 1; n < base + HEADS && n < output_order.size(); n++)
+      if (output_order[n] != (output_order[n - 1] + 1) % HEADS) begin
+        report_error($sformatf("outputs after the stall left from heads%s, not in round-robin order", seen));
+        break;
+      end
+
+    // round-robin goes on from the head after the one that filled the buffer
+    grant_order_case(3, 1'b0, "round-robin grant after a stall");
 
     // outputs move while state_store_ready is held low during a save
     store_hold_low = 1'b1;
@@ -1119,6 +1269,42 @@ module lre_tb;
     send(flat_token(6, 1, 1'b1, 64, 17, -128, 1));
     wait_drained(2000, "R2 token");
     save_slot_and_check(6, 1, "save after the R2 token");
+    lane_clamp_token(2);
+  endtask
+
+  // With kv_shift 10, k of -128 and 127 on alternate rows and v of 64, 127
+  // and -128 in turn, every update lane stores the R2 value, both overflows
+  // and one unclamped value. The save reads every element back.
+  task automatic lane_clamp_token(int head);
+    int   v_values [3] = '{64, 127, -128};
+    int   clamp_low = REVISION_B ? -32767 : -32768;
+    int   lows [4];
+    int   highs [4];
+    Token token = new(head, 0, 1'b1);
+
+    for (int c = 0; c < COLS; c++) token.v[c] = v_values[c % 3];
+    for (int r = 0; r < ROWS; r++) begin
+      token.d[r] = 255;
+      token.k[r] = r % 2 ? 127 : -128;
+      token.q[r] = 1;
+    end
+    token.pack();
+    write_shift(head, shift_value(10, 0, 10, 0));
+    send(token);
+    wait_drained(2000, "clamp token");
+
+    for (int l = 0; l < 4; l++) begin
+      lows[l]  = 0;
+      highs[l] = 0;
+    end
+    for (int r = 0; r < ROWS; r++)
+      for (int c = 0; c < COLS; c++) begin
+        if (state_value[2 * head][r][c] == clamp_low) lows[c % 4]++;
+        if (state_value[2 * head][r][c] == 32767) highs[c % 4]++;
+      end
+    for (int l = 0; l < 4; l++)
+      if (lows[l] == 0 || highs[l] == 0) bench_error($sformatf("clamp token leaves lane %0d without both clamps", l));
+    save_slot_and_check(head, 0, "save after the clamp token");
   endtask
 
   // ------------------------------------------------------------ registers and commands
@@ -1391,18 +1577,7 @@ module lre_tb;
     repeat (5) @(posedge clk);
     #(0.2 * clk_period);
 
-    // the core drops every token, result and command
-    for (int s = 0; s < SLOTS; s++) begin
-      if (expected[s].size() != 0) state_known[s] = 1'b0;
-      expected[s].delete();
-    end
-    if (load_active) state_known[load_slot] = 1'b0;
-    source_queue.delete();
-    source_abort    = 1'b1;
-    sink_discard    = 1'b1;
-    load_abort      = 1'b1;
-    save_active     = 1'b0;
-    store_half_rate = 1'b0;
+    discard_core_work();
 
     // registers during core reset
     poll_status(CORE_READY, 32'h0, 20, "CORE_READY during core reset");
@@ -1438,6 +1613,108 @@ module lre_tb;
     send_round(1'b0);
     wait_drained(3000, "second round after core reset");
     save_slot_and_check(5, 1, "save after core reset");
+
+    short_core_resets();
+  endtask
+
+  // ------------------------------------------------------------ short core resets
+  // Three tokens for one idle head back to back. The third waits for a
+  // buffer, so a credit left over from before a reset lets it in early.
+  task automatic head_major_probe(int head, bit after_reset, longint rise_cycle, string what,
+                                  output longint credit_delay, output longint output_delay);
+    Token   burst [$];
+    int     outputs_before = output_cycle[head].size();
+    longint limit = cycle + 3 * TOKEN_CYCLES;
+
+    for (int n = 0; n < 3; n++) begin
+      burst.push_back(workload_token(head, 0, n == 0));
+      send(burst[n]);
+    end
+    while ((burst[2].header_cycle < 0 || output_cycle[head].size() == outputs_before) && cycle < limit) @(posedge clk);
+    if (cycle >= limit) begin
+      report_error($sformatf("%s: third token or first output missing after %0d cycles", what, 3 * TOKEN_CYCLES));
+      return;
+    end
+
+    // the first header waits at the port and goes in the first ready cycle
+    if (after_reset) begin
+      if (first_ready_cycle < 0 || burst[0].header_cycle != first_ready_cycle)
+        report_error($sformatf("%s: first header taken at clk %0d, first ready cycle %0d", what,
+                               burst[0].header_cycle, first_ready_cycle));
+      if (first_ready_cycle - rise_cycle < 3 || first_ready_cycle - rise_cycle > READY_CYCLES)
+        report_error($sformatf("%s: tok_ready rose %0d cycles after rst_n, outside 3 to %0d", what,
+                               first_ready_cycle - rise_cycle, READY_CYCLES));
+    end
+    check_buffer_wait(burst, what);
+    credit_delay = burst[2].header_cycle - burst[0].last_beat_cycle;
+    output_delay = output_cycle[head][outputs_before] - burst[0].last_beat_cycle;
+  endtask
+
+  // The same burst on another head, with a token for its stage partner
+  // sent just before the third header and tokens of two more heads behind
+  // it. rst_n falls at `offset` cycles from the expected acceptance of the
+  // third header, or from the first output, so that over the rounds the
+  // reset meets the credit in the spine, the header and beats behind it, and
+  // the output burst between grant and out_*.
+  task automatic short_reset_round(int head, longint credit_delay, longint output_delay, bit near_output, int offset,
+                                   output longint rise_cycle);
+    Token   first  = workload_token(head, 0, 1'b1);
+    Token   second = workload_token(head, 0, 1'b0);
+    Token   third  = workload_token(head, 0, 1'b0);
+    Token   beside = next_token((head + 5) % HEADS, 0);
+    longint target;
+    longint limit = cycle + 500;
+
+    beside.not_before = 64'h7FFF_FFFF_FFFF;
+    send(first);
+    send(second);
+    send(beside);
+    send(third);
+    send(next_token((head + 2) % HEADS, 1));
+    send(next_token((head + 6) % HEADS, 1));
+    while (first.last_beat_cycle < 0 && cycle < limit) @(posedge clk);
+    beside.not_before = first.last_beat_cycle + credit_delay - 2 * TOKEN_BEATS;
+    target = first.last_beat_cycle + (near_output ? output_delay : credit_delay) + offset;
+    while (cycle < target) @(posedge clk);
+    pulse_core_reset(rise_cycle);
+  endtask
+
+  task automatic short_core_resets();
+    int     credit_offsets [] = '{-10, -9, -8, -7, -6, -5, -4, -3, -2, -1, 0};
+    int     output_offsets [] = '{-8, -5, -2, 1, 4};
+    int     rounds = credit_offsets.size() + output_offsets.size();
+    int     head;
+    int     checked_before;
+    longint credit_delay;
+    longint output_delay;
+    longint rise_cycle;
+
+    head_major_probe(HEADS - 1, 1'b0, 0, "head-major burst before the short resets", credit_delay, output_delay);
+    $display("head-major burst: third header %0d cycles and first output %0d cycles after the first token's last beat",
+             credit_delay, output_delay);
+    for (int r = 0; r < rounds; r++) begin
+      bit near_output = r >= credit_offsets.size();
+      head = r % HEADS;
+      short_reset_round(head, credit_delay, output_delay, near_output,
+                        near_output ? output_offsets[r - credit_offsets.size()] : credit_offsets[r], rise_cycle);
+      head_major_probe(head, 1'b1, rise_cycle, $sformatf("head-major burst after short core reset %0d", r),
+                       credit_delay, output_delay);
+    end
+    wait_drained(3 * TOKEN_CYCLES, "head-major burst after the last short core reset");
+
+    // every head's output waits through a long out_ready stall
+    checked_before = outputs_checked;
+    sink_hold_low = 1'b1;
+    for (int slot = 0; slot < 2; slot++)
+      for (int h = 0; h < HEADS; h++) send(next_token(h, slot));
+    wait_source_idle(600, "tokens for the stall after the short resets");
+    repeat (2 * TOKEN_CYCLES + 200) @(posedge clk);
+    if (outputs_checked != checked_before) report_error("outputs left while out_ready was low after the short resets");
+    sink_hold_low = 1'b0;
+    wait_drained(2000, "outputs after the stall");
+    send_round(1'b0);
+    wait_drained(3000, "round after the short resets");
+    save_slot_and_check(head, 0, "save after the short resets");
   endtask
 
   // ------------------------------------------------------------ save and load
@@ -1498,7 +1775,50 @@ module lre_tb;
     wait_drained(3000, "second round");
     save_slot_and_check(6, 0, "save of 6.0");
     save_slot_and_check(3, 1, "save of 3.1");
+    load_behind_tokens(1);
     save_at_half_rate();
+  endtask
+
+  // A load of a slot with two tokens ahead of it, while the neighbours, the
+  // stage partner and the partition's other slot take tokens. The load may
+  // begin only after both tokens have been written back, so no load beat may
+  // pass state_load_* before two token times after the first token's last
+  // beat (Interface Specification, section 8).
+  task automatic load_behind_tokens(int head);
+    int     partner = (head + 5) % HEADS;
+    Token   first = next_token(head, 0);
+    Token   second = workload_token(head, 0, 1'b0);
+    longint earliest;
+
+    send(first);
+    send(next_token((head + 1) % HEADS, 0));
+    send(next_token((head + HEADS - 1) % HEADS, 0));
+    send(second);
+    wait_source_idle(400, "tokens ahead of the load");
+
+    random_image(1'b0);
+    load_stall_percent = 30;
+    command(OP_LOAD, head, 0, 1'b0, $sformatf("load %0d.0 behind two tokens", head));
+    for (int r = 0; r < 3; r++) begin
+      send(next_token((head + 1) % HEADS, r % 2));
+      send(next_token((head + HEADS - 1) % HEADS, r % 2));
+      send(next_token(partner, r % 2));
+      send(next_token(head, 1));
+    end
+    wait_load_done(3 * TOKEN_CYCLES + 2000, $sformatf("load %0d.0 behind two tokens", head));
+    wait_idle_command($sformatf("load %0d.0 behind two tokens", head));
+    earliest = first.last_beat_cycle + 2 * TOKEN_CYCLES;
+    $display("load %0d.0: first beat %0d cycles after the last beat of the first token ahead of it", head,
+             load_first_cycle - first.last_beat_cycle);
+    if (load_first_cycle < earliest)
+      report_error($sformatf("load %0d.0 took its first beat at clk %0d, before the tokens ahead of it were written back (clk %0d)",
+                             head, load_first_cycle, earliest));
+    wait_drained(4 * TOKEN_CYCLES, "tokens beside the load");
+    load_stall_percent = 0;
+
+    send(workload_token(head, 0, 1'b0));
+    wait_drained(2000, "token on the loaded image");
+    save_slot_and_check(head, 0, $sformatf("save of %0d.0 after its load", head));
   endtask
 
   // a save at half the DMA rate during the sustained workload
@@ -1552,31 +1872,36 @@ module lre_tb;
 
   // ------------------------------------------------------------ head-major burst
   task automatic test_head_major();
-    longint first_accept;
+    Token   burst [$];
     longint stall;
 
     boot();
     configure(shift_value(5, 9, 4, 10));
 
     // four tokens of head 0 back to back, then the other heads
-    for (int n = 0; n < 4; n++) send(workload_token(0, 0, n == 0));
+    for (int n = 0; n < 4; n++) begin
+      burst.push_back(workload_token(0, 0, n == 0));
+      send(burst[n]);
+    end
     send_round(1'b1, 1);
     while (tokens_accepted < 3) @(posedge clk);
-    first_accept = accept_cycle[0][0];
     stall = last_header_cycle - last_present_cycle;
-    $display("third head 0 token waited %0d cycles, accepted %0d cycles after the first", stall, last_header_cycle - first_accept);
+    $display("third head 0 token waited %0d cycles, accepted %0d cycles after the first", stall,
+             last_header_cycle - burst[0].header_cycle);
     $display("FIGURE head_major_stall_cycles %0d", stall);
-    if (stall < 1) report_error("third token of a head-major burst was taken with both buffers full");
-    if (last_header_cycle - first_accept > 1024 + 64)
-      report_error($sformatf("third token of a head-major burst waited until %0d cycles after the first",
-                             last_header_cycle - first_accept));
     wait_drained(8000, "head-major burst");
+    check_buffer_wait(burst, "head-major burst of four");
 
-    // a head-major burst on a layer 1 slot while the others run
-    for (int n = 0; n < 3; n++) send(workload_token(3, 1, n == 0));
+    // three tokens of a layer 1 slot while the others run
+    burst.delete();
+    for (int n = 0; n < 3; n++) begin
+      burst.push_back(workload_token(3, 1, n == 0));
+      send(burst[n]);
+    end
     send_round(1'b1, 2);
     send_round(1'b0, 1);
     wait_drained(6000, "second head-major burst");
+    check_buffer_wait(burst, "head-major burst of three");
   endtask
 
   // ------------------------------------------------------------ late last beats and back-pressure
@@ -1786,7 +2111,7 @@ module lre_tb;
       "stalls":        begin watchdog_ns = 40000.0;  test_stalls();        end
       "saturation":    begin watchdog_ns = 40000.0;  test_saturation();    end
       "commands":      begin watchdog_ns = 60000.0;  test_commands();      end
-      "resets":        begin watchdog_ns = 40000.0;  test_resets();        end
+      "resets":        begin watchdog_ns = 100000.0; test_resets();        end
       "save_restore":  begin watchdog_ns = 60000.0;  test_save_restore();  end
       "head_major":    begin watchdog_ns = 30000.0;  test_head_major();    end
       "late_tokens":   begin watchdog_ns = 60000.0;  test_late_tokens();   end

@@ -121,6 +121,10 @@ package lre_tb_pkg;
     longint      not_before;
     int          late_cycles;
 
+    // clk cycles at which the header and the last beat were accepted
+    longint      header_cycle;
+    longint      last_beat_cycle;
+
     // outputs that the model files give, checked against this bench's own
     bit          has_file_result;
     logic [127:0] file_result [OUT_BEATS];
@@ -131,6 +135,8 @@ package lre_tb_pkg;
       this.head  = head;
       this.slot  = slot;
       this.start = start;
+      header_cycle    = -1;
+      last_beat_cycle = -1;
     endfunction
 
     function int slot_index();

@@ -5,6 +5,7 @@
 source flow/common/kit.tcl
 source flow/common/figures.tcl
 source flow/common/checks.tcl
+source flow/common/clock_groups.tcl
 
 set build $::env(HEAD_DIR)
 file mkdir $build/reports $build/figures
@@ -128,8 +129,17 @@ foreach iterm $macro_pins {
   incr index
 }
 detailed_placement
-
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- flop groups
+# The builder already brings the 7,040 flops behind the 60 clock gates to
+# within 10 ps of the free flops' mean. The gates' own pins come about
+# 180 ps earlier, which only the gating checks see.
+set groups_report $build/reports/cts_groups.rpt
+file delete $groups_report
+report_clock_groups clk $groups_report "Clock arrivals by flop group"
+puts [exec cat $groups_report]
+
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
@@ -158,24 +168,32 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # The SDFH hold check from SI to CLK does not depend on SE, so the 8,600
 # scan paths from one QN to the next SI are timed in both modes. Every path
-# is first repaired with 12 ps beyond the uncertainty, as 8 ps left one scan
-# path 0.7 ps short at FF once routed and extracted. The paths between
-# registers then get 20 ps, with the scan inputs and the input ports left out
-# for that pass only, because the routed and extracted slack at each corner
-# alone, and flat timing at the top, come out a few ps below the flow's
-# estimate. A 20 ps margin on rst_n took a 200 ps hold cell at SS and broke
-# its setup. The kit's hold cells (HBnxp67) are freed for both passes.
+# is first repaired with 20 ps beyond the uncertainty, because the routed
+# and extracted slack at FF, and flat timing at the top, read up to 6 ps
+# below the estimate here (12 ps left three scan paths 5.5 ps short). The
+# paths between registers then get 25 ps, with the scan inputs and the input
+# ports left out for that pass only. A 20 ps margin on rst_n took a 200 ps
+# hold cell at SS and broke its setup. The kit's hold cells (HBnxp67) are
+# freed for both passes.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 set scan_inputs [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
 set_false_path -hold -to $scan_inputs
 set_false_path -hold -from [all_inputs]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 25 -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
 check_supplies
 estimate_parasitics -placement
+
+set hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_cells }
+}
+set file [open $groups_report a]
+puts $file "\nHold repair inserted $hold_cells cells"
+close $file
 
 # ============================================================================
 # Results

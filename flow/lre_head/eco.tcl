@@ -19,8 +19,7 @@ set block [ord::get_db_block]
 # Extracted timing
 # ============================================================================
 
-# Detailed routing leaves a few scan paths some ps short in hold, and a few
-# scan enable pins some ps over the slew limit at FF, against the global
+# Detailed routing leaves a few paths some ps short, against the global
 # route estimate that the routing stage repaired on. They are repaired here
 # on the extracted wires. The extraction runs in a session of its own
 # (eco_extract.tcl): after it, the router in the same session no longer
@@ -53,8 +52,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Setup first: hold cells that the routing stage put on shared nets left
+# two row FIFO paths about 19 ps short at SS once extracted. Then hold, with
+# a smaller margin than before routing, since these wires are final.
 global_route -start_incremental
 repair_design -slew_margin 15
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 
 # repair_design leaves a long scan enable net on M2 over the limit, so the

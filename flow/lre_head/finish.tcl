@@ -11,7 +11,7 @@ set final $build/final
 file mkdir $final $build/reports
 
 read_kit_liberty
-read_db $build/routed.odb
+read_db $build/routed_eco.odb
 set ::clock_tree_built 1
 read_sdc_strict constraints/lre_head_func.sdc
 

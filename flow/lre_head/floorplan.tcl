@@ -40,22 +40,20 @@ foreach inst [$block getInsts] {
   }
 }
 set spare_area [expr {0.025 * ($cell_area + $scan_growth)}]
-set utilization 0.53
-set needed [expr {($cell_area + $scan_growth + $spare_area + $macro_area) / $utilization}]
 
-# The height holds a column of four 42 um macros with about 8 um at each end
-# for keep-out and edge rows. The core sits 1.08 um inside the die, so that
-# the top-edge pins stay clear of the M5 straps, which end at the core. The
-# width is rounded up to 0.432 um, a multiple of both the site (0.054 um) and
-# the M5 pitch (0.048 um).
-set margin 1.08
+# The outline was fixed at RTL freeze, sized for 53% utilization with the
+# height of a column of four 42 um macros and about 8 um at each end. The
+# core sits 1.08 um inside the die, so that the top-edge pins stay clear of
+# the M5 straps, which end at the core. The width is a multiple of both the
+# site (0.054 um) and the M5 pitch (0.048 um).
+set die_width  119.232
 set die_height 184.14
+set margin     1.08
+set core_width  [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
-set core_width [expr {$needed / $core_height}]
-set die_width [expr {0.432 * ceil(($core_width + 2 * $margin) / 0.432)}]
-set core_width [expr {$die_width - 2 * $margin}]
+set utilization [expr {($cell_area + $scan_growth + $spare_area + $macro_area) / ($core_width * $core_height)}]
 
-puts [format "outline: cells %.1f + scan %.1f + spares %.1f + macros %.1f um2 at %.0f%%" \
+puts [format "outline: cells %.1f + scan %.1f + spares %.1f + macros %.1f um2, %.1f%% of the core" \
   $cell_area $scan_growth $spare_area $macro_area [expr {100 * $utilization}]]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" \
   $die_width $die_height $core_width $core_height]

@@ -163,13 +163,12 @@ HEAD_GDS   := $(foreach vt,L R SL,$(HEAD_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_2201
 # kit's layout in 4,000, which KLayout scales with a warning.
 HEAD_GDS_KNOWN := GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU
 
-$(HEAD_FINAL)/lre_head.odb: $(HEAD_DIR)/routed.odb $(HEAD_DIR)/finish.hash
+$(HEAD_FINAL)/lre_head.odb: $(HEAD_DIR)/routed_eco.odb $(HEAD_DIR)/finish.hash
 	$(call head_stage,finish)
 
-# ---------------------------------------------------------------- hold and slew ECO
-# Repairs on the extracted wires of the routed layout, with the extraction
-# in a session of its own. Not yet part of the flow: its detailed route
-# stopped twice on a pin without access point (DRT-1231).
+# ---------------------------------------------------------------- repair on the routed layout
+# Setup, hold and slew repairs on the extracted wires of the routed layout,
+# with the extraction in a session of its own.
 .PHONY: head-eco
 head-eco: $(HEAD_DIR)/routed_eco.odb
 
@@ -226,3 +225,53 @@ $(BUILD)/views/fakeram_256x64.lib: scripts/sram_power_view.py
 $(BUILD)/signoff/lre_head/report.json: $(HEAD_FINAL)/lre_head.gds $(HEAD_DIR)/views/lre_head.lef \
                                        $(BUILD)/views/fakeram_256x64.lib
 	signoff run signoff/lre_head.toml --out $(BUILD)/signoff/lre_head -j 8 --record
+
+# ============================================================================
+# Revision B
+# ============================================================================
+
+# Spare gates are wired into the routed base database and only the touched
+# nets are routed again. The revision B netlist for equivalence is
+# synthesized from the patched copy that eco-copy makes.
+.PHONY: head-revb head-revb-synth
+HEAD_REVB := $(HEAD_DIR)/revb
+
+head-revb:       $(HEAD_REVB)/lre_head.gds
+head-revb-synth: $(HEAD_REVB)/synth/lre_head.v
+
+$(eval $(call head_hash,revb,flow/lre_head/eco_revb.tcl flow/common/spare_eco.tcl flow/common/spares.tcl flow/common/eco_route.tcl flow/common/eco_finish.tcl $(HEAD_KIT),$(HEAD_VT)))
+
+$(HEAD_REVB)/lre_head.odb: $(HEAD_FINAL)/lre_head.odb $(HEAD_DIR)/revb.hash
+	$(call head_stage,eco_revb)
+
+$(HEAD_REVB)/lre_head.gds: $(HEAD_REVB)/lre_head.odb
+	@rm -f $@
+	@echo "head: revision B gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(HEAD_PLATFORM)/KLayout/asap7.lyt --output $(HEAD_REVB)/klayout.lyt \
+	  --lef-files $(HEAD_LEFS) --reference-dir $(HEAD_REVB)
+	@GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
+	  -rd design_name=lre_head \
+	  -rd in_def=$(HEAD_REVB)/lre_head.def \
+	  -rd in_files="$(HEAD_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(HEAD_REVB)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(HEAD_DIR)/logs/revb_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(HEAD_DIR)/logs/revb_gds.log; exit 1; }
+	@! grep -i "error\|warning" $(HEAD_DIR)/logs/revb_gds.log | grep -v "$(HEAD_GDS_KNOWN)" \
+	  || { rm -f $@; exit 1; }
+
+HEAD_REVB_RTL = $(patsubst rtl/%,$(abspath $(ECO_DIR))/revision_b/rtl/%,$(HEAD_RTL))
+
+$(HEAD_REVB)/synth/lre_head.v: $(HEAD_RTL) $(wildcard eco/*.patch) flow/lre_head/config.mk
+	@mkdir -p $(@D) $(HEAD_DIR)/logs
+	@rm -f $@
+	@$(MAKE) --no-print-directory eco-copy > $(HEAD_DIR)/logs/revb_synth.log 2>&1
+	@python3 eco/revision_b_design.py $(ECO_DIR) >> $(HEAD_DIR)/logs/revb_synth.log
+	@echo "head: revision B synth"
+	@$(HEAD_ORFS_MAKE) WORK_HOME=$(abspath $(HEAD_REVB))/orfs FLOW_VARIANT=revb \
+	  VERILOG_FILES="$(HEAD_REVB_RTL)" synth >> $(HEAD_DIR)/logs/revb_synth.log 2>&1 \
+	  || { tail -n 30 $(HEAD_DIR)/logs/revb_synth.log; exit 1; }
+	@cp $(HEAD_REVB)/orfs/results/asap7/lre_head/revb/1_2_yosys.v $@

@@ -29,8 +29,12 @@ set dbu [$block getDbUnitsPerMicron]
 # ============================================================================
 
 # A first pass without the pins orders them along their regions, and the
-# timing-driven pass then places against the final pins.
-set density 0.60
+# timing-driven pass then places against the final pins. The cells fill
+# about 40% of the core left beside the macros. At a target density of 0.60
+# they crowded the upper three quarters of the core and left the rows by
+# the lower macros nearly empty; 0.45 spreads them over the whole height
+# with the same SRAM wire length and 20 ps more setup slack.
+set density 0.45
 global_placement -skip_io -density $density
 place_head_pins
 global_placement -timing_driven -density $density
@@ -100,6 +104,55 @@ if {$spare_share < 2 || $spare_share > 3} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# ---------------------------------------------------------------- scan enable
+# repair_design builds the scan enable tree by slew alone and left a 27-load
+# net on M2 that reached 328 ps at FF against 320 ps once routed. Every net
+# of the tree with more than 12 loads is split into groups of at most 12
+# loads, taken in order along the rows, each behind a buffer at its centre.
+# A fanout limit on the whole design instead added buffer trees on the
+# sequencer's address nets and cost 270 ps of setup.
+set enable_nets {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+  set frontier [lassign $frontier net]
+  lappend enable_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend frontier [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+
+set enable_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_R] 0]
+set split_index 0
+foreach net $enable_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    lappend loads [list [expr {[$box yCenter] / 270}] [$box xCenter] [$box yCenter] $iterm]
+  }
+  if {[llength $loads] <= 12} continue
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  for {set first 0} {$first < [llength $loads]} {incr first 12} {
+    set group [lrange $loads $first [expr {$first + 11}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set pins [lmap entry $group { sta::find_pin "[[[lindex $entry 3] getInst] getName]/[[[lindex $entry 3] getMTerm] getName]" }]
+    insert_buffer -buffer_cell $enable_buffer -net [sta::find_net [$net getName]] -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+      -buffer_name scan_enable_split_$split_index -net_name scan_enable_split_$split_index
+    incr split_index
+  }
+}
+puts "scan enable: [llength $enable_nets] nets, $split_index buffers added"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -52,15 +52,15 @@ report_worst_slack -min -digits 1 >> $report
 # Routed wires replace the placement estimate, so setup and hold are
 # repaired once more with the margins of the clock tree stage. Incremental
 # global routing stopped here on a usage underflow (GRT-0228), so the design
-# is routed again from the start after the repair. Slew is repaired 10%
-# inside the Liberty limit, since a few SRAM data nets came out 1% over it
-# once extracted.
-repair_design -slew_margin 10
+# is routed again from the start after the repair. Slew is repaired 20%
+# inside the Liberty limit, since SRAM data nets and one scan enable net came
+# out up to 3% over a 10% margin once routed and extracted at FF.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
 set_false_path -hold -from [all_inputs]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+repair_timing -hold -hold_margin 25 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 

@@ -40,6 +40,28 @@ if {[llength $head_pins] != 8} {
   error "cts: [llength $head_pins] partition clock pins on clk"
 }
 
+# The spine stages' flops and clock gates are held apart too, and each
+# stage gets a small tree of its own from the trunk of its partitions.
+set stage_heads {
+  u_spine_left   {0 1 2 5 6 7}
+  u_spine_right  {3 4}
+  u_spine_head05 {0 5}
+  u_spine_head16 {1 6}
+  u_spine_head27 {2 7}
+  u_spine_head3  {3}
+  u_spine_head4  {4}
+}
+set stage_pins {}
+foreach iterm [$clock_net getITerms] {
+  set stage [lindex [split [[$iterm getInst] getName] /] 0]
+  if {![dict exists $stage_heads $stage]} continue
+  dict lappend stage_pins $stage $iterm
+  $iterm disconnect
+}
+if {[dict size $stage_pins] != [dict size $stage_heads]} {
+  error "cts: clock pins of [dict keys $stage_pins] found, expected [dict keys $stage_heads]"
+}
+
 clock_tree_synthesis \
   -buf_list [kit_cell BUFx12] \
   -root_buf [kit_cell BUFx12] \
@@ -66,6 +88,21 @@ proc clock_buffer {name x y input} {
   return $net
 }
 
+# One leaf buffer for each group of up to 20 sinks, taken in order along x
+proc leaf_buffers {prefix net sinks y} {
+  set keyed [lsort -integer -index 0 [lmap iterm $sinks { list [[$iterm getBBox] xCenter] $iterm }]]
+  set count 0
+  for {set first 0} {$first < [llength $keyed]} {incr first 20} {
+    set group [lrange $keyed $first [expr {$first + 19}]]
+    set sum_x 0.0
+    foreach entry $group { set sum_x [expr {$sum_x + [lindex $entry 0]}] }
+    set leaf [clock_buffer ${prefix}_$count [expr {$sum_x / [llength $group] / $::dbu}] $y $net]
+    foreach entry $group { [lindex $entry 1] connect $leaf }
+    incr count
+  }
+  return $count
+}
+
 set port_box [[$block findBTerm clk] getBBox]
 set hub_x [expr {[$port_box xCenter] / double($dbu)}]
 set spine_y 200.0
@@ -79,6 +116,7 @@ foreach iterm $head_pins {
   dict lappend taps [format %.0f $x] $iterm
 }
 set tap_nets {}
+set tap_of_head {}
 set tap_index 0
 dict for {x pins} $taps {
   set net $hub
@@ -86,9 +124,62 @@ dict for {x pins} $taps {
     set net [clock_buffer head_clock_${tap_index}_$stage \
       [expr {$hub_x + ($x - $hub_x) * $stage / 5.0}] $spine_y $net]
   }
-  foreach iterm $pins { $iterm connect $net }
+  foreach iterm $pins {
+    $iterm connect $net
+    dict set tap_of_head [string range [[$iterm getInst] getName] 6 end] $tap_index
+  }
   dict set tap_nets $tap_index $pins
   incr tap_index
+}
+
+# ---------------------------------------------------------------- stage trees
+# A stage's root buffer is fed from the output of the trunk buffer nearest
+# to the stage, on the trunk of one of its partitions, and drives one leaf
+# buffer for each group of up to 20 sinks, taken in order along x.
+set stage_roots {}
+dict for {stage iterms} $stage_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + [$box xCenter]}]
+    set sum_y [expr {$sum_y + [$box yCenter]}]
+  }
+  set centre_x [expr {$sum_x / [llength $iterms] / $dbu}]
+  set centre_y [expr {$sum_y / [llength $iterms] / $dbu}]
+
+  set feed ""
+  set best Inf
+  foreach head [dict get $stage_heads $stage] {
+    set tap [dict get $tap_of_head $head]
+    for {set level 1} {$level <= 4} {incr level} {
+      set inst [$block findInst head_clock_${tap}_$level]
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x / double($dbu) - $centre_x)}]
+      if {$distance < $best} {
+        set best $distance
+        set feed [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set root_net [clock_buffer spine_clock_$stage $centre_x $centre_y $feed]
+  dict set stage_roots $stage [[$block findInst spine_clock_$stage] findITerm A]
+  set leaves [leaf_buffers spine_clock_$stage $root_net $iterms $centre_y]
+
+  # The flops behind the stage's clock gates hang on the gate's output
+  foreach iterm $iterms {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated {}
+    foreach sink [$gated_net getITerms] {
+      if {![$sink isOutputSignal]} { lappend gated $sink }
+    }
+    foreach sink $gated { $sink disconnect }
+    incr leaves [leaf_buffers [regsub -all {\W} [$gate getName] _]_clock $gated_net $gated $centre_y]
+  }
+  puts [format "cts: %s, %d sinks, %d leaf buffers, fed by %s %.1f um away" $stage \
+    [llength $iterms] $leaves [$feed getName] $best]
 }
 detailed_placement
 
@@ -173,21 +264,36 @@ proc spine_walk {start_iterms direction} {
   return [dict keys $found]
 }
 
+# The column's spine registers launch into or capture from a branch stage.
+# Each stage's registers are found by name.
 set head_clock_pins {}
-set head_inputs {}
-set head_outputs {}
+set branch_inputs {}
+set branch_outputs {}
+set stage_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  lappend head_clock_pins [sta::find_pin "[$inst getName]/clk"]
+  if {[[$inst getMaster] isBlock]} {
+    lappend head_clock_pins [sta::find_pin "[$inst getName]/clk"]
+    continue
+  }
+  if {![is_register $inst]} continue
+  set stage [lindex [split [$inst getName] /] 0]
+  if {![dict exists $stage_heads $stage]} continue
+  dict lappend stage_clock_pins $stage [sta::find_pin "[$inst getName]/CLK"]
+  if {$stage ni {u_spine_left u_spine_right}} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} continue
-    if {[$iterm isOutputSignal]} { lappend head_outputs $iterm } else { lappend head_inputs $iterm }
+    if {[$iterm isOutputSignal]} { lappend branch_outputs $iterm } else { lappend branch_inputs $iterm }
   }
 }
-set spine_instances [lsort -unique [concat [spine_walk $head_inputs back] [spine_walk $head_outputs forward]]]
+set spine_instances {}
+foreach name [concat [spine_walk $branch_inputs back] [spine_walk $branch_outputs forward]] {
+  if {![dict exists $stage_heads [lindex [split $name /] 0]]} { lappend spine_instances $name }
+}
+set spine_instances [lsort -unique $spine_instances]
 set spine_clock_pins [lmap name $spine_instances { sta::find_pin "$name/CLK" }]
-if {[llength $spine_clock_pins] == 0 || [llength $head_clock_pins] != 8} {
-  error "cts: [llength $spine_clock_pins] spine registers and [llength $head_clock_pins] partition clock pins"
+if {[llength $spine_clock_pins] == 0 || [llength $head_clock_pins] != 8 || [dict size $stage_clock_pins] != 7} {
+  error "cts: [llength $spine_clock_pins] column spine registers, [dict size $stage_clock_pins] stages\
+    and [llength $head_clock_pins] partition clock pins"
 }
 
 # ---------------------------------------------------------------- delay cells
@@ -283,6 +389,7 @@ foreach clock {clk hclk} {
   set free_groups {}
   foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
+    if {[dict exists $stage_heads [lindex [split [$inst getName] /] 0]]} continue
     set iterm [$inst findITerm CLK]
     lassign [clock_path $iterm] root gate
     if {$root ne $clock} continue
@@ -374,6 +481,33 @@ balance_spine
 detailed_placement
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- stage balance
+# Each stage is brought to the internal latency of the partitions that it
+# serves, with delay cells ahead of its root buffer. A stage that comes out
+# late stays so and is reported.
+proc stage_gap {stage} {
+  global block stage_heads stage_clock_pins internal_slow
+  set pins [lmap head [dict get $stage_heads $stage] { sta::find_pin "u_head$head/clk" }]
+  set target [expr {[mean_arrival $pins slow] + $internal_slow}]
+  return [expr {$target - [mean_arrival [dict get $stage_clock_pins $stage] slow]}]
+}
+
+dict for {stage root} $stage_roots {
+  for {set step 0} {$step < 8} {incr step} {
+    set gap [stage_gap $stage]
+    if {$step > 0} { learn_delay $cell [expr {$last_gap - $gap}] }
+    puts [format "cts: %s %.1f ps ahead of its partitions' registers" $stage $gap]
+    if {$gap < 10} break
+    set cell [pick_delay $gap]
+    if {$cell eq ""} break
+    insert_delay $root $cell
+    set last_gap $gap
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Once routed and extracted, the trunk came out 270 ps faster than the
 # placement estimate and the flops' tree 170 ps, which left the spine
 # registers 86 ps late. A second balance on a trial global route did not
@@ -390,7 +524,17 @@ foreach {scene view} [list slow $::env(HEAD_LIB_SLOW) fast $::env(HEAD_LIB_FAST)
   puts $balance [format "%-6s %10.1f %10.1f %10.1f %10.1f %10.1f" $scene $head_pin $internal \
     [expr {$head_pin + $internal}] $spine [expr {$spine - $head_pin - $internal}]]
 }
-puts $balance "\n[llength $spine_clock_pins] spine registers, [llength $head_clock_pins] partition clock pins (ps)"
+puts $balance "\n[llength $spine_clock_pins] column spine registers, [llength $head_clock_pins] partition clock pins (ps)"
+puts $balance [format "\n%-16s %6s %10s %10s %10s" stage flops slow_gap fast_gap heads]
+dict for {stage pins} $stage_clock_pins {
+  set gaps {}
+  foreach {scene view} [list slow $::env(HEAD_LIB_SLOW) fast $::env(HEAD_LIB_FAST)] {
+    set heads [lmap head [dict get $stage_heads $stage] { sta::find_pin "u_head$head/clk" }]
+    lappend gaps [expr {[mean_arrival $heads $scene] + [view_latency $view] - [mean_arrival $pins $scene]}]
+  }
+  puts $balance [format "%-16s %6d %10.1f %10.1f %10s" $stage [llength $pins] {*}$gaps [join [dict get $stage_heads $stage] ,]]
+}
+puts $balance "\nA gap is how far the stage's registers come before its partitions' registers (ps)."
 close $balance
 puts [exec cat $out_dir/spine_balance.rpt]
 
@@ -409,12 +553,22 @@ report_worst_slack -min -digits 1 >> $report
 repair_design -max_wire_length 150
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# As in the partition, every path gets 12 ps of hold margin, and the paths
-# between registers 20 ps.
+# An input port's minimum delay is zero from the registers' mean clock
+# arrival, and OCV spreads that arrival by about 10% between the early and
+# the late clock, so a port register needs about 95 ps of hold delay at FF.
+# The kit's hold cells are 2.7 times slower at SS than at FF, and two HB4
+# cells on each state_load_data bit broke setup by 36 ps. The input paths
+# are therefore repaired first, with plain buffers and no margin. The other
+# paths then get 12 ps with the hold cells freed, and the paths between
+# registers 20 ps.
+set register_clocks [all_registers -clock_pins]
+set_false_path -hold -from $register_clocks
+repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+unset_path_exceptions -hold -from $register_clocks
+set_false_path -hold -from [all_inputs]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 20
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
-set_false_path -hold -from [all_inputs]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 
 detailed_placement

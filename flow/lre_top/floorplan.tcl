@@ -57,6 +57,12 @@ set die_height [snap [expr {$y_row1 + $head_height + $edge_margin}] $row_height]
 foreach index {0 1 2 3 4} { set y_head($index) $y_row0 }
 foreach index {5 6 7}     { set y_head($index) $y_row1 }
 
+# The box was fixed at RTL freeze. The layout above must give it exactly.
+set frozen_box {716.148 395.28}
+if {abs($die_width - [lindex $frozen_box 0]) > 0.001 || abs($die_height - [lindex $frozen_box 1]) > 0.001} {
+  error [format "outline: box %.3f x %.3f um, frozen at %.3f x %.3f um" $die_width $die_height {*}$frozen_box]
+}
+
 set notch_x $x_column
 set notch_y $y_row1
 set notch_width  [expr {$die_width - $notch_x}]

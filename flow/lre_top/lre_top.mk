@@ -204,3 +204,65 @@ top-signoff: $(BUILD)/signoff/lre_top/report.json
 $(BUILD)/signoff/lre_top/report.json: $(TOP_DIR)/final/lre_top.gds $(BUILD)/signoff/lre_head/report.json \
                                       $(BUILD)/views/fakeram_256x64.lib
 	signoff run signoff/lre_top.toml --out $(BUILD)/signoff/lre_top -j 8 --record
+
+# ============================================================================
+# Revision B
+# ============================================================================
+
+# Spare gates are wired into the routed base database and only the touched
+# nets are routed again. The GDS merges the partition's revision B GDS. The
+# revision B netlist for equivalence is synthesized from the patched copy
+# that eco-copy makes.
+.PHONY: top-revb top-revb-synth
+TOP_REVB := $(TOP_DIR)/revb
+
+top-revb:       $(TOP_REVB)/lre_top.gds
+top-revb-synth: $(TOP_REVB)/synth/lre_top.v
+
+$(eval $(call top_hash,revb,flow/lre_top/eco_revb.tcl flow/common/spare_eco.tcl flow/common/spares.tcl flow/common/eco_route.tcl flow/common/eco_finish.tcl $(TOP_KIT),$(TOP_VT)))
+
+$(TOP_REVB)/lre_top.odb: $(TOP_DIR)/final/lre_top.odb $(TOP_DIR)/revb.hash
+	@mkdir -p $(TOP_DIR)/logs $(TOP_REVB)
+	@rm -f $@
+	@echo "top: eco_revb"
+	@$(TOP_ENV) TOP_OUT=$(TOP_REVB) TOP_FINAL=$(TOP_DIR)/final/lre_top.odb \
+	  /usr/bin/time -f "top: eco_revb took %e s" -o $(TOP_DIR)/logs/eco_revb.time \
+	  $(TOP_OPENROAD) flow/lre_top/eco_revb.tcl > $(TOP_DIR)/logs/eco_revb.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(TOP_DIR)/logs/eco_revb.log; exit 1; }
+	@cat $(TOP_DIR)/logs/eco_revb.time
+
+TOP_REVB_GDS_IN := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                   $(BUILD)/lre_head/revb/lre_head.gds
+
+$(TOP_REVB)/lre_top.gds: $(TOP_REVB)/lre_top.odb $(BUILD)/lre_head/revb/lre_head.gds
+	@rm -f $@
+	@echo "top: revision B gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TOP_PLATFORM)/KLayout/asap7.lyt --output $(TOP_REVB)/klayout.lyt \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_REVB)
+	@GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
+	  -rd design_name=lre_top \
+	  -rd in_def=$(TOP_REVB)/lre_top.def \
+	  -rd in_files="$(TOP_REVB_GDS_IN)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(TOP_REVB)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/revb_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(TOP_DIR)/logs/revb_gds.log; exit 1; }
+	@! grep -i "error\|warning" $(TOP_DIR)/logs/revb_gds.log | grep -v "$(TOP_GDS_KNOWN)" \
+	  || { rm -f $@; exit 1; }
+
+TOP_REVB_RTL = $(patsubst rtl/%,$(abspath $(ECO_DIR))/revision_b/rtl/%,$(TOP_RTL))
+
+$(TOP_REVB)/synth/lre_top.v: $(TOP_RTL) $(wildcard eco/*.patch) flow/lre_top/config.mk
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@rm -f $@
+	@$(MAKE) --no-print-directory eco-copy > $(TOP_DIR)/logs/revb_synth.log 2>&1
+	@python3 eco/revision_b_design.py $(ECO_DIR) >> $(TOP_DIR)/logs/revb_synth.log
+	@echo "top: revision B synth"
+	@$(TOP_ORFS_MAKE) WORK_HOME=$(abspath $(TOP_REVB))/orfs FLOW_VARIANT=revb \
+	  VERILOG_FILES="$(TOP_REVB_RTL)" \
+	  $(abspath $(TOP_REVB))/orfs/results/asap7/lre_top/revb/1_2_yosys.v >> $(TOP_DIR)/logs/revb_synth.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/revb_synth.log; exit 1; }
+	@cp $(TOP_REVB)/orfs/results/asap7/lre_top/revb/1_2_yosys.v $@

@@ -107,19 +107,23 @@ foreach inst [$block getInsts] {
 set cluster_area [spare_cluster_area]
 set clusters [expr {0.025 * $cell_area / $cluster_area}]
 
+# The spine stages get no cluster of their own, because revision B changes
+# neither them nor anything next to them.
+set domains {lower {hclk} middle {clk hclk} upper {clk}}
 set region_area 0.0
 dict for {name box} $region_boxes {
+  if {![dict exists $domains $name]} continue
   lassign $box low_x low_y high_x high_y
   set region_area [expr {$region_area + [microns [expr {$high_x - $low_x}]] * [microns [expr {$high_y - $low_y}]]}]
 }
 
-set domains {lower {hclk} middle {clk hclk} upper {clk}}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set half_width [expr {$cluster_area / 0.27 / 2}]
 set spare_cells {}
 set spare_count(hclk) 0
 set spare_count(clk) 0
 dict for {name box} $region_boxes {
+  if {![dict exists $domains $name]} continue
   lassign [lmap value $box { microns $value }] low_x low_y high_x high_y
   set width  [expr {$high_x - $low_x}]
   set height [expr {$high_y - $low_y}]

@@ -85,11 +85,15 @@ if {$lower_height + $middle_height + $upper_height > $column_top - $column_botto
 # Regions
 # ============================================================================
 
-proc make_region {name low_y high_y units} {
+proc make_region {name low_y high_y units {low_x ""} {high_x ""}} {
   global block members x_column column
+  if {$low_x eq ""} {
+    set low_x $x_column
+    set high_x [expr {$x_column + $column}]
+  }
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [ord::microns_to_dbu $x_column] [ord::microns_to_dbu $low_y] \
-    [ord::microns_to_dbu [expr {$x_column + $column}]] [ord::microns_to_dbu $high_y]
+  odb::dbBox_create $region [ord::microns_to_dbu $low_x] [ord::microns_to_dbu $low_y] \
+    [ord::microns_to_dbu $high_x] [ord::microns_to_dbu $high_y]
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach unit $units {
@@ -98,7 +102,8 @@ proc make_region {name low_y high_y units} {
       incr count
     }
   }
-  puts [format "region %-6s y %7.2f to %7.2f, %5d cells of %s" $name $low_y $high_y $count $units]
+  puts [format "region %-14s x %7.2f to %7.2f, y %7.2f to %7.2f, %5d cells of %s" \
+    $name $low_x $high_x $low_y $high_y $count $units]
 }
 
 set lower_top [expr {$column_bottom + $lower_height}]

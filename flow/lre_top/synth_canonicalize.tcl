@@ -13,9 +13,9 @@ foreach name [dict keys $names] {
   setparam -unset $name t:lre_head
 }
 
-# The transmit merge is written as a chain of OR stages along the spine, one
-# stage per pair of partitions. ABC would fold it into one wide OR by the
-# column, which brings every partition's bus to the column. Keeping the
-# stage nets keeps the chain, so each stage can sit next to its partitions.
-select -assert-min 5 w:left_stage* w:right_stage*
-setattr -set keep 1 w:left_stage* w:right_stage*
+# The transmit buses of u_spine_head05 and u_spine_head4 join the next
+# stage's bus after its registers. ABC would fold each join into the branch
+# stage's merge, which brings two buses side by side along the spine.
+# Keeping the joined nets keeps one bus at every point of the spine.
+select -assert-min 4 w:left_bus_* w:right_bus_*
+setattr -set keep 1 w:left_bus_* w:right_bus_*
