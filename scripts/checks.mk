@@ -256,3 +256,14 @@ spare-map-bad:
 	@grep '^MISS' $(SPARE_BAD_DIR)/spare_map.log
 	@grep -q '^MISS  g_lane\[0\]\.u_update has no ' $(SPARE_BAD_DIR)/spare_map.log \
 	  || { echo "$@: update lane 0 was not reported"; exit 1; }
+
+# ---------------------------------------------------------------- IR drop of both levels
+# The drops of the two levels add, so their sum is held to the 3% of the
+# requirements. The bad case replaces the top's report with one at 2.7%.
+.PHONY: ir-budget ir-budget-bad
+
+ir-budget:
+	python3 scripts/ir_budget.py $(BUILD)/signoff/lre_head/report.json $(BUILD)/signoff/lre_top/report.json
+
+ir-budget-bad:
+	$(call expect_failure,python3 scripts/ir_budget.py $(BUILD)/signoff/lre_head/report.json tests/cases/ir_report_high.json)

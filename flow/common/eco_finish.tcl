@@ -2,35 +2,43 @@
 # eco_finish.tcl             Revision database, checks and report
 # ============================================================================
 
-# Reads the changed design with the spliced wiring, compares it with the
-# base and writes the database, DEF, netlist, spare list and report.
+# Reads the changed design, copies the routed wiring of the changed nets
+# into it, compares it with the base and writes the database, DEF, netlist,
+# spare list and report.
 source flow/common/kit.tcl
 source flow/common/spare_eco.tcl
 
 set out    $::env(ECO_DIR)
 set design $::env(ECO_DESIGN)
-read_kit_lefs
-foreach lef $::env(ECO_EXTRA_LEFS) {
-  read_lef $lef
-}
-read_def $out/eco_spliced.def
+read_db $out/eco_open.odb
 set block [ord::get_db_block]
 source $out/eco_state.tcl
 
-# A DEF has no core area, and the one derived from the rows of an L-shaped
-# outline is smaller than the base's.
-$block setCoreArea [odb::Rect {*}$core_area]
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $out/eco_routed.odb
+set routed_block [[$routed_db getChip] getBlock]
+lassign [eco_def_nets $out/eco_routed.def] -> -> -> routed_text
 
-# The DEF carries no dont_touch, so the spare gates still free and their tie
-# nets are held again, as at placement.
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_.*_([a-z]+)$} [$inst getName] -> kind] || $kind eq "flop"} continue
-  if {[dict exists $eco_used [$inst getName]]} continue
-  $inst setDoNotTouch 1
-  if {[[$inst getMaster] getType] eq "CORE_TIELOW"} {
-    [[$inst findITerm L] getNet] setDoNotTouch 1
+set file [open $out/eco_nets.txt]
+set changed [split [string trim [read $file]] \n]
+close $file
+set copied 0
+foreach name $changed {
+  set target [$block findNet $name]
+  set source [$routed_block findNet $name]
+  if {$target eq "NULL" || $source eq "NULL" || [$source getWire] eq "NULL"} continue
+  set rects {}
+  if {[dict exists $routed_text $name]} {
+    foreach {-> x1 y1 x2 y2} [regexp -all -inline {RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                                [dict get $routed_text $name]] {
+      lappend rects [list $x1 $y1 $x2 $y2]
+    }
   }
+  eco_copy_wire $source $target $rects
+  incr copied
 }
+odb::dbDatabase_destroy $routed_db
+puts "eco_finish: wiring of $copied nets copied"
 
 # ============================================================================
 # Checks against the base

@@ -10,7 +10,6 @@
 source flow/common/kit.tcl
 
 set eco_dir $::env(ECO_DIR)
-set threads $::env(THREADS)
 read_kit_lefs
 foreach lef $::env(ECO_EXTRA_LEFS) {
   read_lef $lef
@@ -99,3 +98,4 @@ global_route -verbose
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 20 -verbose 1
 
 write_def $eco_dir/eco_routed.def
+write_db  $eco_dir/eco_routed.odb

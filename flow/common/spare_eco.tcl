@@ -268,10 +268,12 @@ proc eco_nearest_copy {net x y} {
 # ============================================================================
 
 # The changed nets lose their wires and are routed in a scratch session
-# (eco_route.tcl) that holds every other net. Their new wiring is spliced
-# into the DEF of the changed design, which a third session (eco_finish.tcl)
-# reads and writes out with its checks. What that session needs is written
-# to eco_nets.txt and eco_state.tcl.
+# (eco_route.tcl) that holds every other net. A third session
+# (eco_finish.tcl) reads the changed design as a database, copies the new
+# wiring of the changed nets into it and writes it out with its checks. A
+# DEF of the whole design is never read back, because a DEF carries no core
+# area and the one derived from the rows of an L-shaped outline is smaller.
+# What that session needs is written to eco_nets.txt and eco_state.tcl.
 proc eco_unroute {} {
   global eco_touched
   set count 0
@@ -286,8 +288,10 @@ proc eco_unroute {} {
 }
 
 # Held nets cannot move, so where the router leaves markers against one,
-# that net is released, loses its wire and joins the changed nets for
-# another round, as a full router would have moved it.
+# that net and every other signal net with a wire within a micron of the
+# marker are released, lose their wires and join the changed nets for
+# another round, as a full router would have moved them. Releasing only the
+# nets that a marker names moved the markers to the next neighbour.
 proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_layers} {
   global eco_touched eco_used eco_new_nets eco_released
   set ::env(ECO_DIR)           $out
@@ -310,9 +314,14 @@ proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_
     exec {*}$openroad flow/common/eco_route.tcl > $out/eco_route_$round.log 2>@1
 
     set released 0
-    foreach name [eco_marker_nets $out/route_drc.rpt] {
+    set near {}
+    if {$round < 3} {
+      set near [eco_nets_near [eco_marker_boxes $out/route_drc.rpt] [$block micronsToDbu 1.0]]
+    }
+    foreach name [lsort -unique [concat [eco_marker_nets $out/route_drc.rpt] $near]] {
       set net [$block findNet $name]
       if {$round == 3 || $net eq "NULL" || [$net isSpecial] || [dict exists $eco_touched $name]} continue
+      if {[$net getSigType] ne "SIGNAL"} continue
       eco_touch $net
       lappend eco_released $name
       incr released
@@ -329,11 +338,54 @@ proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_
   puts $file [list set eco_released $eco_released]
   puts $file [list set unrouted $unrouted]
   puts $file [list set rounds $round]
-  set core [$block getCoreArea]
-  puts $file [list set core_area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
   close $file
-  eco_splice $out/eco_open.def $out/eco_routed.def $out/eco_spliced.def [dict keys $eco_touched]
+  write_db $out/eco_open.odb
   exec {*}$openroad flow/common/eco_finish.tcl > $out/eco_finish.log 2>@1
+}
+
+# Marker boxes of a router report in database units
+proc eco_marker_boxes {report} {
+  if {![file exists $report]} { return {} }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach {-> x1 y1 x2 y2} [regexp -all -inline \
+      {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }]
+  }
+  return $boxes
+}
+
+# Routed nets with a wire shape within margin of any of the boxes
+proc eco_nets_near {boxes margin} {
+  if {[llength $boxes] == 0} { return {} }
+  set names {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $walker begin $wire
+    set hit 0
+    while {!$hit && [$walker getNextPath $path]} {
+      while {!$hit && [$walker getNextShape $shape]} {
+        set box [$shape cget -shape]
+        foreach marker $boxes {
+          lassign $marker x1 y1 x2 y2
+          if {[$box xMin] <= $x2 + $margin && [$box xMax] >= $x1 - $margin &&
+              [$box yMin] <= $y2 + $margin && [$box yMax] >= $y1 - $margin} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} { lappend names [$net getName] }
+  }
+  return $names
 }
 
 proc eco_marker_nets {report} {
@@ -370,23 +422,68 @@ proc eco_def_nets {path} {
   return [list $text $start $end $entries]
 }
 
-proc eco_splice {open routed spliced names} {
-  lassign [eco_def_nets $routed] -> -> -> routed_entries
-  lassign [eco_def_nets $open] text start end open_entries
-  set body [string range $text [string first \n $text [expr {$start + 1}]] $end]
-  foreach name $names {
-    if {![dict exists $open_entries $name]} continue
-    if {![dict exists $routed_entries $name]} { error "eco: net $name missing from the routed DEF" }
-    set at [string first [dict get $open_entries $name] $body]
-    if {$at < 0} { error "eco: net $name not found in the DEF to splice" }
-    set body [string replace $body $at [expr {$at + [string length [dict get $open_entries $name]] - 1}] \
-      [dict get $routed_entries $name]]
+# Copies the wire of a net from another database. Patches (RECT) cannot be
+# read through Tcl, so their offsets come in order from the net's DEF text.
+proc eco_copy_wire {source target rects} {
+  set block [$target getBlock]
+  set tech  [[$block getDataBase] getTech]
+  if {[$target getWire] ne "NULL"} {
+    odb::dbWire_destroy [$target getWire]
   }
-  set file [open $spliced w]
-  puts -nonewline $file [string range $text 0 [string first \n $text [expr {$start + 1}]]]
-  puts -nonewline $file [string range $body 1 end]
-  puts -nonewline $file [string range $text $end end]
-  close $file
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin [$source getWire]
+  $encoder begin [odb::dbWire_create $target]
+  set junctions {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_SHORT {
+        $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_VWIRE {
+        $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $odb::dbWireDecoder_POINT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        dict set junctions [$decoder getJunctionId] \
+          [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        set via [$block findVia [[$decoder getVia] getName]]
+        if {$via eq "NULL"} { error "eco: via [[$decoder getVia] getName] of [$source getName] is not in the design" }
+        dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+      } \
+      $odb::dbWireDecoder_RECT {
+        set rects [lassign $rects rect]
+        if {$rect eq ""} { error "eco: more patches in [$source getName] than in its DEF text" }
+        $encoder addRect {*}$rect
+      } \
+      $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        $encoder addITerm [$block findITerm [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      } \
+      $odb::dbWireDecoder_BTERM {
+        $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
+      } \
+      default {
+        error "eco: wire opcode $opcode of [$source getName] cannot be copied"
+      }
+  }
+  $encoder end
+  if {[llength $rects]} { error "eco: patches of [$source getName] left over" }
 }
 
 proc eco_markers {report} {

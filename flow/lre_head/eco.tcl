@@ -41,7 +41,9 @@ report_check_types -max_slew -violators >> $report
 # Repair
 # ============================================================================
 
-# The routing stage's layers, so that the router keeps its pin access.
+# The routing stage's layers, so that the router keeps its pin access. New
+# buffers are sized against the kit's wire estimate until they are routed.
+set_kit_parasitics
 set_routing_layers -signal M2-M6 -clock M2-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 set_kit_dont_use

@@ -275,3 +275,10 @@ $(HEAD_REVB)/synth/lre_head.v: $(HEAD_RTL) $(wildcard eco/*.patch) flow/lre_head
 	  VERILOG_FILES="$(HEAD_REVB_RTL)" synth >> $(HEAD_DIR)/logs/revb_synth.log 2>&1 \
 	  || { tail -n 30 $(HEAD_DIR)/logs/revb_synth.log; exit 1; }
 	@cp $(HEAD_REVB)/orfs/results/asap7/lre_head/revb/1_2_yosys.v $@
+
+.PHONY: head-revb-signoff
+head-revb-signoff: $(BUILD)/signoff/lre_head_revb/report.json
+
+$(BUILD)/signoff/lre_head_revb/report.json: $(HEAD_REVB)/lre_head.gds $(HEAD_REVB)/synth/lre_head.v \
+                                            $(BUILD)/views/fakeram_256x64.lib
+	signoff run signoff/lre_head_revb.toml -D build=$(BUILD) --out $(BUILD)/signoff/lre_head_revb -j 8 --record

@@ -166,7 +166,11 @@ dict for {stage iterms} $stage_pins {
   dict set stage_roots $stage [[$block findInst spine_clock_$stage] findITerm A]
   set leaves [leaf_buffers spine_clock_$stage $root_net $iterms $centre_y]
 
-  # The flops behind the stage's clock gates hang on the gate's output
+  # The flops behind the stage's clock gates hang on a buffer at the gate's
+  # output. With the leaf buffers of a stage spread along 200 um of spine
+  # on the gate itself, the ICGx1 took 146 ps to rise at SS, and the port
+  # budgets, which count from a register near the mean arrival, were
+  # measured from one of those flops.
   foreach iterm $iterms {
     set gate [$iterm getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -176,7 +180,10 @@ dict for {stage iterms} $stage_pins {
       if {![$sink isOutputSignal]} { lappend gated $sink }
     }
     foreach sink $gated { $sink disconnect }
-    incr leaves [leaf_buffers [regsub -all {\W} [$gate getName] _]_clock $gated_net $gated $centre_y]
+    set gated_name [regsub -all {\W} [$gate getName] _]_clock
+    lassign [$gate getLocation] gate_x gate_y
+    set gated_root [clock_buffer ${gated_name}_root [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] $gated_net]
+    incr leaves [leaf_buffers $gated_name $gated_root $gated $centre_y]
   }
   puts [format "cts: %s, %d sinks, %d leaf buffers, fed by %s %.1f um away" $stage \
     [llength $iterms] $leaves [$feed getName] $best]

@@ -10,7 +10,6 @@ source flow/lre_top/libraries.tcl
 source flow/common/spare_eco.tcl
 read_db $::env(TOP_FINAL)
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 set base_cells [eco_cell_places]
 set base_wires [eco_wire_record]
@@ -94,9 +93,8 @@ proc found {matches polarity x y} {
 expr {srand(1201)}
 set bias 0.88
 
-set ctrl_enable  [register u_registers/ctrl_enable]
-set read_data_0  [register u_registers/hrdata\[0\]]
-set read_data_1  [register u_registers/hrdata\[1\]]
+set ctrl_enable [register u_registers/ctrl_enable]
+set read_data_1 [register u_registers/hrdata\[1\]]
 
 set write_pending [sig_biased 1 $bias]
 sig_set [pin_net [register u_registers/write_pending] QN] [expr {~$write_pending}]
@@ -188,200 +186,70 @@ if {$select_net eq ""} {
   error "eco: no read select of CTRL in the fan-in of hrdata"
 }
 set address_2_n [found [sig_find $read_cone [expr {~$port_sig(haddr\[2\]) & $eco_mask}]] 1 $read_x $read_y]
-
-# ============================================================================
-# Base functions for the checks
-# ============================================================================
-
-set pointers {}
-foreach bit {0 1 2} {
-  lappend pointers [register u_collector/out_pointer\[$bit\]]
-}
-
-# Registers whose next state depends on the round-robin pointer
-proc reached_registers {iterm} {
-  set seen {}
-  set reached {}
-  set front [list [$iterm getInst]]
-  while {[llength $front]} {
-    set front [lassign $front inst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-      dict set reached [$inst getName] $inst
-      continue
-    }
-    if {[dict exists $seen [$inst getName]]} continue
-    dict set seen [$inst getName] 1
-    foreach output [eco_signal_pins $inst OUTPUT] {
-      set net [$output getNet]
-      if {$net eq "NULL"} continue
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} { lappend front [$load getInst] }
-      }
-    }
-  }
-  return $reached
-}
-
-set grant_registers {}
-foreach pointer $pointers {
-  foreach load [[pin_net $pointer QN] getITerms] {
-    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue
-    set grant_registers [dict merge $grant_registers [reached_registers $load]]
-  }
-}
-
-# A grant needs an idle collector and an empty output buffer (equal write
-# and read counts), which random patterns seldom give, so these registers
-# are mostly left clear.
-foreach name [dict keys $registers] {
-  if {[regexp {^u_collector/(burst_open|settle|u_out_buffer/(out_held|write_count|read_count))} $name]} {
-    set inst [lindex [dict get $registers $name] 0]
-    foreach output [eco_signal_pins $inst OUTPUT] {
-      set value [sig_biased 0 0.9]
-      if {[[$output getMTerm] getName] eq "QN"} { set value [expr {~$value}] }
-      if {[$output getNet] ne "NULL"} { sig_set [$output getNet] $value }
-    }
-  }
-}
-
-set base_next {}
-dict for {name inst} $grant_registers {
-  dict set base_next $name [sig_of [pin_net $inst D]]
-}
 set base_read_1 [sig_of [pin_net $read_data_1 D]]
 
-# The collector's reset is the net that clears the pointer and tx_grant
-# registers and depends on no collector register: its signature stays when
-# those are drawn again. Of such nets it is the one with the fewest ones,
-# since the reset synchronizer's own stages cover the same registers. The output grant, live out of reset, is the OR of the
-# output bits of tx_grant (CTRL and grant encodings of the package).
-set package_file [open rtl/lre_pkg.sv]
-set package [read $package_file]
-close $package_file
-if {![regexp {localparam\s+int\s+TX_OUT\s*=\s*(\d+)} $package -> tx_out]} {
-  error "eco: TX_OUT not found in lre_pkg.sv"
-}
+# ============================================================================
+# Signals of the collector, found by function
+# ============================================================================
 
-set grant_live 0
+# The request and pointer registers keep their RTL names, and their QN
+# pins carry the inverted values. The strict grant needs the request of the
+# partition at the pointer (out_rotated[0]), which the base arbiter
+# computes for its offset.
+foreach bit {0 1 2} {
+  set pointer_sig($bit) [sig_random]
+  sig_set [pin_net [register u_collector/out_pointer\[$bit\]] QN] [expr {~$pointer_sig($bit) & $eco_mask}]
+}
+set at_pointer 0
+for {set head 0} {$head < 8} {incr head} {
+  set request [sig_random]
+  sig_set [pin_net [register u_collector/out_requests\[$head\]] QN] [expr {~$request & $eco_mask}]
+  foreach bit {0 1 2} {
+    if {($head >> $bit) & 1} {
+      set request [expr {$request & $pointer_sig($bit)}]
+    } else {
+      set request [expr {$request & ~$pointer_sig($bit) & $eco_mask}]
+    }
+  }
+  set at_pointer [expr {$at_pointer | $request}]
+}
+sig_clear
+
 set grant_cone {}
-dict for {name inst} $grant_registers {
-  lappend grant_cone {*}[sig_cone [$inst findITerm D]]
-  if {[regexp {^u_collector/tx_grant\[(\d+)\]} [eco_plain $name] -> index] && $index % 2 == $tx_out} {
-    set grant_live [expr {$grant_live | [dict get $base_next $name]}]
+dict for {name insts} $registers {
+  if {![regexp {^u_collector/(tx_grant|out_pointer|store_pointer|burst_|settle)} $name]} continue
+  foreach inst $insts {
+    lappend grant_cone {*}[sig_cone [$inst findITerm D]]
   }
 }
 set grant_cone [lsort -unique $grant_cone]
-if {[sig_ones $grant_live] < 32} {
-  error "eco: only [sig_ones $grant_live] patterns with an output grant"
-}
 
-set collector_leaves {}
-foreach name [dict keys $registers] {
-  if {[string match u_collector/* $name]} {
-    foreach output [eco_signal_pins [lindex [dict get $registers $name] 0] OUTPUT] {
-      if {[$output getNet] ne "NULL"} { lappend collector_leaves [$output getNet] }
-    }
+# out_room enters the arbiter only through grant_out, so holding it low
+# while ORDERED is set and the pointer's partition has no output stops the
+# output grant and lets a store burst through, as the revision B RTL does.
+set room_net [$block findNet u_collector/out_room]
+if {$room_net eq "NULL"} {
+  error "eco: no net u_collector/out_room"
+}
+set room_loads {}
+foreach iterm [$room_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[string match u_collector/u_out_buffer/* [[$iterm getInst] getName]]} {
+    error "eco: out_room is read inside the output buffer by [[$iterm getInst] getName]"
   }
+  lappend room_loads $iterm
 }
-set first_values {}
-foreach net $grant_cone {
-  dict set first_values [$net getName] [sig_of $net]
+if {[llength $room_loads] == 0} {
+  error "eco: out_room has no load"
 }
-set saved_leaves {}
-foreach pointer $pointers {
-  set net [pin_net $pointer QN]
-  dict set saved_leaves [$net getName] [list $net [sig_of $net]]
-  sig_set $net [sig_random]
-}
-sig_clear
-set pointer_free {}
-foreach net $grant_cone {
-  if {[sig_of $net] == [dict get $first_values [$net getName]]} { dict set pointer_free [$net getName] 1 }
-}
-foreach net $collector_leaves {
-  if {![dict exists $saved_leaves [$net getName]]} {
-    dict set saved_leaves [$net getName] [list $net [sig_of $net]]
-  }
-  sig_set $net [sig_random]
-}
-sig_clear
-set grant_reset ""
-set grant_reset_ones Inf
-foreach net $grant_cone {
-  set value [dict get $first_values [$net getName]]
-  if {[sig_of $net] != $value || $value == $eco_mask} continue
-  set covers 1
-  dict for {name inst} $grant_registers {
-    if {[regexp {^u_collector/(out_pointer|tx_grant)\[} [eco_plain $name]]
-        && [dict get $base_next $name] & ~$value} {
-      set covers 0
-    }
-  }
-  if {$covers && [sig_ones $value] < $grant_reset_ones} {
-    set grant_reset $net
-    set grant_reset_ones [sig_ones $value]
-  }
-}
-dict for {name entry} $saved_leaves {
-  sig_set {*}$entry
-}
-sig_clear
-if {$grant_reset eq ""} {
-  error "eco: no reset of the grant registers found"
-}
-set reset_sig [sig_of $grant_reset]
+lassign [eco_centre [[lindex $room_loads 0] getInst]] room_x room_y
 
-set grant_net ""
-set grant_polarity 1
-lassign [eco_centre [lindex $pointers 0]] x y
-foreach polarity {1 0} {
-  set matches {}
-  foreach net $grant_cone {
-    if {![dict exists $pointer_free [$net getName]]} continue
-    set value [expr {$polarity ? [sig_of $net] : ~[sig_of $net] & $eco_mask}]
-    if {($value & $reset_sig) == $grant_live} { lappend matches $net }
-  }
-  if {[llength $matches]} {
-    set grant_net [nearest $matches $x $y]
-    set grant_polarity $polarity
-    break
-  }
+set at_pointer_net [found [sig_find $grant_cone $at_pointer] 1 $room_x $room_y]
+if {$at_pointer_net eq ""} {
+  error "eco: no net of the request at the output pointer in the collector"
 }
-
-# Biased patterns hold the buffer counts mostly equal, so a net that checks
-# only some of their bits can pass for the grant. The candidates must also
-# match on fresh patterns with other biases.
-set grant_matches [lmap net $matches { list $net $grant_polarity }]
-set saved_leaves {}
-foreach net $collector_leaves {
-  dict set saved_leaves [$net getName] [list $net [sig_of $net]]
-}
-foreach probability {0.5 0.3 0.7 0.5 0.2 0.8} {
-  foreach net $collector_leaves {
-    sig_set $net [sig_random [expr {rand() < 0.5 ? $probability : 1.0 - $probability}]]
-  }
-  sig_clear
-  set live 0
-  dict for {name inst} $grant_registers {
-    if {[regexp {^u_collector/tx_grant\[(\d+)\]} [eco_plain $name] -> index] && $index % 2 == $tx_out} {
-      set live [expr {$live | [sig_of [pin_net $inst D]]}]
-    }
-  }
-  set reset_now [sig_of $grant_reset]
-  set grant_matches [lmap match $grant_matches {
-    lassign $match net polarity
-    set value [expr {$polarity ? [sig_of $net] : ~[sig_of $net] & $eco_mask}]
-    expr {($value & $reset_now) == $live ? $match : [continue]}
-  }]
-}
-dict for {name entry} $saved_leaves {
-  sig_set {*}$entry
-}
-sig_clear
-set grant_net [nearest [lmap match $grant_matches { lindex $match 0 }] $x $y]
-if {$grant_net eq ""} {
-  error "eco: no net of the output grant found"
+foreach net [sig_cone [eco_driver $at_pointer_net]] {
+  if {$net eq $room_net} { error "eco: the request at the pointer depends on out_room" }
 }
 
 # ============================================================================
@@ -426,7 +294,7 @@ eco_connect $read_data_1 D $read_new
 
 # hold_ordered sits on an ungated hclk leaf and takes hold_load as its
 # enable, ordered_copy takes the held value on refresh_capture. The copy is
-# placed by the collector, where its value is used on every grant.
+# placed by the arbiter's out_room load, which it gates.
 set hold_gate [clock_gate_of [register u_crossing/hold_enable]]
 set copy_gate [clock_gate_of [lindex [dict values [dict filter $registers key u_crossing/shift_copy*]] 0 0]]
 set hold_load [pin_net $hold_gate ENA]
@@ -440,141 +308,39 @@ set hold_d      [eco_gate $change mux $hold_x $hold_y revb_hold_ordered_next \
   [list A1 $hold_load A2 $ctrl_q B1 $hold_load_n B2 $hold_q]]
 eco_connect $hold_flop D $hold_d
 
-set sum_x 0
-set sum_y 0
-foreach pointer $pointers {
-  lassign [eco_centre $pointer] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set grant_x [expr {$sum_x / [llength $pointers]}]
-set grant_y [expr {$sum_y / [llength $pointers]}]
-
-set copy_flop  [eco_take $change flop $grant_x $grant_y clk]
-set ordered    [eco_gate $change inverter $grant_x $grant_y revb_ordered_copy [list A [pin_net $copy_flop QN]]]
-set capture_n  [eco_gate $change inverter $grant_x $grant_y revb_refresh_capture_n [list A $capture]]
-set copy_d     [eco_gate $change mux $grant_x $grant_y revb_ordered_copy_next \
+set copy_flop [eco_take $change flop $room_x $room_y clk]
+set ordered   [eco_gate $change inverter $room_x $room_y revb_ordered_copy [list A [pin_net $copy_flop QN]]]
+set capture_n [eco_gate $change inverter $room_x $room_y revb_refresh_capture_n [list A $capture]]
+set copy_d    [eco_gate $change mux $room_x $room_y revb_ordered_copy_next \
   [list A1 $capture A2 $hold_q B1 $capture_n B2 $ordered]]
 eco_connect $copy_flop D $copy_d
 
 # ============================================================================
-# Change B: forced start of the output grant
+# Change B: strict ascending grant
 # ============================================================================
 
-# out_start = out_pointer unless ordered, in which case it is 0. Every load
-# of a pointer bit but the scan chain, through its buffers and inverters,
-# moves to the forced start of its polarity. A repeater whose loads all
-# move is moved whole. The pointer's own hold path is among the loads, and
-# synthesis may share it with the start path in one gate (P ^ (grant & X)),
-# so the hold is put back at the register: while ORDERED is set and no
-# output is granted out of reset, the bit takes its own value.
-proc split_loads {net polarity} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      lappend loads [list [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : "move"}] $iterm $polarity]
-      continue
-    }
-    if {[regexp {^(BUF|HB|INV)} [$master getName]] && [llength [eco_signal_pins $inst INPUT]] == 1} {
-      set inner [expr {[string match INV* [$master getName]] ? !$polarity : $polarity}]
-      set below [split_loads [[eco_output $inst] getNet] $inner]
-      if {[lsearch -index 0 $below scan] < 0} {
-        lappend loads [list move $iterm $polarity]
-      } else {
-        lappend loads {*}$below
-      }
-      continue
-    }
-    lappend loads [list move $iterm $polarity]
-  }
-  return $loads
-}
-
+# The arbiter reads out_room & (!ordered_copy | out_rotated[0]). With the
+# request at the pointer present, the base arbiter's offset is zero and it
+# grants the pointer's partition, so only the missing request needs a gate.
 set copy_q_n [pin_net $copy_flop QN]
-if {$grant_polarity} {
-  set hold_open [eco_gate $change nor $grant_x $grant_y revb_ordered_idle [list A $copy_q_n B $grant_net]]
-} else {
-  set hold_open [eco_gate $change mux $grant_x $grant_y revb_ordered_idle [list A1 $ordered A2 $grant_net]]
-}
-set hold_own [eco_gate $change mux $grant_x $grant_y revb_ordered_hold [list A1 $hold_open A2 $grant_reset]]
-
-set moved_loads 0
-foreach pointer $pointers bit {0 1 2} {
-  lassign [eco_centre $pointer] x y
-  set loads [split_loads [pin_net $pointer QN] 0]
-  set pointer_q [eco_gate $change inverter $x $y revb_out_pointer_$bit [list A [pin_net $pointer QN]]]
-  set start_n [eco_gate $change nand $x $y revb_out_start_n_$bit [list A $pointer_q B $copy_q_n]]
-  set start ""
-  foreach load $loads {
-    lassign $load action iterm polarity
-    if {$action ne "move"} continue
-    if {$polarity == 1 && $start eq ""} {
-      set start [eco_gate $change inverter $x $y revb_out_start_$bit [list A $start_n]]
-    }
-    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] [expr {$polarity ? $start : $start_n}]
-    incr moved_loads
-  }
-  set next_old [pin_net $pointer D]
-  set next_new [eco_gate $change mux $x $y revb_out_pointer_next_$bit \
-    [list A1 $hold_own A2 $pointer_q B1 $next_old B2 $next_old]]
-  eco_connect $pointer D $next_new
+set room_gated [eco_gate $change mux $room_x $room_y revb_out_room_ordered \
+  [list A1 $room_net A2 $copy_q_n B1 $room_net B2 $at_pointer_net]]
+foreach iterm $room_loads {
+  eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $room_gated
 }
 
 # ============================================================================
 # Functional checks on signatures
 # ============================================================================
 
-# With ORDERED clear every grant register must compute as before. With it
-# set, no grant register may depend on the pointer but through its own
-# hold path. The register block and the crossing must compute the next
-# values of the revision B RTL.
+# The register block and the crossing must compute the next values of the
+# revision B RTL, and the arbiter must see out_room unchanged with ORDERED
+# clear and gated by the pointer's request with it set.
 set checks {}
 proc check {name passed} {
   global checks
   lappend checks [list $name [expr {$passed ? "pass" : "FAIL"}]]
 }
-
-sig_set $copy_q_n $eco_mask
-sig_clear
-set same 1
-dict for {name inst} $grant_registers {
-  if {[sig_of [pin_net $inst D]] != [dict get $base_next $name]} { set same 0 }
-}
-check "grant registers unchanged with ORDERED clear ([dict size $grant_registers])" $same
-
-sig_set $copy_q_n 0
-sig_clear
-set first {}
-dict for {name inst} $grant_registers {
-  dict set first $name [sig_of [pin_net $inst D]]
-}
-set pointer_first {}
-set pointer_second {}
-foreach pointer $pointers {
-  set net [pin_net $pointer QN]
-  dict set pointer_first [$pointer getName] [sig_of $net]
-  set value [sig_random]
-  dict set pointer_second [$pointer getName] $value
-  sig_set $net $value
-}
-sig_clear
-set free 1
-set holding 1
-set no_grant [expr {$reset_sig & ~$grant_live & $eco_mask}]
-dict for {name inst} $grant_registers {
-  set change_mask [expr {[dict get $first $name] ^ [sig_of [pin_net $inst D]]}]
-  if {[dict exists $pointer_first $name]} {
-    set own [expr {[dict get $pointer_first $name] ^ [dict get $pointer_second $name]}]
-    if {$change_mask != ($own & $no_grant)} { set holding 0 }
-  } elseif {$change_mask} {
-    set free 0
-  }
-}
-check "grant registers free of the pointer with ORDERED set" $free
-check "pointer bits hold without a grant with ORDERED set" $holding
 
 sig_clear
 set ctrl_q_sig [expr {~[sig_of $ctrl_q_n] & $eco_mask}]
@@ -590,6 +356,18 @@ set capture_sig [sig_of $capture]
 set copy_q_sig [expr {~[sig_of $copy_q_n] & $eco_mask}]
 check "ordered_copy next value" \
   [expr {[sig_of $copy_d] == (($capture_sig & $hold_q_sig) | (~$capture_sig & $copy_q_sig & $eco_mask))}]
+
+foreach {label ordered_sig expected} [list "clear" 0 [sig_of $room_net] \
+                                           "set" $eco_mask [expr {[sig_of $room_net] & $at_pointer}]] {
+  sig_set $copy_q_n [expr {~$ordered_sig & $eco_mask}]
+  sig_clear
+  set same 1
+  foreach iterm $room_loads {
+    if {[sig_of [$iterm getNet]] != $expected} { set same 0 }
+  }
+  check "arbiter room with ORDERED $label" $same
+}
+
 foreach entry $checks {
   puts [format "eco: check %-58s %s" {*}$entry]
 }
@@ -608,11 +386,11 @@ foreach {label net} [list "CTRL write" $write_net "CTRL write, inverted" $write_
                           "hresetn" $reset_net "hwdata\[1\]" $data_net \
                           "read select, words $select_words" $select_net \
                           "hold_load" $hold_load "refresh_capture" $capture \
-                          "collector reset" $grant_reset \
-                          "output grant[expr {$grant_polarity ? "" : ", inverted"}]" $grant_net] {
+                          "out_room" $room_net "request at the pointer" $at_pointer_net] {
   puts $file [format "  %-28s %s" $label [$net getName]]
 }
-puts $file [format "  %-28s %d" "grant loads moved" $moved_loads]
+puts $file [format "  %-28s %s" "arbiter loads of out_room" \
+  [lmap iterm $room_loads { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 puts $file "\nFunctional checks on [sig_ones $eco_mask] patterns"
 foreach entry $checks {
   puts $file [format "  %-58s %s" {*}$entry]

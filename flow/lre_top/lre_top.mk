@@ -266,3 +266,10 @@ $(TOP_REVB)/synth/lre_top.v: $(TOP_RTL) $(wildcard eco/*.patch) flow/lre_top/con
 	  $(abspath $(TOP_REVB))/orfs/results/asap7/lre_top/revb/1_2_yosys.v >> $(TOP_DIR)/logs/revb_synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/revb_synth.log; exit 1; }
 	@cp $(TOP_REVB)/orfs/results/asap7/lre_top/revb/1_2_yosys.v $@
+
+.PHONY: top-revb-signoff
+top-revb-signoff: $(BUILD)/signoff/lre_top_revb/report.json
+
+$(BUILD)/signoff/lre_top_revb/report.json: $(TOP_REVB)/lre_top.gds $(TOP_REVB)/synth/lre_top.v \
+                                           $(BUILD)/signoff/lre_head_revb/report.json
+	signoff run signoff/lre_top_revb.toml -D build=$(BUILD) --out $(BUILD)/signoff/lre_top_revb -j 8 --record

@@ -1,0 +1,121 @@
+=====================================
+Top with Spine Stages: Placement and Tree
+=====================================
+
+1. Scope
+========
+
+This record covers the first placement and clock tree of the top with the
+pipelined spine (commit 3a2033a and the working changes of its flow that
+followed), before the routed run top-route-4. The trials ran in a scratch
+build with the partition views of head-route-2, and the run of record with
+those of head-route-3. The findings behind it are F1, F4 and F7 of the
+design review.
+
+2. Stage Placement
+==================
+
+Each stage was first held by the rank method to a box 38 µm wide in the
+spine at its nominal point (branch stages at x = 232 and 481 µm, partition
+stages over their partitions). The trial global route overflowed by 16,298,
+nearly all of it between x = 200 and 350 µm and y = 175 and 225 µm. The
+report's lines there name ``left_rx_data``, ``left_tx_data`` and
+``u_spine_left/merged_data``:
+
+::
+
+  violation type: Horizontal congestion
+    srcs: net:left_rx_data\[0\] net:left_rx_data\[40\] ... net:u_spine_left/merged_data\[123\] ...
+    comment: capacity:23 usage:25 overflow:2
+
+With the left branch at x = 232 µm, its buses to the column and its buses
+to ``u_spine_head27`` at x = 327 µm ran side by side over the pins of
+``u_head2`` and ``u_head7``, and 914 cells in a box of 46 µm crowded the
+channel's pin access. Placed freely, with no box, the same netlist routed
+globally with no overflow and +38.2 ps of setup at SS with ideal clocks.
+The placer puts the left branch by the column and spreads each partition
+stage between it and its partitions' pins, as given below (median x of
+each stage's registers, top-place-3).
+
+================= ======= ========== ========== ==========
+Stage             Flops   Min x (µm) Median x   Max x
+================= ======= ========== ========== ==========
+u_spine_head05    274     38.9       120.3      255.0
+u_spine_head16    274     156.8      195.7      252.6
+u_spine_head27    274     285.2      312.7      362.1
+u_spine_left      302     110.1      400.2      454.0
+u_spine_right     274     401.6      451.9      496.9
+u_spine_head3     267     448.0      519.3      549.9
+u_spine_head4     267     552.7      609.8      660.7
+================= ======= ========== ========== ==========
+
+The longest single-cycle segment is therefore about 350 µm, from the left
+branch to the farthest registers of ``u_spine_head05``, against the 200 µm
+that the plan aimed at. The placement estimate gave the partition paths
+573 ps or more of setup slack at SS, so the stages stand as placed. The
+specification (section 5.3) says so.
+
+3. Stage Clocks
+===============
+
+Each stage's flops and clock gate are held apart from the tree builder and
+hung on a root buffer fed from the nearest buffer of its partitions' trunk,
+with one leaf buffer for each 20 sinks. Delay cells ahead of the root bring
+each stage to its partitions' internal latency (the view's
+``max_clock_tree_path``) at SS. The tree stage of the run of record gave
+the gaps below, where a gap is how far a stage's registers come before its
+partitions' registers.
+
+================= ============ ============
+Stage             Gap, SS (ps) Gap, FF (ps)
+================= ============ ============
+u_spine_head05    +3.7         +51.3
+u_spine_head16    -4.4         +46.3
+u_spine_head27    -3.7         +46.6
+u_spine_head3     +1.5         +46.7
+u_spine_head4     -4.1         +51.4
+u_spine_left      -19.9        +53.6
+u_spine_right     -14.8        +57.5
+================= ============ ============
+
+The partitions' view gives a shorter internal latency at FF (202.8 ps)
+relative to the trunk than at SS (312.2 ps), so a balance at SS leaves the
+stages about 50 ps early at FF. Each segment's margin absorbs it.
+
+4. Input Port Hold
+==================
+
+Input ports have a minimum delay of zero from the registers' mean clock
+arrival, and OCV spreads that arrival by about 10% between the early and
+late clock at a latency of about 760 ps. The first tree stage's hold repair
+put two HB4 cells on each ``state_load_data`` bit, and setup at SS failed
+by 26.9 ps:
+
+::
+
+  757.6 1307.6 v input external delay
+  121.7 1432.7 v hold3746/Y (HB4xp67_ASAP7_75t_R)
+  123.9 1592.5 v hold3747/Y (HB4xp67_ASAP7_75t_R)
+  ...
+        -35.8   slack (VIOLATED)
+
+The kit's hold cells are about 2.7 times slower at SS than at FF, so the
+delay that FF needs does not fit in the setup window at SS. The attempts are
+given below, all in the scratch build.
+
+========================================================= ========= ==========
+Attempt                                                   Setup     Result
+========================================================= ========= ==========
+Hold margin 12 ps on every path, hold cells freed         -26.9 ps  two HB4 a bit
+Margin 0 ps on inputs, hold cells freed                   -35.8 ps  unchanged
+Plain buffers for every path                              \-        RSZ-0060 after 4,658 buffers
+Plain buffers for input paths, input groups 80 ps early   -35.3 ps  store buffer paths fail
+Plain buffers for input paths                             -9.1 ps   one endpoint
+========================================================= ========= ==========
+
+The flow keeps the last: input paths are repaired first with plain buffers
+and no margin, then the other paths with the hold cells at 12 ps, and the
+paths between registers at 20 ps. Moving the input port groups 80 ps earlier
+took 80 ps from the setup of the store buffer's ``state_store_ready`` paths,
+so it was dropped. With the partition views of head-route-3 the tree stage
+read -12.7 ps of setup at SS on one endpoint and +20.0 ps of hold.
