@@ -230,6 +230,43 @@ Write to ``CMD`` while ``BUSY`` is 1      One command at a time; the write is ig
 Write to ``CMD`` while ``CORE_READY`` = 0 The command logic is on ``clk`` and in reset
 ========================================= =============================================
 
+6.4 Ordered grant (revision B)
+------------------------------
+
+Revision B assigns ``CTRL`` bit 1, which is reserved in revision A, as
+described below. The other fields and the rules of section 6.2 are unchanged.
+
+========= ======= ============== ====== ==================================================
+Register  Bits    Field          Reset  Description
+========= ======= ============== ====== ==================================================
+CTRL      [1]     ORDERED        0      1: outputs granted in strict ascending head order,
+                                        0: round-robin
+========= ======= ============== ====== ==================================================
+
+The collector keeps one output pointer, the partition after the one whose
+output was granted last, in both modes. With ``ORDERED`` clear the grant goes
+to the first partition at or after the pointer that has an output waiting.
+With ``ORDERED`` set it goes to the partition at the pointer only, and waits
+until that partition has an output, so outputs leave from ``u_head0`` to
+``u_head7`` and then from ``u_head0`` again. Every head must then get one
+token in each step of a layer, because a head without a token holds back the
+outputs of the heads after it. Store bursts have their own round-robin
+pointer in both modes and are granted while an output grant waits. A core
+reset sets the output pointer to ``u_head0``.
+
+A written ``ORDERED`` value reaches the collector together with ``ENABLE``,
+within the time given in section 6.2. Every grant made after that uses the
+new value. A grant made earlier uses the old or the new value, and
+the choice is free. A change may fall between the grants of one token's
+outputs. The outputs already granted then keep their place, and the rest are
+granted by the new rule from the pointer. A change never splits an output,
+and the outputs of one head slot always leave in token order.
+
+Only ``hresetn`` resets the bit. After a fabric reset the outputs that are
+still waiting are granted round-robin once the refresh of section 7.3 is
+complete. A core reset leaves the bit as written, and the refresh after the
+core reset restores the core's copy before any output can be waiting.
+
 7. Clocks, Resets and Refresh
 =============================
 

@@ -18,17 +18,17 @@ module lre_tb;
   localparam int WORK_KV_SHIFT  = 4;
   localparam int WORK_OUT_SHIFT = 11;
 
-  // Margins on top of the 64-cycle register crossing and 3-cycle reset synchronizer
+  // A register write reaches the core within 64 cycles
   localparam int SETTLE_CYCLES  = 70;
-  localparam int READY_CYCLES   = 70;
+
+  // The core first runs at the tenth or eleventh clk edge after rst_n
+  // rises, and its refresh ends within 64 cycles after that
+  localparam int RELEASE_CYCLES = 10;
+  localparam int READY_CYCLES   = RELEASE_CYCLES + 1 + 64 + 1;
 
   // One row and one token at four lanes
   localparam int ROW_CYCLES     = 16;
   localparam int TOKEN_CYCLES   = ROWS * ROW_CYCLES;
-
-  // A token buffer holds v for every row, so it is freed no earlier than the
-  // start of the token's last rows; three rows are left for k·v computed ahead
-  localparam int FREE_CYCLES    = (ROWS - 4) * ROW_CYCLES;
 
   // Core reset reaches the ports 3 cycles after rst_n falls, plus one port register
   localparam int RESET_CYCLES   = 4;
@@ -908,12 +908,13 @@ module lre_tb;
 
   // ------------------------------------------------------------ head-major wait
   // Token n of a burst to an idle head needs the buffer of token n-2, which
-  // is freed late in that token (Interface Specification, section 3.2)
+  // is freed one token time after that token starts, and a token starts
+  // after its last beat (Interface Specification, section 3.2)
   function automatic void check_buffer_wait(Token burst [$], string what);
     longint earliest;
     longint latest;
     for (int n = 2; n < burst.size(); n++) begin
-      earliest = burst[0].last_beat_cycle + (n - 2) * TOKEN_CYCLES + FREE_CYCLES;
+      earliest = burst[0].last_beat_cycle + (n - 1) * TOKEN_CYCLES;
       latest   = burst[0].header_cycle + (n - 1) * TOKEN_CYCLES + 64;
       if (burst[n].header_cycle < 0)
         report_error($sformatf("%s: token %0d of head %0d not accepted", what, n, burst[n].head));
@@ -941,16 +942,9 @@ module lre_tb;
     if (output_order.size() != base) report_error($sformatf("%s: an output left while out_ready was low", what));
   endtask
 
-  // after `first`, ascending head order or round-robin from the next head
-  task automatic drain_in_order(int first, bit ascending, int base, string what);
-    int    expected_order [HEADS];
-    int    place = 1;
+  // the outputs after `base` must have left from the heads in `expected_order`
+  task automatic drain_in_order(int expected_order [HEADS], int base, string what);
     string seen = "";
-
-    expected_order[0] = first;
-    for (int h = 0; h < HEADS; h++)
-      if (ascending && h != first) expected_order[place++] = h;
-      else if (!ascending && h > 0) expected_order[h] = (first + h) % HEADS;
 
     sink_hold_low = 1'b0;
     wait_drained(1000, what);
@@ -967,10 +961,18 @@ module lre_tb;
       end
   endtask
 
-  task automatic grant_order_case(int first, bit ascending, string what);
+  // eight heads from `first` upwards, wrapping after head 7
+  function automatic void heads_from(int first, output int order [HEADS]);
+    for (int n = 0; n < HEADS; n++) order[n] = (first + n) % HEADS;
+  endfunction
+
+  // round-robin goes on from the head after the one that filled the buffer
+  task automatic grant_order_case(int first, string what);
     int base;
+    int order [HEADS];
     fill_outputs(first, what, base);
-    drain_in_order(first, ascending, base, what);
+    heads_from(first, order);
+    drain_in_order(order, base, what);
   endtask
 
   // ------------------------------------------------------------ core reset
@@ -1233,8 +1235,8 @@ module lre_tb;
         break;
       end
 
-    // round-robin goes on from the head after the one that filled the buffer
-    grant_order_case(3, 1'b0, "round-robin grant after a stall");
+    // head 3 fills the output buffer first
+    grant_order_case(3, "round-robin grant after a stall");
 
     // outputs move while state_store_ready is held low during a save
     store_hold_low = 1'b1;
@@ -1596,11 +1598,13 @@ module lre_tb;
     repeat (4) @(posedge clk);
     #(0.61 * clk_period);
     watch_first_ready = 1'b1;
+    refresh_pending   = 1'b1;
     rst_n = 1'b1;
     rise_cycle = cycle;
     while (tokens_accepted == accepted_before && cycle < rise_cycle + 400) @(posedge clk);
-    if (first_ready_cycle < 0 || first_ready_cycle - rise_cycle > READY_CYCLES)
-      report_error($sformatf("tok_ready rose %0d cycles after rst_n, over %0d", first_ready_cycle - rise_cycle, READY_CYCLES));
+    if (first_ready_cycle < 0 || first_ready_cycle - rise_cycle < RELEASE_CYCLES || first_ready_cycle - rise_cycle > READY_CYCLES)
+      report_error($sformatf("tok_ready rose %0d cycles after rst_n, outside %0d to %0d", first_ready_cycle - rise_cycle,
+                             RELEASE_CYCLES, READY_CYCLES));
     else if (last_header_cycle != first_ready_cycle)
       report_error($sformatf("first header after core reset taken at clk %0d, first ready cycle %0d", last_header_cycle, first_ready_cycle));
     $display("tok_ready rose %0d cycles after rst_n", first_ready_cycle - rise_cycle);
@@ -1641,9 +1645,9 @@ module lre_tb;
       if (first_ready_cycle < 0 || burst[0].header_cycle != first_ready_cycle)
         report_error($sformatf("%s: first header taken at clk %0d, first ready cycle %0d", what,
                                burst[0].header_cycle, first_ready_cycle));
-      if (first_ready_cycle - rise_cycle < 3 || first_ready_cycle - rise_cycle > READY_CYCLES)
-        report_error($sformatf("%s: tok_ready rose %0d cycles after rst_n, outside 3 to %0d", what,
-                               first_ready_cycle - rise_cycle, READY_CYCLES));
+      if (first_ready_cycle - rise_cycle < RELEASE_CYCLES || first_ready_cycle - rise_cycle > READY_CYCLES)
+        report_error($sformatf("%s: tok_ready rose %0d cycles after rst_n, outside %0d to %0d", what,
+                               first_ready_cycle - rise_cycle, RELEASE_CYCLES, READY_CYCLES));
     end
     check_buffer_wait(burst, what);
     credit_delay = burst[2].header_cycle - burst[0].last_beat_cycle;

@@ -2,9 +2,8 @@
 # eco_finish.tcl             Revision database, checks and report
 # ============================================================================
 
-# Reads the changed design, copies the routed wiring of the changed nets
-# into it, compares it with the base and writes the database, DEF, netlist,
-# spare list and report.
+# Reads the changed and routed design, compares it with the base and writes
+# the database, DEF, netlist, spare list and report.
 source flow/common/kit.tcl
 source flow/common/spare_eco.tcl
 
@@ -14,39 +13,13 @@ read_db $out/eco_open.odb
 set block [ord::get_db_block]
 source $out/eco_state.tcl
 
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $out/eco_routed.odb
-set routed_block [[$routed_db getChip] getBlock]
-lassign [eco_def_nets $out/eco_routed.def] -> -> -> routed_text
-
-set file [open $out/eco_nets.txt]
-set changed [split [string trim [read $file]] \n]
-close $file
-set copied 0
-foreach name $changed {
-  set target [$block findNet $name]
-  set source [$routed_block findNet $name]
-  if {$target eq "NULL" || $source eq "NULL" || [$source getWire] eq "NULL"} continue
-  set rects {}
-  if {[dict exists $routed_text $name]} {
-    foreach {-> x1 y1 x2 y2} [regexp -all -inline {RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
-                                [dict get $routed_text $name]] {
-      lappend rects [list $x1 $y1 $x2 $y2]
-    }
-  }
-  eco_copy_wire $source $target $rects
-  incr copied
-}
-odb::dbDatabase_destroy $routed_db
-puts "eco_finish: wiring of $copied nets copied"
-
 # ============================================================================
 # Checks against the base
 # ============================================================================
 
 lassign [eco_cell_changes $base_cells] added removed resized moved
 set rerouted [eco_wire_changes $base_wires]
-set markers [eco_markers $out/route_drc.rpt]
+set markers [expr {$router_markers + $checker_markers}]
 
 set file [open $out/eco_nets.txt]
 set open_nets {}
@@ -71,7 +44,7 @@ foreach {label cells} [list added $added removed $removed resized $resized moved
 dict for {change count} $gates {
   if {$count > 30} { lappend failures "change $change uses $count gates, over 30" }
 }
-if {$markers > 0} { lappend failures "$markers router markers" }
+if {$markers > 0} { lappend failures "$router_markers router and $checker_markers checker markers" }
 if {[llength $open_nets]} { lappend failures "[llength $open_nets] changed nets unrouted: [lrange $open_nets 0 4]" }
 
 # ============================================================================
@@ -97,7 +70,8 @@ foreach {label value} [list "cells added" [llength $added] "cells removed" [llen
                             "cells resized" [llength $resized] "cells moved" [llength $moved] \
                             "nets new" $eco_new_nets "wires removed" $unrouted \
                             "routing rounds" $rounds "held nets released" [llength $eco_released] \
-                            "nets rerouted" [llength $rerouted] "router markers" $markers \
+                            "nets rerouted" [llength $rerouted] "router markers" $router_markers \
+                            "checker markers" $checker_markers \
                             "changed nets unrouted" [llength $open_nets]] {
   puts $file [format "%-24s %d" $label $value]
 }

@@ -268,12 +268,12 @@ proc eco_nearest_copy {net x y} {
 # ============================================================================
 
 # The changed nets lose their wires and are routed in a scratch session
-# (eco_route.tcl) that holds every other net. A third session
-# (eco_finish.tcl) reads the changed design as a database, copies the new
-# wiring of the changed nets into it and writes it out with its checks. A
-# DEF of the whole design is never read back, because a DEF carries no core
-# area and the one derived from the rows of an L-shaped outline is smaller.
-# What that session needs is written to eco_nets.txt and eco_state.tcl.
+# (eco_route.tcl) that holds every other net. Their new wiring is copied
+# back into this session's database, where the router's own checker looks
+# at them among all the other nets, and a third session (eco_finish.tcl)
+# writes the result out with its checks. A DEF of the whole design is never
+# read back, because a DEF carries no core area and the one derived from
+# the rows of an L-shaped outline is smaller.
 proc eco_unroute {} {
   global eco_touched
   set count 0
@@ -287,11 +287,12 @@ proc eco_unroute {} {
   return $count
 }
 
-# Held nets cannot move, so where the router leaves markers against one,
-# that net and every other signal net with a wire within a micron of the
-# marker are released, lose their wires and join the changed nets for
-# another round, as a full router would have moved them. Releasing only the
-# nets that a marker names moved the markers to the next neighbour.
+# Held nets cannot move, so where the router or the checker leaves markers
+# against one, that net and every other signal net with a wire within half
+# a micron of the marker are released, lose their wires and join the
+# changed nets for another round, as a full router would have moved them.
+# The checker is needed because the router, seeing held nets as special
+# nets, missed corner spacing against them.
 proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_layers} {
   global eco_touched eco_used eco_new_nets eco_released
   set ::env(ECO_DIR)           $out
@@ -304,7 +305,8 @@ proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_
 
   set eco_released {}
   set unrouted 0
-  for {set round 1} {$round <= 3} {incr round} {
+  set last_round 4
+  for {set round 1} {$round <= $last_round} {incr round} {
     incr unrouted [eco_unroute]
     write_def $out/eco_open.def
     set file [open $out/eco_nets.txt w]
@@ -312,21 +314,38 @@ proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_
     close $file
     file delete $out/route_drc.rpt
     exec {*}$openroad flow/common/eco_route.tcl > $out/eco_route_$round.log 2>@1
+    file copy -force $out/route_drc.rpt $out/route_drc_$round.rpt
+    eco_copy_routed $out
+
+    set router_markers [eco_violations $out/route_drc.rpt]
+    set checker_markers {}
+    foreach marker [eco_check $out/eco_check_$round.rpt] {
+      foreach name [lindex $marker 1] {
+        if {[dict exists $eco_touched $name]} {
+          lappend checker_markers $marker
+          break
+        }
+      }
+    }
+    set markers [concat $router_markers $checker_markers]
 
     set released 0
-    set near {}
-    if {$round < 3} {
-      set near [eco_nets_near [eco_marker_boxes $out/route_drc.rpt] [$block micronsToDbu 1.0]]
+    if {[llength $markers] && $round < $last_round} {
+      set names [eco_nets_near [lmap marker $markers { lindex $marker 2 }] [$block micronsToDbu 0.5]]
+      foreach marker $markers {
+        lappend names {*}[lindex $marker 1]
+      }
+      foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $eco_touched $name]} continue
+        if {[$net getSigType] ne "SIGNAL"} continue
+        eco_touch $net
+        lappend eco_released $name
+        incr released
+      }
     }
-    foreach name [lsort -unique [concat [eco_marker_nets $out/route_drc.rpt] $near]] {
-      set net [$block findNet $name]
-      if {$round == 3 || $net eq "NULL" || [$net isSpecial] || [dict exists $eco_touched $name]} continue
-      if {[$net getSigType] ne "SIGNAL"} continue
-      eco_touch $net
-      lappend eco_released $name
-      incr released
-    }
-    puts "eco: round $round, [eco_markers $out/route_drc.rpt] markers, $released held nets released"
+    puts "eco: round $round, [llength $router_markers] router markers,\
+      [llength $checker_markers] checker markers on changed nets, $released held nets released"
     if {$released == 0} break
   }
 
@@ -337,26 +356,93 @@ proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_
   puts $file [list set eco_new_nets $eco_new_nets]
   puts $file [list set eco_released $eco_released]
   puts $file [list set unrouted $unrouted]
-  puts $file [list set rounds $round]
+  puts $file [list set rounds [expr {min($round, $last_round)}]]
+  puts $file [list set router_markers [llength $router_markers]]
+  puts $file [list set checker_markers [llength $checker_markers]]
   close $file
   write_db $out/eco_open.odb
   exec {*}$openroad flow/common/eco_finish.tcl > $out/eco_finish.log 2>@1
 }
 
-# Marker boxes of a router report in database units
-proc eco_marker_boxes {report} {
-  if {![file exists $report]} { return {} }
+# Copies the scratch session's wiring of every changed net into this
+# session's database
+proc eco_copy_routed {out} {
+  global eco_touched
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $out/eco_routed.odb
+  set routed_block [[$routed_db getChip] getBlock]
+  lassign [eco_def_nets $out/eco_routed.def] -> -> -> routed_text
+  dict for {name net} $eco_touched {
+    set source [$routed_block findNet $name]
+    if {$source eq "NULL" || [$source getWire] eq "NULL"} continue
+    set rects {}
+    if {[dict exists $routed_text $name]} {
+      foreach {-> x1 y1 x2 y2} [regexp -all -inline \
+          {RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} [dict get $routed_text $name]] {
+        lappend rects [list $x1 $y1 $x2 $y2]
+      }
+    }
+    eco_copy_wire $source $net $rects
+  }
+  odb::dbDatabase_destroy $routed_db
+}
+
+# The router's checker over the cells of the changed nets, 3 um around.
+# Returns its markers, and leaves no marker category in the database.
+proc eco_check {report} {
+  global eco_touched
+  set block [ord::get_db_block]
+  set margin [$block micronsToDbu 3.0]
+  set box {}
+  dict for {name net} $eco_touched {
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      set edges [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+      if {$box eq ""} {
+        set box $edges
+      } else {
+        set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+                      [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+      }
+    }
+  }
+  lassign $box x1 y1 x2 y2
+  file delete $report
+  drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+    -output_file $report -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  return [eco_violations $report]
+}
+
+# Markers of a router or checker report, each as type, net names and box
+# in database units
+proc eco_violations {report} {
+  if {![file exists $report]} {
+    error "eco: no report $report"
+  }
   set file [open $report]
   set text [read $file]
   close $file
   set block [ord::get_db_block]
-  set boxes {}
-  foreach {-> x1 y1 x2 y2} [regexp -all -inline \
-      {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
-    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { $block micronsToDbu $value }]
+  set markers {}
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set type [string trim [lindex [split $entry \n] 0]]
+    set names {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $entry] {
+      lappend names $name
+    }
+    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $entry \
+            -> bx1 by1 bx2 by2]} {
+      error "eco: marker without a box in $report"
+    }
+    lappend markers [list $type $names [lmap value [list $bx1 $by1 $bx2 $by2] { $block micronsToDbu $value }]]
   }
-  return $boxes
+  return $markers
 }
+
 
 # Routed nets with a wire shape within margin of any of the boxes
 proc eco_nets_near {boxes margin} {
@@ -388,17 +474,6 @@ proc eco_nets_near {boxes margin} {
   return $names
 }
 
-proc eco_marker_nets {report} {
-  if {![file exists $report]} { return {} }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set names {}
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set names $name 1
-  }
-  return [dict keys $names]
-}
 
 # The NETS entries of a DEF, by net name
 proc eco_def_nets {path} {
@@ -436,21 +511,36 @@ proc eco_copy_wire {source target rects} {
   $encoder begin [odb::dbWire_create $target]
   set junctions {}
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$tech findLayer [[$decoder getLayer] getName]]
+      set start [list [$decoder getWireType]]
+      if {$opcode != $odb::dbWireDecoder_PATH} {
+        set start [list [dict get $junctions [$decoder getJunctionValue]] {*}$start]
+      }
+      if {$opcode in [list $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set start [linsert $start 1 $layer]
+      }
+      if {$opcode == $odb::dbWireDecoder_PATH} {
+        set start [linsert $start 0 $layer]
+      }
+      if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+        $decoder next
+        set rule [$decoder getRule]
+        set name [[$rule getNonDefaultRule] getName]
+        set ndr [$block findNonDefaultRule $name]
+        if {$ndr eq "NULL"} { set ndr [$tech findNonDefaultRule $name] }
+        if {$ndr eq "NULL"} { error "eco: rule $name of [$source getName] is not in the design" }
+        lappend start [$ndr getLayerRule $layer]
+      }
+      switch $opcode \
+        $odb::dbWireDecoder_PATH     { $encoder newPath {*}$start } \
+        $odb::dbWireDecoder_JUNCTION { $encoder newPath {*}$start } \
+        $odb::dbWireDecoder_SHORT    { $encoder newPathShort {*}$start } \
+        $odb::dbWireDecoder_VWIRE    { $encoder newPathVirtualWire {*}$start }
+      continue
+    }
     switch $opcode \
-      $odb::dbWireDecoder_PATH {
-        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
-      } \
-      $odb::dbWireDecoder_JUNCTION {
-        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
-      } \
-      $odb::dbWireDecoder_SHORT {
-        $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
-          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
-      } \
-      $odb::dbWireDecoder_VWIRE {
-        $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
-          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
-      } \
       $odb::dbWireDecoder_POINT {
         dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
       } \
@@ -484,14 +574,6 @@ proc eco_copy_wire {source target rects} {
   }
   $encoder end
   if {[llength $rects]} { error "eco: patches of [$source getName] left over" }
-}
-
-proc eco_markers {report} {
-  if {![file exists $report]} { return 0 }
-  set file [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  return $markers
 }
 
 # ============================================================================

@@ -112,7 +112,7 @@ dict for {name net} $split_nets {
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0] -net [sta::find_net $name] \
     -load_pins $pins \
     -location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]] \
-    -buffer_name eco_slew_$split_index -net_name eco_slew_$split_index
+    -buffer_name eco_slew_$split_index -net_name eco_slew_net_$split_index
   puts "eco: $name split, [llength $far] of [llength $loads] loads behind eco_slew_$split_index"
   incr split_index
 }

@@ -16,6 +16,23 @@ set ::clock_tree_built 1
 read_sdc_strict constraints/lre_head_func.sdc
 
 # ============================================================================
+# Names
+# ============================================================================
+
+# Verilog holds one name space for cells and wires, and the placement
+# stage's scan enable split named each buffer after its net. Such a cell
+# takes a suffix before the netlist is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+    incr renamed
+  }
+}
+puts "finish: $renamed cells renamed apart from their nets"
+
+# ============================================================================
 # Fill and supplies
 # ============================================================================
 

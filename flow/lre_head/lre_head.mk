@@ -73,8 +73,14 @@ HEAD_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   WORK_HOME=$(HEAD_ORFS) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
                   ASAP7_USE_VT="$(HEAD_VT)" DONT_USE_CELLS='$(HEAD_DONT_USE)'
 
-$(HEAD_DIR)/synth/lre_head.v: $(HEAD_DIR)/synth.hash
-	@mkdir -p $(@D) $(HEAD_DIR)/logs
+# The netlist is replaced only when its content changes, so that an RTL
+# change that synthesis removes (an assertion, a comment) redoes no later
+# stage. The stamp records that synthesis ran on the current inputs.
+$(HEAD_DIR)/synth/lre_head.v: $(HEAD_DIR)/synth.done
+	@:
+
+$(HEAD_DIR)/synth.done: $(HEAD_DIR)/synth.hash
+	@mkdir -p $(HEAD_DIR)/synth $(HEAD_DIR)/logs
 	@rm -f $@
 	@echo "head: synth"
 	@$(HEAD_ORFS_MAKE) clean_synth > $(HEAD_DIR)/logs/synth.log 2>&1
@@ -83,10 +89,12 @@ $(HEAD_DIR)/synth/lre_head.v: $(HEAD_DIR)/synth.hash
 	  || { tail -n 30 $(HEAD_DIR)/logs/synth.log; exit 1; }
 	@cat $(HEAD_DIR)/logs/synth.time
 	@cp $(HEAD_ORFS)/reports/asap7/lre_head/base/synth_stat.txt $(HEAD_DIR)/synth/
-	@cp $(HEAD_RESULTS)/1_2_yosys.v $@
+	@cmp -s $(HEAD_RESULTS)/1_2_yosys.v $(HEAD_DIR)/synth/lre_head.v \
+	  || cp $(HEAD_RESULTS)/1_2_yosys.v $(HEAD_DIR)/synth/lre_head.v
 	@$(HEAD_ENV) $(HEAD_OPENROAD) flow/lre_head/synth_figures.tcl \
 	  > $(HEAD_DIR)/logs/synth_figures.log 2>&1 \
-	  || { rm -f $@; tail -n 30 $(HEAD_DIR)/logs/synth_figures.log; exit 1; }
+	  || { tail -n 30 $(HEAD_DIR)/logs/synth_figures.log; exit 1; }
+	@touch $@
 
 # ---------------------------------------------------------------- own stages
 $(HEAD_DIR)/floorplan.odb: $(HEAD_DIR)/synth/lre_head.v $(HEAD_DIR)/floorplan.hash

@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 
 source flow/lre_top/libraries.tcl
 source flow/common/checks.tcl
-read_db $::env(TOP_ROUTED)
+read_db $::env(TOP_REPAIRED)
 set ::clock_tree_built 1
 read_sdc_strict $::env(TOP_SDC)
 

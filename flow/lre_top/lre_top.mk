@@ -30,7 +30,7 @@ TOP_ENV       := FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="$(TOP_VT)" KIT_MACROS= THR
                  TOP_PLACED=$(TOP_DIR)/place/lre_top.odb \
                  TOP_CHAINS=$(TOP_DIR)/chains/lre_top.odb \
                  TOP_CTS=$(TOP_DIR)/cts/lre_top.odb \
-                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb
+                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb TOP_REPAIRED=$(TOP_DIR)/eco/lre_top.odb
 TOP_OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-scan top-place top-clean top-force
@@ -96,8 +96,13 @@ TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
                  ASAP7_USE_VT="$(TOP_VT)" DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-$(TOP_DIR)/synth/lre_top.v: $(TOP_DIR)/synth.hash
-	@mkdir -p $(@D) $(TOP_DIR)/logs
+# As at the partition, the netlist is replaced only when its content
+# changes, and the stamp records that synthesis ran on the current inputs.
+$(TOP_DIR)/synth/lre_top.v: $(TOP_DIR)/synth.done
+	@:
+
+$(TOP_DIR)/synth.done: $(TOP_DIR)/synth.hash
+	@mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
 	@rm -f $@
 	@echo "top: synth"
 	@$(TOP_ORFS_MAKE) clean_synth > $(TOP_DIR)/logs/synth.log 2>&1
@@ -105,12 +110,14 @@ $(TOP_DIR)/synth/lre_top.v: $(TOP_DIR)/synth.hash
 	  $(TOP_ORFS_MAKE) $(TOP_RESULTS)/1_2_yosys.v >> $(TOP_DIR)/logs/synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/synth.log; exit 1; }
 	@cat $(TOP_DIR)/logs/synth.time
-	@cp $(TOP_ORFS)/reports/asap7/lre_top/base/synth_stat.txt $(@D)/
-	@TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v TOP_REPORT=$(@D)/cells.rpt \
+	@cp $(TOP_ORFS)/reports/asap7/lre_top/base/synth_stat.txt $(TOP_DIR)/synth/
+	@TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v TOP_REPORT=$(TOP_DIR)/synth/cells.rpt \
 	  yosys -q -c flow/lre_top/synth_report.tcl > $(TOP_DIR)/logs/synth_report.log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/synth_report.log; exit 1; }
-	@cat $(@D)/cells.rpt
-	@cp $(TOP_RESULTS)/1_2_yosys.v $@
+	@cat $(TOP_DIR)/synth/cells.rpt
+	@cmp -s $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/synth/lre_top.v \
+	  || cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/synth/lre_top.v
+	@touch $@
 
 # ============================================================================
 # Partition abstract
@@ -160,7 +167,20 @@ $(TOP_DIR)/cts/lre_top.odb: $(TOP_DIR)/cts.hash
 $(TOP_DIR)/route/lre_top.odb: $(TOP_DIR)/route.hash
 	$(call top_stage,route)
 
-$(eval $(call top_hash,final,$(TOP_DIR)/route/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
+# ---------------------------------------------------------------- repair on the routed layout
+# Slew, setup and hold repairs on the extracted wires, with the extraction
+# in a session of its own, as at the partition.
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/eco/lre_top.odb
+
+$(eval $(call top_hash,eco,$(TOP_DIR)/route/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/eco_extract.tcl flow/lre_top/eco.tcl flow/common/checks.tcl,$(TOP_VT)))
+
+$(TOP_DIR)/eco/lre_top.odb: $(TOP_DIR)/eco.hash
+	$(call top_stage,eco_extract)
+	@mv $(TOP_DIR)/eco_extract/routed.spef $(TOP_DIR)/eco/
+	$(call top_stage,eco)
+
+$(eval $(call top_hash,final,$(TOP_DIR)/eco/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
 
 $(TOP_DIR)/final/lre_top.odb: $(TOP_DIR)/final.hash
 	$(call top_stage,finish)

@@ -1,0 +1,188 @@
+# ============================================================================
+# eco.tcl                    Top repair on the routed layout
+# ============================================================================
+
+set out_dir $::env(TOP_OUT)
+set_thread_count $::env(THREADS)
+
+source flow/lre_top/libraries.tcl
+source flow/common/checks.tcl
+read_db $::env(TOP_ROUTED)
+set ::clock_tree_built 1
+read_sdc_strict $::env(TOP_SDC)
+set block [ord::get_db_block]
+set build $out_dir
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+# The global route estimate of the routing stage left slew faults on long
+# wires and on the port buffers of constant outputs, and port paths short
+# of setup. They are repaired here on the extracted wires, with the
+# extraction in a session of its own (eco_extract.tcl), as at the
+# partition.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/routed.spef
+}
+
+set report $build/eco_timing.rpt
+set file [open $report w]
+puts $file "Extracted timing of the routed layout, func SDC with scan_en free\n\nBefore repair"
+close $file
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -violators >> $report
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The routing stage's layers, so that the router keeps its pin access. New
+# buffers are sized against the kit's wire estimate until they are routed.
+set_kit_parasitics
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_kit_dont_use
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Slew first, with wires cut every 150 um as in placement, then setup and
+# hold, with a smaller hold margin than before routing, since these wires
+# are final.
+global_route -start_incremental
+repair_design -slew_margin 15 -max_wire_length 150
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+
+# repair_design leaves a long scan enable net on M2 over the limit, so the
+# farther half of the loads of any net still over it gets a buffer of its
+# own at their centre.
+proc violators {check} {
+  utl::teeStringBegin
+  report_check_types $check -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set split_index 0
+set split_nets {}
+foreach pin [violators -max_slew] {
+  set net [sta::sta_to_db_net [[sta::find_pin $pin] net]]
+  dict set split_nets [$net getName] $net
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {name net} $split_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  # A net that runs to a port alone is left to repair_design's resizing
+  if {[llength $loads] < 2} continue
+  set box [$driver getBBox]
+  set driver_x [$box xCenter]
+  set driver_y [$box yCenter]
+  set keyed {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $keyed] 0 [expr {[llength $keyed] / 2 - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  set pins [lmap entry $far { sta::find_pin "[[[lindex $entry 3] getInst] getName]/[[[lindex $entry 3] getMTerm] getName]" }]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0] -net [sta::find_net $name] \
+    -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]] \
+    -buffer_name eco_slew_$split_index -net_name eco_slew_net_$split_index
+  puts "eco: $name split, [llength $far] of [llength $loads] loads behind eco_slew_$split_index"
+  incr split_index
+}
+
+# Only new and resized cells move in legalization.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Every net on a new or resized cell is routed again.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
+
+# The router can stop on a pin of an untouched net that it finds no access
+# point for (DRT-1231). That net's wire is removed too, and the route run
+# again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    error "eco: detailed route failed: $message"
+  }
+  set net [sta::sta_to_db_net [[sta::find_pin [string map {\\ {}} $pin]] net]]
+  puts "eco: no access point on $pin, net [$net getName] routed again"
+  global_route -start_incremental
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  global_route -end_incremental
+}
+global_connect
+
+set markers 0
+if {[file exists $build/eco_drc.rpt]} {
+  set file [open $build/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set file [open $report a]
+puts $file "\n[llength $changed] cells new or resized, [dict size $touched] nets routed again, $markers DRC markers"
+foreach inst $changed { puts $file "  [$inst getName] [[$inst getMaster] getName]" }
+close $file
+puts [exec cat $report]
+
+write_db $build/lre_top.odb
