@@ -37,9 +37,12 @@ inverter in each lane. The output saturation is unchanged.
 ==========================
 
 ``CTRL`` bit 1 (``ORDERED``), reserved in revision A, selects the output
-grant. With the bit set, the collector grants the lowest-numbered partition
-with a waiting output. With it clear, the grant stays round-robin. Store
-bursts are always granted round-robin. The new signals are listed below.
+grant. With the bit set, the collector grants an output only to the
+partition at its round-robin pointer, which waits there and then moves on
+by one, so the outputs of every token leave in ascending head order. With
+the bit clear, the grant stays round-robin over the waiting partitions.
+Store bursts are always granted round-robin. The new signals are listed
+below.
 
 ================ ====== ====================== ==========================================
 Signal           Clock  Module                 Function
@@ -48,7 +51,8 @@ Signal           Clock  Module                 Function
                                                back through ``ctrl_next``
 ``hold_ordered`` hclk   ``lre_top_crossing``   Held copy, loaded with ``hold_load``
 ``ordered_copy`` clk    ``lre_top_crossing``   Core copy, loaded with ``refresh_capture``
-``out_start``    clk    ``lre_top_collector``  Round-robin start, forced to 0 by the copy
+``out_waiting``  clk    ``lre_top_collector``  The pointer's own request with the copy set,
+                                               any request with it clear
 ================ ====== ====================== ==========================================
 
 The bit rides on the held mirror of ``CTRL``, so it reaches the core within
@@ -106,10 +110,10 @@ change B over the register block, the crossing and the collector.
 Change Inverter NAND2 NOR2 XOR2 Mux Flop Added Net
 ====== ======== ===== ==== ==== === ==== ===== ===
 A      +4       0     +4   0    -4  0    8     +4
-B      +10      +1    -1   0    +7  +3   21    +20
+B      +11      +1    -1   0    +8  +3   23    +22
 ====== ======== ===== ==== ==== === ==== ===== ===
 
-Change B adds 7 cells in the register block, 8 in the crossing and 6 in the
+Change B adds 7 cells in the register block, 8 in the crossing and 8 in the
 collector. Both changes are within the limit of 30. These are synthesis
 estimates. The netlist change will be mapped by hand onto the placed spares
 in a later stage, where one select inverter for several muxes, or a flop's

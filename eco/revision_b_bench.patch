@@ -4,7 +4,7 @@
 
 --- a/tb/lre_tb.sv
 +++ b/tb/lre_tb.sv
-@@ -975,6 +975,39 @@
+@@ -978,6 +978,39 @@
      drain_in_order(order, base, what);
    endtask
  
@@ -44,7 +44,7 @@
    // ------------------------------------------------------------ core reset
    // The core drops every buffered token, unsent result and command. A slot
    // with a token outstanding holds a mix of old and new values.
-@@ -1237,6 +1270,11 @@
+@@ -1240,6 +1273,11 @@
  
      // head 3 fills the output buffer first
      grant_order_case(3, "round-robin grant after a stall");
@@ -56,7 +56,7 @@
  
      // outputs move while state_store_ready is held low during a save
      store_hold_low = 1'b1;
-@@ -1373,6 +1411,7 @@
+@@ -1376,6 +1414,7 @@
      // tokens still run normally
      send_round(1'b0);
      wait_drained(3000, "round after the commands");
@@ -64,7 +64,7 @@
  
      // Each case is a token of the slot to save with two tokens of the other
      // slot behind it. In the first pass the save is written while that token
-@@ -1546,6 +1585,41 @@
+@@ -1549,6 +1588,41 @@
      ahb_write(ADDR_CTRL, 32'h1, 1'b0, "CTRL after both resets");
      send_round(1'b1);
      wait_drained(3000, "tokens after both resets");
@@ -106,7 +106,7 @@
    endtask
  
    // ------------------------------------------------------------ core reset alone
-@@ -1617,10 +1691,28 @@
+@@ -1620,10 +1694,28 @@
      send_round(1'b0);
      wait_drained(3000, "second round after core reset");
      save_slot_and_check(5, 1, "save after core reset");

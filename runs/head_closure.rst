@@ -115,3 +115,71 @@ and +15.4 ps of hold at FF. The two failing paths run from the sequencer's
 ``stage_word`` to row FIFO registers through two HB4 hold cells that the
 routing stage's hold repair put on shared nets. The repair stage on the
 routed layout (``make head-eco``) now takes setup first.
+
+6. Repair on the Routed Layout
+==============================
+
+The repair stage (``make head-eco``) extracts the routed layout in a session
+of its own and repairs on those wires: slew 15% inside the limit, setup with
+5 ps of margin, then hold with 8 ps. Its first run stopped at once:
+
+::
+
+  [ERROR RSZ-0089] Could not find a resistance value for any corner.
+  Cannot evaluate max wire length for buffer.
+
+The setup repair needs the kit's wire estimate for the buffers it may add,
+so the stage now sets it. The second run resized three cells and added one
+buffer on an output buffer net over the FF slew limit (39 pins at up to
+360 ps against 320 ps before the repair), routed the 8 touched nets again,
+and ended with no marker after 3,328 s on 6 threads. Earlier attempts on
+head-route-2 had stopped on DRT-1231. This one met none.
+
+======================= ============ ============
+Figure                  Routed       Repaired
+======================= ============ ============
+Setup WNS at SS         -19.0 ps     +6.8 ps
+Setup TNS at SS         -35.9 ps     0
+Hold at FF              +15.4 ps     +15.8 ps
+FF slew faults          39 pins      0
+Cells                   46,750       46,751
+======================= ============ ============
+
+7. Sign-off
+===========
+
+The first sign-off run of the repaired layout stopped in five checks
+(rtl, structure, crossings, equiv, power) and lost the parasitics of 959
+nets on one fault:
+
+::
+
+  ERROR: Cannot add cell `\scan_enable_split_04180' because a signal with
+  the same name was already created
+
+The placement stage's scan enable split gave each buffer and its net the
+same name, which a Verilog netlist cannot hold. The final stage now renames
+such a cell with a suffix. The run after it ended ``SIGNOFF PASS lre_head:
+28 passed``, recorded in ``runs/signoff.csv`` (commit 8f820d0). Its main
+figures are given below.
+
+========================== ================
+Figure                     Value
+========================== ================
+Setup slack, SS            +6.8 ps
+Hold slack, FF             +15.8 ps
+Cells at synthesis         32,415
+Cells placed and routed    46,751
+Cell area                  7,253.3 µm²
+Clock latency, skew, slew  310.3 ps, 58.8 ps, 42.3 ps (SS)
+Power, workload            25.30 mW, SRAMs 6.83 mW (estimate)
+Static IR drop             0.335% against 1.0% (estimate)
+Mutants                    passing, 3 survivors
+========================== ================
+
+The three survivors are an SRAM clock inverted at one clock gate's pin and
+two stuck bits in the transmit unit's ``result_sent`` logic. The bars
+allow them, but each still wants a test that sees it, which was not
+written in this run. The layout stages of the top ran against the views
+written before the renaming, which differ from the final views by up to
+3 ps in two arcs. The top's sign-off reads the final views.

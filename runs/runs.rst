@@ -26,6 +26,13 @@ top-route-1                6b9ff93 routed        -13.8 GR  -45.3    +15.6 GR 0  
 top-cts-5                  d36fe66 clock tree    -12.8     -77.0    +19.0    \-         \-    \-           top_clock_tree_route.rst
 top-route-2                565e603 sign-off      -164.3    \-       -85.2    0          clean 3,140 (top)  top_clock_tree_route.rst
 top-route-3                60a37f9 routed, GDS   -94.3     -1,218.6 -127.1   0          0     \-           top_clock_tree_route.rst
+head-place-density-0.60    3a2033a placement     +66.2 GR  0        \-       0 (est.)   \-    \-           head_closure.rst
+head-place-density-0.45    3a2033a placement     +75.1 GR  0        \-       0 (est.)   \-    \-           head_closure.rst
+head-route-3               3a2033a routed, GDS   -19.0     -35.9    +15.4    0          0     11,512.7     head_closure.rst
+head-route-3 repaired      8f820d0 sign-off PASS +6.8      0        +15.8    0          clean 11,512.7     head_closure.rst
+top-place-3 (boxes)        3a2033a placement     \-        \-       \-       16,298     \-    \-           top_spine_stages.rst
+top-place-3                3a2033a placement     +38.2     0        \-       0 (est.)   \-    \-           top_spine_stages.rst
+top-route-4                3a2033a routed, GDS   -158.9    -7,832.4 -14.8    0          0     \-           top_spine_stages.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -30,6 +30,9 @@ module lre_tb;
   localparam int ROW_CYCLES     = 16;
   localparam int TOKEN_CYCLES   = ROWS * ROW_CYCLES;
 
+  // A token's other 20 beats, its way to the partition and the credit's way back
+  localparam int WAIT_MARGIN    = 64;
+
   // Core reset reaches the ports 3 cycles after rst_n falls, plus one port register
   localparam int RESET_CYCLES   = 4;
 
@@ -754,8 +757,8 @@ module lre_tb;
     if (rst_low_cycles > RESET_CYCLES && (tok_ready !== 1'b0 || out_valid !== 1'b0 || state_load_ready !== 1'b0 || state_store_valid !== 1'b0))
       report_error("a stream port is active while the core is in reset");
 
-    // After a reset shorter than the synchronizer's delay, the core's own
-    // reset and refresh still keep the ports idle until tok_ready rises
+    // After rst_n rises the ports stay idle until the refresh ends, which
+    // the first rise of tok_ready shows
     if (refresh_pending) begin
       if (tok_ready === 1'b1) refresh_pending = 1'b0;
       else if (out_valid !== 1'b0 || state_load_ready !== 1'b0 || state_store_valid !== 1'b0)
@@ -915,7 +918,7 @@ module lre_tb;
     longint latest;
     for (int n = 2; n < burst.size(); n++) begin
       earliest = burst[0].last_beat_cycle + (n - 1) * TOKEN_CYCLES;
-      latest   = burst[0].header_cycle + (n - 1) * TOKEN_CYCLES + 64;
+      latest   = burst[0].header_cycle + (n - 1) * TOKEN_CYCLES + WAIT_MARGIN;
       if (burst[n].header_cycle < 0)
         report_error($sformatf("%s: token %0d of head %0d not accepted", what, n, burst[n].head));
       else if (burst[n].header_cycle < earliest)
