@@ -88,16 +88,37 @@ proc clock_buffer {name x y input} {
   return $net
 }
 
-# One leaf buffer for each group of up to 20 sinks, taken in order along x
-proc leaf_buffers {prefix net sinks y} {
-  set keyed [lsort -integer -index 0 [lmap iterm $sinks { list [[$iterm getBBox] xCenter] $iterm }]]
+# One leaf buffer for each group of up to 20 sinks within 25 um along x,
+# taken in order, at the group's centre. A stage's flops spread along up to
+# 300 um of spine, and groups of 20 alone left one leaf net 200 um long and
+# a flop's clock at 265 ps of slew.
+proc leaf_buffers {prefix net sinks} {
+  set keyed [lsort -integer -index 0 [lmap iterm $sinks {
+    set box [$iterm getBBox]
+    list [$box xCenter] [$box yCenter] $iterm
+  }]]
+  set span [expr {round(25 * $::dbu)}]
+  set groups {}
+  set group {}
+  foreach entry $keyed {
+    if {[llength $group] == 20 || ([llength $group] && [lindex $entry 0] - [lindex $group 0 0] > $span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+  }
+  if {[llength $group]} { lappend groups $group }
   set count 0
-  for {set first 0} {$first < [llength $keyed]} {incr first 20} {
-    set group [lrange $keyed $first [expr {$first + 19}]]
+  foreach group $groups {
     set sum_x 0.0
-    foreach entry $group { set sum_x [expr {$sum_x + [lindex $entry 0]}] }
-    set leaf [clock_buffer ${prefix}_$count [expr {$sum_x / [llength $group] / $::dbu}] $y $net]
-    foreach entry $group { [lindex $entry 1] connect $leaf }
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 0]}]
+      set sum_y [expr {$sum_y + [lindex $entry 1]}]
+    }
+    set size [llength $group]
+    set leaf [clock_buffer ${prefix}_$count [expr {$sum_x / $size / $::dbu}] [expr {$sum_y / $size / $::dbu}] $net]
+    foreach entry $group { [lindex $entry 2] connect $leaf }
     incr count
   }
   return $count
@@ -164,7 +185,7 @@ dict for {stage iterms} $stage_pins {
   }
   set root_net [clock_buffer spine_clock_$stage $centre_x $centre_y $feed]
   dict set stage_roots $stage [[$block findInst spine_clock_$stage] findITerm A]
-  set leaves [leaf_buffers spine_clock_$stage $root_net $iterms $centre_y]
+  set leaves [leaf_buffers spine_clock_$stage $root_net $iterms]
 
   # The flops behind the stage's clock gates hang on a buffer at the gate's
   # output. With the leaf buffers of a stage spread along 200 um of spine
@@ -183,11 +204,17 @@ dict for {stage iterms} $stage_pins {
     set gated_name [regsub -all {\W} [$gate getName] _]_clock
     lassign [$gate getLocation] gate_x gate_y
     set gated_root [clock_buffer ${gated_name}_root [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] $gated_net]
-    incr leaves [leaf_buffers $gated_name $gated_root $gated $centre_y]
+    incr leaves [leaf_buffers $gated_name $gated_root $gated]
   }
   puts [format "cts: %s, %d sinks, %d leaf buffers, fed by %s %.1f um away" $stage \
     [llength $iterms] $leaves [$feed getName] $best]
 }
+detailed_placement
+
+# The root nets of the stage trees reach leaves up to 300 um apart, and get
+# repeaters every 100 um like the trunk's own wires.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 100
 detailed_placement
 
 set ::clock_tree_built 1
