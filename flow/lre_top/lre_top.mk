@@ -177,6 +177,7 @@ $(eval $(call top_hash,eco,$(TOP_DIR)/route/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_S
 
 $(TOP_DIR)/eco/lre_top.odb: $(TOP_DIR)/eco.hash
 	$(call top_stage,eco_extract)
+	@mkdir -p $(TOP_DIR)/eco
 	@mv $(TOP_DIR)/eco_extract/routed.spef $(TOP_DIR)/eco/
 	$(call top_stage,eco)
 
