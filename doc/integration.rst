@@ -78,15 +78,15 @@ Clock     ``func``   ``shift``  Drives
 The top's clock tree drives the partitions' ``clk`` pins and its own
 registers. The partition's internal latency, from its ``clk`` pin to its
 registers, is given below for a rising edge. It is the clock tree path of the
-partition's timing view, written by ``make handoff`` from the final database
-of run head-route-2.
+partition's timing view, written by the views stage from the final database
+of run head-route-3, the one signed off.
 
 ====== ============== ============== ===================
 Corner Earliest (ps)  Latest (ps)    Conditions
 ====== ============== ============== ===================
-SS     221.3          298.6          0.63 V, 100 C
-TT     167.4          230.8          0.70 V, 25 C
-FF     137.0          193.1          0.77 V, 0 C
+SS     237.9          312.4          0.63 V, 100 C
+TT     180.5          242.2          0.70 V, 25 C
+FF     147.8          202.9          0.77 V, 0 C
 ====== ============== ============== ===================
 
 The latency of the block itself is given below for a rising edge, from its
@@ -150,7 +150,7 @@ only an inverted output. The chains are listed below.
 =========== ====================== ========== ======================== ===================
 Chain       Logic                  Clock      Flip-flops               Run
 =========== ====================== ========== ======================== ===================
-4h to 4h+3  Partition ``u_headh``  ``clk``    2,155 each               head-route-2
+4h to 4h+3  Partition ``u_headh``  ``clk``    2,155 each               head-route-3
 32          Top                    ``clk``    3,719                    top-route-2
 33          Top                    ``hclk``   311                      top-route-2
 =========== ====================== ========== ======================== ===================
@@ -176,10 +176,10 @@ and the figures measured so far are given below.
 =============== ====== ============================ =================================
 Level           Limit  Measured                     Run
 =============== ====== ============================ =================================
-Partition       1.0%   0.397% (estimate)            head-route-2, sign-off
+Partition       1.0%   0.335% (estimate)            head-route-3, sign-off
 Top grid        2.0%   1.29%                        top-route-2, sign-off (not
                                                     recorded)
-Whole block     3.0%   1.69%, the sum of the two
+Whole block     3.0%   1.63%, the sum of the two
 =============== ====== ============================ =================================
 
 The block drew 201.7 mW at the sustained workload in the same top run, with

@@ -104,6 +104,8 @@ Closed:
   levels (with a moved outline), four-state reset, scan shift through every
   chain at both levels, the SRAM power view, the layer comparison, the spare
   map and the sum of both levels' IR drop.
+- CI (`.ci/run`, `make test`): 20 of 20 checks passed in a fresh clone of
+  commit 3b969e9 with an empty HOME, in 24 minutes on 4 threads.
 
 Open:
 - Top timing (top-route-4, the flow's extracted figures): setup -158.9 ps
