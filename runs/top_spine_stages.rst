@@ -119,3 +119,44 @@ paths between registers at 20 ps. Moving the input port groups 80 ps earlier
 took 80 ps from the setup of the store buffer's ``state_store_ready`` paths,
 so it was dropped. With the partition views of head-route-3 the tree stage
 read -12.7 ps of setup at SS on one endpoint and +20.0 ps of hold.
+
+5. Routed Runs
+==============
+
+top-route-4 (commit 3a2033a) routed in 3,038 s on 6 threads, with 10.0%
+global route usage, no overflow and no router marker. Extracted, it read
+-158.9 ps of setup at SS (TNS -7,832.4 ps) and -14.8 ps of hold at FF. All
+264 failing setup endpoints capture from input ports, and the port budgets
+counted from a spine stage flop:
+
+::
+
+  145.7  815.3 ^ u_spine_head16/u_data_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   68.2  883.6 ^ u_spine_head16_u_data_gate_u_icg_clock_6/Y (BUFx12_ASAP7_75t_L)
+    0.9  884.5 ^ u_spine_head16/rx_data_out[100]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  550.0 1434.5 ^ input external delay
+
+The registers' mean arrival was 678.5 ps at SS, but the register nearest it
+at both corners was this flop, whose clock gate drove the stage's spread
+leaf buffers on its own output and rose in 145.7 ps. A diagnostic sign-off
+of the same layout (structure, crossings, equiv, electrical, clocks,
+gatesim) passed structure, crossings and equivalence, and failed
+electrical (49 pins over the slew limit at SS, worst 607 ps on a wire
+repeater and 549 ps on the port buffer of a constant ``hrdata`` bit),
+clocks (22 stage clock pins over 60 ps at TT, worst 264.6 ps) and
+gate-level simulation (the partition's transmit assertion at 4 ns from a
+random start).
+
+The fixes that followed:
+
+- a buffer behind each stage's clock gate, which took top-route-5's global
+  route to -3.8 ps of setup before repair (-126.6 ps in top-route-4);
+- a repair stage on the routed layout, as at the partition (slew with wires
+  cut every 150 µm, setup, hold);
+- stage leaves within 25 µm and repeaters on the stage root nets, for the
+  clock slew, in the tree stage after top-route-5 was built.
+
+top-route-5 (tree stage of commit 2227aa6) routed in 4,189 s on 5 threads.
+Its repair stage added 213 buffers on 134 nets for slew and long wires,
+found no setup violation left, and could not repair every hold check
+within its 8 ps margin (424 endpoints).
