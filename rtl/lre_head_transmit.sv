@@ -180,11 +180,18 @@ module lre_head_transmit
   // ==========================================================================
 
   // Simulation starts with every register at an unknown or all-ones value,
-  // so the checks wait until a reset has been applied.
-  logic reset_seen = 1'b0;
+  // so the checks wait until a reset has been applied. At the top, the core
+  // reset reaches the partition through the spine's stage registers, which
+  // start at random values too: a low level in the first cycles is not a
+  // reset, so a reset counts only once eight cycles have passed.
+  logic [3:0] start_cycles = '0;
+  logic       reset_seen   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (start_cycles != 4'd8) begin
+      start_cycles <= start_cycles + 4'd1;
+    end
+    if (!rst_n && start_cycles == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end

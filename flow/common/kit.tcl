@@ -31,7 +31,7 @@ proc read_kit_lefs {} {
 }
 
 # The slow corner is SS at 0.63 V and 100 C, the fast one FF at 0.77 V and
-# 25 C. The SRAM has one typical view, read into both.
+# 0 C. The SRAM has one typical view, read into both.
 proc read_kit_liberty {} {
   global platform_dir vt_flavors kit_macros
   source $platform_dir/liberty_suppressions.tcl
