@@ -37,3 +37,43 @@ proc check_supplies {} {
     error "checks: [llength $unconnected] supply pins unconnected: [lrange $unconnected 0 9]"
   }
 }
+
+# Nets to route again after cells were added or resized on a routed layout:
+# every signal and clock net of the changed cells, and those of the cells
+# beside them in their row within margin_um. A new cell can cover the pin
+# access point of a neighbour's pin on an untouched net, and the detailed
+# router then stops on it (DRT-1231) and restarts from its first passes.
+proc eco_touched_nets {block changed margin_um} {
+  set margin [$block micronsToDbu $margin_um]
+  set rows {}
+  set own {}
+  foreach inst $changed {
+    dict set own [$inst getName] 1
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  }
+  set cells $changed
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" || [dict exists $own [$inst getName]]} continue
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {![dict exists $rows $y]} continue
+    foreach span [dict get $rows $y] {
+      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+        lappend cells $inst
+        incr neighbours
+        break
+      }
+    }
+  }
+  set touched {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+  }
+  puts "eco: [llength $changed] changed cells and $neighbours cells beside them touch [dict size $touched] nets"
+  return $touched
+}

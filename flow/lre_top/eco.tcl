@@ -133,14 +133,9 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Every net on a new or resized cell is routed again.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-  }
-}
+# Every net on a new or resized cell, and on the cells beside it in its
+# row, is routed again (eco_touched_nets in checks.tcl).
+set touched [eco_touched_nets $block $changed 0.25]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
