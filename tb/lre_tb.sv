@@ -1250,6 +1250,77 @@ module lre_tb;
     store_hold_low = 1'b0;
     wait_save_done(1500, "save held by state_store_ready");
     wait_idle_command("save held by state_store_ready");
+
+    save_beside_held_result(2);
+    stall_after_held_result(5);
+  endtask
+
+  // ------------------------------------------------------------ held results
+  // A token of the next head goes first and fills the collector's output
+  // buffer while out_ready is low, so the two or three tokens behind it on
+  // `head` keep their results in the partition.
+  task automatic hold_behind_other_head(int head, int count, string what, ref Token tokens [$]);
+    sink_hold_low = 1'b1;
+    send(next_token((head + 1) % HEADS, 1));
+    for (int n = 0; n < count; n++) begin
+      tokens.push_back(next_token(head, 0));
+      send(tokens[n]);
+    end
+    wait_source_idle(2 * TOKEN_CYCLES, what);
+  endtask
+
+  // Store bursts of the partition's other slot end while its first result
+  // waits for out_ready. Only the sending of that result may let the second
+  // token run its last row, so both outputs must still arrive intact.
+  task automatic save_beside_held_result(int head);
+    Token   tokens [$];
+    int     checked_before = outputs_checked;
+    longint release_cycle;
+    string  what = $sformatf("save of %0d.1 beside a held result", head);
+
+    hold_behind_other_head(head, 2, what, tokens);
+    while (cycle < tokens[0].last_beat_cycle + TOKEN_CYCLES + 64) @(posedge clk);
+    command(OP_SAVE, head, 1, 1'b0, what);
+
+    // a whole store burst has left before the second token's last row
+    while (cycle < tokens[0].last_beat_cycle + 2 * TOKEN_CYCLES - ROW_CYCLES) @(posedge clk);
+    $display("%s: %0d store beats before the second token's last row", what, save_count);
+    if (save_count < 8) bench_error($sformatf("%s: no store burst before the second token's last row", what));
+
+    release_cycle = tokens[0].last_beat_cycle + 2 * TOKEN_CYCLES + 200;
+    while (cycle < release_cycle) @(posedge clk);
+    if (outputs_checked != checked_before) report_error($sformatf("%s: an output left while out_ready was low", what));
+    sink_hold_low = 1'b0;
+    wait_save_done(3000, what);
+    wait_drained(1000, what);
+    wait_idle_command(what);
+  endtask
+
+  // out_ready falls again as soon as the other head's output has left, so
+  // the first result of `head` enters the collector's buffer and the second
+  // stays in the partition for more than a token time. The third token must
+  // wait before its last row until that second result has left.
+  task automatic stall_after_held_result(int head);
+    Token   tokens [$];
+    int     other = (head + 1) % HEADS;
+    int     other_outputs;
+    int     head_outputs;
+    longint limit;
+    string  what = $sformatf("second stall after a held result of head %0d", head);
+
+    hold_behind_other_head(head, 3, what, tokens);
+    while (cycle < tokens[0].last_beat_cycle + 2 * TOKEN_CYCLES + 100) @(posedge clk);
+    other_outputs = output_cycle[other].size();
+    head_outputs  = output_cycle[head].size();
+    sink_hold_low = 1'b0;
+    limit = cycle + 200;
+    while (output_cycle[other].size() == other_outputs && cycle < limit) @(posedge clk);
+    sink_hold_low = 1'b1;
+    if (cycle >= limit) report_error($sformatf("%s: no output of head %0d within 200 cycles", what, other));
+    repeat (TOKEN_CYCLES + 200) @(posedge clk);
+    if (output_cycle[head].size() != head_outputs) report_error($sformatf("%s: an output left while out_ready was low", what));
+    sink_hold_low = 1'b0;
+    wait_drained(1000, what);
   endtask
 
   // ------------------------------------------------------------ saturation and rounding extremes
