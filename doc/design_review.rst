@@ -218,15 +218,16 @@ F10  The partition synthesizes to 32,418 cells    minor    The specification sta
 ==================
 
 The last column of the findings names runs of the ``lre_top`` testbench and
-checks of the flow, which are listed below. None of them had run when this
-table was written. Their results are recorded in ``runs/``.
+checks of the flow, which are listed below. Their results are recorded in
+``runs/``.
 
 ====================== ========== =====================================================
 Name                   Kind       Content
 ====================== ========== =====================================================
 workload               testbench  Sustained token-major traffic, cycles per token
 single_tokens          testbench  One token per head and then nothing
-stalls                 testbench  ``out_ready`` low across tokens and for 2,000 cycles
+stalls                 testbench  ``out_ready`` low across tokens and for 2,000 cycles,
+                                  held results beside a save and a second stall
 saturation             testbench  Overflow cases and the R2 input, revisions A and B
 resets                 testbench  Each reset alone in traffic, in both orders, with an
                                   access in the first cycle after each

@@ -33,6 +33,8 @@ head-route-3 repaired      8f820d0 sign-off PASS +6.8      0        +15.8    0  
 top-place-3 (boxes)        3a2033a placement     \-        \-       \-       16,298     \-    \-           top_spine_stages.rst
 top-place-3                3a2033a placement     +38.2     0        \-       0 (est.)   \-    \-           top_spine_stages.rst
 top-route-4                3a2033a routed, GDS   -158.9    -7,832.4 -14.8    0          0     \-           top_spine_stages.rst
+head-route-4               2a7da39 routed        +11.4 ext 0        +12.3    0          0     11,394.9     head_rebuild.rst
+top-place-4                ad9c60d placement     +38.4     0        \-       0 (est.)   \-    3,479 (top)  head_rebuild.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

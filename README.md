@@ -30,6 +30,16 @@ The partition's figures come from head-route-3 (commits 3a2033a and
 8f820d0), the top's from top-route-4 (commit 3a2033a), and the lists from
 commit 3b969e9 and after.
 
+Since those runs, the partition's assertions wait for a reset seen eight
+cycles after the start (the cause of the top's failing gate-level
+simulation), and the repair stages reroute the nets of cells beside each
+changed cell. A rebuild from an empty build folder at commit 2a7da39
+(`runs/head_rebuild.rst`) routed the partition with 0 markers and +11.4 ps
+of setup and +12.3 ps of hold extracted (head-route-4), but its repair
+stage restarted its detailed route after DRT-1231 and had not finished when
+the session ended. No sign-off of either level has run on the current RTL,
+so the partition's PASS above belongs to commit 8f820d0.
+
 ## RTL freeze and the change after it
 
 The RTL was frozen at commit cd3a46f with the outlines below, which the
@@ -69,7 +79,7 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Throughput, sustained workload | at most 1,024 core cycles per token per head | 1,024.0 | sign-off bench, head-route-3 |
 | Bench runs | all pass | 12 of 12 at both levels, and in revision B mode | sign-off bench, commit 3b969e9 |
 | Line and branch coverage | 90% each | 661 of 661 lines, 265 of 265 branches (top) | sign-off coverage, commit 3b969e9 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20; partition passing with 3 survivors | sign-off mutants |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 20 of 20 | sign-off mutants, commit 3af3fef |
 | Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +6.8 ps (sign-off); top -158.9 ps, TNS -7,832 ps, every failing endpoint an input port path (flow's extracted figure) | head-route-3, top-route-4 |
 | Hold at FF | 10 ps uncertainty | partition +15.8 ps (sign-off); top -14.8 ps (flow) | head-route-3, top-route-4 |
 | Partition cells | ceiling 50,000 | 32,415 at synthesis, 34,809 placed, 46,751 routed | head-route-3 |
@@ -121,9 +131,8 @@ Open:
   partition's transmit assertion fires at 4 ns, because the partitions'
   reset arrives through stage registers that start at random values. A
   qualifier that waits for a reset still applied eight cycles after the
-  start passed all 24 runs in a diagnostic run, but it changes the
-  partition's synthesized netlist, so it waits for the next rebuild of the
-  partition.
+  start passed all 24 runs in a diagnostic run and is now in the RTL
+  (commit ad9c60d); the top's gate-level simulation has not run on it.
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3).
 - Flat timing across the levels on the pipelined spine, and its bad case on
@@ -131,7 +140,12 @@ Open:
 - Revision B at the top (equivalence of the ECO'd netlist, frozen outline,
   routing of the changed nets), the revision B sign-offs, the layer
   comparison on real revision B layouts, and release 1.0.
-- The partition's three surviving mutants want tests that see them.
+- The partition's one surviving mutant (the clock into the clock gate of one
+  `v` buffer beat inverted) is argued equivalent: that register is never
+  fetched in the cycle it is written, so it changes half a cycle early with
+  no effect that RTL simulation can see. No test kills it.
+- The partition's repair stage restarts its whole detailed route after
+  DRT-1231 on a pin of an untouched net (`runs/head_rebuild.rst`).
 - The partition's 8,638 hold cells: 8,277 are on scan paths, which need
   delay whatever the tree (`runs/head_closure.rst`).
 
