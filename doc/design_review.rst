@@ -193,9 +193,9 @@ F3   Hold -5.5 ps on three scan paths and eight   serious  Scan enable split int
      ``scan_en`` pins at 328.3 ps against 320              loads at placement, slew repaired 20%
      ps at FF in the partition.                            inside the limit, hold margins of 20 ps
                                                            (25 ps between registers).
-F4   Spine registers balanced on estimated wires  serious  Each stage is clocked from the trunk of its flat timing
-     came out 122 ps ahead of the partitions'              partitions and balanced to their latency.
-     registers once extracted.
+F4   Spine registers balanced on estimated wires  serious  Each stage is clocked from the trunk of     flat timing
+     came out 122 ps ahead of the partitions'              its partitions and balanced to their
+     registers once extracted.                             latency.
 F5   The partition's transmit assertion fired     serious  The assertions wait for a seen reset.        top sign-off
      from the all-ones start of gate-level                                                              (gatesim)
      simulation at the top.
