@@ -183,7 +183,7 @@ No.  Failing case                                 Severity Fix, or reason for no
 F1   Each ``rx_data`` bit was one net of about    serious  The spine is pipelined (section 2 above).    top sign-off, flat
      700 µm to eight partitions, 515 ps                                                                 timing
      extracted.
-F2   Flops behind clock gates were thought to be  serious  Measured, the gated and free flop groups    head-route-3 tree
+F2   Flops behind clock gates were thought to be  serious  Measured, the gated and free flop groups     head-route-3 tree
      clocked 210 ps after the free flops, at a             are within 9 ps at SS. The 5,532 hold        report
      cost of 5,000 hold buffers.                           cells were 5,253 on scan paths (QN to SI),
                                                            which need delay whatever the tree. The 210
@@ -193,7 +193,7 @@ F3   Hold -5.5 ps on three scan paths and eight   serious  Scan enable split int
      ``scan_en`` pins at 328.3 ps against 320              loads at placement, slew repaired 20%
      ps at FF in the partition.                            inside the limit, hold margins of 20 ps
                                                            (25 ps between registers).
-F4   Spine registers balanced on estimated wires  serious  Each stage is clocked from the trunk of     flat timing
+F4   Spine registers balanced on estimated wires  serious  Each stage is clocked from the trunk of      flat timing
      came out 122 ps ahead of the partitions'              its partitions and balanced to their
      registers once extracted.                             latency.
 F5   The partition's transmit assertion fired     serious  The assertions wait for a seen reset.        top sign-off
