@@ -77,11 +77,32 @@ among the 17 and whose cell was not beside a changed cell:
 
 The route was started again with that net unrouted, and its first pass then
 reported 14,313 markers, many more than the 628 of the first attempt, so
-the second attempt is in effect a new detailed route of the whole block.
-The session ended while it ran, so the repaired database, the final GDS,
-the views and the sign-off of this rebuild were not produced.
+the second attempt was in effect a new detailed route of the whole block.
+It finished clean, and the repair stage took 9,480 s in all.
 
-4. Open
+4. Sign-off
+===========
+
+``make head-signoff`` then ran the full ``signoff run --record`` on the
+final layout, with the testbench of commit 3af3fef:
+
+::
+
+  SIGNOFF PASS lre_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================ ==========================
+Figure                           head-route-4, signed off
+================================ ==========================
+Setup slack, SS                  +8.0 ps
+Hold slack, FF                   +14.0 ps
+Cells at synthesis               32,417
+Cell area                        7,120.3 µm²
+Wire length                      325,638 µm
+Power, workload                  25.17 mW (estimate)
+Gate-level simulation            24 of 24
+================================ ==========================
+
+5. Open
 =======
 
 - The repair stage's restart after DRT-1231 costs as much as a first
@@ -90,7 +111,6 @@ the views and the sign-off of this rebuild were not produced.
   that keeps the first attempt's wires (write the database before the
   second detailed route and reroute only the unfinished nets) is the next
   change to try.
-- The partition's sign-off on the new RTL, and everything at the top that
-  needs the partition's views (clock tree, routing, repair, sign-off,
-  flat timing, gate-level simulation with the qualified assertions), were
-  not run.
+- Everything at the top that needs the partition's views (clock tree,
+  routing, repair, sign-off, flat timing, gate-level simulation with the
+  qualified assertions) was not run.

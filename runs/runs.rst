@@ -34,6 +34,7 @@ top-place-3 (boxes)        3a2033a placement     \-        \-       \-       16,
 top-place-3                3a2033a placement     +38.2     0        \-       0 (est.)   \-    \-           top_spine_stages.rst
 top-route-4                3a2033a routed, GDS   -158.9    -7,832.4 -14.8    0          0     \-           top_spine_stages.rst
 head-route-4               2a7da39 routed        +11.4 ext 0        +12.3    0          0     11,394.9     head_rebuild.rst
+head-route-4 repaired      3af3fef sign-off PASS +8.0      0        +14.0    0          clean 11,394.9     head_rebuild.rst
 top-place-4                ad9c60d placement     +38.4     0        \-       0 (est.)   \-    3,479 (top)  head_rebuild.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 

@@ -5,15 +5,15 @@ lre_head,bench_save_token_cycles,1023.2
 lre_head,bench_steady_end_ns,10455
 lre_head,bench_steady_start_ns,4311
 lre_head,bench_token_cycles,1024
-lre_head,cell_area_um2,7253.3
+lre_head,cell_area_um2,7120.27
 lre_head,core_area_um2,21304.8
 lre_head,die_area_um2,21955.4
 lre_head,excepted_endpoints,0
 lre_head,exceptions,2
-lre_head,hold_slack_ns,0.01582
+lre_head,hold_slack_ns,0.01403
 lre_head,period_ns,1
-lre_head,power_mw,25.2976
-lre_head,setup_slack_ns,0.006826
-lre_head,synth_cells,32415
+lre_head,power_mw,25.1726
+lre_head,setup_slack_ns,0.007963
+lre_head,synth_cells,32417
 lre_head,timed_endpoints,35758
-lre_head,wire_length_um,349881
+lre_head,wire_length_um,325638

@@ -35,10 +35,12 @@ cycles after the start (the cause of the top's failing gate-level
 simulation), and the repair stages reroute the nets of cells beside each
 changed cell. A rebuild from an empty build folder at commit 2a7da39
 (`runs/head_rebuild.rst`) routed the partition with 0 markers and +11.4 ps
-of setup and +12.3 ps of hold extracted (head-route-4), but its repair
-stage restarted its detailed route after DRT-1231 and had not finished when
-the session ended. No sign-off of either level has run on the current RTL,
-so the partition's PASS above belongs to commit 8f820d0.
+of setup and +12.3 ps of hold extracted (head-route-4). Its repair stage
+restarted its whole detailed route after DRT-1231 and took 9,480 s, and the
+full sign-off then ended `SIGNOFF PASS lre_head: 28 passed` (setup +8.0 ps
+at SS, hold +14.0 ps at FF, gate-level simulation 24 of 24, testbench of
+commit 3af3fef, recorded in `runs/signoff.csv`). The top has no sign-off on
+the current RTL.
 
 ## RTL freeze and the change after it
 
