@@ -2,8 +2,9 @@
 # eco_finish.tcl             Revision database, checks and report
 # ============================================================================
 
-# Reads the changed and routed design, compares it with the base and writes
-# the database, DEF, netlist, spare list and report.
+# Reads the changed and routed design, runs the router's checker over the
+# changed nets, compares the design with the base and writes the database,
+# DEF, netlist, spare list and report.
 source flow/common/kit.tcl
 source flow/common/spare_eco.tcl
 
@@ -13,6 +14,49 @@ read_db $out/eco_open.odb
 set block [ord::get_db_block]
 source $out/eco_state.tcl
 
+set changed {}
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set changed $name $net }
+}
+
+# ============================================================================
+# Router's checker
+# ============================================================================
+
+# Over the cells of the changed nets and 3 um around them. Only markers on
+# a changed net count, because the base has markers of its own that the
+# sign-off does not count, such as end-of-line keep-outs at pins.
+set box {}
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getBBox]
+    lappend box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+  }
+}
+set margin [$block micronsToDbu 3.0]
+set x1 [expr {[tcl::mathfunc::min {*}[lmap edges $box { lindex $edges 0 }]] - $margin}]
+set y1 [expr {[tcl::mathfunc::min {*}[lmap edges $box { lindex $edges 1 }]] - $margin}]
+set x2 [expr {[tcl::mathfunc::max {*}[lmap edges $box { lindex $edges 2 }]] + $margin}]
+set y2 [expr {[tcl::mathfunc::max {*}[lmap edges $box { lindex $edges 3 }]] + $margin}]
+file delete $out/eco_check.rpt
+drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $out/eco_check.rpt -marker_name eco_check
+set category [$block findMarkerCategory eco_check]
+if {$category ne "NULL"} {
+  odb::dbMarkerCategory_destroy $category
+}
+
+set router_markers [llength [eco_violations $out/route_drc.rpt]]
+set checker_markers 0
+foreach marker [eco_violations $out/eco_check.rpt] {
+  foreach name [lindex $marker 1] {
+    if {[dict exists $changed $name]} {
+      incr checker_markers
+      break
+    }
+  }
+}
+
 # ============================================================================
 # Checks against the base
 # ============================================================================
@@ -21,16 +65,12 @@ lassign [eco_cell_changes $base_cells] added removed resized moved
 set rerouted [eco_wire_changes $base_wires]
 set markers [expr {$router_markers + $checker_markers}]
 
-set file [open $out/eco_nets.txt]
 set open_nets {}
-foreach name [split [string trim [read $file]] \n] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+dict for {name net} $changed {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     lappend open_nets $name
   }
 }
-close $file
 
 set gates {}
 dict for {name use} $eco_used {

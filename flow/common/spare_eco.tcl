@@ -269,15 +269,14 @@ proc eco_nearest_copy {net x y} {
 
 # The changed nets lose their wires and are routed in a scratch session
 # (eco_route.tcl) that holds every other net. Their new wiring is copied
-# back into this session's database, where the router's own checker looks
-# at them among all the other nets, and a third session (eco_finish.tcl)
+# back into this session's database, and a third session (eco_finish.tcl)
+# runs the router's own checker over them among all the other nets and
 # writes the result out with its checks. A DEF of the whole design is never
 # read back, because a DEF carries no core area and the one derived from
 # the rows of an L-shaped outline is smaller.
-proc eco_unroute {} {
-  global eco_touched
+proc eco_unroute {nets} {
   set count 0
-  dict for {name net} $eco_touched {
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -287,12 +286,12 @@ proc eco_unroute {} {
   return $count
 }
 
-# Held nets cannot move, so where the router or the checker leaves markers
-# against one, that net and every other signal net with a wire within half
-# a micron of the marker are released, lose their wires and join the
-# changed nets for another round, as a full router would have moved them.
-# The checker is needed because the router, seeing held nets as special
-# nets, missed corner spacing against them.
+# The router's own checker is run over the result among all the other nets.
+# A changed net with a marker is routed again in the next round with another
+# seed, with every clean changed net now held, and a held net in the marker
+# is released to be routed with it, as a full router would have moved it.
+# Routing all changed nets again each round left as many markers as it
+# cleared.
 proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_layers} {
   global eco_touched eco_used eco_new_nets eco_released
   set ::env(ECO_DIR)           $out
@@ -305,74 +304,79 @@ proc eco_route {out design base_cells base_wires extra_lefs signal_layers clock_
 
   set eco_released {}
   set unrouted 0
-  set last_round 4
+  set last_round 6
+  set routing [dict values $eco_touched]
   for {set round 1} {$round <= $last_round} {incr round} {
-    incr unrouted [eco_unroute]
+    incr unrouted [eco_unroute $routing]
     write_def $out/eco_open.def
     set file [open $out/eco_nets.txt w]
-    puts $file [join [dict keys $eco_touched] \n]
+    puts $file [join [lmap net $routing { $net getName }] \n]
     close $file
+    set file [open $out/eco_near.txt w]
+    puts $file [join [eco_near_nets $routing [$block micronsToDbu 2.0]] \n]
+    close $file
+    set ::env(ECO_SEED) $round
     file delete $out/route_drc.rpt
     exec {*}$openroad flow/common/eco_route.tcl > $out/eco_route_$round.log 2>@1
     file copy -force $out/route_drc.rpt $out/route_drc_$round.rpt
-    eco_copy_routed $out
+    eco_copy_routed $out $routing
 
-    set router_markers [eco_violations $out/route_drc.rpt]
-    set checker_markers {}
-    foreach marker [eco_check $out/eco_check_$round.rpt] {
+    set file [open $out/eco_state.tcl w]
+    puts $file [list set base_cells $base_cells]
+    puts $file [list set base_wires $base_wires]
+    puts $file [list set eco_used $eco_used]
+    puts $file [list set eco_new_nets $eco_new_nets]
+    puts $file [list set eco_released $eco_released]
+    puts $file [list set unrouted $unrouted]
+    puts $file [list set rounds $round]
+    puts $file [list set changed_nets [dict keys $eco_touched]]
+    close $file
+    write_db $out/eco_open.odb
+    file delete $out/eco_revb.rpt
+    set finished [expr {![catch {exec {*}$openroad flow/common/eco_finish.tcl > $out/eco_finish.log 2>@1} message]}]
+    if {![file exists $out/eco_revb.rpt]} {
+      error "eco: eco_finish.tcl stopped: $message"
+    }
+    file copy -force $out/eco_check.rpt $out/eco_check_$round.rpt
+
+    set markers [eco_violations $out/route_drc.rpt]
+    foreach marker [eco_violations $out/eco_check.rpt] {
       foreach name [lindex $marker 1] {
         if {[dict exists $eco_touched $name]} {
-          lappend checker_markers $marker
+          lappend markers $marker
           break
         }
       }
     }
-    set markers [concat $router_markers $checker_markers]
-
-    set released 0
-    if {[llength $markers] && $round < $last_round} {
-      set names [eco_nets_near [lmap marker $markers { lindex $marker 2 }] [$block micronsToDbu 0.5]]
-      foreach marker $markers {
-        lappend names {*}[lindex $marker 1]
-      }
-      foreach name [lsort -unique $names] {
+    set routing {}
+    foreach marker $markers {
+      foreach name [lindex $marker 1] {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [dict exists $eco_touched $name]} continue
-        if {[$net getSigType] ne "SIGNAL"} continue
-        eco_touch $net
-        lappend eco_released $name
-        incr released
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {![dict exists $eco_touched $name]} {
+          eco_touch $net
+          lappend eco_released $name
+        }
+        if {$net ni $routing} { lappend routing $net }
       }
     }
-    puts "eco: round $round, [llength $router_markers] router markers,\
-      [llength $checker_markers] checker markers on changed nets, $released held nets released"
-    if {$released == 0} break
+    puts "eco: round $round, [llength $markers] markers on changed nets, [llength $routing] nets to route again"
+    if {$finished || [llength $routing] == 0} break
   }
-
-  set file [open $out/eco_state.tcl w]
-  puts $file [list set base_cells $base_cells]
-  puts $file [list set base_wires $base_wires]
-  puts $file [list set eco_used $eco_used]
-  puts $file [list set eco_new_nets $eco_new_nets]
-  puts $file [list set eco_released $eco_released]
-  puts $file [list set unrouted $unrouted]
-  puts $file [list set rounds [expr {min($round, $last_round)}]]
-  puts $file [list set router_markers [llength $router_markers]]
-  puts $file [list set checker_markers [llength $checker_markers]]
-  close $file
-  write_db $out/eco_open.odb
-  exec {*}$openroad flow/common/eco_finish.tcl > $out/eco_finish.log 2>@1
+  if {!$finished} {
+    error "eco: $message"
+  }
 }
 
-# Copies the scratch session's wiring of every changed net into this
+# Copies the scratch session's wiring of the nets it routed into this
 # session's database
-proc eco_copy_routed {out} {
-  global eco_touched
+proc eco_copy_routed {out nets} {
   set routed_db [odb::dbDatabase_create]
   odb::read_db $routed_db $out/eco_routed.odb
   set routed_block [[$routed_db getChip] getBlock]
   lassign [eco_def_nets $out/eco_routed.def] -> -> -> routed_text
-  dict for {name net} $eco_touched {
+  foreach net $nets {
+    set name [$net getName]
     set source [$routed_block findNet $name]
     if {$source eq "NULL" || [$source getWire] eq "NULL"} continue
     set rects {}
@@ -387,34 +391,29 @@ proc eco_copy_routed {out} {
   odb::dbDatabase_destroy $routed_db
 }
 
-# The router's checker over the cells of the changed nets, 3 um around.
-# Returns its markers, and leaves no marker category in the database.
-proc eco_check {report} {
-  global eco_touched
-  set block [ord::get_db_block]
-  set margin [$block micronsToDbu 3.0]
-  set box {}
-  dict for {name net} $eco_touched {
-    foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getBBox]
-      set edges [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-      if {$box eq ""} {
-        set box $edges
-      } else {
-        set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
-                      [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+
+# Routed signal nets whose pins span a box that comes within margin of the
+# pins of the given nets
+proc eco_near_nets {nets margin} {
+  set boxes {}
+  foreach net $nets {
+    set box [$net getTermBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $nets} continue
+    set box [$net getTermBBox]
+    foreach edges $boxes {
+      lassign $edges x1 y1 x2 y2
+      if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+        lappend names [$net getName]
+        break
       }
     }
   }
-  lassign $box x1 y1 x2 y2
-  file delete $report
-  drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
-    -output_file $report -marker_name eco_check
-  set category [$block findMarkerCategory eco_check]
-  if {$category ne "NULL"} {
-    odb::dbMarkerCategory_destroy $category
-  }
-  return [eco_violations $report]
+  return $names
 }
 
 # Markers of a router or checker report, each as type, net names and box
@@ -444,35 +443,6 @@ proc eco_violations {report} {
 }
 
 
-# Routed nets with a wire shape within margin of any of the boxes
-proc eco_nets_near {boxes margin} {
-  if {[llength $boxes] == 0} { return {} }
-  set names {}
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set walker [odb::dbWirePathItr]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
-    $walker begin $wire
-    set hit 0
-    while {!$hit && [$walker getNextPath $path]} {
-      while {!$hit && [$walker getNextShape $shape]} {
-        set box [$shape cget -shape]
-        foreach marker $boxes {
-          lassign $marker x1 y1 x2 y2
-          if {[$box xMin] <= $x2 + $margin && [$box xMax] >= $x1 - $margin &&
-              [$box yMin] <= $y2 + $margin && [$box yMax] >= $y1 - $margin} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {$hit} { lappend names [$net getName] }
-  }
-  return $names
-}
 
 
 # The NETS entries of a DEF, by net name

@@ -244,11 +244,13 @@ if {[llength $room_loads] == 0} {
 }
 lassign [eco_centre [[lindex $room_loads 0] getInst]] room_x room_y
 
-set at_pointer_net [found [sig_find $grant_cone $at_pointer] 1 $room_x $room_y]
-if {$at_pointer_net eq ""} {
+set at_pointer_matches [sig_find $grant_cone $at_pointer]
+set at_pointer_net [found $at_pointer_matches 1 $room_x $room_y]
+set at_pointer_n_net [found $at_pointer_matches 0 $room_x $room_y]
+if {$at_pointer_net eq "" && $at_pointer_n_net eq ""} {
   error "eco: no net of the request at the output pointer in the collector"
 }
-foreach net [sig_cone [eco_driver $at_pointer_net]] {
+foreach net [sig_cone [eco_driver [expr {$at_pointer_net ne "" ? $at_pointer_net : $at_pointer_n_net}]]] {
   if {$net eq $room_net} { error "eco: the request at the pointer depends on out_room" }
 }
 
@@ -323,6 +325,9 @@ eco_connect $copy_flop D $copy_d
 # request at the pointer present, the base arbiter's offset is zero and it
 # grants the pointer's partition, so only the missing request needs a gate.
 set copy_q_n [pin_net $copy_flop QN]
+if {$at_pointer_net eq ""} {
+  set at_pointer_net [eco_gate $change inverter $room_x $room_y revb_out_rotated_0 [list A $at_pointer_n_net]]
+}
 set room_gated [eco_gate $change mux $room_x $room_y revb_out_room_ordered \
   [list A1 $room_net A2 $copy_q_n B1 $room_net B2 $at_pointer_net]]
 foreach iterm $room_loads {
