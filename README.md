@@ -139,9 +139,11 @@ Open:
   the 200 µm aimed at (specification, section 5.3).
 - Flat timing across the levels on the pipelined spine, and its bad case on
   an otherwise passing design.
-- Revision B at the top (equivalence of the ECO'd netlist, frozen outline,
-  routing of the changed nets), the revision B sign-offs, the layer
-  comparison on real revision B layouts, and release 1.0.
+- Revision B at the top on its final base database. The stage passed its
+  logic, equivalence, frozen and routing checks only on a routed stand-in
+  (the placed top routed without tree or repair), 17 spare gates and 0
+  markers. The revision B sign-offs, the layer comparison on real revision B
+  layouts, and release 1.0 are open.
 - The partition's one surviving mutant (the clock into the clock gate of one
   `v` buffer beat inverted) is argued equivalent: that register is never
   fetched in the cycle it is written, so it changes half a cycle early with
