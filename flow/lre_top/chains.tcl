@@ -91,6 +91,22 @@ foreach domain [dict keys $chain_ports] {
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
     lappend order($domain) [lindex $entry 3]
   }
+  # A chain must not end on a synchronizer's first stage (a crossing check
+  # fails it). Where it would, the nearest flop before it that is not a
+  # first stage is moved to the end, one place along the chain.
+  set last [expr {[llength $order($domain)] - 1}]
+  set keep $last
+  while {$keep >= 0 && [string match *stage1* [[lindex $order($domain) $keep] getName]]} {
+    incr keep -1
+  }
+  if {$keep < 0} {
+    error "chains: every flop of the $domain chain is a synchronizer's first stage"
+  }
+  if {$keep != $last} {
+    set moved [lindex $order($domain) $keep]
+    set order($domain) [linsert [lreplace $order($domain) $keep $keep] end $moved]
+    puts "chains: $domain chain ends on [$moved getName] in place of a first stage"
+  }
   if {[string match *stage1* [[lindex $order($domain) end] getName]]} {
     error "chains: the $domain chain ends on a synchronizer's first stage"
   }
