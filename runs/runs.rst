@@ -36,6 +36,7 @@ top-route-4                3a2033a routed, GDS   -158.9    -7,832.4 -14.8    0  
 head-route-4               2a7da39 routed        +11.4 ext 0        +12.3    0          0     11,394.9     head_rebuild.rst
 head-route-4 repaired      3af3fef sign-off PASS +8.0      0        +14.0    0          clean 11,394.9     head_rebuild.rst
 top-place-4                ad9c60d placement     +38.4     0        \-       0 (est.)   \-    3,479 (top)  head_rebuild.rst
+head-revb-1                008e8ac sign-off PASS +8.0      0        +14.0    0          clean 11,394.9     revision_b.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -1,0 +1,65 @@
+==========================================
+Revision B: Metal-Only ECOs and Sign-Off
+==========================================
+
+1. Scope
+========
+
+This record covers revision B of both levels (LRE State Engine
+Specification, section 10) built as metal-only ECOs on the final routed
+databases of the base, and the sign-off runs of revision B. The ECO stages
+are ``flow/lre_head/eco_revb.tcl`` and ``flow/lre_top/eco_revb.tcl`` with the
+shared procedures in ``flow/common/spare_eco.tcl``, ``eco_route.tcl`` and
+``eco_finish.tcl``.
+
+2. Partition (head-revb-1)
+==========================
+
+Base: the final database of head-route-4 after its repair stage (signed off
+as head-route-4 repaired). Stage run at commit 008e8ac on 4 threads
+(``make head-revb-signoff THREADS=4``), 2,031 s for the ECO stage, most of
+it in the incremental detailed route.
+
+The stage's own report (``revb/eco_revb.rpt``):
+
+::
+
+  gates, saturation        8
+  cells added              0
+  cells removed            0
+  cells resized            0
+  cells moved              0
+  nets new                 8
+  wires removed            13
+  routing rounds           1
+  nets rerouted            21
+  router markers           0
+  checker markers          0
+  changed nets unrouted    0
+
+Each update lane uses one spare NOR2 and one spare inverter, between 2.6
+and 6.0 um from the lane's write-data register. The router's checker,
+run over the changed nets' cells and 3 um around them, also lists markers
+on unchanged nets of the base (end-of-line keep-outs at pins, which the
+sign-off deck does not count); the stage counts only markers on a changed
+net.
+
+Sign-off of revision B (``signoff run signoff/lre_head_revb.toml --record``,
+8 jobs):
+
+::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS lre_head-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures (``runs/signoff.csv``, rows ``lre_head-revb``): setup +8.0 ps at
+SS and hold +14.0 ps at FF, unchanged from the base, since the added gates
+lie off the worst paths; synthesis of the revision B RTL 32,750 cells; wire
+length 325,706 um (base 325,638 um, +68 um); power 25.18 mW (estimate,
+typical-only SRAM view); 1,024 cycles a token in the bench's workload.
+
+The mutant run names one survivor, number 10 (the clock into the clock gate
+of one ``v`` buffer beat inverted), the same survivor as the base's and
+argued equivalent in the README.
