@@ -63,3 +63,12 @@ typical-only SRAM view); 1,024 cycles a token in the bench's workload.
 The mutant run names one survivor, number 10 (the clock into the clock gate
 of one ``v`` buffer beat inverted), the same survivor as the base's and
 argued equivalent in the README.
+
+Layer comparison of the partition's base and revision B GDS
+(``scripts/compare_layers.py``, the partition's pair of ``make
+layer-compare``, 3 threads, 155 s): 35 layers compared, 14 base layers
+(wells, fins, gate, gate cut, active, implants, LIG, LISD, V0, SDT and the
+three threshold layers) identical, and 3.063 um2 of differing area on M1 and
+up, on M1 to M4 only, within (43.7, 15.8) to (66.1, 82.8) um. Its bad case
+(``make layer-compare-bad``, the base with its lowest NAND2x1 moved by one
+site of 0.054 um) failed as it must, naming 11 differing base layers.
