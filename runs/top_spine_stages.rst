@@ -1,6 +1,6 @@
-=====================================
+=========================================
 Top with Spine Stages: Placement and Tree
-=====================================
+=========================================
 
 1. Scope
 ========
@@ -54,6 +54,25 @@ branch to the farthest registers of ``u_spine_head05``, against the 200 µm
 that the plan aimed at. The placement estimate gave the partition paths
 573 ps or more of setup slack at SS, so the stages stand as placed. The
 specification (section 5.3) says so.
+
+A third attempt (``scripts/spine_boxes_trial.tcl`` in a scratch build, on the placed top of the current flow at
+commit 008e8ac, with the partitions' final views) moved each stage's cells
+by the rank method into a wider box in the channel (y = 196.3 to 203.6 µm),
+chosen so that no segment would exceed about 210 µm: left branch x = 220
+to 290 µm (1,341 cells), ``u_spine_head05`` 80 to 130, ``u_spine_head16``
+165 to 215, ``u_spine_head27`` 300 to 350, right branch 470 to 520,
+``u_spine_head3`` 520 to 570, ``u_spine_head4`` 590 to 640. Legalization
+moved no cell more than 2.6 µm and raised the HPWL from 405,046 to
+448,719 µm. Its global route (4 threads, layer adjustment 0.25, congestion
+allowed) had not finished after 70 minutes and was stopped, where the route
+stage's two global routes and its repair between them took about 21
+minutes in all on the free placement (top-route-6). With no overflow
+figure the attempt is judged by that alone: the channel is 12 µm wide and
+the stage cells, the receive repeaters and the transmit merge all lie in
+it, so a box short enough to keep segments near 200 µm crowds it, as the
+38 µm boxes did. The 200 µm aim stays missed after three attempts; the
+remedy left is a floorplan one (a wider spine channel or a third stage in
+the left arm), which changes the frozen outline or the RTL.
 
 3. Stage Clocks
 ===============
