@@ -143,22 +143,30 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
-# The router can stop on a pin of an untouched net that it finds no access
-# point for (DRT-1231). That net's wire is removed too, and the route run
-# again.
+# The router can stop on pins of untouched nets that it finds no access
+# point for (DRT-1231), and names every such pin before it stops. The wires
+# of all those nets are removed too, and the route run again.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} break
-  if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
+  if {$attempt >= 4 || [llength $pins] == 0} {
     error "eco: detailed route failed: $message"
   }
-  set net [sta::sta_to_db_net [[sta::find_pin [string map {\\ {}} $pin]] net]]
-  puts "eco: no access point on $pin, net [$net getName] routed again"
   global_route -start_incremental
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set nets {}
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set net [sta::sta_to_db_net [[sta::find_pin [string map {\\ {}} $pin]] net]]
+    puts "eco: no access point on $pin, net [$net getName] routed again"
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
   global_route -end_incremental
 }
 global_connect
