@@ -1,0 +1,97 @@
+===============================================
+Top on the Partition's Final Views: top-route-6
+===============================================
+
+1. Scope
+========
+
+This record covers the top's build from placement to sign-off on the
+partition's final views (head-route-4 repaired), in one build folder at
+commits 008e8ac to 24797a1. Earlier top runs used views of earlier
+partition builds or an abstract from the partition's grid database. Each
+stage ran with ``make`` on 10 threads (the repair stage and what follows on
+12), and the figures are the stages' own reports unless sign-off is named.
+
+2. Placement and Scan Chains (top-place-5)
+===========================================
+
+With the final views in place of the grid abstract, the floorplan, scan
+and placement stages ran again (31 s, 2 s and 274 s). The placement report
+gives 17,971 top cells (3,498.2 um2), setup +32.2 ps at SS with ideal
+clocks and placement parasitics, and 80 spare clusters of 560 cells, 2.11%
+of the top's cell area, every unit within 8.4 um of a cluster.
+
+The chains stage stopped at first: its order by location ended the clk
+chain on a synchronizer's first stage, which its own check refuses. The
+stage now moves the nearest flop before the end that is not a first stage
+to the end of the chain (commit 008e8ac); the clk chain ends on
+``u_crossing/guard[1]``. The two chains hold 5,666 (clk) and 311 (hclk)
+flops with about 12,071 um of chain wire. The scan shift simulation of the
+chains database (``make scan-shift-top``) passed, 0 mismatches in both
+chains over 11,348 shift cycles, and its bad case (chain 33 cut at position
+155) failed as it must.
+
+3. Clock Tree (top-cts-6)
+=========================
+
+The tree stage took 656 s. Spine stage gaps (how far a stage's registers
+come before its partitions' registers):
+
+================= ====== ============ ============
+Stage             Flops  Gap, SS (ps) Gap, FF (ps)
+================= ====== ============ ============
+u_spine_head05    274    +16.9        +46.1
+u_spine_head16    274    -16.4        +33.4
+u_spine_head27    274    +3.1         +44.4
+u_spine_head3     267    -21.8        +29.6
+u_spine_head4     267    -6.4         +44.0
+u_spine_left      302    -11.6        +50.8
+u_spine_right     274    -3.8         +56.2
+================= ====== ============ ============
+
+The column's registers come 11.0 ps before the partitions' at SS and 70.5
+ps before at FF (mean arrivals 743.2 and 754.2 ps at SS, 395.1 and 465.6 ps
+at FF). Before repair the stage read -92.4 ps of setup at SS and -181.5 ps
+of hold at FF; hold was worst on scan inputs of spine stage flops, where
+the chains pass between stages and column registers of different clock
+arrival. After repair: setup +24.2 ps, hold +16.9 ps, with 4,593 hold
+buffers inserted in three passes (129 on input paths, 4,060 on the other
+paths, nearly all scan inputs, and 404 between registers). The database
+holds 25,764 cells (4,336.2 um2, SLVT 6.1% of cell area) against 18,732
+placed.
+
+4. Routing (top-route-6)
+========================
+
+The routing stage took 5,381 s on 10 threads, of which 4,137 s were
+detailed routing. Global route: 10.16% usage and no overflow, setup -3.5 ps
+and hold +0.9 ps before its repair, +2.9 ps and -8.4 ps after it (hold
+repair there leaves out the scan inputs and ports). Detailed route: 9,159
+markers after the first pass, 1,491, 1,199, then 27 and 0; the stage ended
+with 0 markers. The routed database holds 26,369 cells (4,402.3 um2, SLVT
+6.0%), 5,135 of them hold buffers.
+
+5. Repair on the Routed Layout (top-eco-6)
+==========================================
+
+Extracted (``eco_extract.tcl``, 52 s): setup +13.4 ps at SS, hold +0.5 ps at
+FF, and slew over the 320 ps limit on long wire repeaters, worst
+``wire9128/A`` at 664.8 ps. The repair stage inserted 215 buffers on 129
+nets and resized 9 cells for slew and long wires, and 8 hold buffers; with
+their neighbours in the same row, 232 changed cells touched 630 nets, whose
+wires were removed.
+
+Its first detailed route stopped in the third pass with DRT-1231 on three
+pins of nets that were neither changed nor beside a changed cell:
+
+::
+
+  [ERROR DRT-1231] Pin u_collector/u_store_buffer/g_entry\[5\].data\[36\]$_DFF_P_/SI does not have access point
+  [ERROR DRT-1231] Pin u_collector/u_out_buffer/g_entry\[0\].data\[67\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_collector/u_out_buffer/g_entry\[6\].data\[114\]$_DFF_P_/SI does not have access point
+
+The retry loop of the stage took only the first pin's net, so each further
+pin would have cost another full detailed route of about 45 minutes. The
+run was stopped, and both repair stages now remove the wires of every net
+that the router names before they route again (commit 24797a1). The stage
+was then run again from the extraction.
