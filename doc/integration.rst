@@ -150,9 +150,10 @@ only an inverted output. The chains are listed below.
 =========== ====================== ========== ======================== ===================
 Chain       Logic                  Clock      Flip-flops               Run
 =========== ====================== ========== ======================== ===================
-4h to 4h+3  Partition ``u_headh``  ``clk``    2,155 each               head-route-3
-32          Top                    ``clk``    3,719                    top-route-2
-33          Top                    ``hclk``   311                      top-route-2
+4h to 4h+3  Partition ``u_headh``  ``clk``    2,155, 2,155, 2,155,     head-route-4
+                                              2,156
+32          Top                    ``clk``    5,666                    top-place-5
+33          Top                    ``hclk``   311                      top-place-5
 =========== ====================== ========== ======================== ===================
 
 Scan wiring and ``scan_en`` are not staged in the spine, so the pipelining of
@@ -286,11 +287,13 @@ The views have the following properties, which integration should know.
   (``-reference_pin``).
 - ``lre_top.v`` instantiates ``lre_head``, which ``lre_head.v`` defines.
 
-``make handoff`` was run on the final databases of runs head-route-2 and
-top-route-2 with four sessions at a time, one thread each. Revision A of
-both levels was written in 2 minutes 41 seconds. A corner took 53 to 58 s for
-the partition and 45 to 46 s for the top, and a mode 20 to 38 s. Revision B
-was skipped as missing, and the target failed as intended.
+The partition's views of both revisions were written from the final
+databases of head-route-4 repaired (revision A) and head-revb-1 (revision
+B), two sessions at a time with two threads each: a corner took 77 to 101 s
+and a mode 42 to 49 s. The two revisions' Liberty views are identical
+(same sha256 in their manifests), as their boundary paths are the same;
+their netlists, GDS and SPEF differ. The top's views wait for its final
+databases (section 10).
 
 10. Open Items
 ==============

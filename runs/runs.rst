@@ -37,6 +37,10 @@ head-route-4               2a7da39 routed        +11.4 ext 0        +12.3    0  
 head-route-4 repaired      3af3fef sign-off PASS +8.0      0        +14.0    0          clean 11,394.9     head_rebuild.rst
 top-place-4                ad9c60d placement     +38.4     0        \-       0 (est.)   \-    3,479 (top)  head_rebuild.rst
 head-revb-1                008e8ac sign-off PASS +8.0      0        +14.0    0          clean 11,394.9     revision_b.rst
+top-place-5                008e8ac placement     +32.2     0        \-       \-         \-    3,498 (top)  top_signoff.rst
+top-cts-6                  008e8ac clock tree    +24.2     0        +16.9    \-         \-    4,336 (top)  top_signoff.rst
+top-route-6                008e8ac routed        +13.4 ext 0        +0.5     0          0     4,402 (top)  top_signoff.rst
+top-eco-6                  24797a1 repair        \-        \-       \-       0          381   \-           top_signoff.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -94,4 +94,24 @@ The retry loop of the stage took only the first pin's net, so each further
 pin would have cost another full detailed route of about 45 minutes. The
 run was stopped, and both repair stages now remove the wires of every net
 that the router names before they route again (commit 24797a1). The stage
-was then run again from the extraction.
+was then run again from the extraction (12 threads).
+
+The second run repeated the same repair (232 changed cells, 630 nets) and
+stopped on the same three pins after its third pass. Its retry removed the
+wires of all three nets (``net5504``, ``net3041``, which is a ``scan_en``
+branch, and ``u_collector/u_out_buffer/_0165_``) and routed again from
+9,922 markers in its first pass, more than the 2,926 of the first attempt,
+so the failed route had left far more than the touched nets to reroute.
+It fell to 1,983, 1,710, 717 and 513 markers, then held between 420 and
+381 from about its twelfth pass on, and was still at 381 after its
+thirtieth. The stage was still running when this record was written; with
+markers left it writes its database and report, and the sign-off that
+follows it cannot pass DRC. No sign-off of the top was run on the current
+RTL in this build.
+
+The causes left to find are where the 381 markers lie (the stage's
+``eco_drc.rpt``) and why a failed detailed route leaves the design to be
+rerouted broadly. The next attempt is to write the database before the
+first detailed route and, on DRT-1231, to restart from it with those nets'
+wires removed, as well as from a wider neighbourhood of the changed cells
+(adjacent rows), so that the retry starts from the routed base.

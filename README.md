@@ -16,31 +16,27 @@ More pictures: [partition placed](runs/lre_head_placed.png),
 
 ## Status
 
-The design is **not signed off**. The partition is: its full `signoff run`
-ends `SIGNOFF PASS lre_head: 28 passed` on head-route-3 after its repair
-stage on the routed layout (commit 8f820d0, recorded in `runs/signoff.csv`).
-The top, with its spine now pipelined, is routed (top-route-4) and has no
-passing sign-off: its extracted timing misses setup on the input port paths,
-and its gate-level simulation fails on an assertion of the partition's RTL
-from a random start. Revision B works at the partition (8 spare gates, 20
-nets routed again, logic checks passing) and not yet at the top. Every open
-item is listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is, in both revisions, on
+the current RTL: `SIGNOFF PASS lre_head: 28 passed` (head-route-4 repaired,
+commit 3af3fef) and `SIGNOFF PASS lre_head-revb: 29 passed` (head-revb-1,
+commit 008e8ac), both recorded in `runs/signoff.csv`. Revision B of the
+partition used 8 spare gates, moved, added or resized no cell, rerouted 21
+nets with 0 markers, and left every layer below M1 identical to the base.
 
-The partition's figures come from head-route-3 (commits 3a2033a and
-8f820d0), the top's from top-route-4 (commit 3a2033a), and the lists from
-commit 3b969e9 and after.
+The top was built again on the partition's final views (top-place-5 to
+top-route-6, `runs/top_signoff.rst`): routed with no overflow and 0
+markers, +13.4 ps of setup and +0.5 ps of hold once extracted, with slew
+faults on long wire repeaters that its repair stage on the routed layout
+takes. Its repair stage's first detailed route stopped
+on DRT-1231 at three pins of untouched nets; the retry, which rerouted
+those nets too, held at 381 markers from about its twelfth pass on. The top
+has **no sign-off** on the current RTL, and revision B of the top has run
+only as a trial on the routed layout before repair.
 
-Since those runs, the partition's assertions wait for a reset seen eight
-cycles after the start (the cause of the top's failing gate-level
-simulation), and the repair stages reroute the nets of cells beside each
-changed cell. A rebuild from an empty build folder at commit 2a7da39
-(`runs/head_rebuild.rst`) routed the partition with 0 markers and +11.4 ps
-of setup and +12.3 ps of hold extracted (head-route-4). Its repair stage
-restarted its whole detailed route after DRT-1231 and took 9,480 s, and the
-full sign-off then ended `SIGNOFF PASS lre_head: 28 passed` (setup +8.0 ps
-at SS, hold +14.0 ps at FF, gate-level simulation 24 of 24, testbench of
-commit 3af3fef, recorded in `runs/signoff.csv`). The top has no sign-off on
-the current RTL.
+Figures name their runs; the partition's come from head-route-4 (commits
+2a7da39 to 3af3fef) and head-revb-1 (commit 008e8ac), the top's from
+top-place-5 to top-route-6 (commits 008e8ac to 24797a1), and the lists
+from commit 24797a1 and after.
 
 ## RTL freeze and the change after it
 
@@ -66,7 +62,7 @@ runs that cover them.
 
 The partition's planned size is about 32,400 cells at synthesis and 35,000
 placed, not the 25,000 of the first estimate (section 1 of the
-specification). Routed it reaches 46,751 cells, under the ceiling of 50,000,
+specification). Routed it reaches 46,285 cells (head-route-4), under the ceiling of 50,000,
 because every one of the 8,600 scan paths takes a hold cell.
 
 ## Targets and measured results
@@ -78,26 +74,28 @@ estimates. "Sign-off" means the machine's `signoff run`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 1,024 core cycles per token per head | 1,024.0 | sign-off bench, head-route-3 |
-| Bench runs | all pass | 12 of 12 at both levels, and in revision B mode | sign-off bench, commit 3b969e9 |
-| Line and branch coverage | 90% each | 661 of 661 lines, 265 of 265 branches (top) | sign-off coverage, commit 3b969e9 |
+| Throughput, sustained workload | at most 1,024 core cycles per token per head | 1,024.0 | sign-off bench, head-route-4 repaired and head-revb-1 |
+| Bench runs | all pass | 12 of 12 at both levels, and in revision B mode | sign-off bench, commit 3af3fef |
+| Line and branch coverage | 90% each | partition 100% and 100%; top 661 of 661 lines, 265 of 265 branches | sign-off coverage, head-route-4 repaired; commit 3b969e9 (top) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 20 of 20 | sign-off mutants, commit 3af3fef |
-| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +6.8 ps (sign-off); top -158.9 ps, TNS -7,832 ps, every failing endpoint an input port path (flow's extracted figure) | head-route-3, top-route-4 |
-| Hold at FF | 10 ps uncertainty | partition +15.8 ps (sign-off); top -14.8 ps (flow) | head-route-3, top-route-4 |
-| Partition cells | ceiling 50,000 | 32,415 at synthesis, 34,809 placed, 46,751 routed | head-route-3 |
-| Top cells | ceiling 24,000 (synthesized logic) | 15,080 at synthesis, 5,897 flops, 1,932 of them in the spine stages | top synthesis, commit 3a2033a |
-| Partition utilization | 53% at the start | 52.9% at floorplan, 54.4% placed, 60.7% routed | head-route-3 |
+| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +8.0 ps (sign-off, both revisions); top +13.4 ps extracted before repair (flow's figure, no sign-off) | head-route-4 repaired, head-revb-1, top-route-6 |
+| Hold at FF | 10 ps uncertainty | partition +14.0 ps (sign-off, both revisions); top +0.5 ps extracted before repair (flow's figure) | head-route-4 repaired, head-revb-1, top-route-6 |
+| Partition cells | ceiling 50,000 | 32,415 at synthesis (32,750 in revision B), 34,459 placed, 46,285 routed, 8,664 of them hold cells | head-route-4 |
+| Top cells | ceiling 24,000 (synthesized logic) | 15,080 at synthesis, 5,897 flops, 1,932 of them in the spine stages; 18,732 placed, 26,369 routed, 5,135 of them hold cells | top synthesis (commit ad9c60d), top-place-5, top-route-6 |
+| Partition utilization | 53% at the start | 53.8% placed, 60.1% routed (sign-off) | head-route-4 |
 | Channels between partitions | at most 12 µm | 12.0 µm, spine 11.88 µm | floorplan target check, top-place-3 |
-| SLVT share | at most 35% per level | partition 15.1% routed | head-route-3 |
-| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.52%, every lane within 8 µm; top 2.12% placed | place reports, spare map |
-| Clock slew | at most 60 ps (ASAP7) | partition 42.3 ps, skew 58.8 ps, latency 310.3 ps at SS | head-route-3 sign-off |
-| Power, workload | not bounded | partition 25.30 mW, SRAMs 6.83 mW (estimate) | head-route-3 sign-off |
-| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.335% (estimate); top not yet signed off | head-route-3 sign-off |
-| DRC, LVS | clean | partition clean; top 0 router markers | head-route-3 sign-off, top-route-4 |
-| Spine stages against partition registers | clocked together (review case R12) | within 20 ps at SS in the tree stage; about 50 ps ahead at FF | top-route-4 tree stage |
-| Flat timing across the levels | no negative slack | not yet run on the pipelined spine | |
-| Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift`, `make scan-shift-top`, head-route-3 and top-route-4 |
-| Revision B gates | at most 30 per change | 8 (saturation, per partition), 23 (ordered grant) | `make eco-count`; partition ECO uses 8 |
+| SLVT share | at most 35% per level | partition 11.9% of cell area routed; top 6.0% | head-route-4, top-route-6 |
+| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%; top 2.11%, every unit within 8.4 µm | head-route-4, top-place-5 place reports |
+| Clock slew | at most 60 ps (ASAP7) | partition 32.95 ps, skew 46.7 ps, latency 299.8 ps at SS | head-route-4 repaired sign-off |
+| Power, workload | not bounded | partition 25.17 mW, SRAMs 6.83 mW (estimate) | head-route-4 repaired sign-off |
+| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364% (estimate); top not signed off | head-route-4 repaired sign-off |
+| DRC, LVS | clean | partition clean in both revisions; top 0 router markers after routing, 381 after its repair stage's retry | sign-off |
+| Spine stages against partition registers | clocked together (review case R12) | within 22 ps at SS in the tree stage; 30 to 56 ps ahead at FF | top-cts-6 |
+| Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
+| Flat timing across the levels | no negative slack | not run: it reads both levels' sign-off outputs, and the top has no sign-off on the pipelined spine | |
+| Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
+| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-1), 23 (ordered grant, counted) | `make eco-count`, head-revb-1 |
+| Revision B layers below M1 | identical to the base | partition: 14 base layers identical, 3.063 µm² differing on M1 to M4; top not run (no top revision B on a final base) | `make layer-compare` |
 
 ## Closed and open
 
@@ -108,7 +106,10 @@ Closed:
 - RTL of both levels with the pipelined spine, the reference model and the
   self-checking testbench: 12 of 12 runs, every drawn mutant of the top
   caught, full line and branch coverage.
-- The partition, from RTL to a signed-off GDS and its views: SIGNOFF PASS.
+- The partition, from RTL to a signed-off GDS and its views, in revision A
+  and revision B: SIGNOFF PASS for both, recorded.
+- The partition's hand-off views of both revisions (`make handoff`, parts
+  `lre_head/A` and `lre_head/B`), each with its manifest.
 - The flow of both levels from RTL to GDS, with repair stages on the routed
   layouts, the sign-off target for every level (`make signoff`), the
   hand-off views (`make handoff`), and revision B stages for both levels.
@@ -116,42 +117,41 @@ Closed:
   levels (with a moved outline), four-state reset, scan shift through every
   chain at both levels, the SRAM power view, the layer comparison, the spare
   map and the sum of both levels' IR drop.
-- CI (`.ci/run`, `make test`): 20 of 20 checks passed in a fresh clone of
-  commit 3b969e9 with an empty HOME, in 24 minutes on 4 threads.
+- CI (`.ci/run`, `make test`): passing in a fresh clone with an empty HOME,
+  in about 32 minutes.
 
 Open:
-- Top timing (top-route-4, the flow's extracted figures): setup -158.9 ps
-  at SS on 264 endpoints, all input port paths (`state_load_data`,
-  `state_store_ready`, `out_ready`), because the port budgets counted from a
-  spine stage flop behind a slow clock gate. The tree stage now buffers
-  behind each stage's clock gate, and a repair stage on the routed layout
-  follows routing (top-route-5, running).
-- Top slew: 49 pins at SS over the limit in top-route-4, a few long wire
-  repeaters and the port buffers of the constant `hrdata` bits far from
-  their ports. The new repair stage takes them.
-- Gate-level simulation of the top fails from a random start: the
-  partition's transmit assertion fires at 4 ns, because the partitions'
-  reset arrives through stage registers that start at random values. A
-  qualifier that waits for a reset still applied eight cycles after the
-  start passed all 24 runs in a diagnostic run and is now in the RTL
-  (commit ad9c60d); the top's gate-level simulation has not run on it.
+- The top's sign-off (listed in `signoff/pending`). Its repair
+  stage on the routed layout (top-eco-6) took slew faults up to 664.8 ps on
+  long wire repeaters with 215 buffers, and its detailed route then held at
+  381 markers after a DRT-1231 retry (`runs/top_signoff.rst`). Setup and hold
+  before repair were +13.4 and +0.5 ps extracted.
+- Gate-level simulation of the top on the qualified partition assertions
+  (commit ad9c60d): not run, as it is part of the top's sign-off.
+- Flat timing across the levels, SS and FF in both modes, and its bad case
+  on a passing design: not run, since it reads the top's sign-off outputs.
+- Revision B of the top on its final base database, its sign-off, the
+  layer comparison of the top, the spare map, the top's hand-off views and
+  release 1.0. The top's revision B stage was run as a trial on the routed
+  layout before repair (section 3 of `runs/revision_b.rst`).
 - The spine's single-cycle segments reach about 350 µm as placed, against
-  the 200 µm aimed at (specification, section 5.3).
-- Flat timing across the levels on the pipelined spine, and its bad case on
-  an otherwise passing design.
-- Revision B at the top on its final base database. The stage passed its
-  logic, equivalence, frozen and routing checks only on a routed stand-in
-  (the placed top routed without tree or repair), 17 spare gates and 0
-  markers. The revision B sign-offs, the layer comparison on real revision B
-  layouts, and release 1.0 are open.
+  the 200 µm aimed at (specification, section 5.3). Three placements were
+  tried (`runs/top_spine_stages.rst`): boxes of 38 µm overflowed global
+  routing, free placement gives 350 µm, and boxes of 50 to 70 µm did not
+  finish global routing in 70 minutes. What remains is a floorplan change
+  (a wider spine channel or a third stage in the left arm).
+- The repair stages' detailed route after DRT-1231 restarts from many
+  markers (9,922 at the top's retry, 14,313 at the partition's), taking
+  about as long as the first attempt. The stages now take every pin that the
+  router names in one retry, but the retry still reroutes broadly.
 - The partition's one surviving mutant (the clock into the clock gate of one
   `v` buffer beat inverted) is argued equivalent: that register is never
   fetched in the cycle it is written, so it changes half a cycle early with
   no effect that RTL simulation can see. No test kills it.
-- The partition's repair stage restarts its whole detailed route after
-  DRT-1231 on a pin of an untouched net (`runs/head_rebuild.rst`).
-- The partition's 8,638 hold cells: 8,277 are on scan paths, which need
-  delay whatever the tree (`runs/head_closure.rst`).
+- The partition's 8,664 hold cells: nearly all are on scan paths, which need
+  delay whatever the tree (`runs/head_closure.rst`). The top holds 5,135,
+  most on scan inputs where the chains pass between spine stages and column
+  registers of different clock arrival.
 
 ## Using the repository
 
