@@ -72,3 +72,17 @@ three threshold layers) identical, and 3.063 um2 of differing area on M1 and
 up, on M1 to M4 only, within (43.7, 15.8) to (66.1, 82.8) um. Its bad case
 (``make layer-compare-bad``, the base with its lowest NAND2x1 moved by one
 site of 0.054 um) failed as it must, naming 11 differing base layers.
+
+3. Top (trial on the routed layout before repair)
+==================================================
+
+The top's revision B stage (``flow/lre_top/eco_revb.tcl``) was started by
+hand on the routed top of top-route-6 before its repair stage, with 3
+threads, in a scratch folder, to try it on the real routing ahead of the
+final base. Its logic checks of the ordered grant on the spare netlist
+(``ctrl_ordered``, ``hrdata[1]``, ``hold_ordered`` and ``ordered_copy`` next
+values, and the arbiter with ``ORDERED`` clear and set) all passed. Its
+incremental detailed route went from 140 markers after the first pass and
+was still running when this record was written. It is not a result of
+revision B: that needs the final base of the top, which did not pass its
+sign-off (``runs/top_signoff.rst``).

@@ -115,3 +115,79 @@ rerouted broadly. The next attempt is to write the database before the
 first detailed route and, on DRT-1231, to restart from it with those nets'
 wires removed, as well as from a wider neighbourhood of the changed cells
 (adjacent rows), so that the retry starts from the routed base.
+
+6. Sign-Off of top-eco-6
+========================
+
+The repair stage ended after 6,725 s with 381 markers (327 metal spacing,
+13 shorts, 18 rechecks and end-of-line and cut rules), nearly all on M1
+and M2 between the VDD and VSS rails and gated clock root nets
+(``clknet_0_*`` of the collector's entries and the distributor's bus
+clock). Those clock nets were rerouted because a changed cell stood beside
+one of their loads: the stage reroutes every signal and clock net of a
+neighbour, and the root nets carry the tree's double-spacing rule. The next
+attempt leaves the clock nets of neighbours alone, as no clock pin of theirs
+moved. The finish stage (98 s) and the GDS followed, and the recorded
+sign-off ran on 8 jobs (``make top-signoff``) with the pending list of
+commit 8d1d1e2.
+
+Results of the checks that had finished when this record was written:
+
+::
+
+  PASS  structure, crossings, design, equiv, placement, parasitics, corners,
+        grid, bench (16 of 16), constrained, exceptions, sdc, coverage,
+        macros, rtl, power, routing, mutants, ir, lvs
+  OPEN  electrical   7 of 13: slew at SS on 25 pins, worst wire9669/A 790.7 ps
+  OPEN  slack        26 of 30: hold only
+  FAIL  clocks       16 of 17: the one fail is the pending row for clock slew,
+        which no longer fails
+  FAIL  gatesim      24 of 25: the one fail is the pending row for gate-level
+        simulation, which no longer fails
+
+Timing at sign-off (worst slack of the paths in each report, ps):
+
+====== ====== ====== ======
+Mode   Corner Setup  Hold
+====== ====== ====== ======
+func   SS     +2.0   +13.7
+func   TT     +112.8 +11.1
+func   FF     +181.7 -5.7
+shift  SS     +181.5 -85.3
+shift  TT     +357.8 -65.6
+shift  FF     +459.1 -47.2
+====== ====== ====== ======
+
+Setup passes at every corner in both modes. The func hold miss is one
+spine path, ``u_distributor/rx_data[30]`` to ``u_spine_left/rx_data_out[30]``.
+The shift misses are the path from ``scan_in[32]`` through its input buffer
+to ``u_reset/u_core_sync/stage1``, the first flop of chain 32: the port's
+input delay counts from the reference pin of the shift SDC, a spine stage
+register clocked at 629 ps, while that flop is clocked at 726 ps at SS. The
+repair stages repair hold with the func SDC and ``scan_en`` free, so they
+never see that budget. The fix is a hold repair of the scan input ports
+against the shift SDC, or delay cells behind each scan input buffer in the
+chains stage.
+
+The gate-level simulation of the top passed all 24 runs on the qualified
+partition assertions, which closes the failing case of finding 5. The clock
+slew of the spine stages passes at every corner.
+
+7. Flat Timing
+==============
+
+``make flat-timing`` (4 threads) read both levels' sign-off netlists and
+SPEF, 396,936 leaf cells:
+
+====== ====== ========= ======== =============== ==============
+Mode   Corner Setup     Hold     Across levels,  Across levels,
+                                 setup           hold
+====== ====== ========= ======== =============== ==============
+func   SS     +2.0      +13.7    +212.8          +33.1
+func   FF     +181.7    -5.7     +566.8          +18.0
+====== ====== ========= ======== =============== ==============
+
+Across the partition pins, the pipelined spine and the stage clocks leave
+212.8 ps of setup at SS and 18.0 ps of hold at FF, against -444.4 ps of
+setup before the spine was pipelined (finding F1). The flat hold miss is
+the top's own spine path above.

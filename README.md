@@ -24,19 +24,21 @@ partition used 8 spare gates, moved, added or resized no cell, rerouted 21
 nets with 0 markers, and left every layer below M1 identical to the base.
 
 The top was built again on the partition's final views (top-place-5 to
-top-route-6, `runs/top_signoff.rst`): routed with no overflow and 0
-markers, +13.4 ps of setup and +0.5 ps of hold once extracted, with slew
-faults on long wire repeaters that its repair stage on the routed layout
-takes. Its repair stage's first detailed route stopped
-on DRT-1231 at three pins of untouched nets; the retry, which rerouted
-those nets too, held at 381 markers from about its twelfth pass on. The top
-has **no sign-off** on the current RTL, and revision B of the top has run
-only as a trial on the routed layout before repair.
+top-eco-6, `runs/top_signoff.rst`) and its recorded sign-off ran: **setup
+passes** at every corner in both modes (+2.0 ps at SS), the bench (16 of
+16), gate-level simulation (24 of 24), equivalence, LVS, IR drop, clocks
+and mutants pass, and it is **not signed off**: hold misses by 5.7 ps at FF
+on one spine path and by 85.3 ps on the `scan_in[32]` port path in shift
+mode, 25 pins exceed the slew limit on long wire repeaters, and the repair
+stage left 381 router markers. Flat timing across both levels passes at SS
+(+2.0 ps setup, +212.8 ps across the partition pins) and misses hold at FF
+by the same 5.7 ps. Revision B of the top has run only as a trial on the
+routed layout before repair.
 
 Figures name their runs; the partition's come from head-route-4 (commits
 2a7da39 to 3af3fef) and head-revb-1 (commit 008e8ac), the top's from
-top-place-5 to top-route-6 (commits 008e8ac to 24797a1), and the lists
-from commit 24797a1 and after.
+top-place-5 to top-eco-6 and its sign-off (commits 008e8ac to 24797a1),
+and the lists from commit 62d858a and after.
 
 ## RTL freeze and the change after it
 
@@ -78,8 +80,8 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Bench runs | all pass | 12 of 12 at both levels, and in revision B mode | sign-off bench, commit 3af3fef |
 | Line and branch coverage | 90% each | partition 100% and 100%; top 661 of 661 lines, 265 of 265 branches | sign-off coverage, head-route-4 repaired; commit 3b969e9 (top) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 20 of 20 | sign-off mutants, commit 3af3fef |
-| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +8.0 ps (sign-off, both revisions); top +13.4 ps extracted before repair (flow's figure, no sign-off) | head-route-4 repaired, head-revb-1, top-route-6 |
-| Hold at FF | 10 ps uncertainty | partition +14.0 ps (sign-off, both revisions); top +0.5 ps extracted before repair (flow's figure) | head-route-4 repaired, head-revb-1, top-route-6 |
+| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +8.0 ps (sign-off, both revisions); top +2.0 ps (sign-off, not passed) | head-route-4 repaired, head-revb-1, top-eco-6 |
+| Hold at FF | 10 ps uncertainty | partition +14.0 ps (sign-off, both revisions); top -5.7 ps in func, -85.3 ps on one scan input port path in shift (sign-off) | head-route-4 repaired, head-revb-1, top-eco-6 |
 | Partition cells | ceiling 50,000 | 32,415 at synthesis (32,750 in revision B), 34,459 placed, 46,285 routed, 8,664 of them hold cells | head-route-4 |
 | Top cells | ceiling 24,000 (synthesized logic) | 15,080 at synthesis, 5,897 flops, 1,932 of them in the spine stages; 18,732 placed, 26,369 routed, 5,135 of them hold cells | top synthesis (commit ad9c60d), top-place-5, top-route-6 |
 | Partition utilization | 53% at the start | 53.8% placed, 60.1% routed (sign-off) | head-route-4 |
@@ -88,11 +90,11 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%; top 2.11%, every unit within 8.4 µm | head-route-4, top-place-5 place reports |
 | Clock slew | at most 60 ps (ASAP7) | partition 32.95 ps, skew 46.7 ps, latency 299.8 ps at SS | head-route-4 repaired sign-off |
 | Power, workload | not bounded | partition 25.17 mW, SRAMs 6.83 mW (estimate) | head-route-4 repaired sign-off |
-| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364% (estimate); top not signed off | head-route-4 repaired sign-off |
-| DRC, LVS | clean | partition clean in both revisions; top 0 router markers after routing, 381 after its repair stage's retry | sign-off |
+| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364% (estimate); top passes its 2.0% (sign-off check passing, top-eco-6, estimate) | head-route-4 repaired sign-off |
+| DRC, LVS | clean | partition clean in both revisions; top LVS passes, 381 router markers left by its repair stage (top-eco-6) | sign-off |
 | Spine stages against partition registers | clocked together (review case R12) | within 22 ps at SS in the tree stage; 30 to 56 ps ahead at FF | top-cts-6 |
 | Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
-| Flat timing across the levels | no negative slack | not run: it reads both levels' sign-off outputs, and the top has no sign-off on the pipelined spine | |
+| Flat timing across the levels | no negative slack (`make flat-timing`, top-eco-6 sign-off outputs) | func SS: setup +2.0 ps, hold +13.7 ps, across the partition pins +212.8 / +33.1 ps; func FF: hold -5.7 ps (one spine path); shift not run by landing | |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
 | Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-1), 23 (ordered grant, counted) | `make eco-count`, head-revb-1 |
 | Revision B layers below M1 | identical to the base | partition: 14 base layers identical, 3.063 µm² differing on M1 to M4; top not run (no top revision B on a final base) | `make layer-compare` |
@@ -108,6 +110,8 @@ Closed:
   caught, full line and branch coverage.
 - The partition, from RTL to a signed-off GDS and its views, in revision A
   and revision B: SIGNOFF PASS for both, recorded.
+- Gate-level simulation of the top on the qualified partition assertions:
+  24 of 24 runs in the top's sign-off (top-eco-6), and its clock slew.
 - The partition's hand-off views of both revisions (`make handoff`, parts
   `lre_head/A` and `lre_head/B`), each with its manifest.
 - The flow of both levels from RTL to GDS, with repair stages on the routed
@@ -121,15 +125,15 @@ Closed:
   in about 32 minutes.
 
 Open:
-- The top's sign-off (listed in `signoff/pending`). Its repair
-  stage on the routed layout (top-eco-6) took slew faults up to 664.8 ps on
-  long wire repeaters with 215 buffers, and its detailed route then held at
-  381 markers after a DRT-1231 retry (`runs/top_signoff.rst`). Setup and hold
-  before repair were +13.4 and +0.5 ps extracted.
-- Gate-level simulation of the top on the qualified partition assertions
-  (commit ad9c60d): not run, as it is part of the top's sign-off.
-- Flat timing across the levels, SS and FF in both modes, and its bad case
-  on a passing design: not run, since it reads the top's sign-off outputs.
+- The top's sign-off (listed in `signoff/pending`, `runs/top_signoff.rst`):
+  hold -5.7 ps at FF on `u_distributor/rx_data[30]` to
+  `u_spine_left/rx_data_out[30]`; hold -85.3 ps in shift from `scan_in[32]`,
+  whose budget the repair stages, working with the func SDC, never see;
+  slew on 25 long wire repeater pins, worst 790.7 ps; 381 router markers
+  where the repair stage rerouted gated clock root nets beside changed
+  cells. The DRC check of that run had not ended at the time of writing.
+- Flat timing in shift mode, and its bad case, had not ended at the time of
+  writing; in func it passes at SS and misses hold by 5.7 ps at FF.
 - Revision B of the top on its final base database, its sign-off, the
   layer comparison of the top, the spare map, the top's hand-off views and
   release 1.0. The top's revision B stage was run as a trial on the routed
@@ -140,6 +144,10 @@ Open:
   routing, free placement gives 350 µm, and boxes of 50 to 70 µm did not
   finish global routing in 70 minutes. What remains is a floorplan change
   (a wider spine channel or a third stage in the left arm).
+- The partition's repair stage script changed after its sign-off, in its
+  DRT-1231 retry only (commit 24797a1): with one named pin, as in
+  head-route-4, both versions do the same. Its input hash changed, so
+  `make` runs the partition's repair stage again from the routed database.
 - The repair stages' detailed route after DRT-1231 restarts from many
   markers (9,922 at the top's retry, 14,313 at the partition's), taking
   about as long as the first attempt. The stages now take every pin that the
