@@ -123,13 +123,17 @@ The repair stage ended after 6,725 s with 381 markers (327 metal spacing,
 13 shorts, 18 rechecks and end-of-line and cut rules), nearly all on M1
 and M2 between the VDD and VSS rails and gated clock root nets
 (``clknet_0_*`` of the collector's entries and the distributor's bus
-clock). Those clock nets were rerouted because a changed cell stood beside
-one of their loads: the stage reroutes every signal and clock net of a
-neighbour, and the root nets carry the tree's double-spacing rule. The next
-attempt leaves the clock nets of neighbours alone, as no clock pin of theirs
-moved. The finish stage (98 s) and the GDS followed, and the recorded
-sign-off ran on 8 jobs (``make top-signoff``) with the pending list of
-commit 8d1d1e2.
+clock), which carry the tree's double-spacing rule. Of the about 15 root
+nets named in the markers, only 3 were among the 630 nets that the stage
+removed (a count of the stage's net selection on the repaired database,
+which also showed 27 clock nets taken only as neighbours' nets). The others
+were rerouted by the retry after DRT-1231, which began from 9,922 markers:
+the failed first route had left far more of the layout to route than the
+touched nets. The next attempt is to write the database before the first
+detailed route and restart from it on DRT-1231, so that the retry routes
+only the touched nets and those the router names. The finish stage (98 s)
+and the GDS followed, and the recorded sign-off ran on 8 jobs (``make
+top-signoff``) with the pending list of commit 8d1d1e2.
 
 Results of the checks that had finished when this record was written:
 

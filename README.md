@@ -130,8 +130,8 @@ Open:
   `u_spine_left/rx_data_out[30]`; hold -85.3 ps in shift from `scan_in[32]`,
   whose budget the repair stages, working with the func SDC, never see;
   slew on 25 long wire repeater pins, worst 790.7 ps; 381 router markers
-  where the repair stage rerouted gated clock root nets beside changed
-  cells. The DRC check of that run had not ended at the time of writing.
+  on gated clock root nets against the rails, most of them rerouted by the
+  retry after DRT-1231 and not by the repair itself. The DRC check of that run had not ended at the time of writing.
 - Flat timing in shift mode, and its bad case, had not ended at the time of
   writing; in func it passes at SS and misses hold by 5.7 ps at FF.
 - Revision B of the top on its final base database, its sign-off, the
