@@ -189,9 +189,13 @@ Mode   Corner Setup     Hold     Across levels,  Across levels,
 ====== ====== ========= ======== =============== ==============
 func   SS     +2.0      +13.7    +212.8          +33.1
 func   FF     +181.7    -5.7     +566.8          +18.0
+shift  SS     +181.5    -85.3    +1,673.0        +33.1
+shift  FF     +459.1    -47.2    +2,157.1        +18.0
 ====== ====== ========= ======== =============== ==============
 
 Across the partition pins, the pipelined spine and the stage clocks leave
 212.8 ps of setup at SS and 18.0 ps of hold at FF, against -444.4 ps of
 setup before the spine was pipelined (finding F1). The flat hold miss is
-the top's own spine path above.
+the top's own spine path above, and in shift the ``scan_in[32]`` path of
+section 6. The bad case (``make flat-timing-bad``: the func SDC with a 700
+ps clock) failed at SS as it must.
