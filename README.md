@@ -94,7 +94,7 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | DRC, LVS | clean | partition clean in both revisions; top LVS passes, 381 router markers left by its repair stage (top-eco-6) | sign-off |
 | Spine stages against partition registers | clocked together (review case R12) | within 22 ps at SS in the tree stage; 30 to 56 ps ahead at FF | top-cts-6 |
 | Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
-| Flat timing across the levels | no negative slack (`make flat-timing`, top-eco-6 sign-off outputs) | func SS: setup +2.0 ps, hold +13.7 ps, across the partition pins +212.8 / +33.1 ps; func FF: hold -5.7 ps (one spine path); shift: hold -85.3 ps (SS) and -47.2 ps (FF) on the `scan_in[32]` path; bad case fails as it must | |
+| Flat timing across the levels | no negative slack (`make flat-timing`, top-eco-6 sign-off outputs) | func SS: setup +2.0 ps, hold +13.7 ps, across the partition pins +212.8 / +33.1 ps; func FF: hold -5.7 ps (one spine path); shift: hold -85.3 ps (SS) and -47.2 ps (FF) on the `scan_in[32]` path; the bad case (700 ps clock) fails, on a design that itself misses hold | |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
 | Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-1), 23 (ordered grant, counted) | `make eco-count`, head-revb-1 |
 | Revision B layers below M1 | identical to the base | partition: 14 base layers identical, 3.063 µm² differing on M1 to M4; top not run (no top revision B on a final base) | `make layer-compare` |
@@ -136,8 +136,9 @@ Open:
   -5.7 ps at FF in func, -85.3 ps at SS in shift. Across the partition pins
   it passes in both modes at SS and FF.
 - Revision B of the top on its final base database, its sign-off, the
-  layer comparison of the top, the spare map, the top's hand-off views and
-  release 1.0. The top's revision B stage was run as a trial on the routed
+  layer comparison of the top, the top's hand-off views and release 1.0.
+  The spare maps of both levels are written (`runs/spare_map_lre_head.rst`,
+  `runs/spare_map_lre_top.rst`); the top's has no revision B column yet. The top's revision B stage was run as a trial on the routed
   layout before repair (section 3 of `runs/revision_b.rst`).
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3). Three placements were
