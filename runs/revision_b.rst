@@ -81,8 +81,26 @@ hand on the routed top of top-route-6 before its repair stage, with 3
 threads, in a scratch folder, to try it on the real routing ahead of the
 final base. Its logic checks of the ordered grant on the spare netlist
 (``ctrl_ordered``, ``hrdata[1]``, ``hold_ordered`` and ``ordered_copy`` next
-values, and the arbiter with ``ORDERED`` clear and set) all passed. Its
-incremental detailed route went from 140 markers after the first pass and
-was still running when this record was written. It is not a result of
-revision B: that needs the final base of the top, which did not pass its
-sign-off (``runs/top_signoff.rst``).
+values, and the arbiter with ``ORDERED`` clear and set, on 1,024 patterns
+each) all passed. The stage's report:
+
+::
+
+  gates, ordered_grant     17
+  cells added              0
+  cells removed            0
+  cells resized            0
+  cells moved              0
+  nets new                 14
+  wires removed            21
+  routing rounds           1
+  nets rerouted            35
+  router markers           0
+  checker markers          0
+  changed nets unrouted    0
+
+Its incremental detailed route went from 140 markers after the first pass
+to 3, 2 and 0, and the stage took 4,988 s on 3 threads. It is not a result
+of revision B: that needs the final base of the top, which did not pass its
+sign-off (``runs/top_signoff.rst``), and no sign-off, layer comparison or
+hand-off was run on the trial.

@@ -33,7 +33,7 @@ mode, 25 pins exceed the slew limit on long wire repeaters, and the repair
 stage left 381 router markers. Flat timing across both levels passes at SS
 (+2.0 ps setup, +212.8 ps across the partition pins) and misses hold at FF
 by the same 5.7 ps. Revision B of the top has run only as a trial on the
-routed layout before repair.
+routed layout before repair (17 spare gates, 0 markers).
 
 Figures name their runs; the partition's come from head-route-4 (commits
 2a7da39 to 3af3fef) and head-revb-1 (commit 008e8ac), the top's from
@@ -137,6 +137,9 @@ Open:
   it passes in both modes at SS and FF.
 - Revision B of the top on its final base database, its sign-off, the
   layer comparison of the top, the top's hand-off views and release 1.0.
+  A trial of the top's revision B stage on the routed layout before repair
+  used 17 spare gates, changed no cell and rerouted 35 nets with 0 markers
+  (`runs/revision_b.rst`, section 3).
   The spare maps of both levels are written (`runs/spare_map_lre_head.rst`,
   `runs/spare_map_lre_top.rst`); the top's has no revision B column yet. The top's revision B stage was run as a trial on the routed
   layout before repair (section 3 of `runs/revision_b.rst`).
