@@ -135,19 +135,36 @@ only the touched nets and those the router names. The finish stage (98 s)
 and the GDS followed, and the recorded sign-off ran on 8 jobs (``make
 top-signoff``) with the pending list of commit 8d1d1e2.
 
-Results of the checks that had finished when this record was written:
+The sign-off ended:
 
 ::
 
+  SIGNOFF FAIL lre_top (not signed off): 25 passed; failed: gatesim, clocks,
+  record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
   PASS  structure, crossings, design, equiv, placement, parasitics, corners,
         grid, bench (16 of 16), constrained, exceptions, sdc, coverage,
-        macros, rtl, power, routing, mutants, ir, lvs
+        macros, rtl, power, routing, mutants, ir, lvs, drc, levels, goals
   OPEN  electrical   7 of 13: slew at SS on 25 pins, worst wire9669/A 790.7 ps
   OPEN  slack        26 of 30: hold only
   FAIL  clocks       16 of 17: the one fail is the pending row for clock slew,
         which no longer fails
   FAIL  gatesim      24 of 25: the one fail is the pending row for gate-level
         simulation, which no longer fails
+  FAIL  record       0 of 1: the one fail is the pending row for the record
+
+The three fails are pending rows under which nothing fails any more; they
+are removed from ``signoff/pending``. The DRC check (5,796 s) ran its deck
+on 576 of the die's 2,880 windows and passed; the router's 381 markers of
+the repair stage are its own checker's and do not count there, and the
+sign-off reads 0 router violations from the database. Figures
+(``runs/signoff.csv``, rows ``lre_top``): 15,013 cells at synthesis by the
+sign-off's count, 26,592 placed, cell area 4,415.7 um2, utilization 64.2%,
+wire 446,437 um; clock latency 676.1 ps, skew 172.4 ps, slew 37.9 ps at SS;
+power 207.05 mW, of which 201.38 mW are the eight partitions at their own
+run's figure (estimate); static IR drop 1.311% (estimate), and with the
+partition's 0.364% 1.675% against 3% (``make ir-budget``, whose bad case
+fails).
 
 Timing at sign-off (worst slack of the paths in each report, ps):
 
