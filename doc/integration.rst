@@ -292,8 +292,11 @@ databases of head-route-4 repaired (revision A) and head-revb-1 (revision
 B), two sessions at a time with two threads each: a corner took 77 to 101 s
 and a mode 42 to 49 s. The two revisions' Liberty views are identical
 (same sha256 in their manifests), as their boundary paths are the same;
-their netlists, GDS and SPEF differ. The top's views wait for its final
-databases (section 10).
+their netlists, GDS and SPEF differ. The top's views of revision A were
+written from the final database of top-eco-6, which did not pass its
+sign-off (hold and slew, see the project's README), two sessions at a time
+with one thread each: a corner took 77 to 101 s and a mode 40 to 47 s.
+The top's views of revision B wait for its revision B database.
 
 10. Open Items
 ==============
