@@ -308,30 +308,26 @@ written again once they are closed.
 ==================================== ========================================================
 Item                                 Effect on integration
 ==================================== ========================================================
-Top timing (top-route-2): setup      The hand-off views of revision A come from a layout that
--164.3 ps at SS, hold -85.2 ps at    misses timing. The spine is being pipelined to close it,
-FF, flat timing -444.4 ps across     with no change at the ports
-the partition pins
-Partition hold -5.5 ps at FF on      None at the ports. The repair stage on the routed layout
-three scan paths, eight scan enable  has not finished
-pins at 328.3 ps of slew against
-320 ps
-Top clock slew 156 ps on one flop,   Fixed in the place stage, not yet routed again
-ten ``hrdata`` bits on one distant
-tie, 71 unbuffered ports
-Gate-level simulation of the top     The partitions' assertion fires before the registered
-from the all-ones start              reset reaches them. Function at the ports is unaffected
-No recorded full sign-off of the     The top's IR drop and power above are from an unrecorded
-top                                  run
-Revision B on the routed databases,  Revision B views cannot be written yet
-its equivalence and the layer
-comparison
+Top hold at FF: -5.7 ps on one       The revision A views come from a layout that misses hold
+spine path (top-eco-6 sign-off and   inside the block by 5.7 ps; no port budget changes
+flat timing)
+Top hold in shift: -85.3 ps at SS    Scan shift at the tester's speed may fail on chain 32's
+from ``scan_in[32]`` to the first    first bit until repaired; the port budget is unchanged
+flop of chain 32
+Top slew: 25 pins on long wire       Internal only; delay on those repeaters is read from
+repeaters over 320 ps, worst 790.7   tables past their range
+ps at SS
+Repair stage's router check: 381     Internal only. The sign-off's DRC passed on its sample
+markers on clock root nets           of 576 of 2,880 windows
+Spine segments of about 350 µm       Internal only. Flat timing across the partition pins
+against 200 µm                       passes with 212.8 ps of setup at SS
+Revision B of the top on the final   Revision B views of the top cannot be written yet; a
+base, its sign-off and layer         trial on the routed layout used 17 spare gates with 0
+comparison                           markers
 Top timing view: clock tree path     The earliest ``clk`` latency reads above the latest at SS
                                      and TT. ``write_timing_model`` appears to take a
                                      partition's pin arrival without its own tree. Take the
                                      block's latency from section 3 until this is resolved
 Shift timing of the top's scan       The top's view has no scan arcs, and shift is timed from
 ports                                ``lre_top_shift.sdc`` alone
-Top placement regions and the        Internal only. No effect at the ports
-partition's gated clock branches
 ==================================== ========================================================
