@@ -104,3 +104,22 @@ to 3, 2 and 0, and the stage took 4,988 s on 3 threads. It is not a result
 of revision B: that needs the final base of the top, which did not pass its
 sign-off (``runs/top_signoff.rst``), and no sign-off, layer comparison or
 hand-off was run on the trial.
+
+4. Top on the Final Base of top-eco-6 (top-revb-1)
+===================================================
+
+The top's revision B stage ran on the final database of top-eco-6 at
+commit d14e740 (``make top-revb``, 12 threads, 1,994 s), with the same
+result as the trial: 17 spare gates for the ordered grant (three flops, six
+inverters, seven muxes and one NOR2, from 3.2 to 22.2 um from their
+targets), no cell added, removed, resized or moved, 14 new nets, 21 wires
+removed, 35 nets rerouted in one round, 0 router markers and 0 checker
+markers on the changed nets; its six functional checks passed on 1,024
+patterns each. The incremental detailed route went from 227 markers after
+its first pass to 2, 1 and 0. Its GDS merges the partition's revision B
+GDS.
+
+The base did not pass its sign-off (``runs/top_signoff.rst``: hold and
+slew), so this is not yet the revision B of record, and its sign-off
+(``signoff/lre_top_revb.toml``) was not run in this build: the base's DRC
+step alone took 5,796 s.

@@ -42,6 +42,7 @@ top-cts-6                  008e8ac clock tree    +24.2     0        +16.9    \- 
 top-route-6                008e8ac routed        +13.4 ext 0        +0.5     0          0     4,402 (top)  top_signoff.rst
 top-eco-6                  24797a1 repair        \-        \-       \-       0          381   \-           top_signoff.rst
 top-eco-6 sign-off         24797a1 sign-off FAIL +2.0      0        -85.3    0          pass  4,416 (top)  top_signoff.rst
+top-revb-1                 d14e740 revision B    \-        \-       \-       0          0     \-           revision_b.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -35,8 +35,8 @@ The other three fails were pending rows under which nothing failed any
 more, now removed. The repair stage's router still counted 381 markers of
 its own checker, which the sign-off's deck did not find in its windows. Flat timing across both levels passes at SS
 (+2.0 ps setup, +212.8 ps across the partition pins) and misses hold at FF
-by the same 5.7 ps. Revision B of the top has run only as a trial on the
-routed layout before repair (17 spare gates, 0 markers).
+by the same 5.7 ps. Revision B of the top ran on that base (17 spare gates, 0 markers) and
+has no sign-off.
 
 Figures name their runs; the partition's come from head-route-4 (commits
 2a7da39 to 3af3fef) and head-revb-1 (commit 008e8ac), the top's from
@@ -99,7 +99,7 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
 | Flat timing across the levels | no negative slack (`make flat-timing`, top-eco-6 sign-off outputs) | func SS: setup +2.0 ps, hold +13.7 ps, across the partition pins +212.8 / +33.1 ps; func FF: hold -5.7 ps (one spine path); shift: hold -85.3 ps (SS) and -47.2 ps (FF) on the `scan_in[32]` path; the bad case (700 ps clock) fails, on a design that itself misses hold | |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
-| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-1), 23 (ordered grant, counted) | `make eco-count`, head-revb-1 |
+| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-1), 17 (ordered grant, used by top-revb-1) | head-revb-1, top-revb-1 stage reports |
 | Revision B layers below M1 | identical to the base | partition: 14 base layers identical, 3.063 µm² differing on M1 to M4; top not run (no top revision B on a final base) | `make layer-compare` |
 
 ## Closed and open
@@ -141,9 +141,10 @@ Open:
   it passes in both modes at SS and FF.
 - Revision B of the top on its final base database, its sign-off, the
   layer comparison of the top, the top's hand-off views and release 1.0.
-  A trial of the top's revision B stage on the routed layout before repair
-  used 17 spare gates, changed no cell and rerouted 35 nets with 0 markers
-  (`runs/revision_b.rst`, section 3).
+  The top's revision B stage then ran on the final database of top-eco-6
+  (top-revb-1): 17 spare gates, no cell changed, 35 nets rerouted, 0
+  markers (`runs/revision_b.rst`, section 4); its sign-off was not run, and
+  its base is not signed off.
   The spare maps of both levels are written (`runs/spare_map_lre_head.rst`,
   `runs/spare_map_lre_top.rst`); the top's has no revision B column yet. The top's revision B stage was run as a trial on the routed
   layout before repair (section 3 of `runs/revision_b.rst`).
