@@ -123,3 +123,11 @@ The base did not pass its sign-off (``runs/top_signoff.rst``: hold and
 slew), so this is not yet the revision B of record, and its sign-off
 (``signoff/lre_top_revb.toml``) was not run in this build: the base's DRC
 step alone took 5,796 s.
+
+Layer comparison of the top's base (top-eco-6) and revision B GDS, both
+holding their partitions (``scripts/compare_layers.py``, the top's pair of
+``make layer-compare``, 12 threads, 564 s): 45 layers compared, all 14
+base layers identical, and 48.536 um2 of differing area on M1 to M7, over
+the whole die, since each partition's revision B wiring is part of it; the
+top's own changes lie within x = 403.8 to 442.7 um and y = 2.4 to 166.7 um
+on M5 and above.

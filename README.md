@@ -100,7 +100,7 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Flat timing across the levels | no negative slack (`make flat-timing`, top-eco-6 sign-off outputs) | func SS: setup +2.0 ps, hold +13.7 ps, across the partition pins +212.8 / +33.1 ps; func FF: hold -5.7 ps (one spine path); shift: hold -85.3 ps (SS) and -47.2 ps (FF) on the `scan_in[32]` path; the bad case (700 ps clock) fails, on a design that itself misses hold | |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
 | Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-1), 17 (ordered grant, used by top-revb-1) | head-revb-1, top-revb-1 stage reports |
-| Revision B layers below M1 | identical to the base | partition: 14 base layers identical, 3.063 µm² differing on M1 to M4; top not run (no top revision B on a final base) | `make layer-compare` |
+| Revision B layers below M1 | identical to the base | partition: 14 base layers identical, 3.063 µm² differing on M1 to M4; top (top-revb-1 on top-eco-6): 14 identical, 48.536 µm² differing on M1 to M7 | `make layer-compare` |
 
 ## Closed and open
 
@@ -139,8 +139,8 @@ Open:
 - Flat timing misses hold on the same two paths as the top's sign-off:
   -5.7 ps at FF in func, -85.3 ps at SS in shift. Across the partition pins
   it passes in both modes at SS and FF.
-- Revision B of the top on its final base database, its sign-off, the
-  layer comparison of the top, the top's hand-off views and release 1.0.
+- Revision B of the top on a signed-off base, its sign-off, the top's
+  revision B hand-off views and release 1.0.
   The top's revision B stage then ran on the final database of top-eco-6
   (top-revb-1): 17 spare gates, no cell changed, 35 nets rerouted, 0
   markers (`runs/revision_b.rst`, section 4); its sign-off was not run, and
