@@ -24,24 +24,25 @@ partition used 8 spare gates, moved, added or resized no cell, rerouted 21
 nets with 0 markers, and left every layer below M1 identical to the base.
 
 The top was built again on the partition's final views (top-place-5 to
-top-eco-6, `runs/top_signoff.rst`) and its recorded sign-off ran: **setup
-passes** at every corner in both modes (+2.0 ps at SS), the bench (16 of
-16), gate-level simulation (24 of 24), equivalence, LVS, IR drop, clocks
-and mutants pass, DRC (on the deck's sample of 576 of 2,880 windows) and IR drop pass, and
-it ends `SIGNOFF FAIL lre_top (not signed off): 25 passed`: hold misses by
-5.7 ps at FF on one spine path and by 85.3 ps on the `scan_in[32]` port path
-in shift mode, and 25 pins exceed the slew limit on long wire repeaters.
-The other three fails were pending rows under which nothing failed any
-more, now removed. The repair stage's router still counted 381 markers of
-its own checker, which the sign-off's deck did not find in its windows. Flat timing across both levels passes at SS
-(+2.0 ps setup, +212.8 ps across the partition pins) and misses hold at FF
-by the same 5.7 ps. Revision B of the top ran on that base (17 spare gates, 0 markers) and
-has no sign-off.
+top-eco-6, `runs/top_signoff.rst`), and its recorded sign-off ends
+`SIGNOFF FAIL lre_top (not signed off): 25 passed`. Setup passes at every
+corner in both modes (+2.0 ps at SS). The bench (16 of 16), gate-level
+simulation (24 of 24), equivalence, LVS, clocks, mutants, IR drop and DRC
+(on the deck's sample of 576 of 2,880 windows) pass. Hold misses by 5.7 ps
+at FF on one spine path and by 85.3 ps on the `scan_in[32]` port path in
+shift mode, and 25 pins exceed the slew limit on long wire repeaters. The
+other three fails were pending rows under which nothing failed any more,
+now removed. The repair stage's own router check still counted 381
+markers, which the sign-off's deck did not find in its windows. Flat timing
+across both levels passes at SS (+2.0 ps setup, +212.8 ps across the
+partition pins) and misses hold on the same two paths. Revision B of the
+top ran on that base (17 spare gates, 0 markers, base layers identical)
+and has no sign-off.
 
 Figures name their runs; the partition's come from head-route-4 (commits
 2a7da39 to 3af3fef) and head-revb-1 (commit 008e8ac), the top's from
-top-place-5 to top-eco-6 and its sign-off (commits 008e8ac to 24797a1),
-and the lists from commit 62d858a and after.
+top-place-5 to top-revb-1 (commits 008e8ac to d14e740), and the lists
+from commit 6e852b3 and after.
 
 ## RTL freeze and the change after it
 
