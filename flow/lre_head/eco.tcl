@@ -143,31 +143,41 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
-# The router can stop on pins of untouched nets that it finds no access
-# point for (DRT-1231), and names every such pin before it stops. The wires
-# of all those nets are removed too, and the route run again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
+set file [open $report a]
+puts $file "\n[llength $changed] cells new or resized, [dict size $touched] nets routed again"
+foreach inst $changed { puts $file "  [$inst getName] [[$inst getMaster] getName]" }
+close $file
+
+# The database before detailed routing is kept. The router can stop on pins
+# of untouched nets that it finds no access point for (DRT-1231), and names
+# every such pin before it stops. A retry in this session would start from
+# the router's state at the failure, so the nets of those pins are listed
+# and the stage ends with status 3; eco_droute.tcl then routes again from
+# this database with the listed nets' wires removed as well.
+write_db $build/eco/pre_route.odb
+set file [open $build/eco/eco_cells.txt w]
+puts $file [llength $changed]
+close $file
+file delete $build/eco/retry_nets.txt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
   set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
-  if {$attempt >= 4 || [llength $pins] == 0} {
+  if {[llength $pins] == 0} {
     error "eco: detailed route failed: $message"
   }
-  global_route -start_incremental
+  set file [open $build/eco/retry_nets.txt w]
   set nets {}
   foreach line $pins {
     regexp {Pin (\S+) does not} $line -> pin
-    set net [sta::sta_to_db_net [[sta::find_pin [string map {\\ {}} $pin]] net]]
-    puts "eco: no access point on $pin, net [$net getName] routed again"
-    dict set nets [$net getName] $net
+    set name [[sta::sta_to_db_net [[sta::find_pin [string map {\\ {}} $pin]] net]] getName]
+    puts "eco: no access point on $pin, net $name listed for a new route"
+    if {![dict exists $nets $name]} { puts $file $name }
+    dict set nets $name 1
   }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental
+  close $file
+  exit 3
 }
 global_connect
 
@@ -183,8 +193,7 @@ if {[file exists $build/reports/eco_drc.rpt]} {
 # ============================================================================
 
 set file [open $report a]
-puts $file "\n[llength $changed] cells new or resized, [dict size $touched] nets routed again, $markers DRC markers"
-foreach inst $changed { puts $file "  [$inst getName] [[$inst getMaster] getName]" }
+puts $file "Detailed route: $markers DRC markers"
 close $file
 puts [exec cat $report]
 

@@ -142,7 +142,7 @@ HEAD_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 $(eval $(call head_hash,chains,flow/lre_head/chains.tcl $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,cts,flow/lre_head/cts.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,route,flow/lre_head/route.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
-$(eval $(call head_hash,eco,flow/lre_head/eco_extract.tcl flow/lre_head/eco.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
+$(eval $(call head_hash,eco,flow/lre_head/eco_extract.tcl flow/lre_head/eco.tcl flow/common/eco_droute.tcl flow/common/eco_stage.sh flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,finish,flow/lre_head/finish.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,views,flow/lre_head/views.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_SHIFT_SDC) $(HEAD_KIT),$(HEAD_VT)))
 
@@ -183,8 +183,17 @@ head-eco: $(HEAD_DIR)/routed_eco.odb
 $(HEAD_DIR)/eco/routed.spef: $(HEAD_DIR)/routed.odb $(HEAD_DIR)/eco.hash
 	$(call head_stage,eco_extract)
 
+# The stage routes again from its database before routing where the router
+# stops on a pin without an access point (eco_stage.sh).
+HEAD_ECO_ENV := ECO_LEVEL=lre_head ECO_DB_IN=$(HEAD_DIR)/eco/pre_route.odb \
+                ECO_DB_OUT=$(HEAD_DIR)/routed_eco.odb ECO_NETS=$(HEAD_DIR)/eco/retry_nets.txt \
+                ECO_DRC=$(HEAD_DIR)/reports/eco_drc.rpt ECO_REPORT=$(HEAD_DIR)/reports/eco_timing.rpt \
+                ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 \
+                ECO_FIGURES=$(HEAD_DIR)/figures/9_3_eco.txt ECO_CELLS_FILE=$(HEAD_DIR)/eco/eco_cells.txt
+
 $(HEAD_DIR)/routed_eco.odb: $(HEAD_DIR)/eco/routed.spef
-	$(call head_stage,eco)
+	@$(HEAD_ENV) $(HEAD_ECO_ENV) THREADS=$(THREADS) \
+	  flow/common/eco_stage.sh head $(HEAD_DIR)/logs flow/lre_head/eco.tcl
 
 $(HEAD_FINAL)/lre_head.gds: $(HEAD_FINAL)/lre_head.odb
 	@rm -f $@

@@ -220,6 +220,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc_strict $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
+source $flow_dir/scan_ports.tcl
+use_shift_port_hold
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- spine measurement

@@ -28,12 +28,34 @@ foreach corner {slow fast} {
 
 set report $build/eco_timing.rpt
 set file [open $report w]
-puts $file "Extracted timing of the routed layout, func SDC with scan_en free\n\nBefore repair"
+puts $file "Extracted timing of the routed layout, func SDC with scan_en free and the shift hold budgets of the scan ports\n\nBefore repair"
 close $file
 unset_case_analysis [get_ports scan_en]
+source flow/lre_top/scan_ports.tcl
+use_shift_port_hold
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_check_types -max_slew -violators >> $report
+
+# The second round (ECO_ROUND 2) reads the layout that the first repaired,
+# extracted again. With no setup, hold, slew or capacitance miss left it
+# keeps the database as it is, and else repairs as the first round does.
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set electrical [utl::teeStringEnd]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  if {$setup >= 0 && $hold >= 0 && ![string match *VIOLATED* $electrical]} {
+    set file [open $report a]
+    puts $file "\nSecond round: no setup, hold, slew or capacitance miss; nothing repaired or routed again"
+    close $file
+    puts [exec cat $report]
+    write_db $build/lre_top.odb
+    exit 0
+  }
+  puts "eco: second round, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, repair follows"
+}
 
 # ============================================================================
 # Repair
@@ -54,11 +76,13 @@ foreach inst [$block getInsts] {
 
 # Slew first, with wires cut every 150 um as in placement, then setup and
 # hold, with a smaller hold margin than before routing, since these wires
-# are final.
+# are final. The hold margin is 12 ps: with 8 ps, a spine path read -5.7 ps
+# at FF in the sign-off of top-eco-6, after a route that had rerouted
+# clock root nets.
 global_route -start_incremental
 repair_design -slew_margin 15 -max_wire_length 150
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+repair_timing -hold -hold_margin 12 -max_buffer_percent 2
 
 # repair_design leaves a long scan enable net on M2 over the limit, so the
 # farther half of the loads of any net still over it gets a buffer of its
@@ -133,9 +157,39 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# A round whose repairs changed no cell keeps the database as it is.
+if {[llength $changed] == 0} {
+  set file [open $report a]
+  puts $file "\n0 cells new or resized: nothing routed again"
+  close $file
+  puts [exec cat $report]
+  write_db $build/lre_top.odb
+  exit 0
+}
+
 # Every net on a new or resized cell, and on the cells beside it in its
 # row, is routed again (eco_touched_nets in checks.tcl).
 set touched [eco_touched_nets $block $changed 0.25]
+
+# Clock nets are routed again only where they reach a changed cell. In
+# top-eco-6, 27 clock nets were taken only as a neighbour's nets, and a
+# route that moves a clock net's wires moves its arrivals after the repair
+# that was judged on them.
+set own {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set own [$net getName] 1 }
+  }
+}
+set kept 0
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $own $name]} {
+    dict unset touched $name
+    incr kept
+  }
+}
+puts "eco: $kept clock nets of neighbouring cells keep their wires"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -143,31 +197,38 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
-# The router can stop on pins of untouched nets that it finds no access
-# point for (DRT-1231), and names every such pin before it stops. The wires
-# of all those nets are removed too, and the route run again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
+set file [open $report a]
+puts $file "\n[llength $changed] cells new or resized, [dict size $touched] nets routed again"
+foreach inst $changed { puts $file "  [$inst getName] [[$inst getMaster] getName]" }
+close $file
+
+# The database before detailed routing is kept. The router can stop on pins
+# of untouched nets that it finds no access point for (DRT-1231), and names
+# every such pin before it stops. A retry in this session would start from
+# the router's state at the failure, so the nets of those pins are listed
+# and the stage ends with status 3; eco_droute.tcl then routes again from
+# this database with the listed nets' wires removed as well.
+write_db $build/pre_route.odb
+file delete $build/retry_nets.txt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
   set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
-  if {$attempt >= 4 || [llength $pins] == 0} {
+  if {[llength $pins] == 0} {
     error "eco: detailed route failed: $message"
   }
-  global_route -start_incremental
+  set file [open $build/retry_nets.txt w]
   set nets {}
   foreach line $pins {
     regexp {Pin (\S+) does not} $line -> pin
-    set net [sta::sta_to_db_net [[sta::find_pin [string map {\\ {}} $pin]] net]]
-    puts "eco: no access point on $pin, net [$net getName] routed again"
-    dict set nets [$net getName] $net
+    set name [[sta::sta_to_db_net [[sta::find_pin [string map {\\ {}} $pin]] net]] getName]
+    puts "eco: no access point on $pin, net $name listed for a new route"
+    if {![dict exists $nets $name]} { puts $file $name }
+    dict set nets $name 1
   }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental
+  close $file
+  exit 3
 }
 global_connect
 
@@ -183,8 +244,7 @@ if {[file exists $build/eco_drc.rpt]} {
 # ============================================================================
 
 set file [open $report a]
-puts $file "\n[llength $changed] cells new or resized, [dict size $touched] nets routed again, $markers DRC markers"
-foreach inst $changed { puts $file "  [$inst getName] [[$inst getMaster] getName]" }
+puts $file "Detailed route: $markers DRC markers"
 close $file
 puts [exec cat $report]
 

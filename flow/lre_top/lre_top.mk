@@ -30,7 +30,7 @@ TOP_ENV       := FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="$(TOP_VT)" KIT_MACROS= THR
                  TOP_PLACED=$(TOP_DIR)/place/lre_top.odb \
                  TOP_CHAINS=$(TOP_DIR)/chains/lre_top.odb \
                  TOP_CTS=$(TOP_DIR)/cts/lre_top.odb \
-                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb TOP_REPAIRED=$(TOP_DIR)/eco/lre_top.odb
+                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb TOP_REPAIRED=$(TOP_DIR)/eco2/lre_top.odb
 TOP_OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-scan top-place top-clean top-force
@@ -155,8 +155,8 @@ top-route:  $(TOP_DIR)/route/lre_top.odb
 top-final:  $(TOP_DIR)/final/lre_top.gds
 
 $(eval $(call top_hash,chains,$(TOP_DIR)/place/lre_top.odb flow/lre_top/chains.tcl,$(TOP_VT)))
-$(eval $(call top_hash,cts,$(TOP_DIR)/chains/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/cts.tcl flow/common/checks.tcl,$(TOP_VT)))
-$(eval $(call top_hash,route,$(TOP_DIR)/cts/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/route.tcl flow/common/checks.tcl,$(TOP_VT)))
+$(eval $(call top_hash,cts,$(TOP_DIR)/chains/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/cts.tcl flow/lre_top/scan_ports.tcl flow/common/checks.tcl,$(TOP_VT)))
+$(eval $(call top_hash,route,$(TOP_DIR)/cts/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/route.tcl flow/lre_top/scan_ports.tcl flow/common/checks.tcl,$(TOP_VT)))
 
 $(TOP_DIR)/chains/lre_top.odb: $(TOP_DIR)/chains.hash
 	$(call top_stage,chains)
@@ -173,15 +173,48 @@ $(TOP_DIR)/route/lre_top.odb: $(TOP_DIR)/route.hash
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/eco/lre_top.odb
 
-$(eval $(call top_hash,eco,$(TOP_DIR)/route/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/eco_extract.tcl flow/lre_top/eco.tcl flow/common/checks.tcl,$(TOP_VT)))
+$(eval $(call top_hash,eco,$(TOP_DIR)/route/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/eco_extract.tcl flow/lre_top/eco.tcl flow/lre_top/scan_ports.tcl flow/common/eco_droute.tcl flow/common/eco_stage.sh flow/common/checks.tcl,$(TOP_VT)))
+
+# The stage routes again from its database before routing where the router
+# stops on a pin without an access point (eco_stage.sh).
+TOP_ECO_ENV := ECO_LEVEL=lre_top ECO_DB_IN=$(TOP_DIR)/eco/pre_route.odb \
+               ECO_DB_OUT=$(TOP_DIR)/eco/lre_top.odb ECO_NETS=$(TOP_DIR)/eco/retry_nets.txt \
+               ECO_DRC=$(TOP_DIR)/eco/eco_drc.rpt ECO_REPORT=$(TOP_DIR)/eco/eco_timing.rpt \
+               ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M5-M7
 
 $(TOP_DIR)/eco/lre_top.odb: $(TOP_DIR)/eco.hash
 	$(call top_stage,eco_extract)
 	@mkdir -p $(TOP_DIR)/eco
 	@mv $(TOP_DIR)/eco_extract/routed.spef $(TOP_DIR)/eco/
-	$(call top_stage,eco)
+	@$(TOP_ENV) TOP_OUT=$(TOP_DIR)/eco $(TOP_ECO_ENV) \
+	  flow/common/eco_stage.sh top $(TOP_DIR)/logs flow/lre_top/eco.tcl
 
-$(eval $(call top_hash,final,$(TOP_DIR)/eco/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
+# A second round reads the repaired layout, extracted again. With nothing
+# left to repair it keeps the database as it is; else it repairs what the
+# first round's route left, in the same way.
+TOP_ECO2_ENV := TOP_ROUTED=$(TOP_DIR)/eco/lre_top.odb ECO_ROUND=2 \
+                ECO_LEVEL=lre_top ECO_DB_IN=$(TOP_DIR)/eco2/pre_route.odb \
+                ECO_DB_OUT=$(TOP_DIR)/eco2/lre_top.odb ECO_NETS=$(TOP_DIR)/eco2/retry_nets.txt \
+                ECO_DRC=$(TOP_DIR)/eco2/eco_drc.rpt ECO_REPORT=$(TOP_DIR)/eco2/eco_timing.rpt \
+                ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M5-M7
+
+$(eval $(call top_hash,eco2,$(TOP_DIR)/eco/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/eco_extract.tcl flow/lre_top/eco.tcl flow/lre_top/scan_ports.tcl flow/common/eco_droute.tcl flow/common/eco_stage.sh flow/common/checks.tcl,$(TOP_VT)))
+
+.PHONY: top-eco2
+top-eco2: $(TOP_DIR)/eco2/lre_top.odb
+
+$(TOP_DIR)/eco2/lre_top.odb: $(TOP_DIR)/eco2.hash
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/eco2_extract $(TOP_DIR)/eco2
+	@echo "top: eco_extract, second round"
+	@$(TOP_ENV) $(TOP_ECO2_ENV) TOP_OUT=$(TOP_DIR)/eco2_extract $(TOP_OPENROAD) flow/lre_top/eco_extract.tcl \
+	  > $(TOP_DIR)/logs/eco2_extract.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/eco2_extract.log; exit 1; }
+	@mv $(TOP_DIR)/eco2_extract/routed.spef $(TOP_DIR)/eco2/
+	@mkdir -p $(TOP_DIR)/logs/eco2
+	@$(TOP_ENV) TOP_OUT=$(TOP_DIR)/eco2 $(TOP_ECO2_ENV) \
+	  flow/common/eco_stage.sh top $(TOP_DIR)/logs/eco2 flow/lre_top/eco.tcl
+
+$(eval $(call top_hash,final,$(TOP_DIR)/eco2/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
 
 $(TOP_DIR)/final/lre_top.odb: $(TOP_DIR)/final.hash
 	$(call top_stage,finish)

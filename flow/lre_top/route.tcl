@@ -11,6 +11,8 @@ read_db $::env(TOP_CTS)
 set ::clock_tree_built 1
 read_sdc_strict $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
+source flow/lre_top/scan_ports.tcl
+use_shift_port_hold
 set_kit_parasitics
 set_kit_dont_use
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -1,0 +1,124 @@
+# ============================================================================
+# eco_droute.tcl             Detailed route of a repair, again from its start
+# ============================================================================
+
+# A repair stage (eco.tcl of either level) writes its database after the
+# incremental global route and before its detailed route. When that route
+# stops on pins without an access point (DRT-1231), the stage writes the
+# nets of those pins to a list and ends. This session starts again from the
+# database written before the route, removes the wires of every listed net
+# as well, and routes. A retry in the same session started from the
+# router's state at the failure instead: at the top its first pass read
+# 9,922 markers against 2,926 in the first attempt, and it rerouted nets
+# far from the repair.
+#
+# ECO_LEVEL        lre_head or lre_top, for the libraries to read
+# ECO_DB_IN        database written before the first detailed route
+# ECO_DB_OUT       routed database to write
+# ECO_NETS         list of nets to route again, one a line; on DRT-1231 the
+#                  nets of the pins named are added and the session ends
+#                  with status 3
+# ECO_DRC          router's marker report
+# ECO_REPORT       stage report, to which the marker count is added
+# ECO_SIGNAL_LAYERS, ECO_CLOCK_LAYERS   the level's routing layers
+# ECO_FIGURES      (partition) stage figures to write, with the count of
+#                  changed cells from ECO_CELLS_FILE
+
+set_thread_count $::env(THREADS)
+switch -- $::env(ECO_LEVEL) {
+  lre_head {
+    source flow/common/kit.tcl
+    read_kit_liberty
+  }
+  lre_top {
+    source flow/lre_top/libraries.tcl
+  }
+  default {
+    error "eco_droute: unknown level $::env(ECO_LEVEL)"
+  }
+}
+read_db $::env(ECO_DB_IN)
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
+
+# ============================================================================
+# Nets named by earlier attempts
+# ============================================================================
+
+set listed {}
+set file [open $::env(ECO_NETS)]
+foreach name [split [string trim [read $file]] \n] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco_droute: no net $name" }
+  dict set listed $name $net
+}
+close $file
+if {[dict size $listed] == 0} {
+  error "eco_droute: $::env(ECO_NETS) names no net"
+}
+
+global_route -start_incremental
+dict for {name net} $listed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+puts "eco_droute: wires of [dict size $listed] listed nets removed: [dict keys $listed]"
+
+# ============================================================================
+# Route
+# ============================================================================
+
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
+  if {[llength $pins] == 0} {
+    error "eco_droute: detailed route failed: $message"
+  }
+  set added 0
+  set file [open $::env(ECO_NETS) a]
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set name [[sta::sta_to_db_net [[sta::find_pin [string map {\\ {}} $pin]] net]] getName]
+    if {[dict exists $listed $name]} {
+      puts "eco_droute: no access point on $pin, whose net $name was already routed again"
+      continue
+    }
+    puts "eco_droute: no access point on $pin, net $name listed"
+    puts $file $name
+    dict set listed $name 1
+    incr added
+  }
+  close $file
+  # A pin whose net was already unrouted gives no new start: that is a
+  # failure, not a retry.
+  if {$added == 0} {
+    error "eco_droute: DRT-1231 again on nets already routed again"
+  }
+  exit 3
+}
+global_connect
+
+set markers 0
+if {[file exists $::env(ECO_DRC)]} {
+  set file [open $::env(ECO_DRC)]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set file [open $::env(ECO_REPORT) a]
+puts $file "\nDetailed route again from the database before routing, with the wires of [dict size $listed] listed nets removed: $markers DRC markers"
+close $file
+puts [exec cat $::env(ECO_REPORT)]
+
+if {[info exists ::env(ECO_FIGURES)]} {
+  source flow/common/figures.tcl
+  set file [open $::env(ECO_CELLS_FILE)]
+  set cells [string trim [read $file]]
+  close $file
+  write_stage_figures eco $::env(ECO_FIGURES) 0 [list eco_cells $cells drc_markers $markers]
+}
+
+write_db $::env(ECO_DB_OUT)
