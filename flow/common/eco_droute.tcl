@@ -21,6 +21,9 @@
 # ECO_DRC          router's marker report
 # ECO_REPORT       stage report, to which the marker count is added
 # ECO_SIGNAL_LAYERS, ECO_CLOCK_LAYERS   the level's routing layers
+# ECO_ALL_WIRES    1 for the last attempt: the wires of every signal net are
+#                  removed and the nets routed again from their global route
+#                  guides; clock nets keep their wires
 # ECO_FIGURES      (partition) stage figures to write, with the count of
 #                  changed cells from ECO_CELLS_FILE
 
@@ -58,13 +61,31 @@ if {[dict size $listed] == 0} {
   error "eco_droute: $::env(ECO_NETS) names no net"
 }
 
+# Each attempt with listed nets started from the same markers (628 at the
+# partition) and, two passes later, stopped on a pin of another net far
+# from the repair, so the last attempt routes every signal net again from
+# its guides, as the route stage did.
+set all_wires [expr {[info exists ::env(ECO_ALL_WIRES)] && $::env(ECO_ALL_WIRES) == 1}]
 global_route -start_incremental
-dict for {name net} $listed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+if {$all_wires} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco_droute: wires of all $removed routed signal nets removed, clock nets kept"
+} else {
+  dict for {name net} $listed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco_droute: wires of [dict size $listed] listed nets removed: [dict keys $listed]"
 }
 global_route -end_incremental
-puts "eco_droute: wires of [dict size $listed] listed nets removed: [dict keys $listed]"
 
 # ============================================================================
 # Route
@@ -73,6 +94,9 @@ puts "eco_droute: wires of [dict size $listed] listed nets removed: [dict keys $
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -verbose 1} message]
 set log [utl::teeStringEnd]
+if {$failed && $all_wires} {
+  error "eco_droute: detailed route of every signal net failed: $message"
+}
 if {$failed} {
   set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
   if {[llength $pins] == 0} {
@@ -93,11 +117,9 @@ if {$failed} {
     incr added
   }
   close $file
-  # A pin whose net was already unrouted gives no new start: that is a
-  # failure, not a retry.
-  if {$added == 0} {
-    error "eco_droute: DRT-1231 again on nets already routed again"
-  }
+  # With no net added, eco_stage.sh goes on to the attempt with every
+  # signal net.
+  puts "eco_droute: $added nets added to the list"
   exit 3
 }
 global_connect
@@ -109,7 +131,11 @@ if {[file exists $::env(ECO_DRC)]} {
   close $file
 }
 set file [open $::env(ECO_REPORT) a]
-puts $file "\nDetailed route again from the database before routing, with the wires of [dict size $listed] listed nets removed: $markers DRC markers"
+if {$all_wires} {
+  puts $file "\nDetailed route again from the database before routing, with the wires of every signal net removed: $markers DRC markers"
+} else {
+  puts $file "\nDetailed route again from the database before routing, with the wires of [dict size $listed] listed nets removed: $markers DRC markers"
+}
 close $file
 puts [exec cat $::env(ECO_REPORT)]
 
