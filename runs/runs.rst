@@ -43,6 +43,8 @@ top-route-6                008e8ac routed        +13.4 ext 0        +0.5     0  
 top-eco-6                  24797a1 repair        \-        \-       \-       0          381   \-           top_signoff.rst
 top-eco-6 sign-off         24797a1 sign-off FAIL +2.0      0        -85.3    0          pass  4,416 (top)  top_signoff.rst
 top-revb-1                 d14e740 revision B    \-        \-       \-       0          0     \-           revision_b.rst
+head-route-5               9d4a78b routed        +11.4 ext 0        +12.3    0          0     11,394.9     rebuild_empty.rst
+head-route-5 repaired      6926222 sign-off PASS +12.0     0        +12.5    0          clean 11,394.9     rebuild_empty.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -10,13 +10,13 @@ lre_head,core_area_um2,21304.8
 lre_head,die_area_um2,21955.4
 lre_head,excepted_endpoints,0
 lre_head,exceptions,2
-lre_head,hold_slack_ns,0.01403
+lre_head,hold_slack_ns,0.012525
 lre_head,period_ns,1
-lre_head,power_mw,25.1726
-lre_head,setup_slack_ns,0.007963
+lre_head,power_mw,25.1757
+lre_head,setup_slack_ns,0.011965
 lre_head,synth_cells,32417
 lre_head,timed_endpoints,35758
-lre_head,wire_length_um,325638
+lre_head,wire_length_um,325706
 lre_head-revb,bench_cycles,10662
 lre_head-revb,bench_head_major_stall_cycles,1013
 lre_head-revb,bench_save_token_cycles,1023.2

@@ -1,0 +1,110 @@
+================================================================
+LRE Run Record: Rebuild from an Empty Build Folder, head-route-5
+================================================================
+
+1. Scope
+========
+
+The build folder was empty at the start of this run, so both levels were
+built again from committed files, the partition at commit 9d4a78b and its
+repair stage at commits b315cbe and 6926222. Every partition stage ran with
+``make`` on 10 threads, as in head-route-4, on a 15-core machine. The top's
+stages followed on 8 threads beside the partition's sign-off on 8 jobs.
+
+2. Partition Stages
+===================
+
+The stage figures (``build/lre_head/figures``) are identical, figure for
+figure, to those of head-route-4: the stages up to detailed routing repeat
+exactly at a fixed thread count on unchanged inputs.
+
+=================== ========= =========== ========= ========= =========
+Stage               Cells     Util.       Setup     Hold      Time
+=================== ========= =========== ========= ========= =========
+synthesis           32,417    \-          \-        \-        70 s
+placement           34,459    53.8%       +98.0 ps  \-        \-
+clock tree          46,113    60.0%       +1.1 ps   +24.9 ps  117 s
+global route        46,282    60.1%       +22.7 ps  +23.7 ps  \-
+detailed route      46,282    60.1%       \-        \-        3,986 s
+=================== ========= =========== ========= ========= =========
+
+Detailed routing went from 13,922 markers after its first pass to 0, as
+before, in 3,986 s against 10,407 s for head-route-4 on another machine.
+
+3. Repair on the Routed Layout
+==============================
+
+The extraction read the same figures as head-route-4 (setup +11.4 ps,
+hold +12.3 ps, 19 row FIFO pins over the 320 ps slew limit by at most
+27.2 ps), and the repair again changed 3 cells and rerouted 17 nets.
+
+The repair stage now writes its database before its detailed route, and
+where the router stops on a pin without an access point (DRT-1231) it
+lists that pin's net and ends; ``eco_droute.tcl`` then routes again in a
+new session from that database (commit b315cbe). The attempts were:
+
+=========== ============================== ============ ==========================================
+Attempt     Nets routed again              First pass   End
+=========== ============================== ============ ==========================================
+1           the 17 touched nets            628 markers  DRT-1231 in the third pass on
+                                                        ``u_v_buffer/...group[41]$_DFF_P_/SI``
+                                                        (net ``net6015``)
+2           and ``net6015``                628 markers  DRT-1231 in the third pass on
+                                                        ``spare_38_flop/D`` (net ``spare_38_low``)
+3           and ``spare_38_low``           628 markers  0 markers (see below)
+=========== ============================== ============ ==========================================
+
+Each attempt from the database before routing started from the same 628
+markers as the first, where the retry of head-route-4 in the same session
+had started from 14,313. The second pin lies about 85 um from the nearest
+changed cell. To find where the 628 markers come from, the unchanged routed
+database of the route stage was read in a new session and routed again
+with no change at all: its first pass read 317 markers. About half of the
+markers at the start of a repair route therefore come from reading the
+routed layout back, not from the repair, and the passes that clear them
+reach pins far from it. That probe was stopped after its first pass.
+
+The first run of attempt 3 routed to the end, but its session then stopped
+with a Tcl error before writing its database: its script had been edited
+while the session ran, and OpenROAD reads a script as it goes. The attempt
+was run again unchanged (same database, same two listed nets, 10 threads).
+The stage's retry policy was then changed (commit 6926222) to two attempts
+with listed nets, and then one with every signal net's wires removed and
+routed again from its guides; on this partition it takes the same path as
+the run above.
+
+The stage ended with 0 markers (3 cells changed, 46,285 cells), and the
+finish stage read +12.0 ps of setup at SS and +12.5 ps of hold at FF on
+its own extraction. Attempt 3 took 3,636 s on its second run.
+
+4. Partition Sign-Off
+=====================
+
+``make head-signoff`` (8 jobs, 740 s) on the final layout:
+
+::
+
+  SIGNOFF PASS lre_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================== ================== ==================
+Figure                          head-route-4       head-route-5
+                                repaired           repaired
+=============================== ================== ==================
+Setup slack, func SS            +8.0 ps            +12.0 ps
+Hold slack, func FF             +14.0 ps           +12.5 ps
+Hold slack, shift SS / FF       \-                 +39.4 / +12.5 ps
+Cells at synthesis              32,417             32,417
+Cells placed and routed         46,285             46,285
+Utilization                     60.1%              60.1%
+Wire length                     325,638 um         325,706 um
+Clock latency, skew, slew (SS)  299.8, 46.7,       301.4, 45.6,
+                                32.95 ps           34.4 ps
+Power, workload                 25.17 mW           25.18 mW (estimate)
+Static IR drop                  0.364%             0.364% (estimate)
+Gate-level simulation           24 of 24           24 of 24
+=============================== ================== ==================
+
+The two layouts differ only in the wires that the repair's route placed:
+the base route, the repair's three cells and every figure before the
+repair are the same. ``runs/signoff.csv`` holds the figures of this
+sign-off in place of those of head-route-4.
