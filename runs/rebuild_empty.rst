@@ -108,3 +108,57 @@ The two layouts differ only in the wires that the repair's route placed:
 the base route, the repair's three cells and every figure before the
 repair are the same. ``runs/signoff.csv`` holds the figures of this
 sign-off in place of those of head-route-4.
+
+5. Partition Revision B (head-revb-2)
+=====================================
+
+``make head-revb-signoff`` (6 threads for the stage, 8 jobs for the
+sign-off) on the final layout of head-route-5. The stage took 674 s:
+
+::
+
+  gates, saturation        8
+  cells added              0      cells removed   0
+  cells resized            0      cells moved     0
+  nets rerouted            21     router markers  0
+
+  SIGNOFF PASS lre_head-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +12.0 ps and hold +12.5 ps, the base's figures; 32,750 cells at
+synthesis of the revision B RTL. The layer comparison (``make
+layer-compare`` on the partition's pair, 146 s on 4 threads) found all 14
+base layers identical and 2.905 um2 differing on M1 to M4.
+
+6. Top Stages (top-route-7)
+===========================
+
+The top's stages ran on the partition's views of head-route-5, 8 threads,
+with the scan port budgets of commit b315cbe in the tree, routing and
+repair stages.
+
+=================== =========== ========= ========= =========
+Stage               Top cells   Setup     Hold      Time
+=================== =========== ========= ========= =========
+placement           17,971      +32.2 ps  \-        129 s
+clock tree          \-          +19.2 ps  +15.2 ps  250 s
+global route        \-          +0.3 ps   +17.0 ps  \-
+detailed route      \-          \-        \-        3,235 s
+=================== =========== ========= ========= =========
+
+Placement and the scan chains repeat top-place-5 (17,971 top cells, 80
+spare clusters, 2.11%). The tree stage's hold repair now also sees the
+scan ports: its input pass (393 endpoints, worst -142.3 ps) inserted 2
+buffers and left one input path, ``u_context/store_beat`` at -7.7 ps,
+which the routing stage's repair takes up; the other passes inserted 4,026
+and 418 buffers. The tree stage's final hold figure leaves out the input
+ports and scan inputs, as before. Spine stage gaps were within 17 ps at SS
+and 33 to 65 ps at FF. Global route used 10.16% with no overflow.
+Detailed routing went from 9,115 markers after its first pass to 0.
+
+Extracted before repair (``eco_timing.rpt``): setup +0.4 ps at SS and
+hold -3.5 ps, now with the scan ports' shift budgets counted (the previous
+build's sign-off read -85.3 ps on ``scan_in[32]``), and 38 pins over the
+320 ps slew limit, worst ``wire9279/A`` at 723.4 ps, mostly long wire
+repeaters. The repair changed 254 cells; with the 129 cells beside them they
+touch 755 nets, of which 37 clock nets of neighbouring cells now keep
+their wires, so 718 nets were routed again.

@@ -45,6 +45,9 @@ top-eco-6 sign-off         24797a1 sign-off FAIL +2.0      0        -85.3    0  
 top-revb-1                 d14e740 revision B    \-        \-       \-       0          0     \-           revision_b.rst
 head-route-5               9d4a78b routed        +11.4 ext 0        +12.3    0          0     11,394.9     rebuild_empty.rst
 head-route-5 repaired      6926222 sign-off PASS +12.0     0        +12.5    0          clean 11,394.9     rebuild_empty.rst
+head-revb-2                6926222 sign-off PASS +12.0     0        +12.5    0          clean 11,394.9     rebuild_empty.rst
+top-cts-7                  6926222 clock tree    +19.2     0        +15.2    \-         \-    \-           rebuild_empty.rst
+top-route-7                6926222 routed        +0.4 ext  0        -3.5     0          0     \-           rebuild_empty.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

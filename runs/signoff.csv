@@ -28,13 +28,13 @@ lre_head-revb,core_area_um2,21304.8
 lre_head-revb,die_area_um2,21955.4
 lre_head-revb,excepted_endpoints,0
 lre_head-revb,exceptions,2
-lre_head-revb,hold_slack_ns,0.01403
+lre_head-revb,hold_slack_ns,0.012524
 lre_head-revb,period_ns,1
-lre_head-revb,power_mw,25.1754
-lre_head-revb,setup_slack_ns,0.007963
+lre_head-revb,power_mw,25.1785
+lre_head-revb,setup_slack_ns,0.011965
 lre_head-revb,synth_cells,32750
 lre_head-revb,timed_endpoints,35758
-lre_head-revb,wire_length_um,325706
+lre_head-revb,wire_length_um,325773
 lre_top,bench_cycles,10662
 lre_top,bench_head_major_stall_cycles,1013
 lre_top,bench_save_token_cycles,1023.2

@@ -17,14 +17,25 @@ More pictures: [partition placed](runs/lre_head_placed.png),
 ## Status
 
 The design is **not signed off**. The partition is, in both revisions, on
-the current RTL: `SIGNOFF PASS lre_head: 28 passed` (head-route-4 repaired,
-commit 3af3fef) and `SIGNOFF PASS lre_head-revb: 29 passed` (head-revb-1,
-commit 008e8ac), both recorded in `runs/signoff.csv`. Revision B of the
-partition used 8 spare gates, moved, added or resized no cell, rerouted 21
-nets with 0 markers, and left every layer below M1 identical to the base.
+the current RTL. It was rebuilt from an empty build folder (head-route-5,
+commits 9d4a78b to 6926222, `runs/rebuild_empty.rst`) and signed off
+again: `SIGNOFF PASS lre_head: 28 passed` (setup +12.0 ps, hold +12.5 ps)
+and `SIGNOFF PASS lre_head-revb: 29 passed` (head-revb-2), both recorded in
+`runs/signoff.csv`. Revision B of the partition used 8 spare gates, moved,
+added or resized no cell, rerouted 21 nets with 0 markers, and left every
+layer below M1 identical to the base (2.905 µm² differing on M1 to M4).
 
-The top was built again on the partition's final views (top-place-5 to
-top-eco-6, `runs/top_signoff.rst`), and its recorded sign-off ends
+The top is being rebuilt on head-route-5 with three changes to its repair
+(commits b315cbe and 6926222): the tree, routing and repair stages meet
+the shift hold budgets of the scan ports, a failed repair route starts
+again from the database before routing, and a second repair round runs on
+the re-extracted layout. At the commit of this text it had routed with 0
+markers (top-route-7, 3,235 s on 8 threads) and read, extracted, setup
++0.4 ps and hold -3.5 ps with the scan ports' shift budgets included
+(against -85.3 ps in shift before), and slew faults on long wire
+repeaters; its repair was running. The top's other figures below come from
+the previous build (top-place-5 to top-eco-6, `runs/top_signoff.rst`),
+whose recorded sign-off ends
 `SIGNOFF FAIL lre_top (not signed off): 25 passed`. Setup passes at every
 corner in both modes (+2.0 ps at SS). The bench (16 of 16), gate-level
 simulation (24 of 24), equivalence, LVS, clocks, mutants, IR drop and DRC
@@ -39,10 +50,10 @@ partition pins) and misses hold on the same two paths. Revision B of the
 top ran on that base (17 spare gates, 0 markers, base layers identical)
 and has no sign-off.
 
-Figures name their runs; the partition's come from head-route-4 (commits
-2a7da39 to 3af3fef) and head-revb-1 (commit 008e8ac), the top's from
-top-place-5 to top-revb-1 (commits 008e8ac to d14e740), and the lists
-from commit 6e852b3 and after.
+Figures name their runs; the partition's come from head-route-5 and
+head-revb-2 (commits 9d4a78b to 6926222), the top's from top-place-5 to
+top-revb-1 (commits 008e8ac to d14e740) unless top-route-7 is named, and
+the lists from commit 6926222 and after.
 
 ## RTL freeze and the change after it
 
@@ -68,7 +79,7 @@ runs that cover them.
 
 The partition's planned size is about 32,400 cells at synthesis and 35,000
 placed, not the 25,000 of the first estimate (section 1 of the
-specification). Routed it reaches 46,285 cells (head-route-4), under the ceiling of 50,000,
+specification). Routed it reaches 46,285 cells (head-route-4 and head-route-5), under the ceiling of 50,000,
 because every one of the 8,600 scan paths takes a hold cell.
 
 ## Targets and measured results
@@ -80,28 +91,28 @@ estimates. "Sign-off" means the machine's `signoff run`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at most 1,024 core cycles per token per head | 1,024.0 | sign-off bench, head-route-4 repaired and head-revb-1 |
+| Throughput, sustained workload | at most 1,024 core cycles per token per head | 1,024.0 | sign-off bench, head-route-5 repaired and head-revb-2 |
 | Bench runs | all pass | 12 of 12 at both levels, and in revision B mode | sign-off bench, commit 3af3fef |
-| Line and branch coverage | 90% each | partition 100% and 100%; top 661 of 661 lines, 265 of 265 branches | sign-off coverage, head-route-4 repaired; commit 3b969e9 (top) |
+| Line and branch coverage | 90% each | partition 100% and 100%; top 661 of 661 lines, 265 of 265 branches | sign-off coverage, head-route-5 repaired; commit 3b969e9 (top) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 20 of 20 | sign-off mutants, commit 3af3fef |
-| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +8.0 ps (sign-off, both revisions); top +2.0 ps (sign-off, not passed) | head-route-4 repaired, head-revb-1, top-eco-6 |
-| Hold at FF | 10 ps uncertainty | partition +14.0 ps (sign-off, both revisions); top -5.7 ps in func, -85.3 ps on one scan input port path in shift (sign-off) | head-route-4 repaired, head-revb-1, top-eco-6 |
-| Partition cells | ceiling 50,000 | 32,415 at synthesis (32,750 in revision B), 34,459 placed, 46,285 routed, 8,664 of them hold cells | head-route-4 |
+| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +12.0 ps (sign-off, both revisions); top +2.0 ps (sign-off, not passed); top-route-7 +0.4 ps extracted before repair | head-route-5 repaired, head-revb-2, top-eco-6, top-route-7 |
+| Hold at FF | 10 ps uncertainty | partition +12.5 ps (sign-off, both revisions); top -5.7 ps in func, -85.3 ps on one scan input port path in shift (sign-off); top-route-7 -3.5 ps extracted before repair, scan ports' shift budgets included | head-route-5 repaired, head-revb-2, top-eco-6, top-route-7 |
+| Partition cells | ceiling 50,000 | 32,417 at synthesis (32,750 in revision B), 34,459 placed, 46,285 routed, 8,664 of them hold cells | head-route-5 (the same as head-route-4) |
 | Top cells | ceiling 24,000 (synthesized logic) | 15,080 at synthesis, 5,897 flops, 1,932 of them in the spine stages; 18,732 placed, 26,369 routed, 5,135 of them hold cells | top synthesis (commit ad9c60d), top-place-5, top-route-6 |
-| Partition utilization | 53% at the start | 53.8% placed, 60.1% routed (sign-off) | head-route-4 |
+| Partition utilization | 53% at the start | 53.8% placed, 60.1% routed (sign-off) | head-route-5 |
 | Channels between partitions | at most 12 µm | 12.0 µm, spine 11.88 µm | floorplan target check, top-place-3 |
-| SLVT share | at most 35% per level | partition 11.9% of cell area routed; top 6.0% | head-route-4, top-route-6 |
-| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%; top 2.11%, every unit within 8.4 µm | head-route-4, top-place-5 place reports |
-| Clock slew | at most 60 ps (ASAP7) | partition 32.95 ps, skew 46.7 ps, latency 299.8 ps at SS; top 37.9 ps, skew 172.4 ps, latency 676.1 ps | head-route-4 repaired and top-eco-6 sign-offs |
-| Power, workload | not bounded | partition 25.17 mW, SRAMs 6.83 mW; top 207.05 mW with eight partitions (estimates) | head-route-4 repaired and top-eco-6 sign-offs |
-| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364%, top 1.311%, together 1.675% (estimates, `make ir-budget`) | head-route-4 repaired and top-eco-6 sign-offs |
+| SLVT share | at most 35% per level | partition 11.9% of cell area routed; top 6.0% | head-route-5, top-route-6 |
+| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%; top 2.11%, every unit within 8.4 µm | head-route-5, top-place-5 place reports |
+| Clock slew | at most 60 ps (ASAP7) | partition 34.4 ps, skew 45.6 ps, latency 301.4 ps at SS; top 37.9 ps, skew 172.4 ps, latency 676.1 ps | head-route-5 repaired and top-eco-6 sign-offs |
+| Power, workload | not bounded | partition 25.18 mW, SRAMs 6.83 mW; top 207.05 mW with eight partitions (estimates) | head-route-5 repaired and top-eco-6 sign-offs |
+| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364%, top 1.311%, together 1.675% (estimates, `make ir-budget` on the top-eco-6 build) | head-route-5 repaired and top-eco-6 sign-offs |
 | DRC, LVS | clean | partition clean in both revisions; top passes both (DRC on 576 of 2,880 windows), with 381 markers left in the repair stage's own router check (top-eco-6) | sign-off |
 | Spine stages against partition registers | clocked together (review case R12) | within 22 ps at SS in the tree stage; 30 to 56 ps ahead at FF | top-cts-6 |
 | Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
 | Flat timing across the levels | no negative slack (`make flat-timing`, top-eco-6 sign-off outputs) | func SS: setup +2.0 ps, hold +13.7 ps, across the partition pins +212.8 / +33.1 ps; func FF: hold -5.7 ps (one spine path); shift: hold -85.3 ps (SS) and -47.2 ps (FF) on the `scan_in[32]` path; the bad case (700 ps clock) fails, on a design that itself misses hold | |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
-| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-1), 17 (ordered grant, used by top-revb-1) | head-revb-1, top-revb-1 stage reports |
-| Revision B layers below M1 | identical to the base | partition: 14 base layers identical, 3.063 µm² differing on M1 to M4; top (top-revb-1 on top-eco-6): 14 identical, 48.536 µm² differing on M1 to M7 | `make layer-compare` |
+| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 17 (ordered grant, used by top-revb-1) | head-revb-2, top-revb-1 stage reports |
+| Revision B layers below M1 | identical to the base | partition (head-revb-2): 14 base layers identical, 2.905 µm² differing on M1 to M4; top (top-revb-1 on top-eco-6): 14 identical, 48.536 µm² differing on M1 to M7 | `make layer-compare` |
 
 ## Closed and open
 
@@ -129,6 +140,8 @@ Closed:
   in about 32 minutes.
 
 Open:
+- The top's rebuild on head-route-5 (top-route-7 and its repair) and its
+  sign-off. The figures of the previous build follow.
 - The top's sign-off (listed in `signoff/pending`, `runs/top_signoff.rst`):
   hold -5.7 ps at FF on `u_distributor/rx_data[30]` to
   `u_spine_left/rx_data_out[30]`; hold -85.3 ps in shift from `scan_in[32]`,
@@ -155,14 +168,14 @@ Open:
   routing, free placement gives 350 µm, and boxes of 50 to 70 µm did not
   finish global routing in 70 minutes. What remains is a floorplan change
   (a wider spine channel or a third stage in the left arm).
-- The partition's repair stage script changed after its sign-off, in its
-  DRT-1231 retry only (commit 24797a1): with one named pin, as in
-  head-route-4, both versions do the same. Its input hash changed, so
-  `make` runs the partition's repair stage again from the routed database.
-- The repair stages' detailed route after DRT-1231 restarts from many
-  markers (9,922 at the top's retry, 14,313 at the partition's), taking
-  about as long as the first attempt. The stages now take every pin that the
-  router names in one retry, but the retry still reroutes broadly.
+- The repair stages' detailed route after DRT-1231 now starts again from
+  the database before routing (628 markers in its first pass at the
+  partition, against 14,313 for the earlier retry in the same session), but
+  each attempt can stop on another untouched pin: head-route-5 needed three
+  attempts, and the stage took about 1.5 hours. An unchanged routed
+  database read back in a new session already gives 317 markers in the
+  router's first pass, and the passes that clear them reach pins far from
+  the repair; that cause is not yet removed.
 - The partition's one surviving mutant (the clock into the clock gate of one
   `v` buffer beat inverted) is argued equivalent: that register is never
   fetched in the cycle it is written, so it changes half a cycle early with
