@@ -162,3 +162,12 @@ build's sign-off read -85.3 ps on ``scan_in[32]``), and 38 pins over the
 repeaters. The repair changed 254 cells; with the 129 cells beside them they
 touch 755 nets, of which 37 clock nets of neighbouring cells now keep
 their wires, so 718 nets were routed again.
+
+The repair's first detailed route started from 3,450 markers, fell to 457
+after its second pass, and stopped in its third with DRT-1231 on
+``u_collector/u_store_buffer/g_entry[5].data[36]$_DFF_P_/SI`` (net
+``net5631``), the same pin as the first of three in top-eco-6. The stage
+then began its second attempt from the database before routing, with that
+net's wires removed as well. It was still running at the commit of this
+text, and the second repair round, the finish stage, the GDS and the top's
+sign-off had not run.
