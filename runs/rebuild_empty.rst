@@ -166,8 +166,47 @@ their wires, so 718 nets were routed again.
 The repair's first detailed route started from 3,450 markers, fell to 457
 after its second pass, and stopped in its third with DRT-1231 on
 ``u_collector/u_store_buffer/g_entry[5].data[36]$_DFF_P_/SI`` (net
-``net5631``), the same pin as the first of three in top-eco-6. The stage
-then began its second attempt from the database before routing, with that
-net's wires removed as well. It was still running at the commit of this
-text, and the second repair round, the finish stage, the GDS and the top's
-sign-off had not run.
+``net5631``), the same pin as the first of three in top-eco-6. The second
+attempt, from the database before routing with that net's wires removed,
+stopped on two pins of the collector's output buffer (``out_data[75]`` D
+and ``out_data[80]`` SI). The third routed to 0 markers. The stage took
+5,232 s on 8 threads in three attempts.
+
+7. Second Repair Round
+======================
+
+The second round extracted the repaired layout again (``eco2/eco_timing.rpt``):
+
+::
+
+  worst slack max 5.5
+  worst slack min 9.3
+  31 pins over the 320 ps slew limit, worst wire9702/A at 816.8 ps
+
+Setup and hold now pass on the repair's own extraction, with the scan
+ports' shift budgets counted. Slew does not: the round-1 repair left the
+worst pins as bad as before, on other cells. Two causes were read from the
+repaired database:
+
+- ``wire9702`` is a repeater that round 1 inserted on the net from
+  ``wire2738`` (BUFx12f). The two cells stand 214 um apart in Manhattan
+  distance, at y = 196.6 um and y = 7.6 um, a partition's height apart
+  (184.14 um), and their net is routed over 260 um (190 um on M3, 48 um on
+  M2, 23 um on M4). ``wire9713`` is the same case. The split every 150 um
+  did not leave a repeater between them; the likely cause, not yet
+  checked cell by cell, is that the repeater wanted a place beside a
+  partition where the placement found none near, so the net keeps its
+  full length on the low, resistive layers.
+- ``u_registers/_1393_/Y`` (BUFx2) drives the output port ``hrdata[24]``
+  over 400 um of M4: the port stands at x = 0 and its driver at x = 399.5
+  um. The repair script leaves nets that run to a port alone to
+  ``repair_design``'s resizing, which did not repair it (553.3 ps before
+  and 551.5 ps after round 1).
+
+The second round repairs 70 cells and routes 204 nets again; it was
+running when this record was last written, and would meet the same two
+causes. What they need is a change before routing, not another round:
+repeaters placed at both ends of such a run with the run itself on M5 to
+M7, or a net-by-net layer range for these nets, and a
+chain of port buffers from the register file to the ``hrdata`` ports.
+Neither is in the flow yet, and the top was not signed off in this run.

@@ -33,7 +33,13 @@ the re-extracted layout. At the commit of this text it had routed with 0
 markers (top-route-7, 3,235 s on 8 threads) and read, extracted, setup
 +0.4 ps and hold -3.5 ps with the scan ports' shift budgets included
 (against -85.3 ps in shift before), and slew faults on long wire
-repeaters; its repair was running. The top's other figures below come from
+repeaters. After its repair (254 cells, three route attempts, 0 markers,
+5,232 s) the second round's extraction read setup +5.5 ps and hold +9.3 ps,
+but still 31 pins over the slew limit, worst 816.8 ps: nets of about 260
+µm routed on M2 to M4 whose repeater was not placed between their ends,
+and a 400 µm wire from the register file to the `hrdata` ports
+(`runs/rebuild_empty.rst`, section 7). The second repair round was running
+at this commit, and the top was not signed off. The top's other figures below come from
 the previous build (top-place-5 to top-eco-6, `runs/top_signoff.rst`),
 whose recorded sign-off ends
 `SIGNOFF FAIL lre_top (not signed off): 25 passed`. Setup passes at every
@@ -140,8 +146,13 @@ Closed:
   in about 32 minutes.
 
 Open:
-- The top's rebuild on head-route-5 (top-route-7 and its repair) and its
-  sign-off. The figures of the previous build follow.
+- The top's rebuild on head-route-5 and its sign-off. After the first
+  repair round, setup (+5.5 ps) and hold (+9.3 ps, scan ports included)
+  pass on the repair's extraction, and slew does not: 31 pins, worst 816.8
+  ps, on long nets of M2 to M4 whose repeater did not land between their
+  ends and on the `hrdata` port wires (400 µm from one BUFx2). A second
+  repair round cannot cure either; they need repeaters and layers for
+  those nets before routing. The figures of the previous build follow.
 - The top's sign-off (listed in `signoff/pending`, `runs/top_signoff.rst`):
   hold -5.7 ps at FF on `u_distributor/rx_data[30]` to
   `u_spine_left/rx_data_out[30]`; hold -85.3 ps in shift from `scan_in[32]`,
