@@ -146,7 +146,9 @@ detailed route      \-          \-        \-        3,235 s
 =================== =========== ========= ========= =========
 
 Placement and the scan chains repeat top-place-5 (17,971 top cells, 80
-spare clusters, 2.11%). The tree stage's hold repair now also sees the
+spare clusters, 2.11%). On this build, ``make floorplan-check-top``
+missed 0 targets, and ``make scan-shift-top`` shifted both chains (5,666
+and 311 flops) with 0 mismatches. The tree stage's hold repair now also sees the
 scan ports: its input pass (393 endpoints, worst -142.3 ps) inserted 2
 buffers and left one input path, ``u_context/store_beat`` at -7.7 ps,
 which the routing stage's repair takes up; the other passes inserted 4,026
