@@ -30,7 +30,7 @@ TOP_ENV       := FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="$(TOP_VT)" KIT_MACROS= THR
                  TOP_PLACED=$(TOP_DIR)/place/lre_top.odb \
                  TOP_CHAINS=$(TOP_DIR)/chains/lre_top.odb \
                  TOP_CTS=$(TOP_DIR)/cts/lre_top.odb \
-                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb TOP_REPAIRED=$(TOP_DIR)/eco3/lre_top.odb
+                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb TOP_REPAIRED=$(TOP_DIR)/eco4/lre_top.odb
 TOP_OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-scan top-place top-clean top-force
@@ -240,7 +240,34 @@ $(TOP_DIR)/eco3/lre_top.odb: $(TOP_DIR)/eco3.hash
 	@$(TOP_ENV) TOP_OUT=$(TOP_DIR)/eco3 $(TOP_ECO3_ENV) \
 	  flow/common/eco_stage.sh top $(TOP_DIR)/logs/eco3 flow/lre_top/eco.tcl
 
-$(eval $(call top_hash,final,$(TOP_DIR)/eco3/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
+# A fourth stage gives each clock gate whose enable is short of setup the
+# SLVT master of the same gate (eco_gates.tcl). repair_timing leaves cells on
+# the clock network as they are, and in the sign-off of the third round one
+# port path to a clock gate's enable missed setup by 2.9 ps. The VT variants
+# share outline, pins and blockages, so nothing is routed again.
+TOP_ECO4_ENV := TOP_ROUTED=$(TOP_DIR)/eco3/lre_top.odb
+
+$(eval $(call top_hash,eco4,$(TOP_DIR)/eco3/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/eco_extract.tcl flow/lre_top/eco_gates.tcl flow/lre_top/scan_ports.tcl flow/common/checks.tcl,$(TOP_VT)))
+
+.PHONY: top-eco4
+top-eco4: $(TOP_DIR)/eco4/lre_top.odb
+
+$(TOP_DIR)/eco4/lre_top.odb: $(TOP_DIR)/eco4.hash
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/eco4_extract $(TOP_DIR)/eco4
+	@rm -f $@
+	@echo "top: eco_extract, clock gates"
+	@$(TOP_ENV) $(TOP_ECO4_ENV) TOP_OUT=$(TOP_DIR)/eco4_extract $(TOP_OPENROAD) flow/lre_top/eco_extract.tcl \
+	  > $(TOP_DIR)/logs/eco4_extract.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/eco4_extract.log; exit 1; }
+	@mv $(TOP_DIR)/eco4_extract/routed.spef $(TOP_DIR)/eco4/
+	@echo "top: eco_gates"
+	@$(TOP_ENV) $(TOP_ECO4_ENV) TOP_OUT=$(TOP_DIR)/eco4 \
+	  /usr/bin/time -f "top: eco_gates took %e s" -o $(TOP_DIR)/logs/eco_gates.time \
+	  $(TOP_OPENROAD) flow/lre_top/eco_gates.tcl > $(TOP_DIR)/logs/eco_gates.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(TOP_DIR)/logs/eco_gates.log; exit 1; }
+	@cat $(TOP_DIR)/logs/eco_gates.time
+
+$(eval $(call top_hash,final,$(TOP_DIR)/eco4/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
 
 $(TOP_DIR)/final/lre_top.odb: $(TOP_DIR)/final.hash
 	$(call top_stage,finish)
