@@ -64,6 +64,29 @@ markers at the start of a repair route therefore come from reading the
 routed layout back, not from the repair, and the passes that clear them
 reach pins far from it. That probe was stopped after its first pass.
 
+A second look at that probe's log, against the route stage's own log,
+narrows the cause. The probe's first pass (4 threads) took 20 minutes and
+1 h 18 min of CPU and grew to 15.6 GB, about the work of the route stage's
+own first pass on the unrouted layout (9.4 minutes at 10 threads, 17.5
+GB): the router's first pass visits every window of the die, and the
+options that ``help detailed_route`` lists for the OpenROAD build of this
+machine include none that limits it to some nets or starts from an
+existing layout's markers. Yet the layout after the probe's first pass
+held 325,679 um of wire and 439,342 vias, the route stage's closing
+figures to the micron and the via, so the pass most likely changed no
+wire. The 317
+markers (metal spacing, 119 on M1 and 198 on M2, where no signal wire
+runs on M1) are therefore what the router's checker finds on the layout as
+read back, where the route stage's last pass, in the session that drew
+the wires, found none. They are there before any repair. The sign-off's DRC, which
+runs the flow's KLayout deck on a sample of windows, passed on the
+repaired partition. Which shapes the router's checker
+reads differently after a read-back (via landing pads on M1, pin access
+points chosen again in the new session) is not yet found: that needs the
+marker report of a first pass alone, compared with the kit's deck on the
+same places. The repair stages keep their retry from the database before
+routing.
+
 The first run of attempt 3 routed to the end, but its session then stopped
 with a Tcl error before writing its database: its script had been edited
 while the session ran, and OpenROAD reads a script as it goes. The attempt

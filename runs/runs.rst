@@ -51,6 +51,9 @@ top-route-7                6926222 routed        +0.4 ext  0        -3.5     0  
 top-route-8                8ef30af routed        +6.5 ext  0        +2.2     0          0     \-           top_route_slew.rst
 top-route-8 sign-off       4306ccf sign-off OPEN -15.4     \-       +12.0    0          pass  4,433 (top)  top_route_slew.rst
 top-route-8 third round    e01beeb repair        +22.4 ext 0        +1.9     0          0     \-           top_route_slew.rst
+top-route-8 third sign-off 12c9644 sign-off FAIL -2.9      \-       +12.0    0          pass  4,435 (top)  top_route_slew.rst
+top-eco-8 clock gates      225a209 repair        +21.4 ext 0        +9.6     \-         \-    \-           top_route_slew.rst
+top-eco-8 sign-off         225a209 sign-off PASS +23.5     0        +9.6     0          pass  4,435 (top)  top_route_slew.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -41,16 +41,16 @@ lre_top,bench_save_token_cycles,1023.2
 lre_top,bench_steady_end_ns,10455
 lre_top,bench_steady_start_ns,4311
 lre_top,bench_token_cycles,1024
-lre_top,cell_area_um2,4433.05
+lre_top,cell_area_um2,4434.59
 lre_top,core_area_um2,280683
 lre_top,die_area_um2,283079
 lre_top,excepted_endpoints,642
 lre_top,exceptions,18
-lre_top,hold_slack_ns,0.011985
+lre_top,hold_slack_ns,0.009564
 lre_top,max_delays_ns,6.1
 lre_top,period_ns,1
-lre_top,power_mw,207.07
-lre_top,setup_slack_ns,-0.015445
+lre_top,power_mw,207.072
+lre_top,setup_slack_ns,0.023542
 lre_top,synth_cells,15013
 lre_top,timed_endpoints,26592
-lre_top,wire_length_um,443051
+lre_top,wire_length_um,443124

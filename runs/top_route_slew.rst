@@ -169,8 +169,8 @@ pin at the mean arrival, which it chooses when it is read. With the order
 changed, the third round's extraction of the same layout read -21.6 ps of
 setup and +12.0 ps of hold, near sign-off's figures.
 
-8. Third Repair Round (not signed off)
-======================================
+8. Third Repair Round
+=====================
 
 ``make top-eco3`` (7 threads, since the sign-off above held 8 of the 15
 cores) on the second round's layout, with the delay cells kept for hold
@@ -179,5 +179,114 @@ cells new or resized, 372 nets routed again (18 of them across a closed
 channel), 0 markers in one attempt, 1,649 s. The finish stage's own
 extracted report (``final/final_timing.rpt``, func SDC) read setup +22.4 ps
 and hold +1.9 ps (SS) and +5.1 ps (FF). The finished layout and its GDS
-were written; its sign-off was not run, so slew, capacitance and the
-sign-off's setup and hold on it are not known.
+were written and signed off in the next section.
+
+9. Sign-Off after the Third Round
+=================================
+
+``signoff run signoff/lre_top.toml -j 8 --record`` on the finished layout
+of the third round (the flow of commit 12c9644; 58 minutes, beside the
+revision B stage). Against the second round's
+sign-off:
+
+- Slew and capacitance pass at every corner in both modes: worst slew
+  271.8 ps at SS (``u_spine_right/beat_data[118]$_DFF_P_/D``), worst
+  capacitance 11.26 fF. The only item of the check that failed is the
+  pending row ``lre_top:electrical:*``, under which nothing failed any
+  more; the row is removed.
+- Hold passes everywhere: +12.0 ps at FF in func and shift.
+- Setup fails at SS in func on one endpoint of 12,978 by 2.9 ps, from the
+  input port ``state_store_ready`` to the enable of the clock gate
+  ``u_collector/u_store_buffer/u_out_gate/u_icg``. The ``state_load_valid``
+  path of the second round passes.
+
+The run ended ``SIGNOFF FAIL lre_top (not signed off): 27 passed; failed:
+electrical; open: slack``. Its other figures: setup in shift +187.0 ps at
+SS, clock latency 670.1 ps, skew 171.1 ps, clock slew 38.9 ps, port skew
+23.9 ps, 26,789 placed top cells, 443,124 um of wire (4,761 um on M7),
+power 207.07 mW and IR drop 1.312% (estimates, with the partitions' SRAMs
+at their stated power). DRC passed on the deck's sample of 576 of the
+die's 2,880 windows (3,364 s), as in the second round's sign-off; LVS,
+equivalence, the bench (16 of 16), gate-level simulation (24 of 24),
+mutants, crossings, clocks and IR drop passed.
+
+Cause of the setup miss, read from the sign-off's path report
+(``timing/func/SS/setup.rpt``): the clock gate's clock pin arrives at
+525.6 ps, 200 ps before the store buffer's flops behind it (725.5 ps),
+since it sits ahead of its own gated tree, while the port's input delay of
+550 ps counts from the clock pin at the mean flop arrival. Six gates
+(150 ps with the input buffer, all SLVT) leave 153 ps before the gate's
+enable setup, which is 67 ps for the RVT ``ICGx1``. ``repair_timing`` does
+not resize a cell on the clock network, so three rounds left the gate as
+it was; the third round's log reads -5.6 ps on it after repair and warns
+that buffering failed on each driver of the path.
+
+10. Clock Gate Stage
+====================
+
+``flow/lre_top/eco_gates.tcl`` (``make top-eco4``, after the third round)
+gives each clock gate whose enable has under 20 ps of setup slack the SLVT
+master of the same gate. The kit's ``ICGx1`` views in LVT, RVT and SLVT
+have the same outline, pins and blockages and differ only in the VT
+implant, so no wire moves and nothing is routed again. The SLVT gate's
+enable setup at SS is 34 to 44 ps at these slews against 55 to 72 ps for
+the RVT gate (the kit's Liberty tables). The stage reads the extracted
+wires before the SDC, as sign-off does, and fails if the swap leaves a
+hold miss that was not there before.
+
+On the third round's layout (4 threads, 46 s after a 21 s extraction), 1
+of 42 clock gates was swapped: enable setup -4.8 ps to +25.2 ps, worst
+setup +21.4 ps, worst hold from +12.0 ps to +9.6 ps, since the faster gate
+clocks the flops behind it earlier. The finish stage now reads this
+stage's database.
+
+11. Sign-Off after the Clock Gate Stage
+=======================================
+
+``signoff run signoff/lre_top.toml -j 8 --record`` on the finished layout
+of the clock gate stage (commit 225a209; 62 minutes, beside the revision B
+stage and the hand-off views):
+
+::
+
+  SIGNOFF PASS lre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The pending rows of slack and electrical were removed before the run, and
+the ``levels`` check read the partition's recorded PASS on the same GDS.
+
+=============================== ======================= =======================
+Figure                          third round             clock gate stage
+=============================== ======================= =======================
+Setup, SS, func                 -2.9 ps (1 endpoint)    +23.5 ps
+Setup, SS, shift                +187.0 ps               +187.0 ps
+Hold, FF, func and shift        +12.0 ps                +9.6 ps
+Slew, worst at SS               271.8 ps                271.8 ps
+Capacitance, worst at SS        11.26 fF                11.26 fF
+Clock latency, skew, slew (SS)  670.1 / 171.1 / 38.9 ps 669.9 / 171.1 / 38.9 ps
+Port skew, clk, SS              23.9 ps                 23.7 ps
+Placed top cells                26,789                  26,789
+Wire (M7)                       443,124 um (4,761 um)   443,124 um (4,761 um)
+Power (estimate)                207.07 mW               207.07 mW
+IR drop (estimate)              1.312%                  1.312%
+DRC                             pass, 576 windows       pass, 576 windows
+Verdict                         FAIL (27 passed)        PASS (29 passed)
+=============================== ======================= =======================
+
+The worst setup path is now the ``state_load_data[106]`` port path into
+the load skid buffer (+23.5 ps). The worst hold, +9.6 ps at FF, runs from
+``u_collector/u_store_buffer/out_data[94]``, a flop behind the swapped
+gate, which now clocks it earlier, to the scan input of
+``u_collector/beat_data[71]``; the clock gate stage's own report read the
+same +9.6 ps. DRC ran
+on the deck's sample of 576 of the die's 2,880 windows of 10 um, the
+sign-off's rule for a die of this size; LVS traced the GDS's metal and
+vias to the cells' pins, as the kit has no LVS deck.
+
+Flat timing across both levels (``make flat-timing``, 1 thread, on this
+run's netlists and extracted wires, 397,133 leaf cells) passes at SS and
+FF in both modes: func SS setup +12.0 ps and hold +19.2 ps, func FF hold
++9.6 ps, shift SS setup +187.0 ps, shift FF hold +9.6 ps; across the
+partition pins the worst is +254.8 ps of setup (func SS) and +11.1 ps of
+hold (FF). Its bad case, the same design with a 700 ps clock, fails
+(-288.0 ps). ``make ir-budget``: partition 0.364% plus top 1.312% is
+1.676% against 3%.

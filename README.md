@@ -16,49 +16,44 @@ More pictures: [partition placed](runs/lre_head_placed.png),
 
 ## Status
 
-The design is **not signed off**. The partition is, in both revisions, on
-the current RTL. It was rebuilt from an empty build folder (head-route-5,
-commits 9d4a78b to 6926222, `runs/rebuild_empty.rst`) and signed off
-again: `SIGNOFF PASS lre_head: 28 passed` (setup +12.0 ps, hold +12.5 ps)
-and `SIGNOFF PASS lre_head-revb: 29 passed` (head-revb-2), both recorded in
-`runs/signoff.csv`. Revision B of the partition used 8 spare gates, moved,
-added or resized no cell, rerouted 21 nets with 0 markers, and left every
-layer below M1 identical to the base (2.905 µm² differing on M1 to M4).
+Both levels are signed off in revision A. The partition is signed off in
+both revisions, on the current RTL. It was rebuilt from an empty build
+folder (head-route-5, commits 9d4a78b to 6926222,
+`runs/rebuild_empty.rst`) and signed off again: `SIGNOFF PASS lre_head:
+28 passed` (setup +12.0 ps, hold +12.5 ps) and `SIGNOFF PASS lre_head-revb:
+29 passed` (head-revb-2), both recorded in `runs/signoff.csv`. Revision B
+of the partition used 8 spare gates, moved, added or resized no cell,
+rerouted 21 nets with 0 markers, and left every layer below M1 identical
+to the base (2.905 µm² differing on M1 to M4).
 
-The top was rebuilt on head-route-5 with the cause of its slew faults
-removed (top-route-8, `runs/top_route_slew.rst`): the channels between
+The top was rebuilt on head-route-5 (top-route-8, `runs/top_route_slew.rst`)
+with the causes of its slew faults removed: the channels between
 partitions are closed below M7 while a stage routes, constant outputs are
 driven from beside their pins, and the routing stage repairs slew on its
-last global route. Its sign-off after the second repair round ended
-`SIGNOFF OPEN lre_top (not signed off): 27 passed; open: slack,
-electrical` (commit 4306ccf): hold passes everywhere, shift included
-(+12.0 ps), DRC and LVS pass, and what fails is 8 slew pins on delay-cell
-repeaters of that round (worst 827.1 ps) and setup -15.4 ps at SS on the
-`state_load_valid` port path. A third round addresses both causes in the
-flow (delay cells for hold alone, setup margin 20 ps, extracted wires read
-before the SDC as sign-off does); its finished layout reads setup +22.4 ps
-and hold +1.9 ps on the stage's own extraction, and was not signed off.
-The top's other figures below come from
-the previous build (top-place-5 to top-eco-6, `runs/top_signoff.rst`),
-whose recorded sign-off ends
-`SIGNOFF FAIL lre_top (not signed off): 25 passed`. Setup passes at every
-corner in both modes (+2.0 ps at SS). The bench (16 of 16), gate-level
-simulation (24 of 24), equivalence, LVS, clocks, mutants, IR drop and DRC
-(on the deck's sample of 576 of 2,880 windows) pass. Hold misses by 5.7 ps
-at FF on one spine path and by 85.3 ps on the `scan_in[32]` port path in
-shift mode, and 25 pins exceed the slew limit on long wire repeaters. The
-other three fails were pending rows under which nothing failed any more,
-now removed. The repair stage's own router check still counted 381
-markers, which the sign-off's deck did not find in its windows. Flat timing
-across both levels passes at SS (+2.0 ps setup, +212.8 ps across the
-partition pins) and misses hold on the same two paths. Revision B of the
-top ran on that base (17 spare gates, 0 markers, base layers identical)
-and has no sign-off.
+last global route. Three repair rounds on the routed layout and a clock
+gate stage followed; the last gives the one clock gate whose enable missed
+setup (by 2.9 ps in the sign-off after the third round) the SLVT master of
+the same gate, which moves no wire. Its sign-off (top-eco-8, commit
+225a209) ends
+
+    SIGNOFF PASS lre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +23.5 ps at SS, hold +9.6 ps at FF in func and shift, no slew or
+capacitance pin over its limit, DRC on the deck's sample of 576 of 2,880
+windows and LVS passing, the bench 16 of 16 and gate-level simulation 24
+of 24, recorded in `runs/signoff.csv`. Flat timing across both levels
+passes at SS and FF in func and shift (worst +9.6 ps of hold, +12.0 ps of
+setup), and the two levels' IR drop adds up to 1.676% against 3%.
+
+Revision B of the top was built again on this base (top-revb-2: 17 spare
+gates, no cell added, moved or resized, 35 nets rerouted, 0 markers). Its
+sign-off, the release runs and a `make signoff` from an empty build folder
+are open (see below).
 
 Figures name their runs; the partition's come from head-route-5 and
-head-revb-2 (commits 9d4a78b to 6926222), the top's from top-place-5 to
-top-revb-1 (commits 008e8ac to d14e740) unless top-route-7 is named, and
-the lists from commit 6926222 and after.
+head-revb-2 (commits 9d4a78b to 6926222), the top's from top-route-8 to
+top-eco-8 and top-revb-2 (commits 8ef30af to 225a209) unless an earlier
+run is named, and the lists from commit 225a209 and after.
 
 ## RTL freeze and the change after it
 
@@ -100,23 +95,23 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Bench runs | all pass | 12 of 12 at both levels, and in revision B mode | sign-off bench, commit 3af3fef |
 | Line and branch coverage | 90% each | partition 100% and 100%; top 661 of 661 lines, 265 of 265 branches | sign-off coverage, head-route-5 repaired; commit 3b969e9 (top) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 20 of 20 | sign-off mutants, commit 3af3fef |
-| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +12.0 ps (sign-off, both revisions); top +2.0 ps (sign-off, not passed); top-route-7 +0.4 ps extracted before repair | head-route-5 repaired, head-revb-2, top-eco-6, top-route-7 |
-| Hold at FF | 10 ps uncertainty | partition +12.5 ps (sign-off, both revisions); top -5.7 ps in func, -85.3 ps on one scan input port path in shift (sign-off); top-route-7 -3.5 ps extracted before repair, scan ports' shift budgets included | head-route-5 repaired, head-revb-2, top-eco-6, top-route-7 |
+| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +12.0 ps (sign-off, both revisions); top +23.5 ps (sign-off) | head-route-5 repaired, head-revb-2, top-eco-8 |
+| Hold at FF | 10 ps uncertainty | partition +12.5 ps (sign-off, both revisions); top +9.6 ps in func and in shift, scan ports' shift budgets included (sign-off) | head-route-5 repaired, head-revb-2, top-eco-8 |
 | Partition cells | ceiling 50,000 | 32,417 at synthesis (32,750 in revision B), 34,459 placed, 46,285 routed, 8,664 of them hold cells | head-route-5 (the same as head-route-4) |
-| Top cells | ceiling 24,000 (synthesized logic) | 15,080 at synthesis, 5,897 flops, 1,932 of them in the spine stages; 18,732 placed, 26,369 routed, 5,135 of them hold cells | top synthesis (commit ad9c60d), top-place-5, top-route-6 |
+| Top cells | ceiling 24,000 (synthesized logic) | 15,013 at synthesis (14,475 logic cells), 5,897 flops; 26,789 in the routed layout, 5,297 of them hold cells | top-eco-8 sign-off; hold cells counted by name in its netlist |
 | Partition utilization | 53% at the start | 53.8% placed, 60.1% routed (sign-off) | head-route-5 |
 | Channels between partitions | at most 12 µm | 12.0 µm, spine 11.88 µm | floorplan target check, top-place-3 |
-| SLVT share | at most 35% per level | partition 11.9% of cell area routed; top 6.0% | head-route-5, top-route-6 |
+| SLVT share | at most 35% per level | partition 11.9% of cell area routed; top 6.1% | head-route-5, top-eco-8 (from its netlist and the kit's cell sizes) |
 | Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%; top 2.11%, every unit within 8.4 µm | head-route-5, top-place-5 place reports |
-| Clock slew | at most 60 ps (ASAP7) | partition 34.4 ps, skew 45.6 ps, latency 301.4 ps at SS; top 37.9 ps, skew 172.4 ps, latency 676.1 ps | head-route-5 repaired and top-eco-6 sign-offs |
-| Power, workload | not bounded | partition 25.18 mW, SRAMs 6.83 mW; top 207.05 mW with eight partitions (estimates) | head-route-5 repaired and top-eco-6 sign-offs |
-| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364%, top 1.311%, together 1.675% (estimates, `make ir-budget` on the top-eco-6 build) | head-route-5 repaired and top-eco-6 sign-offs |
-| DRC, LVS | clean | partition clean in both revisions; top passes both (DRC on 576 of 2,880 windows), with 381 markers left in the repair stage's own router check (top-eco-6) | sign-off |
-| Spine stages against partition registers | clocked together (review case R12) | within 22 ps at SS in the tree stage; 30 to 56 ps ahead at FF | top-cts-6 |
+| Clock slew | at most 60 ps (ASAP7) | partition 34.4 ps, skew 45.6 ps, latency 301.4 ps at SS; top 38.9 ps, skew 171.1 ps, latency 669.9 ps | head-route-5 repaired and top-eco-8 sign-offs |
+| Power, workload | not bounded | partition 25.18 mW, SRAMs 6.83 mW; top 207.07 mW with eight partitions (estimates) | head-route-5 repaired and top-eco-8 sign-offs |
+| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364%, top 1.312%, together 1.676% (estimates, `make ir-budget`) | head-route-5 repaired and top-eco-8 sign-offs |
+| DRC, LVS | clean | partition clean in both revisions; top passes both (DRC on the deck's sample of 576 of 2,880 windows) | sign-off, top-eco-8 |
+| Spine stages against partition registers | clocked together (review case R12) | within 22 ps at SS in the tree stage; 30 to 56 ps ahead at FF (top-cts-6); on the routed, extracted layout flat timing across the partition pins passes at SS and FF in both modes (worst hold +11.1 ps at FF) | top-cts-6, top-eco-8 flat timing |
 | Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
-| Flat timing across the levels | no negative slack (`make flat-timing`, top-eco-6 sign-off outputs) | func SS: setup +2.0 ps, hold +13.7 ps, across the partition pins +212.8 / +33.1 ps; func FF: hold -5.7 ps (one spine path); shift: hold -85.3 ps (SS) and -47.2 ps (FF) on the `scan_in[32]` path; the bad case (700 ps clock) fails, on a design that itself misses hold | |
+| Flat timing across the levels | no negative slack (`make flat-timing`) | pass in func and shift at SS and FF: func SS setup +12.0 ps, hold +19.2 ps; func FF hold +9.6 ps; shift SS setup +187.0 ps; shift FF hold +9.6 ps; across the partition pins at worst +254.8 ps setup and +11.1 ps hold; the bad case (700 ps clock) fails at -288.0 ps | top-eco-8 sign-off outputs |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
-| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 17 (ordered grant, used by top-revb-1) | head-revb-2, top-revb-1 stage reports |
+| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 17 (ordered grant, used by top-revb-2) | head-revb-2, top-revb-2 stage reports |
 | Revision B layers below M1 | identical to the base | partition (head-revb-2): 14 base layers identical, 2.905 µm² differing on M1 to M4; top (top-revb-1 on top-eco-6): 14 identical, 48.536 µm² differing on M1 to M7 | `make layer-compare` |
 
 ## Closed and open
@@ -130,8 +125,13 @@ Closed:
   caught, full line and branch coverage.
 - The partition, from RTL to a signed-off GDS and its views, in revision A
   and revision B: SIGNOFF PASS for both, recorded.
-- Gate-level simulation of the top on the qualified partition assertions:
-  24 of 24 runs in the top's sign-off (top-eco-6), and its clock slew.
+- The top in revision A, from RTL to a signed-off GDS on the partition's
+  signed-off views: SIGNOFF PASS, recorded (top-eco-8), with hold met in
+  func and shift, no slew or capacitance pin over its limit, gate-level
+  simulation 24 of 24, and flat timing across both levels passing at SS and
+  FF in both modes.
+- The top's hand-off views of revision A (`make handoff`, part
+  `lre_top/A`), with its manifest.
 - The partition's hand-off views of both revisions (`make handoff`, parts
   `lre_head/A` and `lre_head/B`), each with its manifest.
 - The flow of both levels from RTL to GDS, with repair stages on the routed
@@ -142,35 +142,18 @@ Closed:
   chain at both levels, the SRAM power view, the layer comparison, the spare
   map and the sum of both levels' IR drop.
 - CI (`.ci/run`, `make test`): passing in a fresh clone with an empty HOME,
-  in about 32 minutes.
+  in about 25 minutes (1,491 s at commit 7a4cb79).
 
 Open:
-- The top's sign-off on top-route-8 after its third repair round (`make
-  top-signoff`, about 47 minutes): not run. The sign-off after the second
-  round (27 passed) failed only slew on 8 delay-cell repeaters and setup
-  -15.4 ps on one port path, whose causes the third round's flow changes
-  address (`runs/top_route_slew.rst`, sections 7 and 8). The figures of
-  the previous build follow.
-- The top's sign-off (listed in `signoff/pending`, `runs/top_signoff.rst`):
-  hold -5.7 ps at FF on `u_distributor/rx_data[30]` to
-  `u_spine_left/rx_data_out[30]`; hold -85.3 ps in shift from `scan_in[32]`,
-  whose budget the repair stages, working with the func SDC, never see;
-  slew on 25 long wire repeater pins, worst 790.7 ps. The repair stage's
-  own router check left 381 markers on gated clock root nets against the
-  rails, most of them rerouted by the retry after DRT-1231; the sign-off's
-  DRC passed on its sample of windows.
-- Flat timing misses hold on the same two paths as the top's sign-off:
-  -5.7 ps at FF in func, -85.3 ps at SS in shift. Across the partition pins
-  it passes in both modes at SS and FF.
-- Revision B of the top on a signed-off base, its sign-off, the top's
-  revision B hand-off views and release 1.0.
-  The top's revision B stage then ran on the final database of top-eco-6
-  (top-revb-1): 17 spare gates, no cell changed, 35 nets rerouted, 0
-  markers (`runs/revision_b.rst`, section 4); its sign-off was not run, and
-  its base is not signed off.
-  The spare maps of both levels are written (`runs/spare_map_lre_head.rst`,
-  `runs/spare_map_lre_top.rst`); the top's has no revision B column yet. The top's revision B stage was run as a trial on the routed
-  layout before repair (section 3 of `runs/revision_b.rst`).
+- Revision B of the top: built again on the signed-off base (top-revb-2:
+  17 spare gates, no cell added, moved or resized, 35 nets rerouted, 0
+  markers; `runs/revision_b.rst`); its sign-off, its hand-off views and
+  the revision B column of the top's spare map are not yet recorded.
+- Release 1.0: `make signoff` from an empty build folder and
+  `signoff run --release` on each configuration have not been run. The
+  chain from RTL takes about eight hours on 15 cores (partition route and
+  repair about 2.7 hours, the top's route and repair rounds about 3 hours,
+  four sign-offs of up to an hour each).
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3). Three placements were
   tried (`runs/top_spine_stages.rst`): boxes of 38 µm overflowed global
@@ -181,18 +164,22 @@ Open:
   the database before routing (628 markers in its first pass at the
   partition, against 14,313 for the earlier retry in the same session), but
   each attempt can stop on another untouched pin: head-route-5 needed three
-  attempts, and the stage took about 1.5 hours. An unchanged routed
-  database read back in a new session already gives 317 markers in the
-  router's first pass, and the passes that clear them reach pins far from
-  the repair; that cause is not yet removed.
+  attempts, and the stage took about 1.5 hours. The router's first pass
+  visits the whole die, and an unchanged routed database read back in a
+  new session already gives 317 markers (metal spacing on M1 and M2) in
+  that pass while its wire length and via count stay those of the route
+  stage to the micron: the router's checker reads the layout differently
+  after a read-back. Which shapes it reads differently is not yet found
+  (`runs/rebuild_empty.rst`, section 3).
 - The partition's one surviving mutant (the clock into the clock gate of one
   `v` buffer beat inverted) is argued equivalent: that register is never
   fetched in the cycle it is written, so it changes half a cycle early with
   no effect that RTL simulation can see. No test kills it.
 - The partition's 8,664 hold cells: nearly all are on scan paths, which need
-  delay whatever the tree (`runs/head_closure.rst`). The top holds 5,135,
-  most on scan inputs where the chains pass between spine stages and column
-  registers of different clock arrival.
+  delay whatever the tree (`runs/head_closure.rst`). The top holds 5,297
+  (top-eco-8), most on scan inputs where the chains pass between spine
+  stages and column registers of different clock arrival.
+- CI takes about 25 minutes, against the 20 minutes aimed at.
 
 ## Using the repository
 
