@@ -310,11 +310,25 @@ set hold_d      [eco_gate $change mux $hold_x $hold_y revb_hold_ordered_next \
   [list A1 $hold_load A2 $ctrl_q B1 $hold_load_n B2 $hold_q]]
 eco_connect $hold_flop D $hold_d
 
+# refresh_capture is driven in the crossing by a gate of the smallest
+# strength that also enables the copy clock gate there, and the copy sits
+# about 160 um up the column. Run straight, that wire read 388.8 ps of slew
+# at SS at the copy's two gates in the sign-off of top-revb-2 (limit 320 ps)
+# and slowed the clock gate's enable to 343.4 ps. Two spare inverters half
+# way repeat it, so each part of the wire is about 80 um.
+lassign [eco_centre $copy_gate] capture_x capture_y
+set middle_x [expr {($capture_x + $room_x) / 2}]
+set middle_y [expr {($capture_y + $room_y) / 2}]
+set capture_middle_n [eco_gate $change inverter $middle_x $middle_y revb_refresh_capture_middle_n \
+  [list A $capture]]
+set capture_far [eco_gate $change inverter $middle_x $middle_y revb_refresh_capture_far \
+  [list A $capture_middle_n]]
+
 set copy_flop [eco_take $change flop $room_x $room_y clk]
 set ordered   [eco_gate $change inverter $room_x $room_y revb_ordered_copy [list A [pin_net $copy_flop QN]]]
-set capture_n [eco_gate $change inverter $room_x $room_y revb_refresh_capture_n [list A $capture]]
+set capture_n [eco_gate $change inverter $room_x $room_y revb_refresh_capture_n [list A $capture_far]]
 set copy_d    [eco_gate $change mux $room_x $room_y revb_ordered_copy_next \
-  [list A1 $capture A2 $hold_q B1 $capture_n B2 $ordered]]
+  [list A1 $capture_far A2 $hold_q B1 $capture_n B2 $ordered]]
 eco_connect $copy_flop D $copy_d
 
 # ============================================================================
