@@ -131,3 +131,42 @@ base layers identical, and 48.536 um2 of differing area on M1 to M7, over
 the whole die, since each partition's revision B wiring is part of it; the
 top's own changes lie within x = 403.8 to 442.7 um and y = 2.4 to 166.7 um
 on M5 and above.
+
+5. Top on the Signed-Off Base (top-revb-2, top-revb-3)
+======================================================
+
+The top's revision B stage ran again on the final database of top-eco-8,
+whose sign-off passed (``runs/top_route_slew.rst``, section 11), at commit
+225a209 (``make top-revb``, 6 threads, 1,471 s): 17 spare gates for the
+ordered grant, no cell added, removed, resized or moved, 14 new nets, 21
+wires removed, 35 nets rerouted in one round, 0 router markers and 0
+checker markers on the changed nets. The incremental detailed route went
+from 189 markers after its first pass to 7, 3 and 0.
+
+Layer comparison (``make layer-compare``, 4 threads): the partition's
+pair (head-revb-2) has 35 layers compared, all 14 base layers identical
+and 2.905 um2 differing on M1 and up (132 s); the top's pair has 45 layers
+compared, all 14 base layers identical and 47.289 um2 differing on M1 to
+M6 (303 s). The spare map (``make spare-map``) now marks the 17 cells of
+top-revb-2 in its revision B column.
+
+Its sign-off (``signoff run signoff/lre_top_revb.toml -j 8 --record``) was
+stopped after 21 of its checks had reported, since one had failed:
+``frozen`` (placement, base layers, clock tree, pins and outline kept),
+equivalence with the resynthesized revision B RTL, the bench (16 of 16),
+slack (30 of 30), clocks and power passed, and ``electrical`` failed on
+slew at SS in func and shift on three pins of one net:
+
+::
+
+  spare_clk_54_mux/A1                     0.320000    0.388799   -0.068799 (VIOLATED)
+  spare_clk_49_inverter/A                 0.320000    0.388203   -0.068203 (VIOLATED)
+  u_crossing/u_copy_gate/u_icg/ENA        0.320000    0.343371   -0.023371 (VIOLATED)
+
+The net is ``u_crossing/refresh_capture``, driven in the crossing by an
+AND3x1 that also enables the copy clock gate there. The stage placed the
+``ordered_copy`` flop, its mux and the inverter of the capture by the
+arbiter's ``out_room`` load in the collector, so the capture ran about
+160 um up the column from a gate of the smallest strength. The stage now
+repeats it with two spare inverters half way (commit 06d5dc7), so
+that each part of the wire is about 80 um; the change uses 19 gates.

@@ -46,9 +46,11 @@ passes at SS and FF in func and shift (worst +9.6 ps of hold, +12.0 ps of
 setup), and the two levels' IR drop adds up to 1.676% against 3%.
 
 Revision B of the top was built again on this base (top-revb-2: 17 spare
-gates, no cell added, moved or resized, 35 nets rerouted, 0 markers). Its
-sign-off, the release runs and a `make signoff` from an empty build folder
-are open (see below).
+gates, no cell added, moved or resized, 35 nets rerouted, 0 markers, base
+layers identical). Its sign-off failed slew on one lengthened net, which the
+stage now repeats with two more spare inverters; that build's sign-off, the
+release runs and a `make signoff` from an empty build folder are open (see
+below).
 
 Figures name their runs; the partition's come from head-route-5 and
 head-revb-2 (commits 9d4a78b to 6926222), the top's from top-route-8 to
@@ -102,7 +104,7 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Partition utilization | 53% at the start | 53.8% placed, 60.1% routed (sign-off) | head-route-5 |
 | Channels between partitions | at most 12 µm | 12.0 µm, spine 11.88 µm | floorplan target check, top-place-3 |
 | SLVT share | at most 35% per level | partition 11.9% of cell area routed; top 6.1% | head-route-5, top-eco-8 (from its netlist and the kit's cell sizes) |
-| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%; top 2.11%, every unit within 8.4 µm | head-route-5, top-place-5 place reports |
+| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%, every lane within 15 µm; top 2.11%, every unit within 8.4 µm as placed (top-place-5), but in the routed layout `u_registers` misses by up to 402.8 µm: its constant read-data drivers now sit beside their pins at the left edge | head-route-5, top-place-5 place reports, `make spare-map` on top-eco-8 |
 | Clock slew | at most 60 ps (ASAP7) | partition 34.4 ps, skew 45.6 ps, latency 301.4 ps at SS; top 38.9 ps, skew 171.1 ps, latency 669.9 ps | head-route-5 repaired and top-eco-8 sign-offs |
 | Power, workload | not bounded | partition 25.18 mW, SRAMs 6.83 mW; top 207.07 mW with eight partitions (estimates) | head-route-5 repaired and top-eco-8 sign-offs |
 | Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364%, top 1.312%, together 1.676% (estimates, `make ir-budget`) | head-route-5 repaired and top-eco-8 sign-offs |
@@ -111,8 +113,8 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
 | Flat timing across the levels | no negative slack (`make flat-timing`) | pass in func and shift at SS and FF: func SS setup +12.0 ps, hold +19.2 ps; func FF hold +9.6 ps; shift SS setup +187.0 ps; shift FF hold +9.6 ps; across the partition pins at worst +254.8 ps setup and +11.1 ps hold; the bad case (700 ps clock) fails at -288.0 ps | top-eco-8 sign-off outputs |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
-| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 17 (ordered grant, used by top-revb-2) | head-revb-2, top-revb-2 stage reports |
-| Revision B layers below M1 | identical to the base | partition (head-revb-2): 14 base layers identical, 2.905 µm² differing on M1 to M4; top (top-revb-1 on top-eco-6): 14 identical, 48.536 µm² differing on M1 to M7 | `make layer-compare` |
+| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 17 (ordered grant, used by top-revb-2; 19 with the repeater of commit 06d5dc7) | head-revb-2, top-revb-2 stage reports |
+| Revision B layers below M1 | identical to the base | partition (head-revb-2): 14 base layers identical, 2.905 µm² differing on M1 to M4; top (top-revb-2 on top-eco-8): 14 identical, 47.289 µm² differing on M1 to M6 | `make layer-compare` |
 
 ## Closed and open
 
@@ -147,8 +149,23 @@ Closed:
 Open:
 - Revision B of the top: built again on the signed-off base (top-revb-2:
   17 spare gates, no cell added, moved or resized, 35 nets rerouted, 0
-  markers; `runs/revision_b.rst`); its sign-off, its hand-off views and
-  the revision B column of the top's spare map are not yet recorded.
+  markers, all 14 base layers identical; `runs/revision_b.rst`, section 5).
+  Its sign-off failed slew at SS on one net that the change lengthened to
+  160 µm from a one-strength gate (388.8 ps against 320 ps). The stage now
+  repeats that net with two spare inverters (19 gates); that build, its
+  sign-off and its hand-off views are not yet recorded.
+- The top's spare map (`make spare-map`) fails on the routed layout: 6
+  misses, every spare type too far from some cell of `u_registers`
+  (farthest 402.8 µm). The far cells of that unit in the routed layout
+  are ten tie cells and ten BUFx2 that drive constant `hrdata` bits, which
+  the routing stage moves beside their output pins at the left edge
+  (`runs/top_route_slew.rst`, section 3) to end their slew faults, and 107
+  BUFx12f and BUFx16f repeaters on the bus wires between the register block
+  and the pins; no spare cluster lies along that path. An ECO that turns
+  a constant bit into a register bit would rewire a buffer's input from the
+  register block and needs no gate at the pin, but the check as written
+  counts every cell of the unit, and it stays failed. Spare clusters at
+  the left edge would need a new placement.
 - Release 1.0: `make signoff` from an empty build folder and
   `signoff run --release` on each configuration have not been run. The
   chain from RTL takes about eight hours on 15 cores (partition route and
