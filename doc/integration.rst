@@ -78,32 +78,35 @@ Clock     ``func``   ``shift``  Drives
 The top's clock tree drives the partitions' ``clk`` pins and its own
 registers. The partition's internal latency, from its ``clk`` pin to its
 registers, is given below for a rising edge. It is the clock tree path of the
-partition's timing view, written by the views stage from the final database
-of run head-route-3, the one signed off.
+partition's hand-off timing view (part ``lre_head/A``), written from the
+final database of run head-route-5 repaired, the one signed off.
 
 ====== ============== ============== ===================
 Corner Earliest (ps)  Latest (ps)    Conditions
 ====== ============== ============== ===================
-SS     237.9          312.4          0.63 V, 100 C
-TT     180.5          242.2          0.70 V, 25 C
-FF     147.8          202.9          0.77 V, 0 C
+SS     239.5          300.2          0.63 V, 100 C
+TT     182.4          233.9          0.70 V, 25 C
+FF     150.1          195.5          0.77 V, 0 C
 ====== ============== ============== ===================
 
 The latency of the block itself is given below for a rising edge, from its
-``clk`` and ``hclk`` pins to the top's own registers, as reported in the same
-sessions on the final database of run top-route-2. The partitions' pins
-arrived at 354 ps at SS in that run, and their registers about 220 to 300 ps
-later. These figures will be replaced from the next sign-off run, because the
-spine is being pipelined (LRE State Engine Specification, section 5.3), and
-its stages are clocked near the partitions' internal latency.
+``clk`` and ``hclk`` pins to its registers, the partitions' included. The
+range is the clock tree path of the top's hand-off timing view (part
+``lre_top/A``, written from the final database of top-eco-8, the one signed
+off); the mean is the mean register clock arrival that the sign-off of
+top-eco-8 reports, against which its port budgets count.
 
-====== ================ ================
-Corner ``clk`` (ps)     ``hclk`` (ps)
-====== ================ ================
-SS     611.6 to 786.0   248.7 to 311.3
-TT     475.4 to 639.3   191.5 to 235.2
-FF     384.3 to 567.4   158.9 to 194.2
-====== ================ ================
+====== ================================ ================================
+Corner ``clk`` (ps): range, mean        ``hclk`` (ps): range, mean
+====== ================================ ================================
+SS     567.9 to 770.5, mean 669.9       297.5 to 342.2, mean 334.9
+TT     401.9 to 561.4, mean 472.2       226.3 to 255.9, mean 251.3
+FF     see below, mean 363.5            185.9 to 207.8, mean 205.6
+====== ================================ ================================
+
+At FF the view's earliest ``clk`` path (310.2 ps) reads above its latest
+(261.1 ps), both below the sign-off's mean of 363.5 ps; that corner's
+``clk`` range is not to be used (section 10).
 
 4. Resets
 =========
@@ -177,13 +180,12 @@ and the figures measured so far are given below.
 =============== ====== ============================ =================================
 Level           Limit  Measured                     Run
 =============== ====== ============================ =================================
-Partition       1.0%   0.335% (estimate)            head-route-3, sign-off
-Top grid        2.0%   1.29%                        top-route-2, sign-off (not
-                                                    recorded)
-Whole block     3.0%   1.63%, the sum of the two
+Partition       1.0%   0.364% (estimate)            head-route-5 repaired, sign-off
+Top grid        2.0%   1.312% (estimate)            top-eco-8, sign-off
+Whole block     3.0%   1.676%, the sum of the two   ``make ir-budget``
 =============== ====== ============================ =================================
 
-The block drew 201.7 mW at the sustained workload in the same top run, with
+The block drew 207.07 mW at the sustained workload in the same top run, with
 each SRAM at the stated mean of 0.7 mW (estimate).
 
 7. Port Budgets

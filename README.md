@@ -210,7 +210,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 | `make test` | The landing checks that CI runs, ending in a line `N passed, N failed` |
 | `make signoff` | Both levels and both revisions to GDS, sign-off of each with `--record`, then every own check |
 | `make head-signoff`, `make top-signoff` | One level to GDS and its full sign-off, recorded in `runs/signoff.csv` |
-| `make head-eco`, `make top-eco` | The repair stage on a level's routed layout |
+| `make head-eco`, `make top-eco` | The repair stage on a level's routed layout (the top's further rounds: `make top-eco2`, `make top-eco3`, and the clock gate stage `make top-eco4`) |
 | `make head-revb`, `make top-revb` | Revision B on the routed base database of a level |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of each level and revision, with a manifest |
 | `make flat-timing` | Flat timing of both levels from their sign-off outputs, SS and FF, both modes |
