@@ -17,8 +17,11 @@ the metal-only respin, which changes the negative clamp of the state update
 and adds the ordered grant bit of section 8. Both have the same outline, pins
 and views.
 
-The block is not signed off. Every figure below names the run that made it,
-and the items that are still open are listed in section 10. The SRAMs are the
+Both levels are signed off in both revisions (SIGNOFF PASS for
+``lre_head``, ``lre_head-revb``, ``lre_top`` and ``lre_top-revb``, recorded),
+on the runs head-route-5, head-revb-2, top-eco-8 and top-revb-3; release
+1.0 is not yet made. Every figure below names the run that made it, and
+the items that are still open are listed in section 10. The SRAMs are the
 kit's abstract ``fakeram_256x64`` macros, with one typical Liberty view and no
 layout, so they are empty cells in the GDS, and every timing and power figure
 that involves them is an estimate.
@@ -289,47 +292,36 @@ The views have the following properties, which integration should know.
   (``-reference_pin``).
 - ``lre_top.v`` instantiates ``lre_head``, which ``lre_head.v`` defines.
 
-The partition's views of both revisions were written from the final
-databases of head-route-4 repaired (revision A) and head-revb-1 (revision
-B), two sessions at a time with two threads each: a corner took 77 to 101 s
-and a mode 42 to 49 s. The two revisions' Liberty views are identical
-(same sha256 in their manifests), as their boundary paths are the same;
-their netlists, GDS and SPEF differ. The top's views of revision A were
-written from the final database of top-eco-6, which did not pass its
-sign-off (hold and slew, see the project's README), two sessions at a time
-with one thread each: a corner took 77 to 101 s and a mode 40 to 47 s.
-The top's views of revision B wait for its revision B database.
+The partition's views were written from the final databases of
+head-route-5 repaired (revision A) and head-revb-2 (revision B), one
+session at a time: a corner took 49 to 69 s and a mode 26 to 31 s. The
+top's views of revision A were written from the final database of
+top-eco-8, whose sign-off passed, with 3 threads (a corner 43 to 65 s, a
+mode 25 s), and those of revision B from the database of top-revb-3 with 2
+threads (a corner 51 to 65 s, a mode 24 to 28 s). ``make handoff`` then
+found all four parts written.
 
 10. Open Items
 ==============
 
-The items below are open. Each is listed with its figure in
-``signoff/pending`` or in the project's README, and the views above will be
-written again once they are closed.
+The items below are open. Each is listed with its figure in the project's
+README, and the views above will be written again from the release build.
 
 ==================================== ========================================================
 Item                                 Effect on integration
 ==================================== ========================================================
-Top hold at FF: -5.7 ps on one       The revision A views come from a layout that misses hold
-spine path (top-eco-6 sign-off and   inside the block by 5.7 ps; no port budget changes
-flat timing)
-Top hold in shift: -85.3 ps at SS    Scan shift at the tester's speed may fail on chain 32's
-from ``scan_in[32]`` to the first    first bit until repaired; the port budget is unchanged
-flop of chain 32
-Top slew: 25 pins on long wire       Internal only; delay on those repeaters is read from
-repeaters over 320 ps, worst 790.7   tables past their range
-ps at SS
-Repair stage's router check: 381     Internal only. The sign-off's DRC passed on its sample
-markers on clock root nets           of 576 of 2,880 windows
+Release 1.0: ``make signoff`` from   The views above come from the signed-off build folder,
+an empty build folder and the        not yet from a rebuild of the release commit
+release runs of the sign-off
 Spine segments of about 350 µm       Internal only. Flat timing across the partition pins
-against 200 µm                       passes with 212.8 ps of setup at SS
-Revision B of the top on the final   Revision B views of the top cannot be written yet; a
-base, its sign-off and layer         trial on the routed layout used 17 spare gates with 0
-comparison                           markers
-Top timing view: clock tree path     The earliest ``clk`` latency reads above the latest at SS
-                                     and TT. ``write_timing_model`` appears to take a
-                                     partition's pin arrival without its own tree. Take the
-                                     block's latency from section 3 until this is resolved
+against 200 µm                       passes with 254.8 ps of setup at SS (top-eco-8)
+Top spare map: no spare within 15    A later metal-only change at the ``hrdata`` pins has no
+µm of the register block's constant  spare gate nearby; rewiring a constant bit to a register
+read-data drivers at the left edge   needs none
+Top timing view: clock tree path at  At FF the earliest ``clk`` latency reads above the latest.
+FF                                   ``write_timing_model`` appears to take a partition's pin
+                                     arrival without its own tree. Take the block's FF latency
+                                     from the sign-off's mean (section 3)
 Shift timing of the top's scan       The top's view has no scan arcs, and shift is timed from
 ports                                ``lre_top_shift.sdc`` alone
 ==================================== ========================================================

@@ -170,3 +170,31 @@ arbiter's ``out_room`` load in the collector, so the capture ran about
 160 um up the column from a gate of the smallest strength. The stage now
 repeats it with two spare inverters half way (commit 06d5dc7), so
 that each part of the wire is about 80 um; the change uses 19 gates.
+
+The stage with the repeater (top-revb-3, commit 06d5dc7, 12 threads, 939
+s) used 19 spare gates: the two repeating inverters are
+``spare_clk_4_inverter`` and ``spare_clk_5_inverter`` of the cluster at y =
+91 um by the distributor. No cell was added, removed, resized or moved; 16
+nets are new, 23 wires were removed and 39 nets rerouted in one round, with
+0 router and 0 checker markers on the changed nets (the incremental route
+went from 183 markers after its first pass to 8, 4 and 0). Its six
+functional checks passed on 1,024 patterns each. Layer comparison: all 14
+base layers identical, 47.359 um2 differing on M1 and up. The spare map
+marks its 19 cells.
+
+Its sign-off (``signoff run signoff/lre_top_revb.toml -D build=build -j 8
+--record``, 60 minutes) ends
+
+::
+
+  SIGNOFF PASS lre_top-revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with ``frozen`` passing on every kept item, the goals of 0 cells added,
+removed, resized and moved, equivalence with the resynthesized revision B
+RTL (294 outputs, 5,976 register next states), the bench 16 of 16,
+gate-level simulation 24 of 24, and DRC on the deck's sample of 576 of
+2,880 windows. Setup +23.5 ps at SS, hold +9.6 ps at FF, as in the base.
+The worst slew is now 309.0 ps at ``spare_clk_54_mux/A2``, on the held
+copy of ORDERED, which a spare inverter in the crossing drives about 160
+um up the column: it passes, 11 ps inside the limit, and is the change's
+narrowest margin.

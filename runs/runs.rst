@@ -54,6 +54,10 @@ top-route-8 third round    e01beeb repair        +22.4 ext 0        +1.9     0  
 top-route-8 third sign-off 12c9644 sign-off FAIL -2.9      \-       +12.0    0          pass  4,435 (top)  top_route_slew.rst
 top-eco-8 clock gates      225a209 repair        +21.4 ext 0        +9.6     \-         \-    \-           top_route_slew.rst
 top-eco-8 sign-off         225a209 sign-off PASS +23.5     0        +9.6     0          pass  4,435 (top)  top_route_slew.rst
+top-revb-2                 225a209 revision B    \-        \-       \-       0          0     \-           revision_b.rst
+top-revb-2 sign-off        225a209 sign-off stop \-        \-       \-       \-         \-    \-           revision_b.rst
+top-revb-3                 06d5dc7 revision B    \-        \-       \-       0          0     \-           revision_b.rst
+top-revb-3 sign-off        06d5dc7 sign-off PASS +23.5     0        +9.6     0          pass  \-           revision_b.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -16,8 +16,10 @@ More pictures: [partition placed](runs/lre_head_placed.png),
 
 ## Status
 
-Both levels are signed off in revision A. The partition is signed off in
-both revisions, on the current RTL. It was rebuilt from an empty build
+Both levels are signed off in both revisions: SIGNOFF PASS for
+`lre_head`, `lre_head-revb`, `lre_top` and `lre_top-revb`, each recorded
+in `runs/signoff.csv`. Release 1.0 is not yet made (see below). The
+partition is signed off on the current RTL. It was rebuilt from an empty build
 folder (head-route-5, commits 9d4a78b to 6926222,
 `runs/rebuild_empty.rst`) and signed off again: `SIGNOFF PASS lre_head:
 28 passed` (setup +12.0 ps, hold +12.5 ps) and `SIGNOFF PASS lre_head-revb:
@@ -45,17 +47,22 @@ of 24, recorded in `runs/signoff.csv`. Flat timing across both levels
 passes at SS and FF in func and shift (worst +9.6 ps of hold, +12.0 ps of
 setup), and the two levels' IR drop adds up to 1.676% against 3%.
 
-Revision B of the top was built again on this base (top-revb-2: 17 spare
-gates, no cell added, moved or resized, 35 nets rerouted, 0 markers, base
-layers identical). Its sign-off failed slew on one lengthened net, which the
-stage now repeats with two more spare inverters; that build's sign-off, the
-release runs and a `make signoff` from an empty build folder are open (see
-below).
+Revision B of the top was built again on this base. Its first build
+(top-revb-2, 17 spare gates) failed slew in sign-off on one net that the
+change ran 160 µm from a one-strength gate; the stage now repeats that net
+with two more spare inverters. That build (top-revb-3, commit 06d5dc7: 19
+spare gates, no cell added, moved or resized, 39 nets rerouted, 0 markers,
+all 14 base layers identical, 47.359 µm² differing on M1 and up) ends
+
+    SIGNOFF PASS lre_top-revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with the same setup and hold as the base (`runs/revision_b.rst`, section
+5). The hand-off views of all four parts are written (`make handoff`).
 
 Figures name their runs; the partition's come from head-route-5 and
 head-revb-2 (commits 9d4a78b to 6926222), the top's from top-route-8 to
-top-eco-8 and top-revb-2 (commits 8ef30af to 225a209) unless an earlier
-run is named, and the lists from commit 225a209 and after.
+top-eco-8 and top-revb-3 (commits 8ef30af to 06d5dc7) unless an earlier
+run is named, and the lists from commit 06d5dc7 and after.
 
 ## RTL freeze and the change after it
 
@@ -113,8 +120,8 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
 | Flat timing across the levels | no negative slack (`make flat-timing`) | pass in func and shift at SS and FF: func SS setup +12.0 ps, hold +19.2 ps; func FF hold +9.6 ps; shift SS setup +187.0 ps; shift FF hold +9.6 ps; across the partition pins at worst +254.8 ps setup and +11.1 ps hold; the bad case (700 ps clock) fails at -288.0 ps | top-eco-8 sign-off outputs |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
-| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 17 (ordered grant, used by top-revb-2; 19 with the repeater of commit 06d5dc7) | head-revb-2, top-revb-2 stage reports |
-| Revision B layers below M1 | identical to the base | partition (head-revb-2): 14 base layers identical, 2.905 µm² differing on M1 to M4; top (top-revb-2 on top-eco-8): 14 identical, 47.289 µm² differing on M1 to M6 | `make layer-compare` |
+| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 19 (ordered grant with a two-inverter repeater, used by top-revb-3) | head-revb-2, top-revb-3 stage reports |
+| Revision B layers below M1 | identical to the base | partition (head-revb-2): 14 base layers identical, 2.905 µm² differing on M1 to M4; top (top-revb-3 on top-eco-8): 14 identical, 47.359 µm² differing on M1 and up | `make layer-compare` |
 
 ## Closed and open
 
@@ -132,8 +139,10 @@ Closed:
   func and shift, no slew or capacitance pin over its limit, gate-level
   simulation 24 of 24, and flat timing across both levels passing at SS and
   FF in both modes.
-- The top's hand-off views of revision A (`make handoff`, part
-  `lre_top/A`), with its manifest.
+- The top in revision B, a metal-only change of 19 spare gates on that
+  base: SIGNOFF PASS, recorded (top-revb-3), base layers identical.
+- The hand-off views of all four parts (`make handoff`: `lre_head/A`,
+  `lre_top/A`, `lre_head/B`, `lre_top/B`), each with its manifest.
 - The partition's hand-off views of both revisions (`make handoff`, parts
   `lre_head/A` and `lre_head/B`), each with its manifest.
 - The flow of both levels from RTL to GDS, with repair stages on the routed
@@ -147,13 +156,9 @@ Closed:
   in about 25 minutes (1,491 s at commit 7a4cb79).
 
 Open:
-- Revision B of the top: built again on the signed-off base (top-revb-2:
-  17 spare gates, no cell added, moved or resized, 35 nets rerouted, 0
-  markers, all 14 base layers identical; `runs/revision_b.rst`, section 5).
-  Its sign-off failed slew at SS on one net that the change lengthened to
-  160 µm from a one-strength gate (388.8 ps against 320 ps). The stage now
-  repeats that net with two spare inverters (19 gates); that build, its
-  sign-off and its hand-off views are not yet recorded.
+- Revision B of the top passes with 11 ps of slew margin on its held copy
+  of ORDERED (309.0 ps at `spare_clk_54_mux/A2`, limit 320 ps), driven by a
+  spare inverter about 160 µm away: its narrowest margin.
 - The top's spare map (`make spare-map`) fails on the routed layout: 6
   misses, every spare type too far from some cell of `u_registers`
   (farthest 402.8 µm). The far cells of that unit in the routed layout
@@ -166,11 +171,16 @@ Open:
   register block and needs no gate at the pin, but the check as written
   counts every cell of the unit, and it stays failed. Spare clusters at
   the left edge would need a new placement.
-- Release 1.0: `make signoff` from an empty build folder and
-  `signoff run --release` on each configuration have not been run. The
-  chain from RTL takes about eight hours on 15 cores (partition route and
-  repair about 2.7 hours, the top's route and repair rounds about 3 hours,
-  four sign-offs of up to an hour each).
+- Release 1.0 is not made. `signoff run --release` on the signed-off build
+  folder passed for `lre_head` (`SIGNOFF PASS lre_head: 29 passed`) and
+  `lre_head-revb` (`SIGNOFF PASS lre_head-revb: 30 passed`); the top's two
+  configurations were not finished. `make signoff` from an empty build
+  folder, on a fresh clone of commit 82bcb90 with 4 threads, got as far as
+  the partition's detailed route, where the machine ran out of memory with
+  two sign-offs beside it and stopped the router; it was not run again.
+  The chain from RTL takes about eight hours on 15 cores (partition route
+  and repair about 2.7 hours, the top's route and repair rounds about 3
+  hours, four sign-offs of up to an hour each) and must run alone.
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3). Three placements were
   tried (`runs/top_spine_stages.rst`): boxes of 38 µm overflowed global
