@@ -180,7 +180,8 @@ Open:
   two sign-offs beside it and stopped the router; it was not run again.
   The chain from RTL takes about eight hours on 15 cores (partition route
   and repair about 2.7 hours, the top's route and repair rounds about 3
-  hours, four sign-offs of up to an hour each) and must run alone.
+  hours, four sign-offs of up to an hour each) and must run alone
+  (`runs/release.rst`).
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3). Three placements were
   tried (`runs/top_spine_stages.rst`): boxes of 38 µm overflowed global
