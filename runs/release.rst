@@ -28,11 +28,17 @@ lre_head         3     ``SIGNOFF PASS lre_head: 29 passed; not applicable: froze
                        rebuilt, levels, faults``
 lre_head-revb    3     ``SIGNOFF PASS lre_head-revb: 30 passed; not applicable: antenna, rebuilt,   about 31 min
                        levels, faults``
+lre_top          5     ``SIGNOFF PASS lre_top: 30 passed; not applicable: frozen, antenna, rebuilt, about 83 min
+                       faults``
+lre_top-revb     5     ``SIGNOFF PASS lre_top-revb: 31 passed; not applicable: antenna, rebuilt,    about 83 min
+                       faults``
 ================ ===== ============================================================================ ==========
 
-Both ``record`` checks passed with 20 of 20 figures equal to the recorded
-ones. DRC ran on the deck's sample of 46 of the partition's 228 windows, as
-in the sign-off runs.
+Every ``record`` check passed: 20 of 20 figures of each partition run and
+21 of 21 of each top run equal the recorded ones. DRC ran on the deck's
+sample of 46 of the partition's 228 windows and 576 of the top's 2,880
+windows, as in the sign-off runs; at 5 jobs the top's DRC took 4,959 and
+4,996 s. The top's runs overlapped each other and the rebuild below.
 
 3. Rebuild from an Empty Build Folder
 =====================================

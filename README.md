@@ -18,8 +18,9 @@ More pictures: [partition placed](runs/lre_head_placed.png),
 
 Both levels are signed off in both revisions: SIGNOFF PASS for
 `lre_head`, `lre_head-revb`, `lre_top` and `lre_top-revb`, each recorded
-in `runs/signoff.csv`. Release 1.0 is not yet made (see below). The
-partition is signed off on the current RTL. It was rebuilt from an empty build
+in `runs/signoff.csv`; `signoff run --release` passes for all four on
+the same build (`runs/release.rst`). Release 1.0 is not yet made (see
+below). The partition is signed off on the current RTL. It was rebuilt from an empty build
 folder (head-route-5, commits 9d4a78b to 6926222,
 `runs/rebuild_empty.rst`) and signed off again: `SIGNOFF PASS lre_head:
 28 passed` (setup +12.0 ps, hold +12.5 ps) and `SIGNOFF PASS lre_head-revb:
@@ -172,9 +173,10 @@ Open:
   counts every cell of the unit, and it stays failed. Spare clusters at
   the left edge would need a new placement.
 - Release 1.0 is not made. `signoff run --release` on the signed-off build
-  folder passed for `lre_head` (`SIGNOFF PASS lre_head: 29 passed`) and
-  `lre_head-revb` (`SIGNOFF PASS lre_head-revb: 30 passed`); the top's two
-  configurations were not finished. `make signoff` from an empty build
+  folder passed for all four configurations (`SIGNOFF PASS lre_head: 29
+  passed`, `lre_head-revb: 30 passed`, `lre_top: 30 passed`,
+  `lre_top-revb: 31 passed`), but not on a rebuild of the release commit.
+  `make signoff` from an empty build
   folder, on a fresh clone of commit 82bcb90 with 4 threads, got as far as
   the partition's detailed route, where the machine ran out of memory with
   two sign-offs beside it and stopped the router; it was not run again.
