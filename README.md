@@ -176,10 +176,10 @@ Open:
   folder passed for all four configurations (`SIGNOFF PASS lre_head: 29
   passed`, `lre_head-revb: 30 passed`, `lre_top: 30 passed`,
   `lre_top-revb: 31 passed`), but not on a rebuild of the release commit.
-  `make signoff` from an empty build
-  folder, on a fresh clone of commit 82bcb90 with 4 threads, got as far as
-  the partition's detailed route, where the machine ran out of memory with
-  two sign-offs beside it and stopped the router; it was not run again.
+  `make signoff` from an empty build folder, on a fresh clone of commit
+  82bcb90 with 4 threads, got as far as the partition's detailed route,
+  where the machine ran out of memory with the top's two release runs
+  beside it and stopped the router; it was not run again.
   The chain from RTL takes about eight hours on 15 cores (partition route
   and repair about 2.7 hours, the top's route and repair rounds about 3
   hours, four sign-offs of up to an hour each) and must run alone
