@@ -80,12 +80,39 @@ runs on M1) are therefore what the router's checker finds on the layout as
 read back, where the route stage's last pass, in the session that drew
 the wires, found none. They are there before any repair. The sign-off's DRC, which
 runs the flow's KLayout deck on a sample of windows, passed on the
-repaired partition. Which shapes the router's checker
-reads differently after a read-back (via landing pads on M1, pin access
-points chosen again in the new session) is not yet found: that needs the
-marker report of a first pass alone, compared with the kit's deck on the
-same places. The repair stages keep their retry from the database before
-routing.
+repaired partition.
+
+A later probe with ``scripts/readback_markers.py`` found
+which shapes the router's checker marks. The unchanged route-stage database
+of head-route-5 was read in a new session and routed with
+``-droute_end_iter 1 -drc_report_iter_step 1`` at 4 threads. Its first two
+passes each ended with the same 317 markers, 325,679 um of wire and 439,342
+vias, and wrote the markers' report: the router changes no wire and clears
+no marker. Every one of the 317 markers names one of the 129 nets that
+carry the clock tree's non-default rule (``CTS_NDR_*``: double spacing, 36 nm
+on M1 to M3 against the kit's 18 nm), 207 of them a gated group's root net
+``clknet_0_*``, and 264 a VDD or VSS rail beside it. The gaps are 18 nm on
+M1 and 27 nm on M2: legal for the process, short of the rule's double
+spacing. The script then clipped the final GDS of head-route-5 to each
+marker's box grown by 1 um and ran the flow's KLayout deck on the clips (16
+minutes): none of the 317 places holds a marker of a metal or via rule that
+the sign-off judges; 3 hold a ``V2.M3.AUX.2`` marker, one of the 14 rules
+that the sign-off leaves unjudged because stock blocks break them too (its
+own sample holds 2,895). The script exits 1 on that, as written; on a copy
+of the GDS with one M2 rectangle added inside a marked gap
+(``tests/cases/add_metal_shape.py``) it finds ``M2.A.1`` and ``M2.W.1``
+there.
+
+The read-back markers are therefore the clock nets' non-default spacing,
+which the router's checker holds against the rails and neighbours once the
+layout is read back, and not faults of the process rules. Why the route
+stage's own last pass, in the session that drew the wires, did not mark the
+same gaps is not found. A repair route starts from these markers, and the
+passes that work on them reach pins far from the change; whether the two
+DRT-1231 stops above lay at such places was not checked. Taking the rule off the clock nets for the repair
+route only (``$net setNonDefaultRule NULL``) would be the next step; it is
+not made, because the release rebuild runs on the current stages. The
+repair stages keep their retry from the database before routing.
 
 The first run of attempt 3 routed to the end, but its session then stopped
 with a Tcl error before writing its database: its script had been edited

@@ -198,9 +198,12 @@ Open:
   visits the whole die, and an unchanged routed database read back in a
   new session already gives 317 markers (metal spacing on M1 and M2) in
   that pass while its wire length and via count stay those of the route
-  stage to the micron: the router's checker reads the layout differently
-  after a read-back. Which shapes it reads differently is not yet found
-  (`runs/rebuild_empty.rst`, section 3).
+  stage to the micron. All 317 lie between a clock net that carries the
+  tree's non-default double spacing and a rail or neighbour at the
+  process's own spacing, and the kit's deck, run on clips of the final GDS
+  at those places (`scripts/readback_markers.py`), finds no marker of a
+  judged rule there (`runs/rebuild_empty.rst`, section 3). Taking that rule
+  off the clock nets for the repair route is not yet tried.
 - The partition's one surviving mutant (the clock into the clock gate of one
   `v` buffer beat inverted) is argued equivalent: that register is never
   fetched in the cycle it is written, so it changes half a cycle early with
