@@ -153,8 +153,10 @@ Closed:
   levels (with a moved outline), four-state reset, scan shift through every
   chain at both levels, the SRAM power view, the layer comparison, the spare
   map and the sum of both levels' IR drop.
-- CI (`.ci/run`, `make test`): passing in a fresh clone with an empty HOME,
-  in about 25 minutes (1,491 s at commit 7a4cb79).
+- CI (`.ci/run`, `make test`): 20 passed, 0 failed in a fresh clone of
+  commit 065efc3 with an empty HOME, in 12 min 5 s at 4 threads (the
+  simulations and the layout stages now run side by side; an 8-thread
+  route ran beside it on the same machine).
 
 Open:
 - Revision B of the top passes with 11 ps of slew margin on its held copy
@@ -212,7 +214,6 @@ Open:
   delay whatever the tree (`runs/head_closure.rst`). The top holds 5,297
   (top-eco-8), most on scan inputs where the chains pass between spine
   stages and column registers of different clock arrival.
-- CI takes about 25 minutes, against the 20 minutes aimed at.
 
 ## Using the repository
 
