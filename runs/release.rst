@@ -52,3 +52,71 @@ started beside it (about 8 GB each), the kernel stopped the router (17.8
 GB) for want of memory, and the step failed. The make was then stopped and the top's
 stages that it had begun, without the partition's views, were deleted. The
 rebuild needs the machine to itself: about eight hours on 15 cores.
+
+4. Rebuild from an Empty Build Folder, Second Start
+===================================================
+
+``make signoff THREADS=8`` on a fresh clone of commit 373f36d, with
+nothing else heavy beside it but two CI runs (4 threads), one router
+probe (4 threads) and one ``--release`` run of the partition (4 jobs). Its build folder is the one that the first start filled from
+empty: the partition's stages up to its clock tree, made by commit 82bcb90,
+whose flow files are those of 373f36d, so that their input hashes matched
+and they were not run again. The top's synthesis (24.6 s) ran beside the
+partition's route with ``make top-synth``. Times are at 8 threads:
+
+=============================== ============ ===============================================
+Stage                           Time         Result
+=============================== ============ ===============================================
+Partition detailed route        5,236 s      0 markers
+Partition repair on the route   7,661 s      3 attempts, the same DRT-1231 stops as
+                                             head-route-5 (``net6015``, then
+                                             ``spare_38_low``), then 0 markers
+Partition finish and views      about 4 min  finish 90.5 s, then GDS, LEF, Liberty at
+                                             SS, TT and FF
+Partition sign-off (-j 8)       about 13 min ``SIGNOFF PASS lre_head: 27 passed; not
+                                             applicable: lock, frozen, antenna, rebuilt,
+                                             levels, faults, record``
+Top floorplan, place, chains    131 s        \-
+Top clock tree                  258.5 s      \-
+=============================== ============ ===============================================
+
+The partition's sign-off judged ``lock`` not applicable, since no locked
+copy stood beside the clone; one was then placed there for the later runs.
+Its ``record`` wrote the figures into the clone's own run table. Once that
+sign-off had started, the loop's make was stopped (the sign-off ran on), and
+the top's chain was started with ``make top-final THREADS=8`` beside it,
+because the loop would have run the two one after the other; the partition's
+revision B followed with ``make head-revb-signoff THREADS=8``. A last
+``make signoff THREADS=8`` on the same folder is to run every step, find
+the built stages current and run the rest.
+
+The partition rebuilt from RTL equals the signed-off one in every figure
+below (``scripts/report_figures.py``; the left column is the sign-off of
+head-route-5 repaired on the project's build folder):
+
+====================== ============ =======
+Figure                 head-route-5 release
+====================== ============ =======
+Verdict                PASS         PASS
+Setup, func SS (ps)    12.0         12.0
+Setup, shift SS (ps)   2,591.4      2,591.4
+Hold, func FF (ps)     12.5         12.5
+Hold, shift FF (ps)    12.5         12.5
+Cells at synthesis     32,417       32,417
+Cells in the layout    46,285       46,285
+Utilization (%)        60.1         60.1
+Wire length (um)       325,706      325,706
+Router markers         0            0
+DRC markers            0            0
+Clock latency, SS (ps) 301.4        301.4
+Clock skew (ps)        45.6         45.6
+Clock slew (ps)        34.4         34.4
+Power, workload (mW)   25.18        25.18
+Static IR drop (%)     0.364        0.364
+====================== ============ =======
+
+At the time of this record the top's detailed route and the partition's
+revision B stage were running. Still to come: the top's four repair rounds,
+its final stage and sign-off, revision B of the top and both revision B
+sign-offs, the own checks of ``make signoff``, and ``signoff run
+--release`` on each configuration.

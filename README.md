@@ -20,7 +20,9 @@ Both levels are signed off in both revisions: SIGNOFF PASS for
 `lre_head`, `lre_head-revb`, `lre_top` and `lre_top-revb`, each recorded
 in `runs/signoff.csv`; `signoff run --release` passes for all four on
 the same build (`runs/release.rst`). Release 1.0 is not yet made (see
-below). The partition is signed off on the current RTL. It was rebuilt from an empty build
+below). Two misses of the project's own are listed in `signoff/pending`
+with their figures and causes: the top's spare map and the spine's 350 µm
+segments. The partition is signed off on the current RTL. It was rebuilt from an empty build
 folder (head-route-5, commits 9d4a78b to 6926222,
 `runs/rebuild_empty.rst`) and signed off again: `SIGNOFF PASS lre_head:
 28 passed` (setup +12.0 ps, hold +12.5 ps) and `SIGNOFF PASS lre_head-revb:
@@ -63,7 +65,8 @@ with the same setup and hold as the base (`runs/revision_b.rst`, section
 Figures name their runs; the partition's come from head-route-5 and
 head-revb-2 (commits 9d4a78b to 6926222), the top's from top-route-8 to
 top-eco-8 and top-revb-3 (commits 8ef30af to 06d5dc7) unless an earlier
-run is named, and the lists from commit 06d5dc7 and after.
+run is named, the release rebuild's from a clone of commit 373f36d, and
+the lists from commit 06d5dc7 and after.
 
 ## RTL freeze and the change after it
 
@@ -177,15 +180,14 @@ Open:
 - Release 1.0 is not made. `signoff run --release` on the signed-off build
   folder passed for all four configurations (`SIGNOFF PASS lre_head: 29
   passed`, `lre_head-revb: 30 passed`, `lre_top: 30 passed`,
-  `lre_top-revb: 31 passed`), but not on a rebuild of the release commit.
-  `make signoff` from an empty build folder, on a fresh clone of commit
-  82bcb90 with 4 threads, got as far as the partition's detailed route,
-  where the machine ran out of memory with the top's two release runs
-  beside it and stopped the router; it was not run again.
-  The chain from RTL takes about eight hours on 15 cores (partition route
-  and repair about 2.7 hours, the top's route and repair rounds about 3
-  hours, four sign-offs of up to an hour each) and must run alone
-  (`runs/release.rst`).
+  `lre_top-revb: 31 passed`), but not yet on a rebuild of the release
+  commit. `make signoff THREADS=8` on a fresh clone of commit 373f36d has
+  rebuilt the partition from RTL (route 5,236 s, repair 7,661 s in three
+  attempts) to `SIGNOFF PASS lre_head: 27 passed`, equal in every reported
+  figure to the signed-off partition; the top's chain and both revision B
+  stages were running when these figures were taken, and the top's
+  sign-offs, the own checks and the release runs are still to come
+  (`runs/release.rst`, section 4).
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3). Three placements were
   tried (`runs/top_spine_stages.rst`): boxes of 38 µm overflowed global
