@@ -78,6 +78,7 @@ Partition sign-off (-j 8)       about 13 min ``SIGNOFF PASS lre_head: 27 passed;
                                              levels, faults, record``
 Top floorplan, place, chains    131 s        \-
 Top clock tree                  258.5 s      \-
+Top route                       4,106 s      0 markers
 =============================== ============ ===============================================
 
 The partition's sign-off judged ``lock`` not applicable, since no locked
@@ -115,8 +116,19 @@ Power, workload (mW)   25.18        25.18
 Static IR drop (%)     0.364        0.364
 ====================== ============ =======
 
-At the time of this record the top's detailed route and the partition's
-revision B stage were running. Still to come: the top's four repair rounds,
+The top's route (4,106 s, 0 markers) differs from top-route-8, as it
+should: top-route-8 and its first two repair rounds were made by the flow
+of commits 8ef30af to 4306ccf, before the channels were closed by routing
+obstructions in place of capacity adjustments (commit e01beeb), and the
+signed-off top (top-eco-8) was repaired on from that layout. The rebuild is
+the first top made in one pass by the committed flow. Its routing stage's
+report after repair on the last global route reads setup -4.1 ps (TNS -7.6
+ps) and hold +15.3 ps, usage 13.05%, against +4.4 ps, 0 and +18.7 ps, 12.93%
+in top-route-8; the four repair rounds that follow are where the top's
+setup is closed. Whether this top reaches SIGNOFF PASS is not yet known.
+
+At the time of this record the top's first repair round and the
+partition's revision B sign-off were running. Still to come: the top's four repair rounds,
 its final stage and sign-off, revision B of the top and both revision B
 sign-offs, the own checks of ``make signoff``, and ``signoff run
 --release`` on each configuration.
