@@ -184,8 +184,11 @@ Open:
   commit. `make signoff THREADS=8` on a fresh clone of commit 373f36d has
   rebuilt the partition from RTL (route 5,236 s, repair 7,661 s in three
   attempts) to `SIGNOFF PASS lre_head: 27 passed`, equal in every reported
-  figure to the signed-off partition; the top's chain and both revision B
-  stages were running when these figures were taken, and the top's
+  figure to the signed-off partition. The rebuilt top's route (4,106 s, 0
+  markers) is not that of top-route-8, whose route and first two repair
+  rounds predate the channel obstructions of commit e01beeb: the rebuild is
+  the first top made by the committed flow in one pass, and whether it
+  reaches SIGNOFF PASS is not yet known. Its repair rounds, the top's
   sign-offs, the own checks and the release runs are still to come
   (`runs/release.rst`, section 4).
 - The spine's single-cycle segments reach about 350 µm as placed, against
