@@ -79,6 +79,10 @@ Partition sign-off (-j 8)       about 13 min ``SIGNOFF PASS lre_head: 27 passed;
 Top floorplan, place, chains    131 s        \-
 Top clock tree                  258.5 s      \-
 Top route                       4,106 s      0 markers
+Partition revision B stage      583.5 s      0 markers
+Partition revision B sign-off   about 14 min ``SIGNOFF PASS lre_head-revb: 29 passed; not
+                                             applicable: antenna, rebuilt, levels,
+                                             faults, record``
 =============================== ============ ===============================================
 
 The partition's sign-off judged ``lock`` not applicable, since no locked
@@ -116,6 +120,29 @@ Power, workload (mW)   25.18        25.18
 Static IR drop (%)     0.364        0.364
 ====================== ============ =======
 
+Revision B of the rebuilt partition equals head-revb-2 in the same way:
+
+====================== =========== =======
+Figure                 head-revb-2 release
+====================== =========== =======
+Verdict                PASS        PASS
+Setup, func SS (ps)    12.0        12.0
+Setup, shift SS (ps)   2,591.3     2,591.3
+Hold, func FF (ps)     12.5        12.5
+Hold, shift FF (ps)    12.5        12.5
+Cells at synthesis     32,750      32,750
+Cells in the layout    46,285      46,285
+Utilization (%)        60.1        60.1
+Wire length (um)       325,773     325,773
+Router markers         0           0
+DRC markers            0           0
+Clock latency, SS (ps) 301.4       301.4
+Clock skew (ps)        45.6        45.6
+Clock slew (ps)        34.4        34.4
+Power, workload (mW)   25.18       25.18
+Static IR drop (%)     0.364       0.364
+====================== =========== =======
+
 The top's route (4,106 s, 0 markers) differs from top-route-8, as it
 should: top-route-8 and its first two repair rounds were made by the flow
 of commits 8ef30af to 4306ccf, before the channels were closed by routing
@@ -127,8 +154,7 @@ ps) and hold +15.3 ps, usage 13.05%, against +4.4 ps, 0 and +18.7 ps, 12.93%
 in top-route-8; the four repair rounds that follow are where the top's
 setup is closed. Whether this top reaches SIGNOFF PASS is not yet known.
 
-At the time of this record the top's first repair round and the
-partition's revision B sign-off were running. Still to come: the top's four repair rounds,
+At the time of this record the top's first repair round was running. Still to come: the top's four repair rounds,
 its final stage and sign-off, revision B of the top and both revision B
 sign-offs, the own checks of ``make signoff``, and ``signoff run
 --release`` on each configuration.

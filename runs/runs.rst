@@ -59,6 +59,7 @@ top-revb-2 sign-off        225a209 sign-off stop \-        \-       \-       \- 
 top-revb-3                 06d5dc7 revision B    \-        \-       \-       0          0     \-           revision_b.rst
 top-revb-3 sign-off        06d5dc7 sign-off PASS +23.5     0        +9.6     0          pass  \-           revision_b.rst
 release-head               373f36d sign-off PASS +12.0     0        +12.5    0          clean 11,394.9     release.rst
+release-head-revb          373f36d sign-off PASS +12.0     0        +12.5    0          clean 11,394.9     release.rst
 release-top-route          373f36d routed        -4.1 GR   -7.6     +15.3 GR 0          0     \-           release.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 

@@ -183,8 +183,9 @@ Open:
   `lre_top-revb: 31 passed`), but not yet on a rebuild of the release
   commit. `make signoff THREADS=8` on a fresh clone of commit 373f36d has
   rebuilt the partition from RTL (route 5,236 s, repair 7,661 s in three
-  attempts) to `SIGNOFF PASS lre_head: 27 passed`, equal in every reported
-  figure to the signed-off partition. The rebuilt top's route (4,106 s, 0
+  attempts) to `SIGNOFF PASS lre_head: 27 passed`, and its revision B to
+  `SIGNOFF PASS lre_head-revb: 29 passed`, each equal in every reported
+  figure to the signed-off one. The rebuilt top's route (4,106 s, 0
   markers) is not that of top-route-8, whose route and first two repair
   rounds predate the channel obstructions of commit e01beeb: the rebuild is
   the first top made by the committed flow in one pass, and whether it
