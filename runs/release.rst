@@ -158,3 +158,45 @@ At the time of this record the top's first repair round was running. Still to co
 its final stage and sign-off, revision B of the top and both revision B
 sign-offs, the own checks of ``make signoff``, and ``signoff run
 --release`` on each configuration.
+
+5. Repair Route without the Clock Tree's Rule
+=============================================
+
+The repair stages' detailed route stops on pins without an access point
+(DRT-1231) and is started again with the pins' nets listed (section 4:
+three attempts at the partition and three in the top's first round). The
+router's first pass over a routed layout reads the clock tree's wires,
+shaped under its non-default rule of double spacing, as spacing markers
+against neighbours at the process's own spacing (``runs/rebuild_empty.rst``,
+section 3). One idea is to take that rule off the nets for the repair
+route, with the wires kept as they are.
+
+``scripts/route_rule_trial.tcl`` reads the database that the top's first
+repair round of this rebuild wrote before its detailed route
+(``lre_top/eco/pre_route.odb``, the same MD5 sum as the file that the
+stage used), and runs the stage's detailed route at 4 threads, once with
+the rule taken off and once with it kept. It changes no stage.
+
+=================================== ============== ======================= ===================
+Run                                 Nets, rule on  Markers by pass         End
+=================================== ============== ======================= ===================
+Rule kept (4 threads)               81             3,202; 590              DRT-1231 at
+                                                                           ``u_collector/u_out_buffer/``
+                                                                           ``g_entry[7].data[7]$_DFF_P_/D``
+                                                                           in the third pass,
+                                                                           after 20 min
+Rule kept (the stage, 8 threads)    81             3,202; 590              the same pin, the same
+                                                                           pass
+Rule taken off (4 threads)          0              2,897; 226; 178; 31;    routed, 0 markers, in
+                                                   1; 1; 0                 27 min 16 s
+=================================== ============== ======================= ===================
+
+With the rule kept, the 4-thread run repeats the stage's 8-thread route
+marker for marker and stops on the same pin. With the rule taken off, the
+first pass reads 305 fewer markers, the second 364 fewer, and the route
+ends with no stop, where the stage needed two more attempts (4,805 s for
+the round at 8 threads). The route with the rule taken off was not carried
+on to extraction, timing or sign-off, and was tried on this one database
+only. The flow of the release is unchanged by it: taking the rule off in
+the repair stages changes the partition's repair and everything built on
+it, so it waits for the next rebuild.

@@ -211,7 +211,14 @@ Open:
   process's own spacing, and the kit's deck, run on clips of the final GDS
   at those places (`scripts/readback_markers.py`), finds no marker of a
   judged rule there (`runs/rebuild_empty.rst`, section 3). Taking that rule
-  off the clock nets for the repair route is not yet tried.
+  off the nets for the repair route was tried on the database before the
+  route of the release rebuild's first top repair round
+  (`scripts/route_rule_trial.tcl`, `runs/release.rst`, section 5): with
+  the rule kept the route stopped on DRT-1231 at the stage's pin, at 4
+  threads as at 8; with it taken off it ended with 0 markers in one
+  attempt (27 min at 4 threads). It is not yet in the flow, because it
+  changes the partition's repair and everything built on it, and was
+  not carried on to timing or sign-off.
 - The partition's one surviving mutant (the clock into the clock gate of one
   `v` buffer beat inverted) is argued equivalent: that register is never
   fetched in the cycle it is written, so it changes half a cycle early with
