@@ -92,22 +92,41 @@ proc clock_buffer {name x y input} {
 # taken in order, at the group's centre. A stage's flops spread along up to
 # 300 um of spine, and groups of 20 alone left one leaf net 200 um long and
 # a flop's clock at 265 ps of slew.
+#
+# The sinks are first split into bands along y wherever two sinks, taken in
+# order of y, lie more than 25 um apart, and each band is grouped along x
+# on its own. Grouped along x alone, one flop of u_spine_left placed 73 um
+# below the rest of its stage shared a leaf with 19 flops at the spine; on
+# the routed layout of the release rebuild its clock pin read 62.2 ps of
+# slew at TT against the specification's 60 ps (runs/release.rst, section 4).
 proc leaf_buffers {prefix net sinks} {
-  set keyed [lsort -integer -index 0 [lmap iterm $sinks {
+  set span [expr {round(25 * $::dbu)}]
+  set by_y [lsort -integer -index 1 [lmap iterm $sinks {
     set box [$iterm getBBox]
     list [$box xCenter] [$box yCenter] $iterm
   }]]
-  set span [expr {round(25 * $::dbu)}]
-  set groups {}
-  set group {}
-  foreach entry $keyed {
-    if {[llength $group] == 20 || ([llength $group] && [lindex $entry 0] - [lindex $group 0 0] > $span)} {
-      lappend groups $group
-      set group {}
+  set bands {}
+  set band {}
+  foreach entry $by_y {
+    if {[llength $band] && [lindex $entry 1] - [lindex $band end 1] > $span} {
+      lappend bands $band
+      set band {}
     }
-    lappend group $entry
+    lappend band $entry
   }
-  if {[llength $group]} { lappend groups $group }
+  if {[llength $band]} { lappend bands $band }
+  set groups {}
+  foreach band $bands {
+    set group {}
+    foreach entry [lsort -integer -index 0 $band] {
+      if {[llength $group] == 20 || ([llength $group] && [lindex $entry 0] - [lindex $group 0 0] > $span)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    if {[llength $group]} { lappend groups $group }
+  }
   set count 0
   foreach group $groups {
     set sum_x 0.0

@@ -232,6 +232,29 @@ close $file
 # the router's state at the failure, so the nets of those pins are listed
 # and the stage ends with status 3; eco_droute.tcl then routes again from
 # this database with the listed nets' wires removed as well.
+#
+# The clock tree's non-default rule (double spacing) is taken off every net
+# before this route; the wires keep their shapes. The tree stage's rule
+# shaped those wires, but the router's first pass over a routed layout
+# reads them as spacing markers against neighbours at the process's own
+# spacing (317 at the partition, none of them a marker of the deck,
+# runs/rebuild_empty.rst, section 3), and the passes that clear them rip
+# up the neighbours. On the first round of the release rebuild's top, the
+# route with the rule kept stopped on DRT-1231 in its third pass, and the
+# same route with the rule taken off ended with 0 markers and no stop
+# (runs/release.rst, section 5). A clock net of a changed cell is routed
+# again at the process's spacing.
+set unruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr unruled
+  }
+}
+puts "eco: non-default rule taken off $unruled nets before the detailed route"
+set file [open $report a]
+puts $file "\nNon-default rule taken off $unruled nets before the detailed route"
+close $file
 open_channel_layers
 write_db $build/pre_route.odb
 close_channel_layers $block
