@@ -154,10 +154,101 @@ ps) and hold +15.3 ps, usage 13.05%, against +4.4 ps, 0 and +18.7 ps, 12.93%
 in top-route-8; the four repair rounds that follow are where the top's
 setup is closed. Whether this top reaches SIGNOFF PASS is not yet known.
 
-At the time of this record the top's first repair round was running. Still to come: the top's four repair rounds,
-its final stage and sign-off, revision B of the top and both revision B
-sign-offs, the own checks of ``make signoff``, and ``signoff run
---release`` on each configuration.
+The make was then started again alone, as ``make signoff THREADS=8`` on the
+same folder, after a stop had ended the first repair round in its second
+attempt. Its stages and sign-offs, at 8 threads:
+
+=============================== ============ ===============================================
+Stage                           Time         Result
+=============================== ============ ===============================================
+Top repair, first round         4,805 s      250 cells new or resized, 895 nets routed
+                                             again; 3 attempts (DRT-1231 at
+                                             ``u_collector/u_out_buffer/g_entry[7].data[7]``
+                                             ``$_DFF_P_/D``, then at ``u_collector/``
+                                             ``u_store_buffer/g_entry[5].data[36]$_DFF_P_/SI``),
+                                             then 0 markers
+Top repair, second and third    38 s, 37 s   setup +0.8 ps, hold +11.4 ps on the extracted
+rounds                                       layout: nothing repaired or routed again
+Top clock gate stage            34.6 s       \-
+Top finish and GDS              66.7 s       \-
+Top sign-off (-j 8)             about 52 min ``SIGNOFF FAIL lre_top (not signed off): 28
+                                             passed; failed: clocks``
+Top revision B stage            1,698 s      19 spare gates, 0 cells added, moved or
+(6 threads, beside the          (6 threads)  resized, 39 nets rerouted, 0 markers
+sign-off)
+Top revision B sign-off         \-           fails ``electrical`` and ``clocks``
+=============================== ============ ===============================================
+
+The top's sign-off fails one item of ``clocks``:
+
+    fail slew/func/TT: 62.178 ps (at most 60), u_spine_left/rx_credit_out[5]$_SDFF_PN0_/CLK; 1 of 5977 pins over
+
+The flop lies 73 um below the other 19 sinks of its leaf buffer
+``spine_clock_u_spine_left_6``, a BUFx12 at the spine. The tree stage
+grouped a stage's sinks by x alone (within 25 um), and this flop, placed
+near its data pins, has the x of the group. In top-eco-8, whose sign-off
+read at most 38.9 ps of clock slew, the same flop hangs on the same leaf
+buffer at the same places; there the leaf net's extracted capacitance is
+12.1 fF, here 16.2 fF, with the same wire resistance (4.1 kOhm summed),
+which points to more coupling to neighbouring wires in the rebuild's route. A
+stronger driver alone does not mend it: at TT, an SLVT BUFx12 reads 61.0 ps
+at the pin and a BUFx16f 59.6 ps (a probe on this layout). The tree stage
+now splits a stage's sinks into bands along y before grouping them along x
+(commit 51ce9f4).
+
+The revision B sign-off fails the same ``clocks`` item and three pins of
+``electrical``:
+
+    fail slew/func/SS: 3 pins over; worst spare_clk_54_mux/A2 0.442 ns (at most 0.32), spare_clk_1_mux/B2 0.3709 ns (at most 0.32)
+
+Both pins are loads of ``revb_hold_ordered``, which one spare INVx1 beside
+the hold flop in the crossing drives 161 um up the column to the copy's
+mux. In top-revb-3 the same net read 309.0 ps there, the narrowest margin
+of that build. The revision B stage now repeats it with two spare inverters
+half way, as it already repeated ``refresh_capture``. Tried on this
+rebuild's top (the changed stage run by hand on its final database, into a
+folder of its own, at 6 threads), it used 21 spare gates (19 before),
+added, moved or resized no cell, rerouted 43 nets with 0 markers, and the
+extracted layout read at SS, in a probe with the flow's own extraction
+that gives 442.0 ps and 370.9 ps on the unchanged stage's result:
+
+========================================= ========== =======
+Pin                                       Before     After
+========================================= ========== =======
+``spare_clk_54_mux/A2`` (copy's mux)      442.0 ps   169.8 ps
+``spare_clk_1_mux/B2`` (hold mux)         370.9 ps   200.5 ps
+worst pin of the repeated net             \-         213.5 ps
+Pins over 320 ps                          3          0
+========================================= ========== =======
+
+Every other check of both sign-offs passes. The figures of the top against
+top-eco-8 (``scripts/report_figures.py``):
+
+====================== ========= =======
+Figure                 top-eco-8 release
+====================== ========= =======
+Verdict                PASS      FAIL
+Setup, func SS (ps)    23.5      21.2
+Setup, shift SS (ps)   187.0     188.3
+Hold, func FF (ps)     9.6       9.1
+Hold, shift FF (ps)    9.6       9.1
+Cells at synthesis     15,013    15,013
+Cells in the layout    26,789    26,705
+Utilization (%)        64.2      64.2
+Wire length (um)       443,124   444,312
+Router markers         0         0
+DRC markers            0         0
+Clock latency, SS (ps) 669.9     674.7
+Clock skew (ps)        171.1     178.8
+Clock slew (ps)        38.9      62.2
+Power, workload (mW)   207.07    207.07
+Static IR drop (%)     1.312     1.312
+====================== ========= =======
+
+So the clean rebuild of the release commit signs off the partition in both
+revisions and does not sign off the top in either. ``signoff run
+--release`` was not run on the top's two configurations of this rebuild,
+since each fails a check.
 
 5. Repair Route without the Clock Tree's Rule
 =============================================

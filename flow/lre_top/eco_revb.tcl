@@ -324,11 +324,22 @@ set capture_middle_n [eco_gate $change inverter $middle_x $middle_y revb_refresh
 set capture_far [eco_gate $change inverter $middle_x $middle_y revb_refresh_capture_far \
   [list A $capture_middle_n]]
 
+# hold_ordered runs the same way, from the hold flop in the crossing up to
+# the copy's mux, and its spare inverter (INVx1) drove that wire straight:
+# 309.0 ps of slew at SS at the copy's mux in the sign-off of top-revb-3,
+# and 442.0 ps there (370.9 ps at the hold mux beside the driver) in that
+# of the release rebuild's revision B (limit 320 ps). Two more spare
+# inverters half way repeat it; the hold mux keeps the near end.
+set hold_middle_n [eco_gate $change inverter $middle_x $middle_y revb_hold_ordered_middle_n \
+  [list A $hold_q]]
+set hold_far [eco_gate $change inverter $middle_x $middle_y revb_hold_ordered_far \
+  [list A $hold_middle_n]]
+
 set copy_flop [eco_take $change flop $room_x $room_y clk]
 set ordered   [eco_gate $change inverter $room_x $room_y revb_ordered_copy [list A [pin_net $copy_flop QN]]]
 set capture_n [eco_gate $change inverter $room_x $room_y revb_refresh_capture_n [list A $capture_far]]
 set copy_d    [eco_gate $change mux $room_x $room_y revb_ordered_copy_next \
-  [list A1 $capture_far A2 $hold_q B1 $capture_n B2 $ordered]]
+  [list A1 $capture_far A2 $hold_far B1 $capture_n B2 $ordered]]
 eco_connect $copy_flop D $copy_d
 
 # ============================================================================
