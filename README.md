@@ -19,8 +19,12 @@ More pictures: [partition placed](runs/lre_head_placed.png),
 Both levels are signed off in both revisions: SIGNOFF PASS for
 `lre_head`, `lre_head-revb`, `lre_top` and `lre_top-revb`, each recorded
 in `runs/signoff.csv`; `signoff run --release` passes for all four on
-the same build (`runs/release.rst`). Release 1.0 is not yet made (see
-below). Two misses of the project's own are listed in `signoff/pending`
+the same build (`runs/release.rst`). Release 1.0 is not yet made: the
+clean rebuild of the release commit signs off the partition in both
+revisions but not the top, which misses one clock pin's slew at TT by 2.2
+ps and, in revision B, the slew of one repaired net (see below). The
+top's flow since mends both, and the top built by it is not yet signed
+off. Two misses of the project's own are listed in `signoff/pending`
 with their figures and causes: the top's spare map and the spine's 350 µm
 segments. The partition is signed off on the current RTL. It was rebuilt from an empty build
 folder (head-route-5, commits 9d4a78b to 6926222,
@@ -162,9 +166,13 @@ Closed:
   route ran beside it on the same machine).
 
 Open:
-- Revision B of the top passes with 11 ps of slew margin on its held copy
-  of ORDERED (309.0 ps at `spare_clk_54_mux/A2`, limit 320 ps), driven by a
-  spare inverter about 160 µm away: its narrowest margin.
+- Revision B of the top (top-revb-3) passes with 11 ps of slew margin on
+  its held copy of ORDERED (309.0 ps at `spare_clk_54_mux/A2`, limit 320
+  ps), driven by one spare inverter about 160 µm away. On the release
+  rebuild's top the same net read 442.0 ps and failed; the stage now
+  repeats it with two spare inverters half way (21 spare gates), which
+  on that top gives 169.8 ps (`runs/release.rst`, section 4). top-revb-3
+  itself was made before that change.
 - The top's spare map (`make spare-map`) fails on the routed layout: 6
   misses, every spare type too far from some cell of `u_registers`
   (farthest 402.8 µm). The far cells of that unit in the routed layout
@@ -180,17 +188,21 @@ Open:
 - Release 1.0 is not made. `signoff run --release` on the signed-off build
   folder passed for all four configurations (`SIGNOFF PASS lre_head: 29
   passed`, `lre_head-revb: 30 passed`, `lre_top: 30 passed`,
-  `lre_top-revb: 31 passed`), but not yet on a rebuild of the release
-  commit. `make signoff THREADS=8` on a fresh clone of commit 373f36d has
-  rebuilt the partition from RTL (route 5,236 s, repair 7,661 s in three
-  attempts) to `SIGNOFF PASS lre_head: 27 passed`, and its revision B to
-  `SIGNOFF PASS lre_head-revb: 29 passed`, each equal in every reported
-  figure to the signed-off one. The rebuilt top's route (4,106 s, 0
-  markers) is not that of top-route-8, whose route and first two repair
-  rounds predate the channel obstructions of commit e01beeb: the rebuild is
-  the first top made by the committed flow in one pass, and whether it
-  reaches SIGNOFF PASS is not yet known. Its repair rounds, the top's
-  sign-offs, the own checks and the release runs are still to come
+  `lre_top-revb: 31 passed`), but that top was made through flow commits
+  before the release commit and is not what the committed flow makes in
+  one pass. `make signoff THREADS=8` on a fresh clone of commit 0f49c11
+  (flow of 373f36d) rebuilt the partition from RTL to `SIGNOFF PASS
+  lre_head: 27 passed` and its revision B to `SIGNOFF PASS lre_head-revb:
+  29 passed`, each equal in every reported figure to the signed-off one,
+  and the top to `SIGNOFF FAIL lre_top (not signed off): 28 passed;
+  failed: clocks`: one flop's clock pin at 62.2 ps of slew at TT against
+  60 ps, on a leaf buffer whose other 19 sinks lie 73 µm away. Its
+  revision B fails that item and three slew pins of the held ORDERED
+  copy (442.0 ps against 320 ps). Setup (+21.2 ps) and hold (+9.1 ps)
+  pass. Both causes are mended in the flow (commits 51ce9f4 and 137a4d6: the tree
+  stage groups leaf sinks along y as well as x; the revision B stage
+  repeats the held copy), and a rebuild of the top from its clock tree
+  stage on the partition of that clean rebuild is running
   (`runs/release.rst`, section 4).
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3). Three placements were
