@@ -245,6 +245,28 @@ Power, workload (mW)   207.07    207.07
 Static IR drop (%)     1.312     1.312
 ====================== ========= =======
 
+The own checks of ``make signoff`` on this rebuild, each with its bad case:
+
+=================================== ===================================================== ==============
+Check                               Result                                                Bad case
+=================================== ===================================================== ==============
+Four-state reset                    PASS, 400 clk and 160 hclk cycles, 0 unknown samples  fails
+Scan shift, partition               PASS, 4 chains, 0 mismatches                          fails
+Scan shift, top                     PASS                                                  fails
+Flat timing, func SS                PASS, setup +12.0 ps, hold +18.0 ps                   fails
+Flat timing, func FF                PASS, hold +9.1 ps                                    \-
+Flat timing, shift SS and FF        PASS, setup +188.3 ps, hold +9.1 ps                   \-
+Floorplan targets, both levels      PASS, 0 targets missed                                fails
+Layer comparison, both levels       PASS, all 14 base layers identical                    fails
+Spare map                           partition PASS (1,064 spares); top 6 misses, the      \-
+                                    same as top-eco-8 (farthest 402.8 um, listed in
+                                    ``signoff/pending``)
+IR drop of both levels              PASS, 1.676% (0.364% + 1.312%) against 3.0%           fails
+=================================== ===================================================== ==============
+
+The make ended ``signoff: failed: top-signoff top-revb-signoff
+spare-map``.
+
 So the clean rebuild of the release commit signs off the partition in both
 revisions and does not sign off the top in either. ``signoff run
 --release`` was not run on the top's two configurations of this rebuild,

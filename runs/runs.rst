@@ -61,6 +61,10 @@ top-revb-3 sign-off        06d5dc7 sign-off PASS +23.5     0        +9.6     0  
 release-head               373f36d sign-off PASS +12.0     0        +12.5    0          clean 11,394.9     release.rst
 release-head-revb          373f36d sign-off PASS +12.0     0        +12.5    0          clean 11,394.9     release.rst
 release-top-route          373f36d routed        -4.1 GR   -7.6     +15.3 GR 0          0     \-           release.rst
+release-top                373f36d sign-off FAIL +21.2     0        +9.1     0          pass  4,429 (top)  release.rst
+release-top-revb           373f36d sign-off FAIL +21.2     0        +9.1     0          pass  \-           release.rst
+route-rule-trial           373f36d repair route  \-        \-       \-       \-         0     \-           release.rst
+revb-repeat-trial          137a4d6 revision B    \-        \-       \-       0          0     \-           release.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro
