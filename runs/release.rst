@@ -313,3 +313,65 @@ on to extraction, timing or sign-off, and was tried on this one database
 only. The flow of the release is unchanged by it: taking the rule off in
 the repair stages changes the partition's repair and everything built on
 it, so it waits for the next rebuild.
+
+6. Top Rebuilt on the Mended Flow
+=================================
+
+``make signoff THREADS=8`` on a fresh clone of commit 51ce9f4, later pulled
+to bbfaa32 (the revision B stage's change and records only, before that
+stage ran), with a copy of the clean rebuild's build folder without the
+top's sign-off outputs. The partition's stages and the top's stages up to
+its chains matched their input hashes and were not run again; the top ran
+again from its clock tree stage. The partition's sign-offs ran again as
+well, since the SRAM power view was written again from a newer file date:
+``SIGNOFF PASS lre_head: 28 passed`` and ``SIGNOFF PASS lre_head-revb: 29
+passed``, then ``signoff run --release`` on each (-j 3, beside the top's
+route): ``SIGNOFF PASS lre_head: 29 passed`` and ``SIGNOFF PASS
+lre_head-revb: 30 passed``. Once the top's sign-off had started, the
+loop's make was stopped and the top's revision B was built and signed off
+beside it with ``make top-revb-synth top-revb THREADS=6`` and ``make
+top-revb-signoff THREADS=8``.
+
+=============================== ============ ===============================================
+Stage                           Time         Result
+=============================== ============ ===============================================
+Top clock tree                  280.9 s      ``u_spine_left``: 20 leaf buffers (19 before);
+                                             no leaf net of a spine stage has a sink more
+                                             than 20 um from its driver along y; the
+                                             ``free_clock_*`` nets, which this change does
+                                             not touch, keep spreads up to 48.9 um
+Top route                       3,983.7 s    0 markers; after repair at global route setup
+                                             +1.2 ps, hold -11.1 ps, one slew pin over
+                                             (``wire3239/A``, 429.5 ps)
+Top repair, first round         1,025 s      258 cells new or resized, 894 nets routed
+                                             again, rule taken off 81 nets; one attempt,
+                                             markers by pass 3,244; 315; 187; 67; 0
+Top repair, second round        918 s        extracted before it: setup -95.5 ps,
+                                             ``wire9580/A`` at 565.9 ps; 38 cells, 165
+                                             nets, one attempt, 0 markers
+Top repair, third round         895 s        extracted before it: setup -37.4 ps, hold
+                                             +12.0 ps; 8 cells, 48 nets, one attempt, 0
+                                             markers
+Top clock gate stage            32.5 s       two ICGx1 given the SLVT master; worst setup
+                                             -40.2 ps before, -27.2 ps after, hold +8.5 ps
+Top finish and GDS              58.5 s       \-
+Top sign-off (-j 8)             \-           ``slack`` fails (below); ``clocks`` 16 of 16
+                                             and ``electrical`` 13 of 13 pass
+Top revision B stage            about 18 min 21 spare gates, 0 cells added, moved or
+(6 threads)                                  resized, 43 nets rerouted, 0 markers
+=============================== ============ ===============================================
+
+Both mended causes hold: every clock pin is within 60 ps of slew at TT
+and every pin within its slew limit. All three repair routes ended in one
+attempt, against three attempts for the first round of the clean rebuild.
+The top's sign-off fails one item:
+
+    fail setup/func/SS: -0.034307 ns (at least 0), out_ready to u_collector/u_out_buffer/read_select[4]$_SDFFE_PN0P_/D; 3 of 12978 endpoints miss, by 0.08256 ns in all
+
+The path runs from the ``out_ready`` port through a hold cell,
+``u_collector/u_out_buffer/hold9792`` (HB4xp67, 120.9 ps at SS), that the
+first repair round inserted to meet the port's hold budget; the later
+rounds' setup repair does not take a hold cell out again. The other two
+endpoints miss by 31.8 ps and 16.4 ps. At the time of this record the
+sign-offs of the top and of its revision B were still running; their
+verdict lines are not recorded here.

@@ -65,6 +65,9 @@ release-top                373f36d sign-off FAIL +21.2     0        +9.1     0  
 release-top-revb           373f36d sign-off FAIL +21.2     0        +9.1     0          pass  \-           release.rst
 route-rule-trial           373f36d repair route  \-        \-       \-       \-         0     \-           release.rst
 revb-repeat-trial          137a4d6 revision B    \-        \-       \-       0          0     \-           release.rst
+mended-top-route           51ce9f4 routed        +1.2 GR   0        -11.1 GR 0          0     \-           release.rst
+mended-top-gates           51ce9f4 repair        -27.2 ext \-       +8.5     \-         0     \-           release.rst
+mended-top sign-off        51ce9f4 sign-off FAIL -34.3     -82.6    \-       0          \-    \-           release.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -23,8 +23,9 @@ the same build (`runs/release.rst`). Release 1.0 is not yet made: the
 clean rebuild of the release commit signs off the partition in both
 revisions but not the top, which misses one clock pin's slew at TT by 2.2
 ps and, in revision B, the slew of one repaired net (see below). The
-top's flow since mends both, and the top built by it is not yet signed
-off. Two misses of the project's own are listed in `signoff/pending`
+top's flow since mends both; the top built by it passes those checks but
+misses setup at SS by 34.3 ps on three endpoints behind a hold cell on the
+`out_ready` port path, so it is not signed off either. Two misses of the project's own are listed in `signoff/pending`
 with their figures and causes: the top's spare map and the spine's 350 µm
 segments. The partition is signed off on the current RTL. It was rebuilt from an empty build
 folder (head-route-5, commits 9d4a78b to 6926222,
@@ -69,8 +70,10 @@ with the same setup and hold as the base (`runs/revision_b.rst`, section
 Figures name their runs; the partition's come from head-route-5 and
 head-revb-2 (commits 9d4a78b to 6926222), the top's from top-route-8 to
 top-eco-8 and top-revb-3 (commits 8ef30af to 06d5dc7) unless an earlier
-run is named, the release rebuild's from a clone of commit 373f36d, and
-the lists from commit 06d5dc7 and after.
+run is named, the clean release rebuild's from a clone of commit 0f49c11
+(flow of 373f36d), the mended top's from a clone of commit 51ce9f4 (pulled
+to bbfaa32 before its revision B stage), and the lists from commit 06d5dc7
+and after.
 
 ## RTL freeze and the change after it
 
@@ -201,9 +204,20 @@ Open:
   copy (442.0 ps against 320 ps). Setup (+21.2 ps) and hold (+9.1 ps)
   pass. Both causes are mended in the flow (commits 51ce9f4 and 137a4d6: the tree
   stage groups leaf sinks along y as well as x; the revision B stage
-  repeats the held copy), and a rebuild of the top from its clock tree
-  stage on the partition of that clean rebuild is running
-  (`runs/release.rst`, section 4).
+  repeats the held copy). The top rebuilt from its clock tree stage on
+  that flow, on the partition of the clean rebuild (`runs/release.rst`,
+  section 6), passes `clocks` and `electrical` and routes each repair
+  round in one attempt, but its sign-off fails `slack`: setup -34.3 ps
+  at SS from the `out_ready` port to
+  `u_collector/u_out_buffer/read_select[4]`, 3 endpoints, 82.6 ps in all.
+  That path holds a 120.9 ps hold cell that the first repair round
+  inserted for the port's hold budget, and the later rounds' setup repair
+  does not remove a hold cell. The partition of that build passes
+  `signoff run --release` in both revisions (`SIGNOFF PASS lre_head: 29
+  passed`, `SIGNOFF PASS lre_head-revb: 30 passed`). Still to do: keep the
+  repair's hold cells off port paths short of setup (or repair setup
+  and hold together on them), rebuild the top, and run the release runs
+  of the top.
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3). Three placements were
   tried (`runs/top_spine_stages.rst`): boxes of 38 µm overflowed global
@@ -228,9 +242,12 @@ Open:
   (`scripts/route_rule_trial.tcl`, `runs/release.rst`, section 5): with
   the rule kept the route stopped on DRT-1231 at the stage's pin, at 4
   threads as at 8; with it taken off it ended with 0 markers in one
-  attempt (27 min at 4 threads). It is not yet in the flow, because it
-  changes the partition's repair and everything built on it, and was
-  not carried on to timing or sign-off.
+  attempt (27 min at 4 threads). The top's repair stage now takes the
+  rule off (commit 51ce9f4); in the top's rebuild on that commit all
+  three repair rounds routed in one attempt each (the first in 1,025 s,
+  against 4,805 s in three attempts in the clean rebuild). The
+  partition's repair stage does not yet do so, since that changes the
+  partition and everything built on it.
 - The partition's one surviving mutant (the clock into the clock gate of one
   `v` buffer beat inverted) is argued equivalent: that register is never
   fetched in the cycle it is written, so it changes half a cycle early with
