@@ -372,6 +372,13 @@ The path runs from the ``out_ready`` port through a hold cell,
 ``u_collector/u_out_buffer/hold9792`` (HB4xp67, 120.9 ps at SS), that the
 first repair round inserted to meet the port's hold budget; the later
 rounds' setup repair does not take a hold cell out again. The other two
-endpoints miss by 31.8 ps and 16.4 ps. At the time of this record the
-sign-offs of the top and of its revision B were still running; their
-verdict lines are not recorded here.
+endpoints miss by 31.8 ps and 16.4 ps. The revision B sign-off on this
+top passes ``frozen``, ``electrical`` (13 of 13: the repeated held copy
+is within its slew limit) and ``clocks`` (16 of 16), and fails the same
+``slack`` item:
+
+    fail setup/func/SS: -0.036436 ns (at least 0), out_ready to u_collector/u_out_buffer/read_select[4]$_SDFFE_PN0P_/D; 3 of 12981 endpoints miss, by 0.08895 ns in all
+
+At the time of this record both sign-offs were still in their DRC check;
+their verdict lines are not recorded here. Neither can end in SIGNOFF
+PASS, since each has a failed check.

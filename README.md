@@ -212,7 +212,9 @@ Open:
   `u_collector/u_out_buffer/read_select[4]`, 3 endpoints, 82.6 ps in all.
   That path holds a 120.9 ps hold cell that the first repair round
   inserted for the port's hold budget, and the later rounds' setup repair
-  does not remove a hold cell. The partition of that build passes
+  does not remove a hold cell. Its revision B (21 spare gates, 43 nets,
+  0 markers) passes `frozen`, `electrical` and `clocks` and fails the
+  same setup item (-36.4 ps). The partition of that build passes
   `signoff run --release` in both revisions (`SIGNOFF PASS lre_head: 29
   passed`, `SIGNOFF PASS lre_head-revb: 30 passed`). Still to do: keep the
   repair's hold cells off port paths short of setup (or repair setup
