@@ -164,9 +164,9 @@ Closed:
   chain at both levels, the SRAM power view, the layer comparison, the spare
   map and the sum of both levels' IR drop.
 - CI (`.ci/run`, `make test`): 20 passed, 0 failed in a fresh clone of
-  commit 065efc3 with an empty HOME, in 12 min 5 s at 4 threads (the
-  simulations and the layout stages now run side by side; an 8-thread
-  route ran beside it on the same machine).
+  commit 4f451ed with an empty HOME, in 12 min 27 s at 4 threads (the
+  simulations and the layout stages run side by side; two 8-job
+  sign-offs ran beside it on the same machine).
 
 Open:
 - Revision B of the top (top-revb-3) passes with 11 ps of slew margin on
