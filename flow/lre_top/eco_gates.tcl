@@ -1,24 +1,43 @@
 # ============================================================================
-# eco_gates.tcl              Top clock gates short of setup, on the routed layout
+# eco_gates.tcl              Top Vt swaps short of setup, on the routed layout
 # ============================================================================
 #
-# repair_timing does not resize a cell on the clock network, so a clock
-# gate whose enable misses setup stays as it is through every repair
-# round. A clock gate is clocked ahead of the flops behind it, by the
-# delay of its own gated tree (about 200 ps at SS in the top's store
+# The kit draws the VT variants of a cell with the same outline, pins and
+# blockages; only the VT implant differs. A swap to the SLVT variant
+# therefore moves no wire, and nothing is routed again. This stage makes
+# two kinds of such swaps on the extracted layout of the last repair
+# round.
+#
+# Clock gates. repair_timing does not resize a cell on the clock network,
+# so a clock gate whose enable misses setup stays as it is through every
+# repair round. A clock gate is clocked ahead of the flops behind it, by
+# the delay of its own gated tree (about 200 ps at SS in the top's store
 # buffer), while an input port's budget counts from the mean flop arrival,
 # so a port path to a gate's enable has that much less time than one to a
 # flop. In the sign-off of the third repair round of top-route-8 one such
 # path, state_store_ready to u_collector/u_store_buffer/u_out_gate/u_icg,
 # missed by 2.9 ps at SS, and the RVT gate's enable setup was 67 ps of it.
+# Each clock gate whose enable has less than the margin of setup slack
+# gets the SLVT master of the same gate.
 #
-# This stage gives each clock gate whose enable has less than the margin
-# of setup slack the SLVT master of the same gate. The kit draws the VT
-# variants of a cell with the same outline, pins and blockages, only the
-# VT implant differs, so no wire moves and nothing is routed again. The
-# stage reports each gate's enable slack before and after, with the
-# worst setup and hold of the design, and fails if it leaves a hold miss
-# that was not there before.
+# Cells on paths short of setup. The repair rounds free the HB delay cells
+# for hold repair alone (eco.tcl), so their setup repair never resizes or
+# swaps a hold cell that an earlier round inserted. In the mended top's
+# first repair round, a hold cell (HB4xp67, RVT, 121 ps at SS) went onto
+# the out_ready port path to u_collector/u_out_buffer/read_select[4],
+# where the round's estimate of the newly sized AO21's input wire (127 um
+# from the port buffer) read about 95 ps faster than its extraction; the
+# later rounds read the path short of setup but could not touch the cell,
+# and sign-off read -34.3 ps (runs/release.rst, section 7). Each endpoint
+# with less than the margin of setup slack has the combinational cells of
+# its worst path, hold cells included, swapped one at a time to their
+# SLVT variant. A swap that takes the worst hold slack below both its
+# value before and the hold margin of the repair rounds is taken back.
+# Sequential cells and cells that drive a clock net are left as they are.
+#
+# The stage reports each swap with the slack before and after, the worst
+# setup and hold of the design, and fails if it leaves a hold miss that
+# was not there before.
 
 set out_dir $::env(TOP_OUT)
 set_thread_count $::env(THREADS)
@@ -75,9 +94,96 @@ foreach entry $swapped {
   puts $file [format "%-60s %s -> %s, enable setup %.1f -> %.1f ps" \
     $name $master $target $slack [enable_slack $name/ENA]]
 }
+close $file
+
+# ----------------------------------------------------------------------------
+# Cells on paths short of setup
+# ----------------------------------------------------------------------------
+
+# The hold margin of the repair rounds (eco.tcl)
+set hold_margin 12.0
+set hold_start [sta::worst_slack -min]
+set hold_floor [expr {min($hold_start, $hold_margin)}]
+
+proc slvt_variant {master} {
+  if {[regexp {^(\w+_ASAP7_75t_)(R|L)$} $master -> family vt]} { return ${family}SL }
+  return ""
+}
+
+# A cell is a candidate if it is combinational, has an RVT or LVT master
+# with an SLVT variant, and drives no clock net.
+proc path_candidates {path block} {
+  set found {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    if {$inst eq ""} continue
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} continue
+    if {[slvt_variant $master] eq ""} continue
+    set db_inst [$block findInst $name]
+    set clock_net 0
+    foreach iterm [$db_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock_net 1 }
+    }
+    if {$clock_net} continue
+    lappend found $name $master
+  }
+  return $found
+}
+
+# The paths are read in full before any swap: a swap changes the timing
+# graph, and a path found before it is not valid after it.
+set path_swaps {}
+set refused {}
+set pass 0
+while {$pass < 5} {
+  incr pass
+  set found {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+                        [path_candidates $path $block]]
+  }
+  set changed 0
+  foreach entry $found {
+    lassign $entry end slack candidates
+    foreach {name master} $candidates {
+      if {[dict exists $refused $name]} continue
+      # Already swapped on an earlier path of this pass
+      if {[get_property [get_cells $name] ref_name] ne $master} continue
+      set target [slvt_variant $master]
+      replace_cell $name [lindex [get_lib_cells */$target] 0]
+      set hold_now [sta::worst_slack -min]
+      if {$hold_now < $hold_floor} {
+        replace_cell $name [lindex [get_lib_cells */$master] 0]
+        dict set refused $name [format "worst hold would be %.1f ps" $hold_now]
+        continue
+      }
+      lappend path_swaps [list $name $master $target $end $slack]
+      incr changed
+    }
+  }
+  if {$changed == 0} break
+}
+
+set file [open $report a]
+puts $file "\nCells on paths with under $margin ps of setup slack: [llength $path_swaps] given the SLVT master, [dict size $refused] left for hold ([format %.1f $hold_floor] ps floor)\n"
+foreach entry $path_swaps {
+  lassign $entry name master target end slack
+  puts $file [format "%-48s %s -> %s\n    on the path to %s (%.1f ps when found, %.1f ps now)" \
+    $name $master $target $end $slack [get_property [sta::find_pin $end] slack_max]]
+}
+dict for {name reason} $refused {
+  puts $file [format "%-48s left as it is: %s" $name $reason]
+}
+close $file
 
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
+set file [open $report a]
 puts $file [format "\nAfter: worst setup %.1f ps, worst hold %.1f ps" $setup_after $hold_after]
 close $file
 puts [exec cat $report]

@@ -240,10 +240,14 @@ $(TOP_DIR)/eco3/lre_top.odb: $(TOP_DIR)/eco3.hash
 	@$(TOP_ENV) TOP_OUT=$(TOP_DIR)/eco3 $(TOP_ECO3_ENV) \
 	  flow/common/eco_stage.sh top $(TOP_DIR)/logs/eco3 flow/lre_top/eco.tcl
 
-# A fourth stage gives each clock gate whose enable is short of setup the
-# SLVT master of the same gate (eco_gates.tcl). repair_timing leaves cells on
-# the clock network as they are, and in the sign-off of the third round one
-# port path to a clock gate's enable missed setup by 2.9 ps. The VT variants
+# A fourth stage gives the SLVT variant of the same cell to each clock gate
+# whose enable is short of setup, and to the combinational cells, hold
+# cells included, on each path short of setup (eco_gates.tcl).
+# repair_timing leaves cells on the clock network as they are, and the
+# repair rounds' setup repair does not touch the HB delay cells that their
+# hold repair inserted; in the sign-off of the third round of top-route-8 a
+# port path to a clock gate's enable missed setup by 2.9 ps, and in that of
+# the mended top a port path behind a hold cell by 34.3 ps. The VT variants
 # share outline, pins and blockages, so nothing is routed again.
 TOP_ECO4_ENV := TOP_ROUTED=$(TOP_DIR)/eco3/lre_top.odb
 
