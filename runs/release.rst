@@ -382,3 +382,137 @@ is within its slew limit) and ``clocks`` (16 of 16), and fails the same
 At the time of this record both sign-offs were still in their DRC check;
 their verdict lines are not recorded here. Neither can end in SIGNOFF
 PASS, since each has a failed check.
+
+7. Setup Miss behind a Hold Cell, and the Vt Stage
+==================================================
+
+7.1 Cause
+---------
+
+The failing path of section 6 runs from the ``out_ready`` port through
+its port buffer ``input35`` (BUFx2, LVT, at the bottom edge of the top),
+a 127 um wire to ``u_collector/u_out_buffer/_1934_`` (AO21x2), three more
+cells, the hold cell ``u_collector/u_out_buffer/hold9792`` (HB4xp67, RVT)
+and ``_2847_`` to ``read_select[4]``. Sign-off's report gives the hold
+cell 118.3 ps at SS and the wire with ``_1934_`` 145.8 ps. The sessions
+below read the build of section 6 (scratch sessions, not committed).
+
+- The repair round's own session (both corners, the round's SDC and its
+  extraction) on the routing stage's database, before any repair: the
+  endpoint has +82.4 ps of setup at SS and +62.4 ps of hold at FF; the
+  ``out_ready`` path reads +78.2 ps of hold.
+- The same session carried up to the round's hold repair: slew and setup
+  repair give ``_1934_`` the AO21x2 master (AO21x1 before). The path's
+  fast-corner delay falls by 62 ps and its hold slack in the round's view
+  to +14.1 ps. The hold repair (12 ps margin) starts from 55 endpoints
+  below the margin and ends at +8.3 ps on ``read_select[5]``, with hold
+  cells on the ``read_select`` endpoints. After it the session reads the
+  path through ``hold9792`` at +77.0 ps of setup: the estimate for the
+  resized cell's input wire gives the wire with ``_1934_`` 51.4 ps, and
+  the extraction after the round's route gives 145.8 ps.
+- The second and third rounds read the extracted layout and find the miss
+  (worst setup -95.5 ps and -37.4 ps before their repairs), but their setup
+  repair runs with the HB delay cells barred, as their slew repair must
+  (in the second round of top-route-8, HB1xp67 cells used as repeaters
+  read up to 827 ps of slew in sign-off). It therefore neither resizes nor
+  swaps a hold cell.
+- In a timing session at one corner on sign-off's own extraction of the
+  result, the endpoint's hold at FF is +61.0 ps, and its worst hold path
+  does not pass through the hold cell.
+
+A weakness stays: the repair rounds load both corners in one session. The
+SDC's port budgets then count from one reference register for both
+(``u_distributor/u_load_skid/out_data[109]``), where sign-off, one corner
+at a time, takes ``spare_clk_65_flop`` at SS and
+``u_spine_head05/beat_data[31]`` at FF. The rounds' view of port-path
+hold at FF is therefore not sign-off's, and here it was the stricter one.
+
+7.2 Fix
+-------
+
+The Vt stage that follows the repair rounds (``flow/lre_top/eco_gates.tcl``,
+until now for clock gates alone) also gives the SLVT variant to the
+combinational cells, hold cells included, on the worst path of each
+endpoint with under 20 ps of setup slack, one cell at a time. A swap that
+would take the worst hold slack below both its value before and the
+rounds' 12 ps margin is taken back. VT variants share outline, pins and
+blockages, so nothing is routed again.
+
+Trials on the third round's layout of section 6, before commit b94f7ca:
+
+- The stage itself (8 threads, 43 s): worst setup -40.2 ps before; the two
+  clock gates as before; then 7 cells swapped (``input35``, four HB4xp67
+  hold cells and two AOI211x1) and none taken back; worst setup +31.7 ps,
+  worst hold +8.5 ps, as after the clock gates.
+- The same 7 swaps in the one-corner timing sessions on sign-off's
+  extraction of section 6's result: worst setup at SS from -34.3 ps to
+  +24.5 ps; worst hold at FF 9.1 ps before and after.
+
+7.3 Top Rebuilt from the Vt Stage
+---------------------------------
+
+The clone of section 6 was pulled to commit b94f7ca. Only the Vt stage's
+script changed among the stage inputs, so ``make top-final THREADS=8`` ran
+the top again from its Vt stage (the three repair rounds matched their
+input hashes and were kept). The top's sign-off (``make top-signoff``,
+-j 8) then ran beside the top's revision B stage (``make top-revb
+THREADS=6``) and, after it, revision B's sign-off (``make
+top-revb-signoff``, -j 8).
+
+=============================== ============ ===============================================
+Stage                           Time         Result
+=============================== ============ ===============================================
+Top Vt stage                    41.9 s       as the trial of section 7.2, to the figure: two
+                                             clock gates and 7 path cells given the SLVT
+                                             variant; worst setup -40.2 ps before, +31.7 ps
+                                             after; worst hold +8.5 ps
+Top finish and GDS              83.9 s       \-
+Top sign-off (-j 8)             about 59 min ``SIGNOFF PASS lre_top: 29 passed; not
+                                             applicable: frozen, antenna, rebuilt, faults,
+                                             record``
+Top revision B stage            1,455.3 s    21 spare gates, 0 cells added, removed, moved
+(6 threads)                                  or resized, 43 nets rerouted; 2 markers on
+                                             changed nets after its first route, 0 after the
+                                             second
+=============================== ============ ===============================================
+
+The top's sign-off reads setup +24.5 ps at SS (the ``out_ready`` path to
+``read_select[4]``, as the trial of section 7.2 gave), hold +8.5 ps at SS
+and +9.1 ps at FF, in func and shift alike, with ``clocks`` 16 of 16,
+``electrical`` 13 of 13, DRC (the deck's sample of 576 of 2,880 windows)
+and LVS passing. Beside top-eco-8, the top signed off before:
+
+====================== ======= =========
+Figure                 release top-eco-8
+====================== ======= =========
+Verdict                PASS    PASS
+Setup, func SS (ps)    24.5    23.5
+Setup, shift SS (ps)   185.0   187.0
+Hold, func FF (ps)     9.1     9.6
+Hold, shift FF (ps)    9.1     9.6
+Cells at synthesis     15,013  15,013
+Cells in the layout    26,733  26,789
+Utilization (%)        64.2    64.2
+Wire length (um)       443,292 443,124
+Router markers         0       0
+DRC markers            0       0
+Clock latency, SS (ps) 670.7   669.9
+Clock skew (ps)        166.5   171.1
+Clock slew (ps)        33.7    38.9
+Power, workload (mW)   207.09  207.07
+Static IR drop (%)     1.312   1.312
+====================== ======= =========
+
+(``scripts/report_figures.py`` on the two sign-off reports; the power
+figures are estimates, since the SRAMs have only a typical view.)
+
+Revision B's sign-off on this top (-j 8, about 66 min, beside the top's
+release run from its 34th minute) ends
+
+    SIGNOFF PASS lre_top-revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with ``frozen`` 6 of 6 (placement, base layers, clock tree, pins, pin
+order and outline of the base routed database), ``electrical`` 13 of 13
+and ``clocks`` 16 of 16, setup +22.4 ps at SS (+184.7 ps in shift), hold
++8.4 ps at SS and +9.1 ps at FF, 14,895 cells at synthesis of the
+revision B RTL.

@@ -68,6 +68,11 @@ revb-repeat-trial          137a4d6 revision B    \-        \-       \-       0  
 mended-top-route           51ce9f4 routed        +1.2 GR   0        -11.1 GR 0          0     \-           release.rst
 mended-top-gates           51ce9f4 repair        -27.2 ext \-       +8.5     \-         0     \-           release.rst
 mended-top sign-off        51ce9f4 sign-off FAIL -34.3     -82.6    \-       0          \-    \-           release.rst
+vt-stage-trial             51ce9f4 repair        +31.7 ext \-       +8.5     \-         0     \-           release.rst
+release-top-vt             b94f7ca repair        +31.7 ext \-       +8.5     \-         0     \-           release.rst
+release-top-vt sign-off    b94f7ca sign-off PASS +24.5     0        +9.1     0          pass  4,433 (top)  release.rst
+release-revb-vt            b94f7ca revision B    \-        \-       \-       0          0     \-           release.rst
+release-revb-vt sign-off   b94f7ca sign-off PASS +22.4     0        +9.1     0          pass  \-           release.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro
