@@ -18,9 +18,10 @@ and adds the ordered grant bit of section 8. Both have the same outline, pins
 and views.
 
 Both levels are signed off in both revisions (SIGNOFF PASS for
-``lre_head``, ``lre_head-revb``, ``lre_top`` and ``lre_top-revb``, recorded),
-on the runs head-route-5, head-revb-2, top-eco-8 and top-revb-3; release
-1.0 is not yet made. Every figure below names the run that made it, and
+``lre_head``, ``lre_head-revb``, ``lre_top`` and ``lre_top-revb``, recorded)
+on the release build of release 1.0: the partition of runs release-head and
+release-head-revb, equal in every reported figure to head-route-5 and
+head-revb-2, and the top of runs release-top-vt and release-revb-vt. Every figure below names the run that made it, and
 the items that are still open are listed in section 10. The SRAMs are the
 kit's abstract ``fakeram_256x64`` macros, with one typical Liberty view and no
 layout, so they are empty cells in the GDS, and every timing and power figure
@@ -95,20 +96,20 @@ FF     150.1          195.5          0.77 V, 0 C
 The latency of the block itself is given below for a rising edge, from its
 ``clk`` and ``hclk`` pins to its registers, the partitions' included. The
 range is the clock tree path of the top's hand-off timing view (part
-``lre_top/A``, written from the final database of top-eco-8, the one signed
-off); the mean is the mean register clock arrival that the sign-off of
-top-eco-8 reports, against which its port budgets count.
+``lre_top/A``, written from the final database of release-top-vt, the one
+signed off); the mean is the mean register clock arrival that the sign-off
+of release-top-vt reports, against which its port budgets count.
 
 ====== ================================ ================================
 Corner ``clk`` (ps): range, mean        ``hclk`` (ps): range, mean
 ====== ================================ ================================
-SS     567.9 to 770.5, mean 669.9       297.5 to 342.2, mean 334.9
-TT     401.9 to 561.4, mean 472.2       226.3 to 255.9, mean 251.3
-FF     see below, mean 363.5            185.9 to 207.8, mean 205.6
+SS     570.8 to 768.2, mean 670.7       297.1 to 338.0, mean 333.7
+TT     404.1 to 565.3, mean 472.8       225.9 to 252.9, mean 250.4
+FF     see below, mean 364.0            185.8 to 206.7, mean 204.7
 ====== ================================ ================================
 
-At FF the view's earliest ``clk`` path (310.2 ps) reads above its latest
-(261.1 ps), both below the sign-off's mean of 363.5 ps; that corner's
+At FF the view's earliest ``clk`` path (311.8 ps) reads above its latest
+(267.5 ps), both below the sign-off's mean of 364.0 ps; that corner's
 ``clk`` range is not to be used (section 10).
 
 4. Resets
@@ -184,11 +185,11 @@ and the figures measured so far are given below.
 Level           Limit  Measured                     Run
 =============== ====== ============================ =================================
 Partition       1.0%   0.364% (estimate)            head-route-5 repaired, sign-off
-Top grid        2.0%   1.312% (estimate)            top-eco-8, sign-off
+Top grid        2.0%   1.312% (estimate)            release-top-vt, sign-off
 Whole block     3.0%   1.676%, the sum of the two   ``make ir-budget``
 =============== ====== ============================ =================================
 
-The block drew 207.07 mW at the sustained workload in the same top run, with
+The block drew 207.09 mW at the sustained workload in the same top run, with
 each SRAM at the stated mean of 0.7 mW (estimate).
 
 7. Port Budgets
@@ -292,29 +293,29 @@ The views have the following properties, which integration should know.
   (``-reference_pin``).
 - ``lre_top.v`` instantiates ``lre_head``, which ``lre_head.v`` defines.
 
-The partition's views were written from the final databases of
-head-route-5 repaired (revision A) and head-revb-2 (revision B), one
-session at a time: a corner took 49 to 69 s and a mode 26 to 31 s. The
-top's views of revision A were written from the final database of
-top-eco-8, whose sign-off passed, with 3 threads (a corner 43 to 65 s, a
-mode 25 s), and those of revision B from the database of top-revb-3 with 2
-threads (a corner 51 to 65 s, a mode 24 to 28 s). ``make handoff`` then
-found all four parts written.
+The views of release 1.0 were written by ``make handoff THREADS=2`` from
+the release build, one session at a time, beside that build's release
+runs: the partition's from its final database (revision A) and its
+revision B database, a corner in 52 to 64 s and a mode in 28 to 31 s; the
+top's of revision A from the final database of release-top-vt, a corner
+in 49 to 57 s and a mode in 26 to 27 s, and those of revision B from the
+database of release-revb-vt, a corner in 49 to 58 s and a mode in 23 to
+24 s. It found all four parts written. Each manifest names its source
+databases by their SHA-256; its commit line reads ``b94f7ca-dirty``, since
+the build's clone then held the figures that its sign-off runs had just
+recorded.
 
 10. Open Items
 ==============
 
 The items below are open. Each is listed with its figure in the project's
-README, and the views above will be written again from the release build.
+README. The views above come from the release build of release 1.0.
 
 ==================================== ========================================================
 Item                                 Effect on integration
 ==================================== ========================================================
-Release 1.0: ``make signoff`` from   The views above come from the signed-off build folder,
-an empty build folder and the        not yet from a rebuild of the release commit
-release runs of the sign-off
 Spine segments of about 350 µm       Internal only. Flat timing across the partition pins
-against 200 µm                       passes with 254.8 ps of setup at SS (top-eco-8)
+against 200 µm                       passes with 351.9 ps of setup at SS (release-top-vt)
 Top spare map: no spare within 15    A later metal-only change at the ``hrdata`` pins has no
 µm of the register block's constant  spare gate nearby; rewiring a constant bit to a register
 read-data drivers at the left edge   needs none

@@ -448,6 +448,14 @@ Trials on the third round's layout of section 6, before commit b94f7ca:
   extraction of section 6's result: worst setup at SS from -34.3 ps to
   +24.5 ps; worst hold at FF 9.1 ps before and after.
 
+A limit of the stage as committed: it looks a candidate up again by name
+with ``get_cells`` before its swap, and a name that holds a bracket (a
+generate scope such as ``g_shift[4]``) reads as a pattern there. Such a
+candidate is expected to stop the stage with an error (not tried). No
+candidate of the release build had one; a name lookup through the
+database is not yet written, since any change to the stage runs the top's
+sign-off again.
+
 7.3 Top Rebuilt from the Vt Stage
 ---------------------------------
 
@@ -516,3 +524,80 @@ order and outline of the base routed database), ``electrical`` 13 of 13
 and ``clocks`` 16 of 16, setup +22.4 ps at SS (+184.7 ps in shift), hold
 +8.4 ps at SS and +9.1 ps at FF, 14,895 cells at synthesis of the
 revision B RTL.
+
+8. Release 1.0
+==============
+
+The release build is the build folder of section 7.3: the partition of the
+empty-folder pass of section 4 (clone of 0f49c11, flow of 373f36d), the top
+built again from its clock tree stage on commit 51ce9f4 (section 6), and
+from its Vt stage on commit b94f7ca (section 7.3). At each step make kept a
+stage whose inputs' content hashes matched and ran it again otherwise, so
+each stage is the one that the flow of b94f7ca makes from its inputs; the
+later commits change records and documents only. A single ``make signoff``
+from an empty folder on the release commit was not run.
+
+8.1 Sign-off and Release Runs
+-----------------------------
+
+=============== =================================================================== ================================================================
+Configuration   Sign-off run (``--record``)                                         ``signoff run --release``
+=============== =================================================================== ================================================================
+lre_head        ``SIGNOFF PASS lre_head: 28 passed`` (section 6)                    ``SIGNOFF PASS lre_head: 29 passed`` (-j 3, section 6)
+lre_head-revb   ``SIGNOFF PASS lre_head-revb: 29 passed`` (section 6)               ``SIGNOFF PASS lre_head-revb: 30 passed`` (-j 3, section 6)
+lre_top         ``SIGNOFF PASS lre_top: 29 passed`` (-j 8, about 59 min)            ``SIGNOFF PASS lre_top: 30 passed`` (-j 6, 73 min 32 s)
+lre_top-revb    ``SIGNOFF PASS lre_top-revb: 30 passed`` (-j 8, about 66 min)       ``SIGNOFF PASS lre_top-revb: 31 passed`` (-j 6, 73 min 1 s)
+=============== =================================================================== ================================================================
+
+The release runs were ``signoff run signoff/NAME.toml --release --out
+build/signoff/release/NAME`` (the revision B configurations with ``-D
+build=build``), under ``nice -n 5``, the top's beside the revision B
+sign-off, the own checks and the hand-off. Each ``record`` check compares
+every figure with the one recorded by the sign-off run before it: 21 of
+21 at the top in both revisions. The top's DRC took 4,410 s of its run (4,378 s in revision B), on the deck's sample
+of 576 of 2,880 windows.
+
+8.2 Own Checks
+--------------
+
+``make signoff THREADS=3`` on the release build, once the four sign-off
+runs had ended (they were up to date and not run again), ran every own
+check with its bad case. It ended ``signoff: failed: spare-map``; every
+other step passed, and every bad case failed as it should.
+
+======================== ============================================================================
+Check                    Result on the release build
+======================== ============================================================================
+four-state               pass; bad case fails
+scan-shift               partition 4 chains, top 2 chains: pass; each bad case fails (a cut chain)
+flat-timing              pass at SS and FF in func and shift: func SS setup +12.0 ps, hold +8.5 ps;
+                         func FF hold +9.1 ps; shift SS setup +185.0 ps; shift FF hold +9.1 ps;
+                         across the partition pins at worst +351.9 ps of setup (func SS) and
+                         +11.7 ps of hold (FF); the bad case (700 ps clock) fails at -288.0 ps
+floorplan-check          partition 0 targets missed, top 0; each bad case misses (12 targets at the
+                         floorplan database, a 17 um channel, a moved outline)
+spare-map                partition pass (1,064 spares); top 6 misses at ``u_registers``, farthest
+                         402.8 um, as listed in ``signoff/pending``; bad case fails
+layer-compare            partition: 14 base layers identical, 2.905 um2 differing on M1 to M4; top:
+                         14 identical, 48.613 um2 differing on M1 and up; the bad case (one
+                         NAND2x1 moved by 0.054 um) fails on 11 base layers
+ir-budget                1.676% = partition 0.364% + top 1.312% (limit 3.0%); bad case fails
+======================== ============================================================================
+
+8.3 Hand-off
+------------
+
+``make handoff THREADS=2`` wrote all four parts (``lre_head/A``,
+``lre_top/A``, ``lre_head/B``, ``lre_top/B``) from the release build, each
+with its manifest, one session a corner or mode: the partition's corners
+in 52 to 64 s, the top's in 49 to 58 s, each mode in 23 to 31 s. The
+manifests' commit line reads ``b94f7ca-dirty``, since the clone held the
+figures that its sign-off runs had recorded. The top's views give the
+clock latencies of the integration notes, section 3.
+
+The top's routed picture and congestion map in ``runs/`` were drawn again
+from the release build (``make runs/lre_top_routed.png
+runs/lre_top_congestion.png``): 238,369 route segments, worst 10 um tile
+at 40.9% of its tracks, none above 50%. The spare map
+``runs/spare_map_lre_top.rst`` was written again by ``make spare-map`` on
+it and marks the 21 spares that revision B uses.

@@ -16,64 +16,72 @@ More pictures: [partition placed](runs/lre_head_placed.png),
 
 ## Status
 
-Both levels are signed off in both revisions: SIGNOFF PASS for
-`lre_head`, `lre_head-revb`, `lre_top` and `lre_top-revb`, each recorded
-in `runs/signoff.csv`; `signoff run --release` passes for all four on
-the same build (`runs/release.rst`). Release 1.0 is not yet made: the
-clean rebuild of the release commit signs off the partition in both
-revisions but not the top, which misses one clock pin's slew at TT by 2.2
-ps and, in revision B, the slew of one repaired net (see below). The
-top's flow since mends both; the top built by it passes those checks but
-misses setup at SS by 34.3 ps on three endpoints behind a hold cell on the
-`out_ready` port path, so it is not signed off either. Two misses of the project's own are listed in `signoff/pending`
-with their figures and causes: the top's spare map and the spine's 350 µm
-segments. The partition is signed off on the current RTL. It was rebuilt from an empty build
-folder (head-route-5, commits 9d4a78b to 6926222,
-`runs/rebuild_empty.rst`) and signed off again: `SIGNOFF PASS lre_head:
-28 passed` (setup +12.0 ps, hold +12.5 ps) and `SIGNOFF PASS lre_head-revb:
-29 passed` (head-revb-2), both recorded in `runs/signoff.csv`. Revision B
-of the partition used 8 spare gates, moved, added or resized no cell,
-rerouted 21 nets with 0 markers, and left every layer below M1 identical
-to the base (2.905 µm² differing on M1 to M4).
+**Release 1.0** is the commit that carries this statement. Both levels are
+signed off in both revisions on the release build, which the committed
+flow makes (`runs/release.rst`, sections 4 to 8):
 
-The top was rebuilt on head-route-5 (top-route-8, `runs/top_route_slew.rst`)
-with the causes of its slew faults removed: the channels between
-partitions are closed below M7 while a stage routes, constant outputs are
-driven from beside their pins, and the routing stage repairs slew on its
-last global route. Three repair rounds on the routed layout and a clock
-gate stage followed; the last gives the one clock gate whose enable missed
-setup (by 2.9 ps in the sign-off after the third round) the SLVT master of
-the same gate, which moves no wire. Its sign-off (top-eco-8, commit
-225a209) ends
+    SIGNOFF PASS lre_head: 28 passed
+    SIGNOFF PASS lre_head-revb: 29 passed
+    SIGNOFF PASS lre_top: 29 passed
+    SIGNOFF PASS lre_top-revb: 30 passed
 
-    SIGNOFF PASS lre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+each recorded in `runs/signoff.csv`. `signoff run --release` on the same
+build passes for all four, each `record` check equal to the recorded
+figures: `SIGNOFF PASS lre_head: 29 passed`, `lre_head-revb: 30 passed`,
+`lre_top: 30 passed`, `lre_top-revb: 31 passed`. The project's own checks on it
+(`make signoff THREADS=3`, after the four sign-offs) all pass, each bad
+case failing as it should, except the top's spare map, a listed miss:
+`signoff: failed: spare-map`.
 
-with setup +23.5 ps at SS, hold +9.6 ps at FF in func and shift, no slew or
-capacitance pin over its limit, DRC on the deck's sample of 576 of 2,880
-windows and LVS passing, the bench 16 of 16 and gate-level simulation 24
-of 24, recorded in `runs/signoff.csv`. Flat timing across both levels
-passes at SS and FF in func and shift (worst +9.6 ps of hold, +12.0 ps of
-setup), and the two levels' IR drop adds up to 1.676% against 3%.
+How the release build was made. `make signoff THREADS=8` ran on a fresh
+clone of commit 0f49c11 (flow of 373f36d) from an empty build folder. It
+built and signed off the partition in both revisions, but its top failed
+`clocks` (one flop's clock pin at 62.2 ps of slew at TT, against 60 ps)
+and its revision B also `electrical` (442.0 ps on the held ORDERED copy).
+The flow was mended (commits 51ce9f4 and 137a4d6), and the top was built
+again from its clock tree stage. That top passed both items, but missed
+setup at SS by 34.3 ps behind a hold cell on the `out_ready` port path.
+The top's Vt stage now gives the cells on paths short of setup their
+SLVT variant, hold cells included (commit b94f7ca), and the top was built
+again from that stage. Every stage of the build is the one that the
+release commit's flow makes: make kept each stage whose inputs' content
+hashes matched and ran the others again. A single `make signoff` from an
+empty folder on the release commit has not been run; the partition's
+routing and repair and the top's routing and three repair rounds alone
+take several hours on this machine (`runs/release.rst`, sections 4 and 6).
 
-Revision B of the top was built again on this base. Its first build
-(top-revb-2, 17 spare gates) failed slew in sign-off on one net that the
-change ran 160 µm from a one-strength gate; the stage now repeats that net
-with two more spare inverters. That build (top-revb-3, commit 06d5dc7: 19
-spare gates, no cell added, moved or resized, 39 nets rerouted, 0 markers,
-all 14 base layers identical, 47.359 µm² differing on M1 and up) ends
+Release figures, revision A and B (sign-off, runs release-head and
+release-head-revb for the partition, equal in every reported figure to
+head-route-5 and head-revb-2; release-top-vt and release-revb-vt for the
+top):
 
-    SIGNOFF PASS lre_top-revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+| Target | Specification | `lre_head` A / B | `lre_top` A / B |
+|---|---|---|---|
+| Setup at SS, func | 1,000 ps clock, no negative slack | +12.0 / +12.0 ps | +24.5 / +22.4 ps |
+| Hold at FF, func and shift | no negative slack | +12.5 / +12.5 ps | +9.1 / +9.1 ps |
+| Clock slew at TT | at most 60 ps | 34.4 ps | 33.7 ps (A) |
+| Throughput | at most 1,024 cycles per token per head | 1,024.0 | 1,024.0 |
+| DRC, LVS | clean | pass / pass | pass / pass (DRC on the deck's sample of 576 of 2,880 windows) |
+| Revision B gates | at most 30 per change, all spares | 8 | 21 |
+| Power, workload | not bounded | 25.18 mW | 207.09 mW with eight partitions (estimates) |
 
-with the same setup and hold as the base (`runs/revision_b.rst`, section
-5). The hand-off views of all four parts are written (`make handoff`).
+Hand-off: `make handoff` writes GDS, LEF, Liberty for SS, TT and FF,
+netlist, SPEF and SDC of each level and revision, with a manifest, from
+the build folder (`doc/integration.rst`).
 
-Figures name their runs; the partition's come from head-route-5 and
-head-revb-2 (commits 9d4a78b to 6926222), the top's from top-route-8 to
-top-eco-8 and top-revb-3 (commits 8ef30af to 06d5dc7) unless an earlier
-run is named, the clean release rebuild's from a clone of commit 0f49c11
-(flow of 373f36d), the mended top's from a clone of commit 51ce9f4 (pulled
-to bbfaa32 before its revision B stage), and the lists from commit 06d5dc7
-and after.
+Open with the release: the top's spare map (a listed miss in
+`signoff/pending`), the spine's single-cycle segments of about 350 µm
+against about 200 µm (listed there too), the partition's repair stage,
+which still retries its detailed route after DRT-1231, and the repair
+rounds' port budgets, which count from one reference register for both
+corners (see "Closed and open").
+
+Figures name their runs. The release figures come from the build above
+(clones of commits 0f49c11, 51ce9f4 and b94f7ca); the partition's other
+figures from head-route-5 and head-revb-2 (commits 9d4a78b to 6926222);
+the top's earlier figures from top-route-8 to top-eco-8 and top-revb-3
+(commits 8ef30af to 06d5dc7) where such a run is named; the lists from
+commit 06d5dc7 and after.
 
 ## RTL freeze and the change after it
 
@@ -115,24 +123,24 @@ estimates. "Sign-off" means the machine's `signoff run`.
 | Bench runs | all pass | 12 of 12 at both levels, and in revision B mode | sign-off bench, commit 3af3fef |
 | Line and branch coverage | 90% each | partition 100% and 100%; top 661 of 661 lines, 265 of 265 branches | sign-off coverage, head-route-5 repaired; commit 3b969e9 (top) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 20 of 20 | sign-off mutants, commit 3af3fef |
-| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +12.0 ps (sign-off, both revisions); top +23.5 ps (sign-off) | head-route-5 repaired, head-revb-2, top-eco-8 |
-| Hold at FF | 10 ps uncertainty | partition +12.5 ps (sign-off, both revisions); top +9.6 ps in func and in shift, scan ports' shift budgets included (sign-off) | head-route-5 repaired, head-revb-2, top-eco-8 |
+| Core clock, setup at SS | 1,000 ps, 30 ps uncertainty, 5% OCV | partition +12.0 ps (sign-off, both revisions); top +24.5 ps, revision B +22.4 ps (sign-off) | head-route-5 repaired, head-revb-2, release-top-vt, release-revb-vt |
+| Hold at FF | 10 ps uncertainty | partition +12.5 ps (sign-off, both revisions); top +9.1 ps in func and in shift in both revisions, scan ports' shift budgets included (sign-off) | head-route-5 repaired, head-revb-2, release-top-vt, release-revb-vt |
 | Partition cells | ceiling 50,000 | 32,417 at synthesis (32,750 in revision B), 34,459 placed, 46,285 routed, 8,664 of them hold cells | head-route-5 (the same as head-route-4) |
-| Top cells | ceiling 24,000 (synthesized logic) | 15,013 at synthesis (14,475 logic cells), 5,897 flops; 26,789 in the routed layout, 5,297 of them hold cells | top-eco-8 sign-off; hold cells counted by name in its netlist |
+| Top cells | ceiling 24,000 (synthesized logic) | 15,013 at synthesis (14,475 logic cells), 5,897 flops; 26,733 in the routed layout, 5,960 of them named as hold cells | release-top-vt sign-off; hold cells counted by name in its netlist |
 | Partition utilization | 53% at the start | 53.8% placed, 60.1% routed (sign-off) | head-route-5 |
 | Channels between partitions | at most 12 µm | 12.0 µm, spine 11.88 µm | floorplan target check, top-place-3 |
 | SLVT share | at most 35% per level | partition 11.9% of cell area routed; top 6.1% | head-route-5, top-eco-8 (from its netlist and the kit's cell sizes) |
-| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%, every lane within 15 µm; top 2.11%, every unit within 8.4 µm as placed (top-place-5), but in the routed layout `u_registers` misses by up to 402.8 µm: its constant read-data drivers now sit beside their pins at the left edge | head-route-5, top-place-5 place reports, `make spare-map` on top-eco-8 |
-| Clock slew | at most 60 ps (ASAP7) | partition 34.4 ps, skew 45.6 ps, latency 301.4 ps at SS; top 38.9 ps, skew 171.1 ps, latency 669.9 ps | head-route-5 repaired and top-eco-8 sign-offs |
-| Power, workload | not bounded | partition 25.18 mW, SRAMs 6.83 mW; top 207.07 mW with eight partitions (estimates) | head-route-5 repaired and top-eco-8 sign-offs |
-| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364%, top 1.312%, together 1.676% (estimates, `make ir-budget`) | head-route-5 repaired and top-eco-8 sign-offs |
-| DRC, LVS | clean | partition clean in both revisions; top passes both (DRC on the deck's sample of 576 of 2,880 windows) | sign-off, top-eco-8 |
-| Spine stages against partition registers | clocked together (review case R12) | within 22 ps at SS in the tree stage; 30 to 56 ps ahead at FF (top-cts-6); on the routed, extracted layout flat timing across the partition pins passes at SS and FF in both modes (worst hold +11.1 ps at FF) | top-cts-6, top-eco-8 flat timing |
+| Spares | 2 to 3% of cell area, within 15 µm of every lane and unit | partition 2.57%, every lane within 15 µm; top 2.11%, every unit within 8.4 µm as placed (top-place-5), but in the routed layout `u_registers` misses by up to 402.8 µm: its constant read-data drivers now sit beside their pins at the left edge | head-route-5, top-place-5 place reports, `make spare-map` on release-top-vt |
+| Clock slew | at most 60 ps (ASAP7) | partition 34.4 ps, skew 45.6 ps, latency 301.4 ps at SS; top 33.7 ps, skew 166.5 ps, latency 670.7 ps | head-route-5 repaired and release-top-vt sign-offs |
+| Power, workload | not bounded | partition 25.18 mW, SRAMs 6.83 mW; top 207.09 mW with eight partitions (estimates) | head-route-5 repaired and release-top-vt sign-offs |
+| Static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.364%, top 1.312%, together 1.676% (estimates, `make ir-budget`) | release-head and release-top-vt sign-offs |
+| DRC, LVS | clean | partition clean in both revisions; top passes both in both revisions (DRC on the deck's sample of 576 of 2,880 windows) | sign-off, release-top-vt and release-revb-vt |
+| Spine stages against partition registers | clocked together (review case R12) | within 22 ps at SS in the tree stage; 30 to 56 ps ahead at FF (top-cts-6); on the routed, extracted layout flat timing across the partition pins passes at SS and FF in both modes (worst hold +11.7 ps at FF) | top-cts-6, release-top-vt flat timing |
 | Spine single-cycle segments | about 200 µm (specification, section 5.3) | about 350 µm as placed; three attempts recorded | `runs/top_spine_stages.rst` |
-| Flat timing across the levels | no negative slack (`make flat-timing`) | pass in func and shift at SS and FF: func SS setup +12.0 ps, hold +19.2 ps; func FF hold +9.6 ps; shift SS setup +187.0 ps; shift FF hold +9.6 ps; across the partition pins at worst +254.8 ps setup and +11.1 ps hold; the bad case (700 ps clock) fails at -288.0 ps | top-eco-8 sign-off outputs |
+| Flat timing across the levels | no negative slack (`make flat-timing`) | pass in func and shift at SS and FF: func SS setup +12.0 ps, hold +8.5 ps; func FF hold +9.1 ps; shift SS setup +185.0 ps; shift FF hold +9.1 ps; across the partition pins at worst +351.9 ps setup and +11.7 ps hold; the bad case (700 ps clock) fails at -288.0 ps | release-top-vt sign-off outputs |
 | Scan shift | every chain | partition's 4 chains and the top's 2 chains, 0 mismatches; a cut chain fails | `make scan-shift` (head-route-3), `make scan-shift-top` (top-place-5) |
-| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 19 (ordered grant with a two-inverter repeater, used by top-revb-3) | head-revb-2, top-revb-3 stage reports |
-| Revision B layers below M1 | identical to the base | partition (head-revb-2): 14 base layers identical, 2.905 µm² differing on M1 to M4; top (top-revb-3 on top-eco-8): 14 identical, 47.359 µm² differing on M1 and up | `make layer-compare` |
+| Revision B gates | at most 30 per change | 8 (saturation, per partition, used by head-revb-2), 21 (ordered grant, with the held copy repeated by two spare inverters half way; release-revb-vt) | head-revb-2, release-revb-vt stage reports |
+| Revision B layers below M1 | identical to the base | partition (release-head-revb): 14 base layers identical, 2.905 µm² differing on M1 to M4; top (release-revb-vt on release-top-vt): 14 identical, 48.613 µm² differing on M1 and up | `make layer-compare` on the release build |
 
 ## Closed and open
 
@@ -143,39 +151,38 @@ Closed:
 - RTL of both levels with the pipelined spine, the reference model and the
   self-checking testbench: 12 of 12 runs, every drawn mutant of the top
   caught, full line and branch coverage.
+- Release 1.0: both levels in both revisions signed off on the release
+  build (Status above; `runs/release.rst`, sections 7 and 8).
 - The partition, from RTL to a signed-off GDS and its views, in revision A
   and revision B: SIGNOFF PASS for both, recorded.
 - The top in revision A, from RTL to a signed-off GDS on the partition's
-  signed-off views: SIGNOFF PASS, recorded (top-eco-8), with hold met in
-  func and shift, no slew or capacitance pin over its limit, gate-level
-  simulation 24 of 24, and flat timing across both levels passing at SS and
-  FF in both modes.
-- The top in revision B, a metal-only change of 19 spare gates on that
-  base: SIGNOFF PASS, recorded (top-revb-3), base layers identical.
+  signed-off views: SIGNOFF PASS, recorded (release-top-vt), with hold met
+  in func and shift, no slew or capacitance pin over its limit, every
+  clock pin within 60 ps of slew at TT, gate-level simulation 24 of 24.
+- The top in revision B, a metal-only change of 21 spare gates on that
+  base, with the held ORDERED copy repeated by two spare inverters half
+  way: SIGNOFF PASS, recorded (release-revb-vt); its worst slew pin at SS
+  reads 271.1 ps against 320 ps.
 - The hand-off views of all four parts (`make handoff`: `lre_head/A`,
   `lre_top/A`, `lre_head/B`, `lre_top/B`), each with its manifest.
-- The partition's hand-off views of both revisions (`make handoff`, parts
-  `lre_head/A` and `lre_head/B`), each with its manifest.
 - The flow of both levels from RTL to GDS, with repair stages on the routed
   layouts, the sign-off target for every level (`make signoff`), the
   hand-off views (`make handoff`), and revision B stages for both levels.
+  The top's repair stage takes the clock tree's non-default rule off the
+  nets before its detailed route (each of its three rounds then routed in
+  one attempt), its tree stage groups leaf sinks along y as well as x, and
+  its Vt stage gives the SLVT variant to clock gates and to the cells of
+  paths short of setup.
 - Own checks, each seen to fail on a bad input: floorplan targets at both
   levels (with a moved outline), four-state reset, scan shift through every
   chain at both levels, the SRAM power view, the layer comparison, the spare
   map and the sum of both levels' IR drop.
 - CI (`.ci/run`, `make test`): 20 passed, 0 failed in a fresh clone of
-  commit 4f451ed with an empty HOME, in 12 min 27 s at 4 threads (the
-  simulations and the layout stages run side by side; two 8-job
-  sign-offs ran beside it on the same machine).
+  commit bc2ef04 with an empty HOME, in 13 min 49 s at 4 threads (the
+  simulations and the layout stages run side by side; a 6-job release
+  run of the sign-off ran beside it on the same machine).
 
 Open:
-- Revision B of the top (top-revb-3) passes with 11 ps of slew margin on
-  its held copy of ORDERED (309.0 ps at `spare_clk_54_mux/A2`, limit 320
-  ps), driven by one spare inverter about 160 µm away. On the release
-  rebuild's top the same net read 442.0 ps and failed; the stage now
-  repeats it with two spare inverters half way (21 spare gates), which
-  on that top gives 169.8 ps (`runs/release.rst`, section 4). top-revb-3
-  itself was made before that change.
 - The top's spare map (`make spare-map`) fails on the routed layout: 6
   misses, every spare type too far from some cell of `u_registers`
   (farthest 402.8 µm). The far cells of that unit in the routed layout
@@ -188,38 +195,6 @@ Open:
   register block and needs no gate at the pin, but the check as written
   counts every cell of the unit, and it stays failed. Spare clusters at
   the left edge would need a new placement.
-- Release 1.0 is not made. `signoff run --release` on the signed-off build
-  folder passed for all four configurations (`SIGNOFF PASS lre_head: 29
-  passed`, `lre_head-revb: 30 passed`, `lre_top: 30 passed`,
-  `lre_top-revb: 31 passed`), but that top was made through flow commits
-  before the release commit and is not what the committed flow makes in
-  one pass. `make signoff THREADS=8` on a fresh clone of commit 0f49c11
-  (flow of 373f36d) rebuilt the partition from RTL to `SIGNOFF PASS
-  lre_head: 27 passed` and its revision B to `SIGNOFF PASS lre_head-revb:
-  29 passed`, each equal in every reported figure to the signed-off one,
-  and the top to `SIGNOFF FAIL lre_top (not signed off): 28 passed;
-  failed: clocks`: one flop's clock pin at 62.2 ps of slew at TT against
-  60 ps, on a leaf buffer whose other 19 sinks lie 73 µm away. Its
-  revision B fails that item and three slew pins of the held ORDERED
-  copy (442.0 ps against 320 ps). Setup (+21.2 ps) and hold (+9.1 ps)
-  pass. Both causes are mended in the flow (commits 51ce9f4 and 137a4d6: the tree
-  stage groups leaf sinks along y as well as x; the revision B stage
-  repeats the held copy). The top rebuilt from its clock tree stage on
-  that flow, on the partition of the clean rebuild (`runs/release.rst`,
-  section 6), passes `clocks` and `electrical` and routes each repair
-  round in one attempt, but its sign-off fails `slack`: setup -34.3 ps
-  at SS from the `out_ready` port to
-  `u_collector/u_out_buffer/read_select[4]`, 3 endpoints, 82.6 ps in all.
-  That path holds a 120.9 ps hold cell that the first repair round
-  inserted for the port's hold budget, and the later rounds' setup repair
-  does not remove a hold cell. Its revision B (21 spare gates, 43 nets,
-  0 markers) passes `frozen`, `electrical` and `clocks` and fails the
-  same setup item (-36.4 ps). The partition of that build passes
-  `signoff run --release` in both revisions (`SIGNOFF PASS lre_head: 29
-  passed`, `SIGNOFF PASS lre_head-revb: 30 passed`). Still to do: keep the
-  repair's hold cells off port paths short of setup (or repair setup
-  and hold together on them), rebuild the top, and run the release runs
-  of the top.
 - The spine's single-cycle segments reach about 350 µm as placed, against
   the 200 µm aimed at (specification, section 5.3). Three placements were
   tried (`runs/top_spine_stages.rst`): boxes of 38 µm overflowed global
@@ -250,14 +225,27 @@ Open:
   against 4,805 s in three attempts in the clean rebuild). The
   partition's repair stage does not yet do so, since that changes the
   partition and everything built on it.
+- The top's repair rounds load both corners in one session, and the SDC's
+  port budgets then count from one reference register for both
+  (`u_distributor/u_load_skid/out_data[109]` in the release build), where
+  sign-off takes the register at each corner's own mean arrival. Their
+  view of port-path hold at FF is therefore not sign-off's. In the release
+  build it was the stricter one: the first round put hold cells on the
+  `out_ready` paths to `read_select`, and at one corner on sign-off's
+  extraction the worst hold path of `read_select[4]` (+61.0 ps at FF)
+  does not pass through its hold cell (`runs/release.rst`, section 7.1).
+  The Vt stage gave back their setup cost. A per-corner reference in the
+  repair sessions is not yet written.
 - The partition's one surviving mutant (the clock into the clock gate of one
   `v` buffer beat inverted) is argued equivalent: that register is never
   fetched in the cycle it is written, so it changes half a cycle early with
   no effect that RTL simulation can see. No test kills it.
 - The partition's 8,664 hold cells: nearly all are on scan paths, which need
-  delay whatever the tree (`runs/head_closure.rst`). The top holds 5,297
-  (top-eco-8), most on scan inputs where the chains pass between spine
-  stages and column registers of different clock arrival.
+  delay whatever the tree (`runs/head_closure.rst`). The top holds 5,960
+  cells named as hold cells (release-top-vt; the count of 5,297 given for
+  top-eco-8 took only names at the netlist's top level, of 6,006 in all),
+  most on scan inputs where the chains pass between spine stages and
+  column registers of different clock arrival.
 
 ## Using the repository
 
@@ -271,7 +259,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 | `make test` | The landing checks that CI runs, ending in a line `N passed, N failed` |
 | `make signoff` | Both levels and both revisions to GDS, sign-off of each with `--record`, then every own check |
 | `make head-signoff`, `make top-signoff` | One level to GDS and its full sign-off, recorded in `runs/signoff.csv` |
-| `make head-eco`, `make top-eco` | The repair stage on a level's routed layout (the top's further rounds: `make top-eco2`, `make top-eco3`, and the clock gate stage `make top-eco4`) |
+| `make head-eco`, `make top-eco` | The repair stage on a level's routed layout (the top's further rounds: `make top-eco2`, `make top-eco3`, and the Vt stage `make top-eco4`) |
 | `make head-revb`, `make top-revb` | Revision B on the routed base database of a level |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of each level and revision, with a manifest |
 | `make flat-timing` | Flat timing of both levels from their sign-off outputs, SS and FF, both modes |
