@@ -534,8 +534,11 @@ built again from its clock tree stage on commit 51ce9f4 (section 6), and
 from its Vt stage on commit b94f7ca (section 7.3). At each step make kept a
 stage whose inputs' content hashes matched and ran it again otherwise, so
 each stage is the one that the flow of b94f7ca makes from its inputs; the
-later commits change records and documents only. A single ``make signoff``
-from an empty folder on the release commit was not run.
+later commits change records and documents only. With the clone pulled
+to commit 199eaab, ``make head-final top-final head-revb top-revb
+head-views THREADS=8`` ran no stage: every stage's input hashes matched.
+A single ``make signoff`` from an empty folder on the release commit was
+not run.
 
 8.1 Sign-off and Release Runs
 -----------------------------
