@@ -20,9 +20,12 @@ bring the partition nearer its estimate of 25,000 cells, but a token would
 then take 2,048 cycles, twice the throughput limit, so the design uses 4.
 The planned size of the partition at 4 lanes is therefore about 32,400
 cells at synthesis (32,415 in run head-route-3) and about 35,000 placed, not
-the 25,000 of the first estimate. Routed, it reaches about 47,000, because
-each of the 8,600 scan paths takes a hold cell. This stays under the ceiling
-of 50,000 cells. A token takes 4,096/``LANES`` core cycles, so with 4 lanes
+the 25,000 of the first estimate. Routed, it reached about 46,300 in
+release 1.0, because nearly every one of the 8,600 scan paths took a hold
+cell. With the chains stitched along the clock leaves and the hold margins of
+section 9.3, the clock tree stage of run head-route-6 adds 678 hold cells in
+place of 8,601 and leaves 36,860 cells. Both stay under the ceiling of 50,000
+cells. A token takes 4,096/``LANES`` core cycles, so with 4 lanes
 the eight heads of one layer each advance one token every 1,024 cycles when
 tokens arrive in token-major order. With both layers in use, each slot
 advances every 2,048 cycles. The testbench's workload run measures this rate.
@@ -364,8 +367,11 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
 Capture runs in the ``func`` configuration. Clock gates are the kit's ICG cells
 behind ``lre_clock_gate``, with the test enable on ``scan_en``. Each partition
 has four scan chains and the top one chain for each clock domain, 34 in all
-(LRE State Engine: Interface Specification, section 10), stitched by location
-after placement.
+(LRE State Engine: Interface Specification, section 10). The top's chains are
+stitched by location after placement. A partition's chains are stitched after
+its clock tree is built, so that each chain takes the flops of one clock leaf
+in a row and changes leaf as seldom as four balanced chains allow
+(section 9.3).
 
 The top's clock tree drives the partitions' ``clk`` pins and its own registers.
 Each spine stage is clocked from the trunk branch of the partitions that it
@@ -575,7 +581,41 @@ partition are active (one read, one write) and six are idle, which gives 5.6 mW
 a partition and 44.8 mW for the engine (estimate). With ``LANES`` = 2 it is
 6.4 mW a partition.
 
-9.3 Cells and spares
+9.3 Hold margins
+----------------
+
+Hold is signed off at SS and FF with the 10 ps hold uncertainty of section 7.1
+and no further margin. The flow repairs hold with a margin beyond that
+uncertainty, because until the layout is extracted it judges on an estimate
+of the wires. The margins of the partition are given below.
+
+=============================== ===================== ========== ============
+Stage                           Wires                 Every path Pin paths
+=============================== ===================== ========== ============
+Clock tree                      Placement estimate    6 ps       12 ps
+Global route                    Global route estimate 6 ps       12 ps
+Repair on the routed layout     Extraction            2 ps       8 ps
+=============================== ===================== ========== ============
+
+The margin on every path covers the drop of hold slack from the estimate to
+the extraction of the routed layout, which was up to 6 ps on the partition of
+release 1.0. The repair on the routed layout reads the same extraction as
+sign-off, so its 2 ps covers only the nets that its own route changes. A pin
+path starts or ends at a partition pin. It gets 6 ps more, the upper end of
+the 4 to 6 ps by which flat timing reads hold inside the partition worse than
+the partition alone, because the top's clock and wires replace the budgets
+there.
+
+A scan path runs from a flop's QN to the next flop's SI on a short wire. At FF
+the SDFHx1 takes about 30 ps from clock to QN and asks about 5 ps of hold at
+SI, so between two flops of one clock leaf the path keeps about 14 ps after
+the uncertainty, and needs no delay cell at the margins above. Between two
+leaves the capture clock can arrive much later. The worst such path at the
+tree stage ran from a ring flop behind a clock gate, clocked at 154.0 ps at FF,
+to a free flop clocked at 201.8 ps, and read -33.4 ps. The chains therefore
+follow the clock leaves (section 7.1).
+
+9.4 Cells and spares
 --------------------
 
 SLVT cells are at most 35% of the cells at each level. Spares take 2 to 3% of

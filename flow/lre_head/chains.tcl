@@ -8,7 +8,7 @@ source flow/common/figures.tcl
 set build $::env(HEAD_DIR)
 
 read_kit_liberty
-read_db $build/placed.odb
+read_db $build/tree.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,11 +23,19 @@ proc centre {inst} {
 # Chain members
 # ============================================================================
 
-# Every scan flop joins a chain, the spare flops too.
+# Every scan flop joins a chain, the spare flops too. The chains are stitched
+# after the clock tree, so that each flop's leaf (the net on its clock pin)
+# is known.
 set flops {}
+set leaf_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    error "chains: [$inst getName] has no clock net"
+  }
   lappend flops [list $inst {*}[centre $inst]]
+  dict set leaf_of $inst [$leaf getName]
 }
 set count [llength $flops]
 if {$count < $chains} {
@@ -35,41 +43,103 @@ if {$count < $chains} {
 }
 
 # ============================================================================
-# Order by location
+# Order by clock leaf
 # ============================================================================
 
-# The flops are split into four columns of equal count, chain 0 on the left.
-# Each chain runs down the left half of its column and back up the right
-# half in bands of four rows, so that it starts and ends at the top edge,
-# next to the scan pins.
-set band [expr {4 * 0.27 * $dbu}]
-set by_x [lsort -integer -index 1 $flops]
+# A scan path runs from one flop's QN to the next flop's SI. At FF the kit
+# gives 35 to 50 ps from clock to QN on a lightly loaded SDFHx1 against an
+# SI hold constraint of 4 to 11 ps, so with the 10 ps hold uncertainty a
+# scan path between two flops of one leaf, where the clock path is common up
+# to the leaf net, meets hold with no delay cell. Between two leaves the
+# capture flop can be clocked tens of ps after the launch flop. So each
+# chain takes the flops of one leaf in a row, and changes leaf as seldom as
+# the four balanced chains allow.
+#
+# The leaves are taken in order of the x of their centre and cut into four
+# columns of equal flop count, chain 0 on the left; a leaf at a cut is split
+# by x. Each column runs down its left half and back up its right half,
+# leaf by leaf in order of y, so that the chain starts and ends at the top
+# edge beside the scan pins. Inside a leaf the chain goes each time to the
+# nearest flop not yet taken.
+proc mean_of {entries index} {
+  set sum 0.0
+  foreach entry $entries { set sum [expr {$sum + [lindex $entry $index]}] }
+  return [expr {$sum / [llength $entries]}]
+}
+
+set by_leaf {}
+foreach flop $flops {
+  dict lappend by_leaf [dict get $leaf_of [lindex $flop 0]] $flop
+}
+set keyed_leaves {}
+dict for {leaf members} $by_leaf {
+  lappend keyed_leaves [list [mean_of $members 1] $leaf]
+}
+set ordered {}
+foreach entry [lsort -real -index 0 $keyed_leaves] {
+  lappend ordered {*}[lsort -integer -index 1 [dict get $by_leaf [lindex $entry 1]]]
+}
+
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
-  set column [lrange $by_x $first $last]
-  set split [lindex $column [expr {[llength $column] / 2}] 1]
+  set column [lrange $ordered $first $last]
 
-  set keyed {}
+  # The leaves, or the part of a leaf, that fall in this column
+  set groups {}
   foreach flop $column {
-    lassign $flop inst x y
-    set row [expr {int($y / $band)}]
-    if {$x < $split} {
-      set leg 0
-      set row [expr {-$row}]
-    } else {
-      set leg 1
-    }
-    set along [expr {($row % 2) ? -$x : $x}]
-    lappend keyed [list $leg $row $along $inst]
+    dict lappend groups [dict get $leaf_of [lindex $flop 0]] $flop
   }
+  set split [lindex [lsort -integer -index 1 $column] [expr {[llength $column] / 2}] 1]
+  set legs {{} {}}
+  dict for {leaf members} $groups {
+    set x [mean_of $members 1]
+    set y [mean_of $members 2]
+    set leg [expr {$x < $split ? 0 : 1}]
+    lset legs $leg [concat [lindex $legs $leg] [list [list $y $members]]]
+  }
+
   set order {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend order [lindex $entry 3]
+  set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set here_x [$pin xCenter]
+  set here_y [$pin yCenter]
+  foreach leg {0 1} direction {-decreasing -increasing} {
+    foreach group [lsort -real $direction -index 0 [lindex $legs $leg]] {
+      set left [lindex $group 1]
+      while {[llength $left]} {
+        set best 0
+        set best_distance Inf
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [lindex $left $i] inst x y
+          set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+          if {$distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        lassign [lindex $left $best] inst here_x here_y
+        lappend order $inst
+        set left [lreplace $left $best $best]
+      }
+    }
   }
   lappend orders $order
 }
+
+# Leaf changes along each chain, which are the scan paths left to the hold
+# repair
+set leaf_changes {}
+foreach order $orders {
+  set changes 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    if {[dict get $leaf_of [lindex $order $i]] ne [dict get $leaf_of [lindex $order [expr {$i - 1}]]]} {
+      incr changes
+    }
+  }
+  lappend leaf_changes $changes
+}
+puts "chains: [dict size $by_leaf] leaves, leaf changes along the chains [join $leaf_changes /]"
 
 # ============================================================================
 # Synchronizer check
@@ -81,7 +151,13 @@ set first_stages 0
 foreach flop $flops {
   if {[string match *stage1* [[lindex $flop 0] getName]]} { incr first_stages }
 }
-foreach order $orders {
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+  if {[string match *stage1* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+    lset orders $chain $order
+    puts "chains: chain $chain ended on [[lindex $order end-1] getName], which now comes one place earlier"
+  }
   set tail [[lindex $order end] getName]
   if {[string match *stage1* $tail]} {
     error "chains: a chain ends on the synchronizer stage $tail"
@@ -223,6 +299,7 @@ global_connect
 
 puts [format "chains: %s flops, lengths %s, about %.0f um of chain wire" \
   $count [join $lengths /] [expr {$wire_length / $dbu}]]
-write_stage_figures chains $build/figures/7_chains.txt 0 \
-  [list chain_lengths [join $lengths /] chain_wire_um [format %.0f [expr {$wire_length / $dbu}]]]
+write_stage_figures chains $build/figures/7_2_chains.txt 0 \
+  [list chain_lengths [join $lengths /] chain_wire_um [format %.0f [expr {$wire_length / $dbu}]] \
+        chain_leaf_changes [join $leaf_changes /]]
 write_db $build/chains.odb

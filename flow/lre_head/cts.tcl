@@ -1,147 +1,23 @@
 # ============================================================================
-# cts.tcl                    Head partition clock tree and timing repair
+# cts.tcl                    Head partition timing repair after the clock tree
 # ============================================================================
 
 source flow/common/kit.tcl
 source flow/common/figures.tcl
 source flow/common/checks.tcl
 source flow/common/clock_groups.tcl
+source flow/common/hold_profile.tcl
 
 set build $::env(HEAD_DIR)
 file mkdir $build/reports $build/figures
 
 read_kit_liberty
 read_db $build/chains.odb
-read_sdc_strict constraints/lre_head_func.sdc
 set_kit_parasitics
 set_kit_dont_use
-unset_case_analysis [get_ports scan_en]
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# The platform's clock wire estimate (51 ohm/um) is far above the M5 that
-# the tree will mostly use (19 ohm/um).
 set_wire_rc -clock -layer M5
-
-# ============================================================================
-# Clock tree
-# ============================================================================
-
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the flops, so their clock pins leave the net until the
-# register tree is built.
-set clock_net [[$block findBTerm clk] getNet]
-set macro_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
-    $iterm disconnect
-  }
-}
-puts "cts: [llength $macro_pins] SRAM clock pins held apart"
-
-clock_tree_synthesis \
-  -buf_list [kit_cell BUFx12] \
-  -root_buf [kit_cell BUFx12] \
-  -sink_clustering_enable \
-  -repair_clock_nets
-
-# ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest ungated leaf buffer, so that it is clocked with the
-# flops of that leaf. Hung on the leaf net itself, the 25 fF pin and 20 um of
-# wire pushed the SRAM 50 ps behind the flops and one flop of that leaf over
-# the 60 ps clock slew limit. Leaves behind a clock gate are skipped, since
-# the SRAM clock is free running.
-proc ungated_leaves {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} continue
-      if {[regexp {^(BUF|INV)} [$master getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend queue $output }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [$master getName]]} {
-        dict set leaves [$net getName] $net
-      }
-    }
-  }
-  return [dict values $leaves]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
-set leaves [ungated_leaves $clock_net]
-puts "cts: [llength $leaves] ungated leaf nets"
-set clock_buffer [[ord::get_db] findMaster [kit_cell BUFx12]]
-set index 0
-foreach iterm $macro_pins {
-  set pin [$iterm getBBox]
-  set best ""
-  set best_distance Inf
-  foreach net $leaves {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set box [$driver getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$pin xCenter])
-                        + abs(([$box yMin] + [$box yMax]) / 2 - [$pin yCenter])}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no leaf buffer for [[$iterm getInst] getName]"
-  }
-
-  set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  # Beside the pin, clear of the macro's halo and hold strip
-  set macro [[$iterm getInst] getBBox]
-  set offset [expr {round(3 * $dbu)}]
-  if {[$pin xCenter] > ([$macro xMin] + [$macro xMax]) / 2} {
-    set x [expr {[$macro xMax] + $offset}]
-  } else {
-    set x [expr {[$macro xMin] - $offset - [$clock_buffer getWidth]}]
-  }
-  $buffer setLocation $x [$pin yCenter]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s, fed like %s %.1f um away" [[$iterm getInst] getName] \
-    [$buffer getName] [$best getName] [expr {$best_distance / $dbu}]]
-  incr index
-}
-detailed_placement
-estimate_parasitics -placement
-
-# ---------------------------------------------------------------- flop groups
-# The builder already brings the 7,040 flops behind the 60 clock gates to
-# within 10 ps of the free flops' mean. The gates' own pins come about
-# 180 ps earlier, which only the gating checks see.
-set groups_report $build/reports/cts_groups.rpt
-file delete $groups_report
-report_clock_groups clk $groups_report "Clock arrivals by flop group"
-puts [exec cat $groups_report]
-
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
 
 # ============================================================================
 # Timing repair
@@ -166,22 +42,36 @@ report_worst_slack -min -digits 1 >> $report
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# The SDFH hold check from SI to CLK does not depend on SE, so the 8,600
-# scan paths from one QN to the next SI are timed in both modes. Every path
-# is first repaired with 20 ps beyond the uncertainty, because the routed
-# and extracted slack at FF, and flat timing at the top, read up to 6 ps
-# below the estimate here (12 ps left three scan paths 5.5 ps short). The
-# paths between registers then get 25 ps, with the scan inputs and the input
-# ports left out for that pass only. A 20 ps margin on rst_n took a 200 ps
-# hold cell at SS and broke its setup. The kit's hold cells (HBnxp67) are
-# freed for both passes.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+# Hold margins of the specification (section 9.3), beyond the 10 ps hold
+# uncertainty: every path gets the internal margin, which covers the
+# difference between this placement estimate and the extraction of the
+# routed layout; the paths from and to the partition's pins then get the
+# pin margin, which adds the 4 to 6 ps by which hold inside the partition
+# reads worse in flat timing than alone. The kit's hold cells (HBnxp67)
+# are freed for both passes.
+set hold_margin_internal 6
+set hold_margin_pins 12
 set scan_inputs [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
-set_false_path -hold -to $scan_inputs
-set_false_path -hold -from [all_inputs]
-repair_timing -hold -hold_margin 25 -max_buffer_percent 40
+report_hold_profile $scan_inputs $report "Before hold repair, scan inputs"
 
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin_internal -max_buffer_percent 40
+detailed_placement
+estimate_parasitics -placement
+report_hold_profile $scan_inputs $report "After the internal hold pass, scan inputs"
+set hold_fast [sta::worst_slack -min -scene fast]
+set hold_slow [sta::worst_slack -min -scene slow]
+set file [open $report a]
+puts $file [format "\nWorst hold after the internal pass, every path: %.1f ps at FF, %.1f ps at SS" \
+  $hold_fast $hold_slow]
+close $file
+
+# The pin pass leaves the paths between registers out by a false path,
+# which stays in this session: OpenSTA's unset_path_exceptions on it ran
+# out of the machine's 47 GB. Hold on every path is read again by the
+# routing stage, from the database.
+set_false_path -hold -from [all_registers] -to [all_registers]
+repair_timing -hold -hold_margin $hold_margin_pins -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 check_supplies
@@ -191,27 +81,25 @@ set hold_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match hold* [$inst getName]]} { incr hold_cells }
 }
-set file [open $groups_report a]
-puts $file "\nHold repair inserted $hold_cells cells"
-close $file
 
 # ============================================================================
 # Results
 # ============================================================================
 
 set file [open $report a]
-puts $file "\nAfter repair"
+puts $file "\nHold repair inserted $hold_cells cells"
+puts $file "\nAfter repair (hold: paths from and to the pins only)"
 close $file
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
-report_tns -min -digits 1 >> $report
 report_clock_skew -setup -digits 1 >> $report
 report_checks -path_delay max -group_path_count 3 -scenes slow -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -scenes fast -digits 1 >> $report
 puts [exec cat $report]
 
 write_stage_figures cts $build/figures/8_cts.txt 1 \
-  [list hold_fast_ps [format %.1f [sta::worst_slack -min -scene fast]] \
-        hold_slow_ps [format %.1f [sta::worst_slack -min -scene slow]]]
+  [list hold_cells $hold_cells \
+        hold_fast_ps [format %.1f $hold_fast] hold_slow_ps [format %.1f $hold_slow] \
+        hold_pins_fast_ps [format %.1f [sta::worst_slack -min -scene fast]]]
 write_db $build/cts.odb

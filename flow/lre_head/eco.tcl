@@ -56,11 +56,19 @@ foreach inst [$block getInsts] {
 
 # Setup first: hold cells that the routing stage put on shared nets left
 # two row FIFO paths about 19 ps short at SS once extracted. Then hold, with
-# a smaller margin than before routing, since these wires are final.
+# the margins of the specification (section 9.3) for extracted wires: these
+# wires are final and extracted as sign-off extracts them, so every path
+# gets 2 ps, and the paths from and to the partition's pins 8 ps, which
+# adds the 4 to 6 ps by which flat timing reads hold inside the partition
+# worse than alone.
+set hold_margin_internal 2
+set hold_margin_pins 8
 global_route -start_incremental
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+repair_timing -hold -hold_margin $hold_margin_internal -max_buffer_percent 2
+set_false_path -hold -from [all_registers] -to [all_registers]
+repair_timing -hold -hold_margin $hold_margin_pins -max_buffer_percent 2
 
 # repair_design leaves a long scan enable net on M2 over the limit, so the
 # farther half of the loads of any net still over it gets a buffer of its
@@ -154,6 +162,24 @@ close $file
 # the router's state at the failure, so the nets of those pins are listed
 # and the stage ends with status 3; eco_droute.tcl then routes again from
 # this database with the listed nets' wires removed as well.
+# The clock tree's non-default rule (double spacing) is taken off every net
+# before this route, as at the top (lre_top's eco.tcl); the wires keep their
+# shapes. The router's first pass over a routed layout reads the rule's
+# wires as spacing markers against neighbours at the process's own spacing,
+# and the passes that clear them rip up the neighbours; the partition's
+# repair route with the rule kept stopped on DRT-1231 in each of its first
+# two attempts of release 1.0 (runs/release.rst, section 4).
+set unruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr unruled
+  }
+}
+puts "eco: non-default rule taken off $unruled nets before the detailed route"
+set file [open $report a]
+puts $file "\nNon-default rule taken off $unruled nets before the detailed route"
+close $file
 write_db $build/eco/pre_route.odb
 set file [open $build/eco/eco_cells.txt w]
 puts $file [llength $changed]

@@ -34,15 +34,15 @@ head-clean:
 # ---------------------------------------------------------------- input hashes
 # A stage's hash file is rewritten only when the content of its inputs or its
 # settings change, so a stage reruns on a real change and not on a touch.
+# Two makes can share a build folder (make signoff), so each writes its new
+# hash to a file of its own and moves it into place.
 head-force:
 
 define head_hash
 $(HEAD_DIR)/$(1).hash: head-force
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@echo '$(3)' >> $$@.new
-	@cmp -s $$@.new $$@ || cp $$@.new $$@
-	@rm -f $$@.new
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && echo '$(3)' >> $$$$new \
+	  && { cmp -s $$$$new $$@ && rm -f $$$$new || mv $$$$new $$@; }
 endef
 
 $(eval $(call head_hash,synth,$(HEAD_RTL) $(HEAD_SDC) flow/lre_head/config.mk flow/lre_head/synth_figures.tcl $(HEAD_KIT),$(HEAD_VT) $(HEAD_DONT_USE)))
@@ -127,8 +127,9 @@ $(HEAD_DIR)/figures.txt: $(HEAD_DIR)/reports/place_timing.rpt
 # Chains, clock tree, routing and views
 # ============================================================================
 
-.PHONY: head-chains head-cts head-route head-final head-views head-signoff
+.PHONY: head-tree head-chains head-cts head-route head-final head-views head-signoff
 
+head-tree:    $(HEAD_DIR)/tree.odb
 head-chains:  $(HEAD_DIR)/chains.odb
 head-cts:     $(HEAD_DIR)/cts.odb
 head-route:   $(HEAD_DIR)/routed.odb
@@ -139,14 +140,20 @@ head-signoff: $(BUILD)/signoff/lre_head/report.json
 HEAD_SHIFT_SDC := constraints/lre_head_shift.sdc
 HEAD_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 
+$(eval $(call head_hash,tree,flow/lre_head/tree.tcl flow/common/checks.tcl flow/common/clock_groups.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,chains,flow/lre_head/chains.tcl $(HEAD_KIT),$(HEAD_VT)))
-$(eval $(call head_hash,cts,flow/lre_head/cts.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
+$(eval $(call head_hash,cts,flow/lre_head/cts.tcl flow/common/checks.tcl flow/common/clock_groups.tcl flow/common/hold_profile.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,route,flow/lre_head/route.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,eco,flow/lre_head/eco_extract.tcl flow/lre_head/eco.tcl flow/common/eco_droute.tcl flow/common/eco_stage.sh flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,finish,flow/lre_head/finish.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_KIT),$(HEAD_VT)))
 $(eval $(call head_hash,views,flow/lre_head/views.tcl flow/common/checks.tcl $(HEAD_SDC) $(HEAD_SHIFT_SDC) $(HEAD_KIT),$(HEAD_VT)))
 
-$(HEAD_DIR)/chains.odb: $(HEAD_DIR)/placed.odb $(HEAD_DIR)/chains.hash
+# The tree is built before the chains are stitched, so that each chain can
+# follow the tree's leaves; timing is repaired once the chains stand.
+$(HEAD_DIR)/tree.odb: $(HEAD_DIR)/placed.odb $(HEAD_DIR)/tree.hash
+	$(call head_stage,tree)
+
+$(HEAD_DIR)/chains.odb: $(HEAD_DIR)/tree.odb $(HEAD_DIR)/chains.hash
 	$(call head_stage,chains)
 
 $(HEAD_DIR)/cts.odb: $(HEAD_DIR)/chains.odb $(HEAD_DIR)/cts.hash
@@ -241,7 +248,7 @@ $(BUILD)/views/fakeram_256x64.lib: scripts/sram_power_view.py
 # ---------------------------------------------------------------- sign-off
 $(BUILD)/signoff/lre_head/report.json: $(HEAD_FINAL)/lre_head.gds $(HEAD_DIR)/views/lre_head.lef \
                                        $(BUILD)/views/fakeram_256x64.lib
-	signoff run signoff/lre_head.toml --out $(BUILD)/signoff/lre_head -j 8 --record
+	signoff run signoff/lre_head.toml --out $(BUILD)/signoff/lre_head -j $(SIGNOFF_JOBS) --record
 
 # ============================================================================
 # Revision B
@@ -298,4 +305,4 @@ head-revb-signoff: $(BUILD)/signoff/lre_head_revb/report.json
 
 $(BUILD)/signoff/lre_head_revb/report.json: $(HEAD_REVB)/lre_head.gds $(HEAD_REVB)/synth/lre_head.v \
                                             $(BUILD)/views/fakeram_256x64.lib
-	signoff run signoff/lre_head_revb.toml -D build=$(BUILD) --out $(BUILD)/signoff/lre_head_revb -j 8 --record
+	signoff run signoff/lre_head_revb.toml -D build=$(BUILD) --out $(BUILD)/signoff/lre_head_revb -j $(SIGNOFF_JOBS) --record

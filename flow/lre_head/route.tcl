@@ -50,17 +50,27 @@ report_worst_slack -min -digits 1 >> $report
 
 # ---------------------------------------------------------------- repair
 # Routed wires replace the placement estimate, so setup and hold are
-# repaired once more with the margins of the clock tree stage. Incremental
+# repaired once more with the hold margins of the clock tree stage
+# (specification, section 9.3): the internal margin on every path, then the
+# pin margin on the paths from and to the partition's pins. Incremental
 # global routing stopped here on a usage underflow (GRT-0228), so the design
 # is routed again from the start after the repair. Slew is repaired 20%
 # inside the Liberty limit, since SRAM data nets and one scan enable net came
 # out up to 3% over a 10% margin once routed and extracted at FF.
+set hold_margin_internal 6
+set hold_margin_pins 12
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
-set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
-set_false_path -hold -from [all_inputs]
-repair_timing -hold -hold_margin 25 -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin_internal -max_buffer_percent 10
+set file [open $report a]
+puts $file [format "\nWorst hold after the internal pass, every path: %.1f ps at FF" \
+  [sta::worst_slack -min -scene fast]]
+close $file
+
+# The false path of the pin pass stays in this session (as at the tree
+# stage), so the hold figures below are those of the pin paths.
+set_false_path -hold -from [all_registers] -to [all_registers]
+repair_timing -hold -hold_margin $hold_margin_pins -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 
@@ -76,7 +86,7 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 
 set file [open $report a]
-puts $file "\nAfter repair, usage $usage%, overflow $overflow (hold without the scan inputs and ports)"
+puts $file "\nAfter repair, usage $usage%, overflow $overflow (hold: paths from and to the pins only)"
 close $file
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
@@ -85,7 +95,7 @@ puts [exec cat $report]
 
 write_stage_figures global_route $build/figures/9_1_global_route.txt 1 \
   [list route_usage_pct $usage route_overflow $overflow \
-        hold_fast_ps [format %.1f [sta::worst_slack -min -scene fast]]]
+        hold_pins_fast_ps [format %.1f [sta::worst_slack -min -scene fast]]]
 write_db $build/global_route.odb
 
 # ============================================================================
