@@ -26,22 +26,15 @@ model:
 
 # ---------------------------------------------------------------- sign-off of every level
 # Rebuilds both levels and both revisions to GDS, runs the sign-off command
-# on each configuration with --record, then the project's own checks. Every
-# step runs even after a failure, and the list of failed steps ends the run.
-SIGNOFF_STEPS := head-signoff top-signoff head-revb-signoff top-revb-signoff \
-                 four-state four-state-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad \
-                 flat-timing flat-timing-bad floorplan-check floorplan-check-bad floorplan-check-top \
-                 floorplan-check-top-bad floorplan-check-outline-bad spare-map spare-map-bad \
-                 layer-compare layer-compare-bad ir-budget ir-budget-bad
+# on each configuration with --record, then the project's own checks. Steps
+# that do not depend on each other run side by side, each at a fixed thread
+# or job count (scripts/signoff_all.sh). Every step runs even after a
+# failure, and the list of failed steps ends the run.
+SIGNOFF_JOBS ?= 8
+export SIGNOFF_JOBS
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	@BUILD=$(BUILD) bash scripts/signoff_all.sh
 
 # ---------------------------------------------------------------- floorplan and scan targets
 # The check reads the placed database. Run on the floorplan database, before

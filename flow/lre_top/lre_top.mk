@@ -49,15 +49,15 @@ top-clean:
 
 # A stage's hash file is rewritten only when the content of its inputs or its
 # settings change, so a stage reruns on a real change and not on a touch.
+# Two makes can share a build folder (make signoff), so each writes its new
+# hash to a file of its own and moves it into place.
 top-force:
 
 define top_hash
 $(TOP_DIR)/$(1).hash: $(2) top-force
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@echo '$(3)' >> $$@.new
-	@cmp -s $$@.new $$@ || cp $$@.new $$@
-	@rm -f $$@.new
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && echo '$(3)' >> $$$$new \
+	  && { cmp -s $$$$new $$@ && rm -f $$$$new || mv $$$$new $$@; }
 endef
 
 $(eval $(call top_hash,synth,$(TOP_RTL) $(TOP_SDC) flow/lre_top/config.mk flow/lre_top/synth_canonicalize.tcl flow/lre_top/synth_report.tcl,$(TOP_VT) $(TOP_DONT_USE)))
@@ -314,7 +314,7 @@ top-signoff: $(BUILD)/signoff/lre_top/report.json
 
 $(BUILD)/signoff/lre_top/report.json: $(TOP_DIR)/final/lre_top.gds $(BUILD)/signoff/lre_head/report.json \
                                       $(BUILD)/views/fakeram_256x64.lib
-	signoff run signoff/lre_top.toml --out $(BUILD)/signoff/lre_top -j 8 --record
+	signoff run signoff/lre_top.toml --out $(BUILD)/signoff/lre_top -j $(SIGNOFF_JOBS) --record
 
 # ============================================================================
 # Revision B
@@ -383,4 +383,4 @@ top-revb-signoff: $(BUILD)/signoff/lre_top_revb/report.json
 
 $(BUILD)/signoff/lre_top_revb/report.json: $(TOP_REVB)/lre_top.gds $(TOP_REVB)/synth/lre_top.v \
                                            $(BUILD)/signoff/lre_head_revb/report.json
-	signoff run signoff/lre_top_revb.toml -D build=$(BUILD) --out $(BUILD)/signoff/lre_top_revb -j 8 --record
+	signoff run signoff/lre_top_revb.toml -D build=$(BUILD) --out $(BUILD)/signoff/lre_top_revb -j $(SIGNOFF_JOBS) --record
