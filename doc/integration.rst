@@ -36,7 +36,7 @@ The outline is an L in a bounding box of 716.148 x 395.28 µm. The notch, of
 notch on any layer, and its abstract blocks every layer over the L only. The
 kit's technology LEF defines no overlap layer, so a placer that checks the
 macro's SIZE alone sees the whole box, and the scratchpad must be allowed to
-overlap it there.
+overlap it there. The L covers 222,992.2 µm² of its 283,079 µm² box.
 
 The pins are grouped as below. Positions are from the abstract of run
 top-route-2 and are measured along the edge from the lower left corner.
@@ -57,11 +57,15 @@ The chip routes nothing over the block, because the block uses every layer
 from M1 to M9 over the whole L. The pins on the bottom edge lie under the top
 column, which sits below the notch corner.
 
-The partition ``lre_head`` is 119.232 x 184.14 µm. Its 277 signal pins are on
-M5 along its top edge (x from 33.7 to 75.5 µm), and its supply pins are M6
-straps. It is placed eight times inside ``lre_top`` and is not placed by the
-chip. Its views are handed over so that the top's netlist and GDS can be read
-with their hierarchy.
+The partition ``lre_head`` is 119.232 x 184.14 µm (21,955.4 µm²). Its 277
+signal pins are on M5 along its top edge (x from 33.7 to 75.5 µm), and its
+supply pins are M6 straps. It is placed eight times inside ``lre_top`` and is
+not placed by the chip. Its views are handed over so that the top's netlist
+and GDS can be read with their hierarchy.
+
+Both outlines were fixed at RTL freeze (commit cd3a46f). The floorplan
+scripts hold them as fixed numbers, and the floorplan check holds them to
+the nanometre.
 
 3. Clocks
 =========
@@ -308,8 +312,9 @@ recorded.
 10. Open Items
 ==============
 
-The items below are open. Each is listed with its figure in the project's
-README. The views above come from the release build of release 1.0.
+The items below are open. The first two are listed with their figures and
+causes in LRE Run Record: Release Runs, section 10. The views above come
+from the release build of release 1.0.
 
 ==================================== ========================================================
 Item                                 Effect on integration

@@ -5,13 +5,16 @@ LRE Run Record: Release Runs
 1. Scope
 ========
 
-Release 1.0 is made by ``make signoff`` from an empty build folder on the
-release commit, then ``signoff run --release`` on each configuration. This
-record gives the runs made so far towards it. None of them is the release:
-the rebuild from an empty folder has not finished, so the release runs below
-read the build folder of the signed-off runs (head-route-5, head-revb-2,
-top-eco-8, top-revb-3), each with an output folder of its own under
-``build/signoff/release/``.
+Release 1.0 was to be made by ``make signoff`` from an empty build folder on
+the release commit, then ``signoff run --release`` on each configuration.
+It was made in three passes instead, and section 8 gives the build that
+resulted. Sections 2 to 7 record the runs towards it in order, the failed
+ones too. The release runs of section 2 came first and read the build
+folder of the signed-off runs (head-route-5, head-revb-2, top-eco-8,
+top-revb-3), each with an output folder of its own under
+``build/signoff/release/``, since no rebuild had finished then. Section 9
+gives the targets against the release figures, and section 10 the items
+that stay open.
 
 2. Release Runs on the Signed-Off Build
 =======================================
@@ -486,9 +489,11 @@ Top revision B stage            1,455.3 s    21 spare gates, 0 cells added, remo
 
 The top's sign-off reads setup +24.5 ps at SS (the ``out_ready`` path to
 ``read_select[4]``, as the trial of section 7.2 gave), hold +8.5 ps at SS
-and +9.1 ps at FF, in func and shift alike, with ``clocks`` 16 of 16,
-``electrical`` 13 of 13, DRC (the deck's sample of 576 of 2,880 windows)
-and LVS passing. Beside top-eco-8, the top signed off before:
+and +9.1 ps at FF, in func and shift alike, with ``clocks`` 16 of 16
+(every clock pin within 60 ps of slew at TT), ``electrical`` 13 of 13 (no
+slew or capacitance pin over its limit), gate-level simulation 24 of 24,
+DRC (the deck's sample of 576 of 2,880 windows) and LVS passing. Beside
+top-eco-8, the top signed off before:
 
 ====================== ======= =========
 Figure                 release top-eco-8
@@ -523,7 +528,7 @@ with ``frozen`` 6 of 6 (placement, base layers, clock tree, pins, pin
 order and outline of the base routed database), ``electrical`` 13 of 13
 and ``clocks`` 16 of 16, setup +22.4 ps at SS (+184.7 ps in shift), hold
 +8.4 ps at SS and +9.1 ps at FF, 14,895 cells at synthesis of the
-revision B RTL.
+revision B RTL. Its worst slew pin at SS reads 271.1 ps against 320 ps.
 
 8. Release 1.0
 ==============
@@ -538,7 +543,9 @@ later commits change records and documents only. With the clone pulled
 to commit 199eaab, ``make head-final top-final head-revb top-revb
 head-views THREADS=8`` ran no stage: every stage's input hashes matched.
 A single ``make signoff`` from an empty folder on the release commit was
-not run.
+not run. The partition's routing and repair and the top's routing and
+three repair rounds alone take several hours on this machine (sections 4
+and 6).
 
 8.1 Sign-off and Release Runs
 -----------------------------
@@ -604,3 +611,138 @@ runs/lre_top_congestion.png``): 238,369 route segments, worst 10 um tile
 at 40.9% of its tracks, none above 50%. The spare map
 ``runs/spare_map_lre_top.rst`` was written again by ``make spare-map`` on
 it and marks the 21 spares that revision B uses.
+
+8.4 Landing Checks
+------------------
+
+CI (``.ci/run``, which calls ``make test THREADS=4``) last ran in a fresh
+clone of commit bc2ef04 with an empty HOME and ended with 20 passed and 0
+failed in 13 min 49 s. The simulations and the layout stages ran side by
+side, and a 6-job release run of the sign-off ran beside CI on the same
+machine. Commit bc2ef04 carries the release flow, and the later commits
+change records, documents and pictures only, so CI was not run again on the
+release commit.
+
+9. Targets and Measured Results
+===============================
+
+The targets are given below against the release figures and, where the
+release build was not measured again, against the run that made the
+figure. The run table (LRE Run Record, section 1) gives each run's commit.
+Figures through the SRAMs rest on the kit's typical-only SRAM view, and
+power and IR drop take every SRAM at the stated 0.7 mW, so those are
+estimates.
+
+======================== ============================== ========================================================== ==================================
+Target                   Specification                  Measured                                                   Run
+======================== ============================== ========================================================== ==================================
+Throughput               at most 1,024 core cycles per  1,024.0                                                    sign-off bench, head-route-5
+                         token per head, at the                                                                    repaired and head-revb-2
+                         sustained workload
+Bench runs               all pass                       12 of 12 at both levels, and in revision B mode            sign-off bench, commit 3af3fef
+Line, branch coverage    90% each                       partition 100% and 100%; top 661 of 661 lines, 265 of 265  sign-off coverage, head-route-5
+                                                        branches                                                   repaired; commit 3b969e9 (top)
+Mutants caught           26 of 30 and 14 of 20          top 30 of 30 and 20 of 20; partition 29 of 30 and 20 of 20 sign-off mutants, commit 3af3fef
+Setup at SS              1,000 ps, 30 ps uncertainty,   partition +12.0 ps in both revisions; top +24.5 ps,        head-route-5 repaired,
+                         5% OCV                         revision B +22.4 ps                                        head-revb-2, release-top-vt,
+                                                                                                                   release-revb-vt sign-offs
+Hold at FF               10 ps uncertainty              partition +12.5 ps in both revisions; top +9.1 ps in func  head-route-5 repaired,
+                                                        and in shift in both revisions, scan ports' shift budgets  head-revb-2, release-top-vt,
+                                                        included                                                   release-revb-vt sign-offs
+Partition cells          ceiling 50,000                 32,417 at synthesis (32,750 in revision B), 34,459 placed, head-route-5 (the same as
+                                                        46,285 routed, 8,664 of them hold cells                    head-route-4)
+Top cells                ceiling 24,000 (synthesized    15,013 at synthesis (14,475 logic cells), 5,897 flops;     release-top-vt sign-off; hold
+                         logic)                         26,733 in the routed layout, 5,960 of them named as hold   cells counted by name in its
+                                                        cells                                                      netlist
+Partition utilization    53% at the start               53.8% placed, 60.1% routed (sign-off)                      head-route-5
+Channels                 at most 12 um between          12.0 um, spine 11.88 um                                    floorplan target check,
+                         partitions                                                                                top-place-3
+SLVT share               at most 35% per level          partition 11.9% of cell area routed; top 6.1%              head-route-5, top-eco-8 (from its
+                                                                                                                   netlist and the kit's cell sizes)
+Spares                   2 to 3% of cell area, within   partition 2.57%, every lane within 15 um; top 2.11%, every head-route-5, top-place-5 place
+                         15 um of every lane and unit   unit within 8.4 um as placed (top-place-5), but in the     reports, ``make spare-map`` on
+                                                        routed layout ``u_registers`` misses by up to 402.8 um     release-top-vt
+                                                        (section 10)
+Clock slew               at most 60 ps at TT            partition 34.4 ps, skew 45.6 ps, latency 301.4 ps at SS;   head-route-5 repaired and
+                                                        top 33.7 ps, skew 166.5 ps, latency 670.7 ps               release-top-vt sign-offs
+Power, workload          not bounded                    partition 25.18 mW, SRAMs 6.83 mW; top 207.09 mW with      head-route-5 repaired and
+                                                        eight partitions (estimates)                               release-top-vt sign-offs
+Static IR drop           1.0% partition, 2.0% top, 3%   partition 0.364%, top 1.312%, together 1.676% (estimates,  release-head and release-top-vt
+                         together                       ``make ir-budget``)                                        sign-offs
+DRC, LVS                 clean                          partition clean in both revisions; top passes both in both release-head, release-head-revb,
+                                                        revisions (DRC on the deck's sample of 576 of 2,880        release-top-vt and release-revb-vt
+                                                        windows)                                                   sign-offs
+Spine stage clocks       clocked together with the      within 22 ps at SS in the tree stage, 30 to 56 ps ahead at top-cts-6, release-top-vt flat
+                         partition registers (review    FF; on the routed, extracted layout flat timing across the timing
+                         case R12)                      partition pins passes at SS and FF in both modes (worst
+                                                        hold +11.7 ps at FF)
+Spine segments           about 200 um (Specification,   about 350 um as placed; three attempts recorded (section   top-place-3 (Top with Spine
+                         section 5.3)                   10)                                                        Stages: Placement and Tree,
+                                                                                                                   section 2)
+Flat timing              no negative slack across the   pass in func and shift at SS and FF (section 8.2); the bad release-top-vt sign-off outputs
+                         levels (``make flat-timing``)  case (700 ps clock) fails at -288.0 ps
+Scan shift               every chain                    partition 4 chains, top 2 chains, 0 mismatches; a cut      ``make scan-shift``
+                                                        chain fails                                                (head-route-3), ``make
+                                                                                                                   scan-shift-top`` (top-place-5),
+                                                                                                                   release build
+Revision B gates         at most 30 per change, all     8 (saturation, per partition); 21 (ordered grant, with the head-revb-2, release-revb-vt stage
+                         spares                         held copy repeated by two spare inverters half way)        reports
+Layers below M1          identical to the base          partition: 14 base layers identical, 2.905 um2 differing   ``make layer-compare`` on
+                                                        on M1 to M4; top: 14 identical, 48.613 um2 differing on M1 release-head-revb and
+                                                        and up                                                     release-revb-vt
+======================== ============================== ========================================================== ==================================
+
+10. Open Items
+==============
+
+The top's spare map (``make spare-map``) fails on the routed layout with 6
+misses. Every spare type is too far from some cell of ``u_registers``, at
+most 402.8 um. The far cells of that unit are ten tie cells and ten BUFx2
+that drive constant ``hrdata`` bits, which the routing stage moves beside
+their output pins at the left edge to end their slew faults (LRE Run Record:
+Top Slew Before Routing, top-route-8, section 3), and 107 BUFx12f and
+BUFx16f repeaters on the bus wires between the register block and the pins.
+No spare cluster lies along that path. An ECO that turns a constant bit into
+a register bit would rewire a buffer's input from the register block and
+would need no gate at the pin. The check counts every cell of the unit,
+though, so it stays failed, and spare clusters at the left edge would need a
+new placement.
+
+The spine's single-cycle segments reach about 350 um as placed, against the
+200 um aimed at. The three placements tried and the floorplan change that
+remains are recorded in Top with Spine Stages: Placement and Tree, section
+2.
+
+The repair stages restart their detailed route after DRT-1231 from the
+database before routing. At the partition this gives 628 markers in the
+first pass, against 14,313 for the earlier retry in the same session, but
+each attempt can stop on another untouched pin. head-route-5 needed three
+attempts, and its stage took about 1.5 hours. The router's first pass visits
+the whole die, and an unchanged routed database read back in a new session
+already gives 317 markers there, all between a clock net with the tree's
+double spacing and a neighbour at the process's own spacing, with no marker
+of a judged rule in the kit's deck (LRE Run Record: Rebuild from an Empty
+Build Folder, head-route-5, section 3). Taking that rule off the nets ended
+the top's first repair route in one attempt (section 5), and the top's
+repair stage has done so since commit 51ce9f4 (section 6). The partition's
+repair stage does not yet, because that changes the partition and everything
+built on it.
+
+The top's repair rounds load both corners in one session, so the port
+budgets of the SDC count from one reference register for both corners, where
+sign-off takes each corner's own (section 7.1). Their view of port path hold
+at FF is therefore not sign-off's, and in the release build it was the
+stricter one. The Vt stage gave back the setup that it cost. A per-corner
+reference in the repair sessions is not yet written.
+
+The partition's one surviving mutant (the clock into the clock gate of one
+``v`` buffer beat inverted) is argued equivalent in Revision B: Metal-Only
+ECOs and Sign-Off, section 2. No test kills it.
+
+The partition holds 8,664 hold cells, nearly all on scan paths, which need
+the delay whatever the tree (Partition Closure: Placement to Repair, section
+3). The top holds 5,960 cells named as hold cells in release-top-vt. The
+count of 5,297 given earlier for top-eco-8 took only the names at the
+netlist's top level, of 6,006 in all. Most lie on scan inputs where the
+chains pass between spine stages and column registers of different clock
+arrival.

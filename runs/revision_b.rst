@@ -61,8 +61,10 @@ length 325,706 um (base 325,638 um, +68 um); power 25.18 mW (estimate,
 typical-only SRAM view); 1,024 cycles a token in the bench's workload.
 
 The mutant run names one survivor, number 10 (the clock into the clock gate
-of one ``v`` buffer beat inverted), the same survivor as the base's and
-argued equivalent in the README.
+of one ``v`` buffer beat inverted), the same survivor as the base's. It is
+argued equivalent. That register is never fetched in the cycle in which it
+is written, so the mutant changes it half a cycle early with no effect that
+RTL simulation can see. No test kills it.
 
 Layer comparison of the partition's base and revision B GDS
 (``scripts/compare_layers.py``, the partition's pair of ``make
