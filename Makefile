@@ -89,7 +89,13 @@ runs/lre_top_placed.png: $(BUILD)/lre_top/place/lre_top.odb scripts/placement_ma
 	  --lef $(PICTURE_LEFS),$(TOP_HEAD_LEF) --width 1000 --title "lre_top placed" \
 	  --zoom 0,190,358,210 --zoom 358,190,716.15,210 > $(@:.png=.txt)
 
-# The partition flow writes no DEF before its final stage
-runs/lre_head_placed.png: $(BUILD)/lre_head/final/lre_head.odb scripts/placement_map.py
-	python3 scripts/placement_map.py $(BUILD)/lre_head/final/lre_head.def $@ \
-	  --lef $(PICTURE_LEFS) --width 520 --title "lre_head routed" > $(@:.png=.txt)
+# The partition flow writes no DEF before its final stage, so the picture
+# takes one written here from the placed database, before the clock tree.
+$(BUILD)/lre_head/placed.def: $(BUILD)/lre_head/placed.odb
+	@printf '%s\n' 'read_db $<' 'write_def $@' > $(@:.def=_def.tcl)
+	openroad -no_init -no_splash -threads $(THREADS) -exit $(@:.def=_def.tcl) > $(@:.def=_def.log) 2>&1 \
+	  || { tail -n 20 $(@:.def=_def.log); rm -f $@; exit 1; }
+
+runs/lre_head_placed.png: $(BUILD)/lre_head/placed.def scripts/placement_map.py
+	python3 scripts/placement_map.py $< $@ \
+	  --lef $(PICTURE_LEFS) --width 520 --title "lre_head placed" > $(@:.png=.txt)

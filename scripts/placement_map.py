@@ -39,25 +39,29 @@ UNITS = {
         ("u_spine_head4",  ["u_spine_head4"],  (230, 30, 140)),
     ],
     "lre_head": [
-        ("g_lane[0].u_update", ["g_lane[0].u_update"], (8, 48, 120)),
-        ("g_lane[1].u_update", ["g_lane[1].u_update"], (40, 100, 200)),
-        ("g_lane[2].u_update", ["g_lane[2].u_update"], (90, 160, 230)),
-        ("g_lane[3].u_update", ["g_lane[3].u_update"], (160, 210, 250)),
-        ("g_lane[0].u_output", ["g_lane[0].u_output"], (130, 30, 0)),
-        ("g_lane[1].u_output", ["g_lane[1].u_output"], (210, 70, 0)),
-        ("g_lane[2].u_output", ["g_lane[2].u_output"], (250, 140, 50)),
-        ("g_lane[3].u_output", ["g_lane[3].u_output"], (250, 200, 120)),
-        ("u_row_fifo",         ["u_row_fifo"],         (40, 160, 40)),
-        ("u_v_buffer",         ["u_v_buffer"],         (150, 90, 200)),
-        ("u_output_buffer",    ["u_output_buffer"],    (180, 180, 0)),
-        ("u_memory",           ["u_memory"],           (0, 190, 190)),
-        ("u_sequencer",        ["u_sequencer"],        (230, 100, 190)),
-        ("u_receive, u_transmit", ["u_receive", "u_transmit"], (140, 86, 60)),
+        ("g_lane[0] update",  ["g_lane[0].u_update"], (31, 119, 180)),
+        ("g_lane[0] output",  ["g_lane[0].u_output"], (150, 200, 240)),
+        ("g_lane[1] update",  ["g_lane[1].u_update"], (214, 39, 40)),
+        ("g_lane[1] output",  ["g_lane[1].u_output"], (250, 160, 150)),
+        ("g_lane[2] update",  ["g_lane[2].u_update"], (44, 160, 44)),
+        ("g_lane[2] output",  ["g_lane[2].u_output"], (160, 225, 140)),
+        ("g_lane[3] update",  ["g_lane[3].u_update"], (148, 103, 189)),
+        ("g_lane[3] output",  ["g_lane[3].u_output"], (205, 180, 235)),
+        ("u_row_fifo",        ["u_row_fifo"],         (255, 127, 14)),
+        ("u_v_buffer",        ["u_v_buffer"],         (140, 86, 75)),
+        ("u_output_buffer",   ["u_output_buffer"],    (23, 190, 207)),
+        ("u_memory",          ["u_memory"],           (227, 119, 194)),
+        ("u_state_mux",       ["u_state_mux"],        (188, 189, 34)),
+        ("u_sequencer",       ["u_sequencer"],        (255, 210, 0)),
+        ("u_receive",         ["u_receive"],          (170, 110, 0)),
+        ("u_transmit",        ["u_transmit"],         (0, 120, 110)),
     ],
 }
 SPARES = ("spares", [], (0, 0, 0))
 CLOCK = ("clock tree, hold", [], (110, 110, 110))
 OTHER = ("other", [], (185, 185, 185))
+BLOCK_FILL = (232, 232, 232)
+BLOCK_EDGE = (60, 60, 60)
 
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clock_delay_|free_clock_|head_clock_|spine_clock_"
                          r"|sram_clock_buffer_|delaybuf_|hold\d)|_clock_\d+$")
@@ -317,8 +321,8 @@ def draw_view(image, view, legend, cells, blocks, labels, die):
     for name, master, (x0, y0, x1, y1) in blocks:
         box_left, box_top = round(view.pixel_x(x0)), round(view.pixel_y(y1))
         box_right, box_bottom = round(view.pixel_x(x1)), round(view.pixel_y(y0))
-        image.fill(box_left, box_top, box_right, box_bottom, (232, 232, 232))
-        image.frame(box_left, box_top, box_right, box_bottom, (60, 60, 60), 2)
+        image.fill(box_left, box_top, box_right, box_bottom, BLOCK_FILL)
+        image.frame(box_left, box_top, box_right, box_bottom, BLOCK_EDGE, 2)
         box_left, box_top = max(box_left, image.clip[0]), max(box_top, image.clip[1])
         box_right, box_bottom = min(box_right, image.clip[2]), min(box_bottom, image.clip[3])
         lines = labels[name]
@@ -381,7 +385,7 @@ def main():
         fail("no placed standard cells")
     labels = block_labels([name for name, master, box in blocks])
 
-    # ------------------------------------------------------------ dbu
+    # ------------------------------------------------------------ unit medians
     members = {}
     for index, box in cells:
         members.setdefault(index, []).append(box)
@@ -415,8 +419,12 @@ def main():
         zooms.append((window, view, names))
         y = view.y + view.height + (rows + 1) * line
 
-    # Legend in the notch of an L where it fits, else right of the level
-    label_width = max(text_width(legend[index][0], text_scale) for index in shown)
+    # Legend in the notch of an L where it fits, else right of the level.
+    # Block masters follow the units, drawn as the blocks are.
+    masters_shown = sorted({master for name, master, box in blocks})
+    entries = [(legend[index][0], legend[index][2]) for index in shown] + \
+              [(master, None) for master in masters_shown]
+    label_width = max(text_width(label, text_scale) for label, colour in entries)
     entry_width = line + 6 + label_width + 16
     corner = notch(die)
     in_notch = False
@@ -424,13 +432,13 @@ def main():
         room_x = whole.pixel_x(corner[0]) + 10
         room_y = whole.pixel_y(corner[3]) + 6
         per_column = max(1, int((whole.pixel_y(corner[1]) - 2 - room_y) / line) - 3)
-        columns = -(-len(shown) // per_column)
+        columns = -(-len(entries) // per_column)
         in_notch = columns * entry_width <= whole.pixel_x(corner[2]) - room_x
     if not in_notch:
         room_x = arguments.width
         room_y = margin
         per_column = max(1, whole.height // line - 3)
-        columns = -(-len(shown) // per_column)
+        columns = -(-len(entries) // per_column)
     image_width = arguments.width if in_notch else int(room_x + columns * entry_width + margin)
     image = Image(image_width, int(y if zooms else whole.y + whole.height + margin))
 
@@ -464,13 +472,17 @@ def main():
     bar_pixels = round(bar * dbu * whole.scale)
     image.fill(x, y + line + 4, x + bar_pixels, y + line + 8, (0, 0, 0))
     image.text(x + bar_pixels + 8, y + line, f"{bar} um", text_scale)
-    for position, index in enumerate(shown):
+    for position, (label, colour) in enumerate(entries):
         column, row = divmod(position, per_column)
         entry_x = x + column * entry_width
         entry_y = y + (row + 3) * line
-        image.fill(entry_x, entry_y, entry_x + line - 4, entry_y + line - 4, legend[index][2])
-        image.frame(entry_x, entry_y, entry_x + line - 4, entry_y + line - 4, (0, 0, 0))
-        image.text(entry_x + line + 2, entry_y + 2, legend[index][0], text_scale)
+        if colour:
+            image.fill(entry_x, entry_y, entry_x + line - 4, entry_y + line - 4, colour)
+            image.frame(entry_x, entry_y, entry_x + line - 4, entry_y + line - 4, (0, 0, 0))
+        else:
+            image.fill(entry_x, entry_y, entry_x + line - 4, entry_y + line - 4, BLOCK_FILL)
+            image.frame(entry_x, entry_y, entry_x + line - 4, entry_y + line - 4, BLOCK_EDGE, 2)
+        image.text(entry_x + line + 2, entry_y + 2, label, text_scale)
     image.write(arguments.png)
 
     # ------------------------------------------------------------ summary
