@@ -1,6 +1,6 @@
-=====================================
+======================================
 Partition Closure: Placement to Repair
-=====================================
+======================================
 
 1. Scope
 ========
@@ -48,12 +48,12 @@ Measured on that tree, the groups were already balanced. The table below
 gives the mean arrival of the flops behind each of the 60 clock gates and of
 the free flops of each leaf net, at SS and FF.
 
-========================== ========= ========= ========= =========
-Tree                       Gated, SS Free, SS  Gated, FF Free, FF
-========================== ========= ========= ========= =========
-head-route-2 (after repair) 323.8    330.8     199.7     205.0
-head-route-3 (clock tree)  336.6     351.3     194.3     203.6
-========================== ========= ========= ========= =========
+=========================== ========= ========= ========= =========
+Tree                        Gated, SS Free, SS  Gated, FF Free, FF
+=========================== ========= ========= ========= =========
+head-route-2 (after repair) 323.8     330.8     199.7     205.0
+head-route-3 (clock tree)   336.6     351.3     194.3     203.6
+=========================== ========= ========= ========= =========
 
 The 210 ps is the arrival of the clock gates' own pins ahead of their flops,
 which only the gating checks see. Of the 5,532 hold cells, 5,253 drive a

@@ -715,25 +715,25 @@ remains are recorded in Top with Spine Stages: Placement and Tree, section
 
 The repair stages restart their detailed route after DRT-1231 from the
 database before routing. At the partition this gives 628 markers in the
-first pass, against 14,313 for the earlier retry in the same session, but
-each attempt can stop on another untouched pin. head-route-5 needed three
-attempts, and its stage took about 1.5 hours. The router's first pass visits
-the whole die, and an unchanged routed database read back in a new session
-already gives 317 markers there, all between a clock net with the tree's
-double spacing and a neighbour at the process's own spacing, with no marker
-of a judged rule in the kit's deck (LRE Run Record: Rebuild from an Empty
-Build Folder, head-route-5, section 3). Taking that rule off the nets ended
-the top's first repair route in one attempt (section 5), and the top's
-repair stage has done so since commit 51ce9f4 (section 6). The partition's
-repair stage does not yet, because that changes the partition and everything
-built on it.
+first pass, against 14,313 for the earlier retry in the same OpenROAD run,
+but each attempt can stop on another untouched pin. head-route-5 needed
+three attempts, and its stage took about 1.5 hours. The router's first pass
+visits the whole die, and an unchanged routed database read back by a new
+OpenROAD process already gives 317 markers there, all between a clock net
+with the tree's double spacing and a neighbour at the process's own spacing,
+with no marker of a judged rule in the kit's deck (LRE Run Record: Rebuild
+from an Empty Build Folder, head-route-5, section 3). Taking that rule off
+the nets ended the top's first repair route in one attempt (section 5), and
+the top's repair stage has done so since commit 51ce9f4 (section 6). The
+partition's repair stage does not yet, because that changes the partition
+and everything built on it.
 
-The top's repair rounds load both corners in one session, so the port
-budgets of the SDC count from one reference register for both corners, where
-sign-off takes each corner's own (section 7.1). Their view of port path hold
-at FF is therefore not sign-off's, and in the release build it was the
-stricter one. The Vt stage gave back the setup that it cost. A per-corner
-reference in the repair sessions is not yet written.
+The top's repair rounds load both corners in one OpenROAD process, so the
+port budgets of the SDC count from one reference register for both corners,
+where sign-off takes each corner's own (section 7.1). Their view of port
+path hold at FF is therefore not sign-off's, and in the release build it was
+the stricter one. The Vt stage gave back the setup that it cost. A
+per-corner reference in the repair rounds is not yet written.
 
 The partition's one surviving mutant (the clock into the clock gate of one
 ``v`` buffer beat inverted) is argued equivalent in Revision B: Metal-Only

@@ -181,7 +181,7 @@ The failures are listed below with their causes.
 =========== ============================================== ====================================================
 Check       Figure                                         Cause
 =========== ============================================== ====================================================
-gatesim     0 of 24 runs, from the all-ones start           the partitions' RTL assertion in the transmit unit
+gatesim     0 of 24 runs, from the all-ones start          the partitions' RTL assertion in the transmit unit
                                                            fires before the registered reset reaches them
 structure   10 constant outputs, 17 unread inputs          reserved register bits and AHB-Lite inputs; now
                                                            listed with their reason (passes with --only)
