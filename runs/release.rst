@@ -459,6 +459,30 @@ candidate of the release build had one; a name lookup through the
 database is not yet written, since any change to the stage runs the top's
 sign-off again.
 
+After the release the limit was tried in scratch sessions of the stage's
+own code on a small netlist of kit cells whose cells have bracketed,
+escaped and flattened names such as ``g_lane[2].u_lane/_1934_`` and
+``u_registers/g_bank[3].u_word``. ``get_cells`` read such a name as the one
+cell, not as a pattern. The stage stopped all the same, with ``invalid
+command name "NULL"`` at the first candidate, because the database keeps the
+name escaped (``g_lane\[2\].u_lane/_1934_``) and its lookup by the timing
+graph's name found nothing. The stage now keeps the cells and pins of the
+timing paths as objects through its swaps (``flow/lre_top/vt_swap.tcl``) and
+looks no name up again. Its clock gate lines now print a name as the timing
+graph does, as its path lines did before. The trials are given below. The
+netlist was written for the trial and is not kept, since the project does
+not test its build scripts, and the changed stage has not yet run on the
+top.
+
+============================ ================================ ==============================
+Netlist                      Stage as released                Stage with object lookups
+============================ ================================ ==============================
+Bracketed names              stops after the clock gate swap  1 clock gate and 3 path cells
+                                                              swapped, 1 taken back for hold
+Same, brackets renamed       1 clock gate and 3 path cells    the same swaps and report text
+                             swapped, 1 taken back for hold
+============================ ================================ ==============================
+
 7.3 Top Rebuilt from the Vt Stage
 ---------------------------------
 

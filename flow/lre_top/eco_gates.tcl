@@ -44,8 +44,8 @@ set_thread_count $::env(THREADS)
 
 source flow/lre_top/libraries.tcl
 source flow/common/checks.tcl
+source flow/lre_top/vt_swap.tcl
 read_db $::env(TOP_ROUTED)
-set block [ord::get_db_block]
 
 # Wires before the SDC, as sign-off reads them (eco.tcl).
 foreach corner {slow fast} {
@@ -66,33 +66,12 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts $file [format "Before: worst setup %.1f ps, worst hold %.1f ps\n" $setup_before $hold_before]
 
-proc enable_slack {pin} {
-  return [get_property [get_pins $pin] slack_max]
-}
-
-set swapped {}
-set gates 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(ICG\w+_ASAP7_75t_)(L|R|SL)$} $master -> family vt]} continue
-  incr gates
-  set name [$inst getName]
-  set slack [enable_slack $name/ENA]
-  if {$slack eq "INF" || $slack >= $margin} continue
-  if {$vt eq "SL"} {
-    puts $file [format "%-60s %-24s enable setup %7.1f ps, already SLVT: left as it is" $name $master $slack]
-    continue
-  }
-  set target ${family}SL
-  replace_cell $name [lindex [get_lib_cells */$target] 0]
-  lappend swapped [list $name $master $target $slack]
-}
-
+lassign [swap_clock_gates $margin $file] gates swapped
 puts $file "$gates clock gates read, [llength $swapped] given the SLVT master\n"
 foreach entry $swapped {
-  lassign $entry name master target slack
+  lassign $entry inst master target slack
   puts $file [format "%-60s %s -> %s, enable setup %.1f -> %.1f ps" \
-    $name $master $target $slack [enable_slack $name/ENA]]
+    [get_full_name $inst] $master $target $slack [enable_slack $inst]]
 }
 close $file
 
@@ -105,76 +84,14 @@ set hold_margin 12.0
 set hold_start [sta::worst_slack -min]
 set hold_floor [expr {min($hold_start, $hold_margin)}]
 
-proc slvt_variant {master} {
-  if {[regexp {^(\w+_ASAP7_75t_)(R|L)$} $master -> family vt]} { return ${family}SL }
-  return ""
-}
-
-# A cell is a candidate if it is combinational, has an RVT or LVT master
-# with an SLVT variant, and drives no clock net.
-proc path_candidates {path block} {
-  set found {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [get_cells -of_objects $pin]
-    if {$inst eq ""} continue
-    set name [get_full_name $inst]
-    set master [get_property $inst ref_name]
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} continue
-    if {[slvt_variant $master] eq ""} continue
-    set db_inst [$block findInst $name]
-    set clock_net 0
-    foreach iterm [$db_inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock_net 1 }
-    }
-    if {$clock_net} continue
-    lappend found $name $master
-  }
-  return $found
-}
-
-# The paths are read in full before any swap: a swap changes the timing
-# graph, and a path found before it is not valid after it.
-set path_swaps {}
-set refused {}
-set pass 0
-while {$pass < 5} {
-  incr pass
-  set found {}
-  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
-                        [path_candidates $path $block]]
-  }
-  set changed 0
-  foreach entry $found {
-    lassign $entry end slack candidates
-    foreach {name master} $candidates {
-      if {[dict exists $refused $name]} continue
-      # Already swapped on an earlier path of this pass
-      if {[get_property [get_cells $name] ref_name] ne $master} continue
-      set target [slvt_variant $master]
-      replace_cell $name [lindex [get_lib_cells */$target] 0]
-      set hold_now [sta::worst_slack -min]
-      if {$hold_now < $hold_floor} {
-        replace_cell $name [lindex [get_lib_cells */$master] 0]
-        dict set refused $name [format "worst hold would be %.1f ps" $hold_now]
-        continue
-      }
-      lappend path_swaps [list $name $master $target $end $slack]
-      incr changed
-    }
-  }
-  if {$changed == 0} break
-}
+lassign [swap_short_paths $margin $hold_floor] path_swaps refused
 
 set file [open $report a]
 puts $file "\nCells on paths with under $margin ps of setup slack: [llength $path_swaps] given the SLVT master, [dict size $refused] left for hold ([format %.1f $hold_floor] ps floor)\n"
 foreach entry $path_swaps {
-  lassign $entry name master target end slack
+  lassign $entry inst master target end slack
   puts $file [format "%-48s %s -> %s\n    on the path to %s (%.1f ps when found, %.1f ps now)" \
-    $name $master $target $end $slack [get_property [sta::find_pin $end] slack_max]]
+    [get_full_name $inst] $master $target [get_full_name $end] $slack [get_property $end slack_max]]
 }
 dict for {name reason} $refused {
   puts $file [format "%-48s left as it is: %s" $name $reason]

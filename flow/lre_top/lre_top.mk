@@ -251,7 +251,7 @@ $(TOP_DIR)/eco3/lre_top.odb: $(TOP_DIR)/eco3.hash
 # share outline, pins and blockages, so nothing is routed again.
 TOP_ECO4_ENV := TOP_ROUTED=$(TOP_DIR)/eco3/lre_top.odb
 
-$(eval $(call top_hash,eco4,$(TOP_DIR)/eco3/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/eco_extract.tcl flow/lre_top/eco_gates.tcl flow/lre_top/scan_ports.tcl flow/common/checks.tcl,$(TOP_VT)))
+$(eval $(call top_hash,eco4,$(TOP_DIR)/eco3/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/eco_extract.tcl flow/lre_top/eco_gates.tcl flow/lre_top/vt_swap.tcl flow/lre_top/scan_ports.tcl flow/common/checks.tcl,$(TOP_VT)))
 
 .PHONY: top-eco4
 top-eco4: $(TOP_DIR)/eco4/lre_top.odb
