@@ -28,9 +28,12 @@ set block [ord::get_db_block]
 # Synthesis drives each constant bit of hrdata from a tie cell through a
 # BUFx2, and placement left those pairs beside the register file at x = 399
 # um, 400 um of M4 from their pins on the left edge (553 ps of slew in
-# top-route-7). repair_design repairs no constant net, so each pair whose
-# buffer stands more than 100 um from its port is moved beside the port and
-# legalised there.
+# top-route-7). repair_design repairs no constant net. So where such a
+# buffer stands more than 100 um from its port, a tie cell of the same value
+# beside the port drives it, and the buffer and its tie, which then drive
+# nothing, are removed. Moved beside the ports instead, as in release 1.0,
+# those cells of the register block stood 400 um from its spare clusters.
+# A driver that is not a buffer of one tie is moved with its ties.
 set dbu [$block getDbUnitsPerMicron]
 set moved_ports 0
 foreach bterm [$block getBTerms] {
@@ -72,20 +75,45 @@ foreach bterm [$block getBTerms] {
   }
   set x [expr {$pin_x + ($dx > 0 ? 3 : -3) * $dbu}]
   set y [expr {$pin_y + ($dy > 0 ? 3 : -3) * $dbu}]
-  foreach inst [concat [list $driver] $ties] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+  if {[string match BUF* [[$driver getMaster] getName]] && [llength $ties] == 1} {
+    set tie [lindex $ties 0]
+    set port_tie [odb::dbInst_create $block [$tie getMaster] \
+      constant_tie_[string map {[ _ ] {}} [$bterm getName]]]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm disconnect }
+    }
+    foreach iterm [$port_tie getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $port_tie setLocation $x $y
+    $port_tie setPlacementStatus PLACED
+    set tie_net ""
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} { set tie_net [$iterm getNet] }
+    }
+    puts [format "route: constant port %s tied beside its pin at (%.1f, %.1f), %s and %s removed %.1f um away" \
+      [$bterm getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [$driver getName] [$tie getName] [expr {(abs($dx) + abs($dy)) / double($dbu)}]]
+    odb::dbInst_destroy $driver
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  } else {
+    foreach inst [concat [list $driver] $ties] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "route: constant port %s, %s and its tie cell moved %.1f um to (%.1f, %.1f)" \
+      [$bterm getName] [$driver getName] [expr {(abs($dx) + abs($dy)) / double($dbu)}] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  puts [format "route: constant port %s, %s and its tie cell moved %.1f um to (%.1f, %.1f)" \
-    [$bterm getName] [$driver getName] [expr {(abs($dx) + abs($dy)) / double($dbu)}] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr moved_ports
 }
 if {$moved_ports} {
+  global_connect
   detailed_placement
   check_placement -verbose
 }
-puts "route: $moved_ports constant output drivers moved to their pins"
+puts "route: $moved_ports constant outputs driven from beside their pins"
 
 
 # Signals use M2 to M7, and only M7 crosses the partitions. M8 and M9
@@ -181,7 +209,7 @@ for {set round 1} {1} {incr round} {
 }
 
 set file [open $report a]
-puts $file "\n$moved_ports constant output drivers moved to their pins"
+puts $file "\n$moved_ports constant outputs driven from beside their pins"
 puts $file [join $slew_rounds \n]
 puts $file "\nAfter repair, usage $usage%, overflow $overflow (hold without the scan inputs and ports)"
 close $file
