@@ -40,6 +40,27 @@ source /opt/signoff/sdc.tcl
 set core_clock   [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
 
+# ---------------------------------------------------------------- reference offsets
+# With both corners loaded, as in the flow's repair sessions, at_mean_arrival
+# takes one register for both corners, where sign-off, one corner at a time,
+# takes the register nearest each corner's own mean. Each budget below is
+# moved by the chosen register's distance from that mean at the corner that
+# judges it: the -max budgets at slow and the -min budgets at fast. With one
+# corner loaded, as in sign-off, every offset is zero.
+proc reference_offset {words corner} {
+  if {[llength [sta::scenes]] < 2 || [lsearch -exact $words -reference_pin] < 0} {
+    return 0.0
+  }
+  set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+  set pin [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[mean_clock_arrival $clock $corner] - [sta::time_sta_ui [dict get $arrival $clock $corner]]}]
+}
+set core_late     [reference_offset $core_clock slow]
+set core_early    [reference_offset $core_clock fast]
+set fabric_late   [reference_offset $fabric_clock slow]
+set fabric_early  [reference_offset $fabric_clock fast]
+
 # ============================================================================
 # Core clock interfaces
 # ============================================================================
@@ -47,26 +68,26 @@ set fabric_clock [at_mean_arrival hclk]
 # token input stream
 set token_inputs  [get_ports {tok_valid tok_data[*]}]
 set token_outputs [get_ports tok_ready]
-set_input_delay  {*}$core_clock -max 400 $token_inputs
-set_input_delay  {*}$core_clock -min 0   $token_inputs
-set_output_delay {*}$core_clock -max 400 $token_outputs
-set_output_delay {*}$core_clock -min 0   $token_outputs
+set_input_delay  {*}$core_clock -max [expr {400 + $core_late}]      $token_inputs
+set_input_delay  {*}$core_clock -min [expr {0 + $core_early}]       $token_inputs
+set_output_delay {*}$core_clock -max [expr {400 - $core_late}]      $token_outputs
+set_output_delay {*}$core_clock -min [expr {0 - $core_early}]       $token_outputs
 
 # output stream
 set output_inputs  [get_ports out_ready]
 set output_outputs [get_ports {out_valid out_data[*]}]
-set_input_delay  {*}$core_clock -max 450 $output_inputs
-set_input_delay  {*}$core_clock -min 0   $output_inputs
-set_output_delay {*}$core_clock -max 450 $output_outputs
-set_output_delay {*}$core_clock -min 0   $output_outputs
+set_input_delay  {*}$core_clock -max [expr {450 + $core_late}]      $output_inputs
+set_input_delay  {*}$core_clock -min [expr {0 + $core_early}]       $output_inputs
+set_output_delay {*}$core_clock -max [expr {450 - $core_late}]      $output_outputs
+set_output_delay {*}$core_clock -min [expr {0 - $core_early}]       $output_outputs
 
 # state port
 set state_inputs  [get_ports {state_load_valid state_load_data[*] state_store_ready}]
 set state_outputs [get_ports {state_load_ready state_store_valid state_store_data[*]}]
-set_input_delay  {*}$core_clock -max 550 $state_inputs
-set_input_delay  {*}$core_clock -min 0   $state_inputs
-set_output_delay {*}$core_clock -max 550 $state_outputs
-set_output_delay {*}$core_clock -min 0   $state_outputs
+set_input_delay  {*}$core_clock -max [expr {550 + $core_late}]      $state_inputs
+set_input_delay  {*}$core_clock -min [expr {0 + $core_early}]       $state_inputs
+set_output_delay {*}$core_clock -max [expr {550 - $core_late}]      $state_outputs
+set_output_delay {*}$core_clock -min [expr {0 - $core_early}]       $state_outputs
 
 # core reset
 # rst_n may change at any time and enters the core only through the two-stage
@@ -82,10 +103,10 @@ set_false_path -hold -from [get_ports rst_n]
 # AHB-Lite slave, with hresetn as the synchronous reset of the hclk domain
 set fabric_inputs  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set fabric_outputs [get_ports {hreadyout hresp hrdata[*]}]
-set_input_delay  {*}$fabric_clock -max 1100 $fabric_inputs
-set_input_delay  {*}$fabric_clock -min 0    $fabric_inputs
-set_output_delay {*}$fabric_clock -max 1100 $fabric_outputs
-set_output_delay {*}$fabric_clock -min 0    $fabric_outputs
+set_input_delay  {*}$fabric_clock -max [expr {1100 + $fabric_late}]   $fabric_inputs
+set_input_delay  {*}$fabric_clock -min [expr {0 + $fabric_early}]     $fabric_inputs
+set_output_delay {*}$fabric_clock -max [expr {1100 - $fabric_late}]   $fabric_outputs
+set_output_delay {*}$fabric_clock -min [expr {0 - $fabric_early}]     $fabric_outputs
 
 # ============================================================================
 # Scan ports
@@ -101,14 +122,14 @@ for {set chain 0} {$chain < 33} {incr chain} {
 }
 set fabric_scan_inputs  [get_ports {scan_in[33]}]
 set fabric_scan_outputs [get_ports {scan_out[33]}]
-set_input_delay  {*}$core_clock   -max 400 $core_scan_inputs
-set_input_delay  {*}$core_clock   -min 0   $core_scan_inputs
-set_output_delay {*}$core_clock   -max 400 $core_scan_outputs
-set_output_delay {*}$core_clock   -min 0   $core_scan_outputs
-set_input_delay  {*}$fabric_clock -max 400 $fabric_scan_inputs
-set_input_delay  {*}$fabric_clock -min 0   $fabric_scan_inputs
-set_output_delay {*}$fabric_clock -max 400 $fabric_scan_outputs
-set_output_delay {*}$fabric_clock -min 0   $fabric_scan_outputs
+set_input_delay  {*}$core_clock   -max [expr {400 + $core_late}]      $core_scan_inputs
+set_input_delay  {*}$core_clock   -min [expr {0 + $core_early}]       $core_scan_inputs
+set_output_delay {*}$core_clock   -max [expr {400 - $core_late}]      $core_scan_outputs
+set_output_delay {*}$core_clock   -min [expr {0 - $core_early}]       $core_scan_outputs
+set_input_delay  {*}$fabric_clock -max [expr {400 + $fabric_late}]    $fabric_scan_inputs
+set_input_delay  {*}$fabric_clock -min [expr {0 + $fabric_early}]     $fabric_scan_inputs
+set_output_delay {*}$fabric_clock -max [expr {400 - $fabric_late}]    $fabric_scan_outputs
+set_output_delay {*}$fabric_clock -min [expr {0 - $fabric_early}]     $fabric_scan_outputs
 
 # Scan data is only taken while scan_en is high, which this mode holds low, so
 # nothing that enters at scan_in is captured here. A chain's last register

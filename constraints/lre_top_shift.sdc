@@ -39,6 +39,27 @@ source /opt/signoff/sdc.tcl
 set core_clock   [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
 
+# ---------------------------------------------------------------- reference offsets
+# With both corners loaded, as in the flow's repair sessions, at_mean_arrival
+# takes one register for both corners, where sign-off, one corner at a time,
+# takes the register nearest each corner's own mean. Each budget below is
+# moved by the chosen register's distance from that mean at the corner that
+# judges it: the -max budgets at slow and the -min budgets at fast. With one
+# corner loaded, as in sign-off, every offset is zero.
+proc reference_offset {words corner} {
+  if {[llength [sta::scenes]] < 2 || [lsearch -exact $words -reference_pin] < 0} {
+    return 0.0
+  }
+  set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+  set pin [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[mean_clock_arrival $clock $corner] - [sta::time_sta_ui [dict get $arrival $clock $corner]]}]
+}
+set core_late     [reference_offset $core_clock slow]
+set core_early    [reference_offset $core_clock fast]
+set fabric_late   [reference_offset $fabric_clock slow]
+set fabric_early  [reference_offset $fabric_clock fast]
+
 # ============================================================================
 # Core clock ports
 # ============================================================================
@@ -51,10 +72,10 @@ for {set chain 0} {$chain < 33} {incr chain} {
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
 lappend core_inputs [get_ports scan_en]
-set_input_delay  {*}$core_clock -max 2000 $core_inputs
-set_input_delay  {*}$core_clock -min 0    $core_inputs
-set_output_delay {*}$core_clock -max 2000 $core_outputs
-set_output_delay {*}$core_clock -min 0    $core_outputs
+set_input_delay  {*}$core_clock -max [expr {2000 + $core_late}]     $core_inputs
+set_input_delay  {*}$core_clock -min [expr {0 + $core_early}]       $core_inputs
+set_output_delay {*}$core_clock -max [expr {2000 - $core_late}]     $core_outputs
+set_output_delay {*}$core_clock -min [expr {0 - $core_early}]       $core_outputs
 
 # core reset
 # rst_n may change at any time and enters the core only through the two-stage
@@ -71,10 +92,10 @@ set_false_path -hold -from [get_ports rst_n]
 # AHB-Lite slave and chain 33
 set fabric_inputs  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[33]}]
 set fabric_outputs [get_ports {hreadyout hresp hrdata[*] scan_out[33]}]
-set_input_delay  {*}$fabric_clock -max 2000 $fabric_inputs
-set_input_delay  {*}$fabric_clock -min 0    $fabric_inputs
-set_output_delay {*}$fabric_clock -max 2000 $fabric_outputs
-set_output_delay {*}$fabric_clock -min 0    $fabric_outputs
+set_input_delay  {*}$fabric_clock -max [expr {2000 + $fabric_late}]   $fabric_inputs
+set_input_delay  {*}$fabric_clock -min [expr {0 + $fabric_early}]     $fabric_inputs
+set_output_delay {*}$fabric_clock -max [expr {2000 - $fabric_late}]   $fabric_outputs
+set_output_delay {*}$fabric_clock -min [expr {0 - $fabric_early}]     $fabric_outputs
 
 # ============================================================================
 # Clock domain crossings
