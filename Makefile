@@ -29,7 +29,7 @@ model:
 # on each configuration with --record, then the project's own checks. Every
 # step runs even after a failure, and the list of failed steps ends the run.
 SIGNOFF_STEPS := head-signoff top-signoff head-revb-signoff top-revb-signoff \
-                 four-state four-state-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad \
+                 four-state four-state-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad scan-shift-top-lockup-bad \
                  flat-timing flat-timing-bad floorplan-check floorplan-check-bad floorplan-check-top \
                  floorplan-check-top-bad floorplan-check-outline-bad spare-map spare-map-bad \
                  layer-compare layer-compare-bad ir-budget ir-budget-bad

@@ -414,10 +414,13 @@ with both kinds waiting sends the output first.
 ========
 
 In shift mode (``scan_en`` = 1) both clocks run at 200 MHz. The chains are
-numbered as below. Each partition's four chains and the top's two chains
-are stitched by location after placement. A chain output is the inverse of
-its last flip-flop's state, because the kit's scan flip-flop has only an
-inverted output.
+numbered as below. Each partition's four chains are stitched by location
+after placement, and the top's two chains after its clock tree, leaf by
+leaf. Where a top chain passes between two leaves of the tree it may pass
+through a lockup latch, which is transparent while the clock is low and
+adds no shift cycle, so a chain's length in cycles is its number of
+flip-flops. A chain output is the inverse of its last flip-flop's state,
+because the kit's scan flip-flop has only an inverted output.
 
 ============== ==============================================
 Chain          Flip-flops

@@ -364,8 +364,13 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
 Capture runs in the ``func`` configuration. Clock gates are the kit's ICG cells
 behind ``lre_clock_gate``, with the test enable on ``scan_en``. Each partition
 has four scan chains and the top one chain for each clock domain, 34 in all
-(LRE State Engine: Interface Specification, section 10), stitched by location
-after placement.
+(LRE State Engine: Interface Specification, section 10). The partitions'
+chains are stitched by location after placement. The top's chains are
+stitched after its clock tree, which they follow depth first, so that a
+chain leaves a branch of the tree only once and flops on one leaf net sit
+together. Where a step between two leaves has less than 12 ps of hold slack
+at FF, a lockup latch (DLLx1, transparent while the clock is low) on the
+launching flop's leaf net takes the data half a cycle later.
 
 The top's clock tree drives the partitions' ``clk`` pins and its own registers.
 Each spine stage is clocked from the trunk branch of the partitions that it

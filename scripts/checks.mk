@@ -6,7 +6,7 @@ BUILD      ?= build
 THREADS    ?= 4
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad sram-view-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad scan-shift-top-lockup-bad sram-view-bad
 
 # A bad-input target passes only when its check fails on the defect
 # (exit status 1), not when the check cannot run (status 2).
@@ -45,6 +45,11 @@ scan-shift-top: $(BUILD)/lre_top/chains/lre_top.odb
 
 scan-shift-top-bad: $(BUILD)/lre_top/chains/lre_top.odb
 	$(call expect_failure,SHIFT_LEVEL=lre_top TOP_DIR=$(BUILD)/lre_top THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_bad 33)
+
+# The copy of the netlist has the middle lockup latch of chain 32 with its
+# data input tied low.
+scan-shift-top-lockup-bad: $(BUILD)/lre_top/chains/lre_top.odb
+	$(call expect_failure,SHIFT_LEVEL=lre_top TOP_DIR=$(BUILD)/lre_top THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_lockup_bad 32 lockup)
 
 # ---------------------------------------------------------------- SRAM power view
 # A view with no internal power to remove must stop the copy.

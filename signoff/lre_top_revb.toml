@@ -74,7 +74,7 @@ sdc  = ["constraints/lre_top_shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and stitched by the flow after placement"
+reason = "scan flip-flops are swapped in after placement, and stitched by the flow after the clock tree"
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
@@ -131,3 +131,8 @@ what   = "constant_output"
 names  = ["hrdata[16]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]",
           "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
 reason = "bits 31:16 of every register read zero, but for the ones of the ID value 0x4C524501 (LRE State Engine: Interface Specification, section 6)"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the top's scan chains, each transparent while the clock is low between two leaves of the clock tree; only shift mode passes data through them (LRE State Engine Specification, section 7.1)"

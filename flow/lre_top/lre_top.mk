@@ -28,6 +28,7 @@ TOP_ENV       := FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="$(TOP_VT)" KIT_MACROS= THR
                  TOP_SCAN_DATABASE=$(TOP_DIR)/scan/lre_top.odb \
                  TOP_OUTLINE=$(TOP_DIR)/floorplan/outline.tcl \
                  TOP_PLACED=$(TOP_DIR)/place/lre_top.odb \
+                 TOP_TREE=$(TOP_DIR)/tree/lre_top.odb \
                  TOP_CHAINS=$(TOP_DIR)/chains/lre_top.odb \
                  TOP_CTS=$(TOP_DIR)/cts/lre_top.odb \
                  TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb TOP_REPAIRED=$(TOP_DIR)/eco4/lre_top.odb
@@ -147,15 +148,22 @@ $(TOP_DIR)/place/lre_top.odb: $(TOP_DIR)/place.hash
 # Chains, clock tree, routing and GDS
 # ============================================================================
 
-.PHONY: top-chains top-cts top-route top-final
+.PHONY: top-tree top-chains top-cts top-route top-final
 
+top-tree:   $(TOP_DIR)/tree/lre_top.odb
 top-chains: $(TOP_DIR)/chains/lre_top.odb
 top-cts:    $(TOP_DIR)/cts/lre_top.odb
 top-route:  $(TOP_DIR)/route/lre_top.odb
 top-final:  $(TOP_DIR)/final/lre_top.gds
 
-$(eval $(call top_hash,chains,$(TOP_DIR)/place/lre_top.odb flow/lre_top/chains.tcl,$(TOP_VT)))
+# The chains are stitched on the built tree, along its leaves, and the
+# timing repair follows them.
+$(eval $(call top_hash,tree,$(TOP_DIR)/place/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/tree.tcl flow/common/checks.tcl,$(TOP_VT)))
+$(eval $(call top_hash,chains,$(TOP_DIR)/tree/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/chains.tcl flow/common/checks.tcl,$(TOP_VT)))
 $(eval $(call top_hash,cts,$(TOP_DIR)/chains/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/cts.tcl flow/lre_top/scan_ports.tcl flow/common/checks.tcl,$(TOP_VT)))
+
+$(TOP_DIR)/tree/lre_top.odb: $(TOP_DIR)/tree.hash
+	$(call top_stage,tree)
 $(eval $(call top_hash,route,$(TOP_DIR)/cts/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/route.tcl flow/lre_top/channels.tcl flow/lre_top/scan_ports.tcl flow/common/checks.tcl,$(TOP_VT)))
 
 $(TOP_DIR)/chains/lre_top.odb: $(TOP_DIR)/chains.hash

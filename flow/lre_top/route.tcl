@@ -128,7 +128,7 @@ report_worst_slack -min -digits 1 >> $report
 repair_design -slew_margin 10 -max_wire_length 150
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 10
-set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
+set_false_path -hold -to [scan_data_pins]
 set_false_path -hold -from [all_inputs]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement

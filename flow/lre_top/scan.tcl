@@ -25,8 +25,8 @@ dict for {name group} $groups {
 }
 puts "scan: $swapped flip-flops swapped, [dict size $groups] of them back in their regions"
 
-# Chains are stitched by location after placement, so every flop must be a
-# scan flop now.
+# Chains are stitched after the clock tree, so every flop must be a scan
+# flop now.
 set other {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

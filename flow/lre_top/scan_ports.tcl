@@ -31,3 +31,14 @@ proc use_shift_port_hold {} {
   }
   puts "scan ports: hold of [llength $scan_inputs] scan inputs and [llength $scan_outputs] scan outputs timed at the shift budgets"
 }
+
+# The scan data pins: every flop's SI, and the data input of each lockup
+# latch, which takes a flop's QN on the same leaf net.
+proc scan_data_pins {} {
+  set pins [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
+  set lockups [get_cells -quiet -hierarchical * -filter "ref_name =~ DLL*"]
+  if {[llength $lockups]} {
+    lappend pins {*}[get_pins -of_objects $lockups -filter "name == D"]
+  }
+  return $pins
+}

@@ -38,6 +38,8 @@ proc driver {net} {
 
 set summary [open $out/chains.txt w]
 puts $summary [format "%-6s %-7s %s" chain length inversions]
+set lockup_list [open $out/lockups.txt w]
+puts $lockup_list [format "%-6s %s" chain instance]
 foreach chain [lsort -integer [dict keys $listed]] {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set start [$block findBTerm "scan_in\[$chain\]"]
@@ -46,6 +48,7 @@ foreach chain [lsort -integer [dict keys $listed]] {
   }
   set net [$port getNet]
   set flops {}
+  set latches 0
   set inversions 0
   set stages 0
 
@@ -69,6 +72,11 @@ foreach chain [lsort -integer [dict keys $listed]] {
       "BUF* Y" - "HB* Y" {
         set net [[$inst findITerm A] getNet]
       }
+      "DLL* Q" {
+        incr latches
+        puts $lockup_list [format "%-6d %s" $chain [$inst getName]]
+        set net [[$inst findITerm D] getNet]
+      }
       "INV* Y" {
         incr inversions
         set net [[$inst findITerm A] getNet]
@@ -87,9 +95,10 @@ foreach chain [lsort -integer [dict keys $listed]] {
     error "scan_shift: chain $chain in the database differs from $::env(SHIFT_ORDER)"
   }
   puts $summary [format "%-6d %-7d %d" $chain [llength $flops] $inversions]
-  puts "scan_shift: chain $chain traced, [llength $flops] flops, $inversions inversions"
+  puts "scan_shift: chain $chain traced, [llength $flops] flops, $latches lockup latches, $inversions inversions"
 }
 close $summary
+close $lockup_list
 
 # ============================================================================
 # Netlist

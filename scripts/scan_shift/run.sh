@@ -8,6 +8,7 @@ cd "$(dirname "$0")/../.."
 
 out=${1:-build/checks/scan_shift}
 cut_chain=${2:-}
+cut_kind=${3:-flop}
 level=${SHIFT_LEVEL:-lre_head}
 threads=${THREADS:-4}
 
@@ -65,8 +66,23 @@ read -ra plusargs <<< "$(awk 'NR > 1 { printf "+length%d=%d +inversions%d=%d ", 
 
 # ---------------------------------------------------------------- cut chain
 # For the bad-input run, the middle flop of one chain takes its scan input
-# from a constant.
-if [ -n "$cut_chain" ]; then
+# from a constant, or the middle lockup latch of the chain its data input.
+if [ -n "$cut_chain" ] && [ "$cut_kind" = lockup ]; then
+  middle=$(awk -v chain="$cut_chain" 'NR > 1 && $1 == chain { count++ } END { print int(count / 2) }' "$out/lockups.txt")
+  victim=$(awk -v chain="$cut_chain" -v position="$middle" 'NR > 1 && $1 == chain { if (seen++ == position) print $2 }' "$out/lockups.txt" | tr -d '\\')
+  [ -n "$victim" ] || broken "chain $cut_chain has no lockup latch"
+
+  awk -v victim="$victim" -v count_file="$out/cut.count" '
+    $1 ~ /^DLL/ { name = $2; sub(/^\\/, "", name); inside = (name == victim) }
+    inside && sub(/\.D\((\\[^ ]* |[^)]*)\)/, ".D(1'"'"'b0)") { cuts++ }
+    /\);$/ { inside = 0 }
+    { print }
+    END { print cuts + 0 > count_file }
+  ' "$out/$level.v" > "$out/${level}_cut.v" || broken "netlist cut failed"
+  [ "$(cat "$out/cut.count")" -eq 1 ] || broken "data input of $victim not found in the netlist"
+  mv "$out/${level}_cut.v" "$out/$level.v"
+  echo "scan_shift: chain $cut_chain cut at lockup latch $victim, D tied low"
+elif [ -n "$cut_chain" ]; then
   middle=$(awk -v chain="$cut_chain" 'NR > 1 && $1 == chain { count++ } END { print int(count / 2) }' "$order")
   victim=$(awk -v chain="$cut_chain" -v position="$middle" 'NR > 1 && $1 == chain && $2 == position { print $3 }' "$order" | tr -d '\\')
   [ -n "$victim" ] || broken "chain $cut_chain has no flop at position $middle"
@@ -103,8 +119,9 @@ timeout 600 yosys -q -l "$out/cells.log" \
   > /dev/null 2>&1 || broken "yosys failed, see $out/cells.log"
 
 # ---------------------------------------------------------------- compile and shift
-# PINMISSING: the netlist leaves unused outputs unconnected.
-timeout 1800 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-PINMISSING \
+# PINMISSING: the netlist leaves unused outputs unconnected. LATCH: the
+# lockup latches' models from Liberty are level-sensitive always blocks.
+timeout 1800 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-PINMISSING -Wno-LATCH \
   --top-module scan_shift_tb -Mdir "$out/obj" \
   $shells "$bench" "$out/$level.v" "$out/cells.v" "$out/sram.v" \
   scripts/scan_shift/cells.sv > "$out/compile.log" 2>&1 \
