@@ -368,8 +368,8 @@ has four scan chains and the top one chain for each clock domain, 34 in all
 chains are stitched by location after placement. The top's chains are
 stitched after its clock tree, which they follow depth first, so that a
 chain leaves a branch of the tree only once and flops on one leaf net sit
-together. Where a step between two leaves has less than 12 ps of hold slack
-at FF, a lockup latch (DLLx1, transparent while the clock is low) on the
+together. Where a step between two leaves has less than 12 ps of hold
+slack, a lockup latch (DLLx1, transparent while the clock is low) on the
 launching flop's leaf net takes the data half a cycle later.
 
 The top's clock tree drives the partitions' ``clk`` pins and its own registers.

@@ -73,9 +73,12 @@ release-top-vt             b94f7ca repair        +31.7 ext \-       +8.5     \- 
 release-top-vt sign-off    b94f7ca sign-off PASS +24.5     0        +9.1     0          pass  4,433 (top)  release.rst
 release-revb-vt            b94f7ca revision B    \-        \-       \-       0          0     \-           release.rst
 release-revb-vt sign-off   b94f7ca sign-off PASS +22.4     0        +9.1     0          pass  \-           release.rst
+top-scan-order-0           6b45143 clock tree    -6.6      -14.2    +16.3    \-         \-    4,383 (top)  top_scan_order.rst
+top-scan-order-3           04d6b60 clock tree    -17.0     -17.0    +19.2    \-         \-    4,006 (top)  top_scan_order.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro
 area (5,763.0 plus 5,617.9 um2). That of a top run is the top's own placed
 cell area. The overflow of a placement run comes from a trial global route, not from a
-routed design.
+routed design. The top-scan-order runs read trial partition views written
+from the partition's clock tree database.
