@@ -152,7 +152,9 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). The
 block has 34 scan chains on ``scan_in[33:0]`` and ``scan_out[33:0]`` with one
 ``scan_en``, and no chain crosses a clock domain. A chain output is the
 inverse of its last flip-flop's state, because the kit's scan flip-flop has
-only an inverted output. The chains are listed below.
+only an inverted output. The top's two chains also pass through lockup
+latches, transparent while the clock is low, which add no shift cycle. The
+chains are listed below.
 
 =========== ====================== ========== ======================== ===================
 Chain       Logic                  Clock      Flip-flops               Run
