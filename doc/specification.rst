@@ -370,7 +370,9 @@ stitched after its clock tree, which they follow depth first, so that a
 chain leaves a branch of the tree only once and flops on one leaf net sit
 together. Where a step between two leaves has less than 12 ps of hold
 slack, a lockup latch (DLLx1, transparent while the clock is low) on the
-launching flop's leaf net takes the data half a cycle later.
+launching flop's leaf net takes the data half a cycle later. No lockup
+follows a synchronizer's first stage, which the latch would read in
+functional mode.
 
 The top's clock tree drives the partitions' ``clk`` pins and its own registers.
 Each spine stage is clocked from the trunk branch of the partitions that it

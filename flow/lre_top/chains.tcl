@@ -125,6 +125,7 @@ proc visit {key x y} {
   }
   if {[info exists flops_at($key)]} {
     set items $flops_at($key)
+    set run {}
     while {[llength $items]} {
       set best 0
       set best_distance Inf
@@ -139,8 +140,22 @@ proc visit {key x y} {
       }
       lassign [lindex $items $best] inst x y
       set items [lreplace $items $best $best]
-      lappend order_out $inst
+      lappend run $inst
     }
+
+    # A run that ends on a synchronizer's first stage would launch the
+    # next step from it, and a lockup there would read the first stage in
+    # functional mode. The last flop that is no first stage goes to the end.
+    set keep [expr {[llength $run] - 1}]
+    while {$keep >= 0 && [string match *stage1* [[lindex $run $keep] getName]]} {
+      incr keep -1
+    }
+    if {$keep >= 0 && $keep != [llength $run] - 1} {
+      set moved [lindex $run $keep]
+      set run [linsert [lreplace $run $keep $keep] end $moved]
+      lassign [centre $moved] x y
+    }
+    lappend order_out {*}$run
   }
   return [list $x $y]
 }
@@ -285,7 +300,9 @@ foreach net [lsort -unique $tie_nets] {
 # transparent while the clock is low, on the leaf net of the flop that
 # launches, placed beside it. The next flop then takes its scan data half a
 # cycle later, whatever the two leaves' skew, and the latch's own data
-# input is timed against its own leaf.
+# input is timed against its own leaf. A step from a synchronizer's first
+# stage keeps its hold cells instead, since a latch would read that stage
+# in functional mode.
 set lockup_limit 12.0
 set latch_master [[ord::get_db] findMaster [kit_cell DLLx1]]
 estimate_parasitics -placement
@@ -296,7 +313,9 @@ dict for {domain index} $chain_ports {
   foreach inst $order($domain) {
     if {$previous ne "" && [dict get $leaf_of $previous] ne [dict get $leaf_of $inst]} {
       set slack [get_property [sta::find_pin "[$inst getName]/SI"] slack_min]
-      if {$slack < $lockup_limit} {
+      if {$slack < $lockup_limit && [string match *stage1* [$previous getName]]} {
+        puts [format "chains: no lockup after the first stage %s (%.1f ps)" [$previous getName] $slack]
+      } elseif {$slack < $lockup_limit} {
         lappend lockups [list $previous $inst $slack]
       }
     }
