@@ -73,7 +73,9 @@ nearest first. A step between two leaves with less than 12 ps of hold slack,
 the repair margin of scan paths, gets a lockup latch. It is a DLLx1
 (transparent while the clock is low) on the leaf net of the launching flop,
 placed beside it, so the next flop takes the data half a cycle later. A
-lockup adds no shift cycle. The chains keep their ports, their count and
+lockup adds no shift cycle. No lockup follows a synchronizer's first
+stage, which the latch would read in functional mode, so a leaf's run of
+flops does not end on one. The chains keep their ports, their count and
 the rule that no chain ends on a synchronizer's first stage.
 
 The repair's register pass (20 ps) had left only the scan inputs to the scan
@@ -105,7 +107,9 @@ top-scan-order-3      79        2,049    9         -17.0      +19.2      26,882
 top-scan-order-1 took the nearest flop or branch at each node, and 126 of
 its 212 lockups lay between sibling leaves at 5 to 12 ps.
 top-scan-order-2 ordered the branches by arrival, and top-scan-order-3 is
-commit 04d6b60. Before its repair no scan data pin is short of hold, and 8
+commit 04d6b60. Commit 25b947a then moved the one lockup that followed a
+first stage (``u_crossing/u_core_reset_sync/stage1``), and its rerun gave
+the same figures with 26,899 um of chain wire. Before its repair no scan data pin is short of hold, and 8
 of 6,056 lie under 12 ps, 7 of them within one leaf (worst +11.2 ps). Its
 figures against the baseline are given below.
 
