@@ -68,7 +68,7 @@ wait
 wait
 
 # ---------------------------------------------------------------- checks across both levels
-for check in scan-shift-top scan-shift-top-bad flat-timing flat-timing-bad \
+for check in scan-shift-top scan-shift-top-bad scan-shift-top-lockup-bad flat-timing flat-timing-bad \
              floorplan-check-top floorplan-check-top-bad spare-map spare-map-bad \
              layer-compare layer-compare-bad ir-budget ir-budget-bad; do
   step "$check"          "$check" THREADS=8
@@ -78,7 +78,7 @@ done
 printf '%-22s %-7s %6d s\n' total - $(($(date +%s) - started)) >> "$OUT/steps.txt"
 cat "$OUT/steps.txt"
 failed=$(awk '$2 == "FAILED" { printf " %s", $1 }' "$OUT/steps.txt")
-expected=28
+expected=29
 count=$(awk '$1 != "total"' "$OUT/steps.txt" | wc -l)
 if [ "$count" -ne "$expected" ]; then
   echo "signoff: $count steps ended, $expected expected"
