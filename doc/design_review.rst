@@ -214,7 +214,43 @@ F10  The partition synthesizes to 32,418 cells    minor    The specification sta
                                                            nor cut.
 ==== ============================================ ======== ============================================ ======================
 
-4. Runs and Checks
+4. Findings of Release 1.0
+==========================
+
+Release 1.0 was read as a whole once it was signed off. Its findings are
+listed below with the runs that show their fixes in ``runs/``.
+
+==== ============================================ ======== ============================================ ======================
+No.  Failing case                                 Severity Fix, or reason for none                      Covered by
+==== ============================================ ======== ============================================ ======================
+H1   The partition's tree stage put 8,601 hold    serious  The chains are stitched after the tree,      head-route-6 tree
+     cells on scan paths between flops of one              leaf by leaf, and the hold margins are       stage, head sign-off,
+     clock, at a margin of 20 ps on every path.            derived per stage (Specification, section    flat timing
+                                                           9.3): 693 hold cells at the tree stage
+                                                           and 774 routed.
+H2   The top had 5,960 hold cells, most on scan   serious  The top's chains are ordered by clock        top tree stage
+     paths between spine stages and column                 group, with a lockup latch where a chain
+     registers of different clock arrival.                 passes between groups of different arrival.
+H3   One ``make signoff`` from an empty folder    serious  The partition's repair route takes the tree  build stage times
+     took about nine and a half hours in                   rule off the nets, and ``make signoff`` runs
+     sequence.                                             independent steps side by side.
+H4   The top's spare map missed at                minor    Each constant ``hrdata`` bit is tied beside  spare map
+     ``u_registers``: the constant outputs'                its pin, and the register block's buffer and
+     buffers and ties were moved 400 µm to their           tie are removed.
+     pins.
+H5   The top's repair rounds counted the port     minor    The top's SDCs move each budget by the       top repair rounds
+     budgets from one reference register for               reference register's distance from the mean
+     both corners.                                         at the judging corner when both corners are
+                                                           loaded. On the partition's tree the offset
+                                                           reads 0.0 and -0.1 ps, so its SDC is kept.
+H6   The top's Vt stage stopped on a bracketed    minor    The stage carries the timing paths' cells    release record,
+     instance name.                                        and pins as objects.                         section 7.2
+H7   The README had grown to 20 kB, and the       minor    The README is short, the narrative is in     README
+     partition picture showed no units.                    the release record, and the placement map
+                                                           colours the lanes and outlines the SRAMs.
+==== ============================================ ======== ============================================ ======================
+
+5. Runs and Checks
 ==================
 
 The last column of the findings names runs of the ``lre_top`` testbench and

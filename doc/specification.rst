@@ -23,9 +23,10 @@ cells at synthesis (32,415 in run head-route-3) and about 35,000 placed, not
 the 25,000 of the first estimate. Routed, it reached about 46,300 in
 release 1.0, because nearly every one of the 8,600 scan paths took a hold
 cell. With the chains stitched along the clock leaves and the hold margins of
-section 9.3, the clock tree stage of run head-route-6 adds 678 hold cells in
-place of 8,601 and leaves 36,860 cells. Both stay under the ceiling of 50,000
-cells. A token takes 4,096/``LANES`` core cycles, so with 4 lanes
+section 9.3, the clock tree stage of run head-route-6 adds 693 hold cells in
+place of 8,601 and leaves 36,860 cells, and the routed partition has 36,954
+cells, 774 of them hold cells. Both stay under the ceiling of 50,000 cells.
+A token takes 4,096/``LANES`` core cycles, so with 4 lanes
 the eight heads of one layer each advance one token every 1,024 cycles when
 tokens arrive in token-major order. With both layers in use, each slot
 advances every 2,048 cycles. The testbench's workload run measures this rate.

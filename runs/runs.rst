@@ -75,6 +75,9 @@ release-revb-vt            b94f7ca revision B    \-        \-       \-       0  
 release-revb-vt sign-off   b94f7ca sign-off PASS +22.4     0        +9.1     0          pass  \-           release.rst
 top-scan-order-0           6b45143 clock tree    -6.6      -14.2    +16.3    \-         \-    4,383 (top)  top_scan_order.rst
 top-scan-order-3           04d6b60 clock tree    -17.0     -17.0    +19.2    \-         \-    4,006 (top)  top_scan_order.rst
+head-route-6 tree          ee82675 clock tree    +61.6     0        +6.0     \-         \-    11,394.9     hold_recovery.rst
+head-route-6               ee82675 routed        +53.2 ext 0        +3.6     0          0     11,394.9     hold_recovery.rst
+top-cts-9                  0524baa clock tree    +10.4     0        +19.4    \-         \-    4,010 (top)  hold_recovery.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro
