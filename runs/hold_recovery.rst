@@ -191,3 +191,65 @@ of 0 ps counts from the mean clock arrival) and on register paths between
 the column's tree and the spine stages' trees, which share only the ``clk``
 port and so earn no common-path credit. The chain order cannot change
 either. The top was not routed in this record.
+
+4. Other Findings of Release 1.0
+================================
+
+4.1 Top spare map
+-----------------
+
+The spare map of release 1.0 missed at ``u_registers`` because the routing
+stage moved the buffer and tie cell of each of the ten constant ``hrdata``
+bits 400 µm to their pins at the left edge. The stage now drives such a port
+from a new tie cell of the same value beside its pin and removes the
+register block's buffer and tie, which then drive nothing. A scratch
+session ran that part of the stage on the placed top of a trial build: it
+tied the ten ports, and every ``u_registers`` cell left of x = 300 µm was a
+placement repeater (``u_registers/wire3130`` and the like), which the spare
+map leaves out. The map has not yet been read on a routed top, so its row
+stays in ``signoff/pending``.
+
+4.2 Port budgets in the repair sessions
+---------------------------------------
+
+The flow's repair sessions load both corners, and ``at_mean_arrival`` then
+takes one reference register for both, where sign-off takes the register
+nearest each corner's own mean. The top's SDCs now move each budget by the
+chosen register's distance from the mean at the corner that judges it (the
+``-max`` budgets at slow, the ``-min`` budgets at fast), and every offset is
+zero with one corner loaded. The offsets read -0.7 ps at SS and +1.1 ps at
+FF on ``clk``, and -2.5 and +2.3 ps on ``hclk``, on a trial tree of the top.
+On the partition's tree (head-route-6) they read 0.0 and -0.1 ps, so the
+partition's SDC is unchanged. No repair round of the top has run with it yet.
+
+5. Build Time
+=============
+
+The partition's stage times of head-route-6 at 8 threads are given below.
+The build began from an empty folder. The repair stage after the tree ran
+three times while it was brought up (a command that this OpenROAD lacks,
+then a session stopped when ``unset_path_exceptions`` took 43 GB), and only
+the last run is given.
+
+============================== =========
+Stage                          Time
+============================== =========
+Synthesis                      154.5 s
+Floorplan, scan, grid          112.7 s
+Placement                      373.1 s
+Tree, chains, repair           192.7 s
+Global and detailed route      8,164.8 s
+Extraction                     36.5 s
+Repair on the routed layout    1,797 s
+Finish, GDS and views          305 s
+Sign-off (6 jobs)              1,469 s
+============================== =========
+
+The partition reached its views in about 3.1 hours. On the release 1.0
+machine the same route took 5,236 s. A global route trial on the tree
+stage's database with layer adjustments of 0.5 on M2, 0.4 on M3 and 0.2 on
+M4 to M6 (0.25 on all in the flow) left 11,425 markers after the first
+pass of the detailed route against 14,402, with 131 mm of M3 against 162
+mm and 81 mm of M5 against 51 mm, and its global route read 29.64% usage
+with no overflow. It was stopped in its second pass and has not been
+carried into the flow.

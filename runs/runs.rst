@@ -77,6 +77,7 @@ top-scan-order-0           6b45143 clock tree    -6.6      -14.2    +16.3    \- 
 top-scan-order-3           04d6b60 clock tree    -17.0     -17.0    +19.2    \-         \-    4,006 (top)  top_scan_order.rst
 head-route-6 tree          ee82675 clock tree    +61.6     0        +6.0     \-         \-    11,394.9     hold_recovery.rst
 head-route-6               ee82675 routed        +53.2 ext 0        +3.6     0          0     11,394.9     hold_recovery.rst
+head-route-6 sign-off      0524baa sign-off PASS +53.2     0        +3.5     0          clean 11,394.9     hold_recovery.rst
 top-cts-9                  0524baa clock tree    +10.4     0        +19.4    \-         \-    4,010 (top)  hold_recovery.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 

@@ -5,18 +5,18 @@ lre_head,bench_save_token_cycles,1023.2
 lre_head,bench_steady_end_ns,10455
 lre_head,bench_steady_start_ns,4311
 lre_head,bench_token_cycles,1024
-lre_head,cell_area_um2,7120.27
+lre_head,cell_area_um2,6169.6
 lre_head,core_area_um2,21304.8
 lre_head,die_area_um2,21955.4
 lre_head,excepted_endpoints,0
 lre_head,exceptions,2
-lre_head,hold_slack_ns,0.012525
+lre_head,hold_slack_ns,0.003509
 lre_head,period_ns,1
-lre_head,power_mw,25.1757
-lre_head,setup_slack_ns,0.011965
+lre_head,power_mw,24.4334
+lre_head,setup_slack_ns,0.053216
 lre_head,synth_cells,32417
 lre_head,timed_endpoints,35758
-lre_head,wire_length_um,325706
+lre_head,wire_length_um,340494
 lre_head-revb,bench_cycles,10662
 lre_head-revb,bench_head_major_stall_cycles,1013
 lre_head-revb,bench_save_token_cycles,1023.2

@@ -56,23 +56,65 @@ equal in every reported figure to head-route-5 and head-revb-2, and the
 top's from release-top-vt and release-revb-vt. The SLVT shares come from
 head-route-5 and top-eco-8, and the top's spare share from top-place-5.
 
+## Towards release 1.1
+
+The flow at this commit recovers the hold cells at both levels (LRE Run
+Record: Hold Cell Recovery). Both levels build their clock tree before they
+stitch their scan chains, so that a chain follows the tree's leaves, and the
+partition's hold margins are derived per stage (LRE State Engine
+Specification, section 9.3). The partition was rebuilt with it from an
+empty folder (run head-route-6, flow of commit ee82675, sign-off on commit
+0524baa) and signs off:
+
+    SIGNOFF PASS lre_head: 28 passed
+
+The top has been run to its clock tree stage on that partition's views (run
+top-cts-9, commit 0524baa) and is not yet routed or signed off. Release 1.1
+is not made. The table compares the partition with release 1.0.
+
+| Figure | Release 1.0 (head-route-5) | head-route-6 |
+|---|---|---|
+| Hold cells | 8,664 | 774 |
+| Cells in the layout | 46,285 | 36,954 |
+| Cell area | 7,120.3 µm² | 6,169.6 µm² |
+| Setup at SS, func | +12.0 ps | +53.2 ps |
+| Hold at FF, func and shift | +12.5 / +12.5 ps | +3.5 / +3.5 ps |
+| Power, workload (estimate) | 25.18 mW | 24.43 mW |
+| Static IR drop (estimate) | 0.364% | 0.314% |
+| Detailed route | 5,236 s | 8,165 s (slower machine) |
+| Repair on the routed layout | 7,661 s, 3 attempts | 1,797 s, 2 attempts |
+
+At the top's clock tree stage the hold cells fall from 6,154 to 2,159,
+against the aim of about 1,000. Flat timing, the top's routing and both
+revisions B on the new base have not been run with this flow.
+
 ## Open items
 
-- The top's spare map misses at `u_registers`, farthest 402.8 µm against
-  15 µm (listed in `signoff/pending`).
+- Release 1.1: the top's route, repair and sign-off, revision B of both
+  levels on the new bases, flat timing, and one `make signoff` from an
+  empty folder (now `scripts/signoff_all.sh`, which runs independent steps
+  side by side). On this machine the partition alone took 3.1 h to its views
+  (detailed route 8,165 s), so the whole build is expected to exceed six
+  hours.
+- The top's hold cells at its clock tree stage (2,159) miss the aim of
+  about 1,000. The rest lie on input ports and on paths between the
+  column's tree and the spine stages' trees.
+- The top's spare map missed at `u_registers` in release 1.0 (listed in
+  `signoff/pending`). The routing stage now ties each constant `hrdata`
+  bit beside its pin in place of moving the register block's cells there;
+  the check has not yet run on a routed top.
 - The spine's single-cycle segments reach about 350 µm against about
   200 µm, after three placements (listed in `signoff/pending`).
 - The partition's repair stage still retries its detailed route after
-  DRT-1231 (three attempts in head-route-5).
-- The top's repair rounds count the port budgets from one reference
-  register for both corners, where sign-off takes one a corner.
+  DRT-1231, with the tree's rule taken off (two attempts in head-route-6).
+- The top's repair rounds now count the port budgets from each corner's
+  mean, as sign-off does, but no round has run with it yet.
 - One mutant of the partition survives, argued equivalent.
-- The partition has 8,664 hold cells and the top 5,960, nearly all on scan
-  paths.
 
-Each item, with its cause, is in LRE Run Record: Release Runs, section 10.
-Two limits of the top's timing view (its clock latency at FF and the lack of
-scan arcs) are given in LRE State Engine: Integration Notes, section 10.
+Each item of release 1.0, with its cause, is in LRE Run Record: Release
+Runs, section 10. Two limits of the top's timing view (its clock latency at
+FF and the lack of scan arcs) are given in LRE State Engine: Integration
+Notes, section 10.
 
 ## Tools
 
@@ -85,8 +127,9 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
-a line `N passed, N failed`. The last CI run, on commit bc2ef04, which
-carries the release flow, passed all 20 checks in 13 min 49 s.
+a line `N passed, N failed`. The last CI run, on a fresh clone of commit
+e0e5869 with an empty HOME, passed all 20 checks in about 20 minutes
+beside a partition route.
 
 The main make targets are listed below.
 
