@@ -190,7 +190,24 @@ input ports (``state_load_data`` and ``tok_data``, whose minimum input delay
 of 0 ps counts from the mean clock arrival) and on register paths between
 the column's tree and the spine stages' trees, which share only the ``clk``
 port and so earn no common-path credit. The chain order cannot change
-either. The top was not routed in this record.
+either.
+
+The routing stage of the same build (top-route-9) then read the figures
+below at global route, with no overflow. It tied the ten constant ``hrdata``
+bits beside their pins (section 4.1). Its detailed route was stopped in its
+first pass, so that the machine was free for the partition's revision B and
+CI, and the top was not routed or signed off.
+
+=============================== ============== ==============
+Global route                    Before repair  After repair
+=============================== ============== ==============
+Usage                           13.39%         13.38%
+Setup at SS (ps)                +8.6           -1.1
+Hold at FF (ps)                 -6.0           +18.3
+=============================== ============== ==============
+
+The hold figure after repair leaves out the scan inputs and the input
+ports, whose exceptions the stage's session keeps.
 
 4. Other Findings of Release 1.0
 ================================
@@ -253,3 +270,17 @@ pass of the detailed route against 14,402, with 131 mm of M3 against 162
 mm and 81 mm of M5 against 51 mm, and its global route read 29.64% usage
 with no overflow. It was stopped in its second pass and has not been
 carried into the flow.
+
+6. Revision B of the Partition
+==============================
+
+The partition's revision B stage ran on the routed base of head-route-6
+(run head-revb-3). It found its spares by query as before and used 8 gates
+for the saturation change, with 8 new nets and 21 nets rerouted, 0 router
+and 0 checker markers, in 1,571 s at 4 threads. The layer comparison with
+the base found all 14 base layers identical and 2.667 µm² of difference on
+M1 and up, and the spare map passed on the base (1,064 spare cells). Its
+sign-off read the same timing as the base (setup +53.2 ps, hold +3.5 ps at
+FF in both modes)::
+
+  SIGNOFF PASS lre_head-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

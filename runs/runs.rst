@@ -79,6 +79,9 @@ head-route-6 tree          ee82675 clock tree    +61.6     0        +6.0     \- 
 head-route-6               ee82675 routed        +53.2 ext 0        +3.6     0          0     11,394.9     hold_recovery.rst
 head-route-6 sign-off      0524baa sign-off PASS +53.2     0        +3.5     0          clean 11,394.9     hold_recovery.rst
 top-cts-9                  0524baa clock tree    +10.4     0        +19.4    \-         \-    4,010 (top)  hold_recovery.rst
+top-route-9                0524baa global route  -1.1 GR   -1.1     +18.3 GR 0          \-    \-           hold_recovery.rst
+head-revb-3                0524baa revision B    \-        \-       \-       0          0     \-           hold_recovery.rst
+head-revb-3 sign-off       0524baa sign-off PASS +53.2     0        +3.5     0          clean \-           hold_recovery.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

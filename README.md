@@ -67,8 +67,10 @@ empty folder (run head-route-6, flow of commit ee82675, sign-off on commit
 0524baa) and signs off:
 
     SIGNOFF PASS lre_head: 28 passed
+    SIGNOFF PASS lre_head-revb: 29 passed
 
-The top has been run to its clock tree stage on that partition's views (run
+Its revision B (head-revb-3) uses 8 spare gates and leaves every base layer
+identical. The top has been run to its clock tree stage on that partition's views (run
 top-cts-9, commit 0524baa) and is not yet routed or signed off. Release 1.1
 is not made. The table compares the partition with release 1.0.
 
@@ -85,13 +87,14 @@ is not made. The table compares the partition with release 1.0.
 | Repair on the routed layout | 7,661 s, 3 attempts | 1,797 s, 2 attempts |
 
 At the top's clock tree stage the hold cells fall from 6,154 to 2,159,
-against the aim of about 1,000. Flat timing, the top's routing and both
-revisions B on the new base have not been run with this flow.
+against the aim of about 1,000. Its global route has no overflow (top-route-9),
+and its detailed route, sign-off, revision B and flat timing have not been
+run with this flow.
 
 ## Open items
 
-- Release 1.1: the top's route, repair and sign-off, revision B of both
-  levels on the new bases, flat timing, and one `make signoff` from an
+- Release 1.1: the top's route, repair and sign-off, its revision B on
+  the new base, flat timing, and one `make signoff` from an
   empty folder (now `scripts/signoff_all.sh`, which runs independent steps
   side by side). On this machine the partition alone took 3.1 h to its views
   (detailed route 8,165 s), so the whole build is expected to exceed six
@@ -128,8 +131,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
 a line `N passed, N failed`. The last CI run, on a fresh clone of commit
-e0e5869 with an empty HOME, passed all 20 checks in about 20 minutes
-beside a partition route.
+cdbfe30 with an empty HOME, passed all 20 checks in 17 min 27 s.
 
 The main make targets are listed below.
 
