@@ -178,7 +178,10 @@ module lre_top_crossing
 
   // The request is dropped when the core is seen not ready, which covers a
   // core reset too short for u_core_reset_sync to catch, because the
-  // refresh that follows every core reset takes more than 20 cycles.
+  // refresh that follows every core reset takes more than 20 cycles. A
+  // fabric reset keeps it. The core may have taken the command already, and
+  // its busy flag reaches hclk only two or three edges later, so BUSY would
+  // read 0 in between.
   logic       command_request;
   logic       command_ack;
   logic       command_ack_fabric;
@@ -208,7 +211,7 @@ module lre_top_crossing
   );
 
   always_ff @(posedge hclk) begin
-    if (!hresetn || !core_ready_fabric) begin
+    if (!core_ready_fabric) begin
       command_request <= 1'b0;
     end else if (command_write) begin
       command_request <= 1'b1;
@@ -231,8 +234,10 @@ module lre_top_crossing
   // Command, core side
   // ==========================================================================
 
-  // A command starts only on a rising request seen after the last reset of
-  // either side, so a request left over from before a reset never repeats.
+  // A command starts only on a rising request seen after the last core
+  // reset, so a request left over from before it never repeats. A fabric
+  // reset leaves the handshake alone, so a command written before it runs
+  // once and is acknowledged.
   logic command_request_core;
   logic command_armed;
   logic command_linked;
@@ -247,7 +252,7 @@ module lre_top_crossing
   assign command_start = command_armed && command_request_core && !command_active && session_rst_n;
 
   always_ff @(posedge clk) begin
-    if (!session_rst_n) begin
+    if (!core_rst_n) begin
       command_armed  <= 1'b0;
       command_linked <= 1'b0;
       command_ack    <= 1'b0;
