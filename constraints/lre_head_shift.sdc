@@ -23,13 +23,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # ============================================================================
-# Mode
-# ============================================================================
-
-# Every scan flip-flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
-
-# ============================================================================
 # Ports
 # ============================================================================
 
@@ -46,6 +39,13 @@ set_input_delay  {*}$outside -max 2000 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------- scan enable
+# scan_en is left free and timed as an input, so that its buffer tree to every
+# SE pin and clock gate test enable is held to the port budget. The functional
+# paths are then timed at the shift period too, which the 1 ns mode covers.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0    [get_ports scan_en]
 
 # ---------------------------------------------------------------- functional ports
 set inputs [get_ports {rst_n rx_valid rx_load rx_data[*] tx_grant[*]}]

@@ -21,13 +21,6 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # ============================================================================
-# Mode
-# ============================================================================
-
-# Shift mode holds scan_en high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
-# ============================================================================
 # Port environment
 # ============================================================================
 
@@ -71,6 +64,10 @@ for {set chain 0} {$chain < 33} {incr chain} {
   lappend core_inputs  [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
+# scan_en is left free and timed as a core input, so that its buffer tree to
+# every SE pin, clock gate test enable and partition is held to the port
+# budget. The functional paths are then timed at the shift period too, which
+# the 1 ns mode covers.
 lappend core_inputs [get_ports scan_en]
 set_input_delay  {*}$core_clock -max [expr {2000 + $core_late}]     $core_inputs
 set_input_delay  {*}$core_clock -min [expr {0 + $core_early}]       $core_inputs
@@ -116,3 +113,9 @@ set_max_delay 3000 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 # The returns from clk to hclk are built the same way and get the same bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# scan_en is one port for both domains and is referenced to clk. Both clocks
+# shift at 5,000 ps, so the hclk domain's SE pins and clock gate get the same
+# bound as those of clk, one shift period with the input delay counted in it,
+# in place of the one-period bound of the functional returns.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]

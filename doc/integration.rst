@@ -156,8 +156,11 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). The
 block has 34 scan chains on ``scan_in[33:0]`` and ``scan_out[33:0]`` with one
 ``scan_en``, and no chain crosses a clock domain. A chain output is the
 inverse of its last flip-flop's state, because the kit's scan flip-flop has
-only an inverted output. The top's two chains also pass through lockup
-latches, transparent while the clock is low, which add no shift cycle. The
+only an inverted output. ``scan_en`` must settle within 2.0 ns of the ``clk``
+edge that precedes its use, the shift mode's port budget, because the block's
+own tree to every scan flip-flop is timed with that input delay. The top's two
+chains also pass through lockup latches, transparent while the clock is low,
+which add no shift cycle. The
 chains are listed below.
 
 =========== ====================== ========== ======================== ===================

@@ -329,8 +329,10 @@ A load starts with a one-cycle permit on ``rx_load_ready`` (Interface
 Specification, section 9). The top sets its own permit on the pulse of the
 command's partition and keeps it until the image's 512th beat is on the
 receive bus, which comes before the next command can start. A core reset also
-clears it. Scan wiring and ``scan_en`` are not staged, because shift is timed
-at 5 ns and ``scan_en`` is constant in ``func``. The receive bus carries about
+clears it. Scan wiring and ``scan_en`` are not staged. ``scan_en`` is constant
+in ``func``, and in ``shift`` it is timed as an input with the 2.0 ns budget of
+section 9.1, which leaves 3.0 ns of the 5 ns shift cycle for its buffer tree
+to every scan flip-flop, clock gate and partition. The receive bus carries about
 168 beats in 1,024 cycles at the workload, so the three cycles of latency cost
 no throughput.
 
@@ -365,7 +367,9 @@ Clock     Func       Shift       Setup uncert. Hold uncert. Relation
 ========= ========== =========== ============= ============ ===============
 
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
-Capture runs in the ``func`` configuration. Clock gates are the kit's ICG cells
+The ``shift`` constraints leave ``scan_en`` free and time it as an input, so
+the functional paths are timed there too, at the shift period. Capture runs in
+the ``func`` configuration. Clock gates are the kit's ICG cells
 behind ``lre_clock_gate``, with the test enable on ``scan_en``. Each partition
 has four scan chains and the top one chain for each clock domain, 34 in all
 (LRE State Engine: Interface Specification, section 10). Both levels stitch
