@@ -78,8 +78,8 @@ Bits      Field     Meaning
 V beat b (b = 0 to 3) carries v[16b + n] in bits [8n+7:8n], n = 0 to 15.
 Row beat r (r = 0 to 15) carries rows 4r to 4r+3. Row 4r+m occupies bits
 [32m+31:32m], with d in the low byte, k in the next byte, q in the third
-byte, and a reserved top byte. v, k and q are signed 8-bit values, and d is
-an unsigned fraction d/256.
+byte, and a reserved top byte, which the engine ignores. v, k and q are
+signed 8-bit values, and d is an unsigned fraction d/256.
 
 3.2 Acceptance
 --------------
@@ -95,19 +95,22 @@ Once a header is accepted, the remaining 20 beats of that token are
 accepted without a gap on the engine's side. ``tok_ready`` is driven from a
 register, so a header is taken at once only while every partition has a
 free buffer. Otherwise ``tok_ready`` rises one cycle after the header is
-offered, once the addressed partition is found to have one. ``ENABLE`` is applied at token
-boundaries only, so a token whose header was accepted always completes.
+offered, or two while a save or load command is sent to the partitions,
+once the addressed partition is found to have one. A command is sent only
+after the last beat of an accepted token, so a header that directly follows
+that beat waits three cycles. ``ENABLE`` is applied at token boundaries
+only, so a token whose header was accepted always completes.
 
 Tokens are expected in token-major order, every head of a layer before any
 head's next token. In that order the engine sustains one token per head, of
 either slot, every 1,024 ``clk`` cycles, so with both layers in use each
-slot of a head advances every 2,048 cycles. A head-major burst is accepted, and its
-outputs are correct, but a third token for a head whose two buffers are
-full holds ``tok_ready`` low for every head until that head frees a buffer,
-which takes one token time (1,024 cycles) after its current token
-started, plus about ten cycles for the buffer's credit to reach the top.
-While ``out_ready`` holds that head's finished result, the wait lasts as
-long as the stall.
+slot of a head advances every 2,048 cycles. A head-major burst is accepted
+while ``ORDERED`` is clear (section 6.4), and its outputs are correct, but a
+third token for a head whose two buffers are full holds ``tok_ready`` low
+for every head until that head frees a buffer, which takes one token time
+(1,024 cycles) after its current token started, plus at most 16 cycles for
+the buffer's credit to reach the top. While ``out_ready`` holds that
+head's finished result, the wait lasts as long as the stall.
 
 4. Output Stream
 ================
@@ -125,11 +128,12 @@ output and a store burst waiting sends the output first, but an output that
 becomes ready after a store burst has been granted to its partition, up to
 seven cycles before that burst leaves, follows the burst.
 
-A stall of ``out_ready`` never loses or reorders a result. Each partition
-holds one finished result, and a token that would overwrite it waits before
-its last row until that result has left the partition. The store stream
-keeps moving while ``out_ready`` is low, and the output stream keeps moving
-while ``state_store_ready`` is low.
+A stall of ``out_ready`` never loses or reorders a result. The collector
+holds one output at a time and grants the next once the last beat of that
+one has left. Each partition holds one finished result, and a token that
+would overwrite it waits before its last row until that result has left the
+partition. The store stream keeps moving while ``out_ready`` is low, and
+the output stream keeps moving while ``state_store_ready`` is low.
 
 5. State Port
 =============
@@ -146,13 +150,14 @@ no header. The slot is named by the command that starts the transfer.
 -----------------
 
 A save is started by writing ``CMD`` with OP = 0. The engine sends the
-slot's image on ``state_store_*`` as 512 beats and then ends the command.
-A load is started by writing ``CMD`` with OP = 1. ``state_load_ready``
-rises once the slot can be written, and falls after the 512th beat has been
-accepted. Token beats take the receive bus first, so ``state_load_ready``
-also falls for a few cycles at a time while a token is being sent, and the
-load then moves at the rate the bus leaves it. The command ends when all 512 beats have been accepted and
-written. ``state_load_ready`` is low whenever no load is in progress.
+slot's image on ``state_store_*`` as 512 beats, and the command ends when
+the 512th beat transfers. A load is started by writing ``CMD`` with OP = 1.
+``state_load_ready`` rises once the slot can be written, and is low from the
+edge that accepts the 512th beat. Token beats take the receive bus first,
+so ``state_load_ready`` also falls for a few cycles at a time while a token
+is being sent, and the load then moves at the rate the bus leaves it. The
+command ends when all 512 beats have been accepted and written.
+``state_load_ready`` is low whenever no load is in progress.
 
 Store beats leave the partition in bursts of eight, and a waiting output
 is sent ahead of the next store burst, so a save at any DMA rate does not
@@ -204,8 +209,10 @@ SHIFTh    [15:12] OUT_SHIFT1     out_shift of slot 1
 
 A write to ``CMD`` that is accepted starts a command and sets ``BUSY`` in
 the same data phase, so a read in the next transfer returns ``BUSY`` = 1.
-``BUSY`` clears when the core reports the command complete. Reading ``CMD``
-returns the last accepted command.
+``BUSY`` clears within 32 ``clk`` cycles after the command ends (section
+5.2). A fabric reset neither cancels the command nor clears ``BUSY`` (section
+7.2). Reading ``CMD`` returns the last accepted command, or 0 after a
+fabric reset.
 
 A written ``CTRL`` or ``SHIFTh`` value reaches the core within 64 ``clk``
 cycles after the write's data phase. A token header accepted after that
@@ -250,7 +257,8 @@ With ``ORDERED`` set it goes to the partition at the pointer only, and waits
 until that partition has an output, so outputs leave from ``u_head0`` to
 ``u_head7`` and then from ``u_head0`` again. Every head must then get one
 token in each step of a layer, because a head without a token holds back the
-outputs of the heads after it. Store bursts have their own round-robin
+outputs of the heads after it. With ``ORDERED`` set, tokens must come in
+token-major order. Store bursts have their own round-robin
 pointer in both modes and are granted while an output grant waits. A core
 reset sets the output pointer to ``u_head0``.
 
@@ -290,8 +298,9 @@ without a transfer, and the rest of that output or image is not sent. The
 receiver must drop a partial output and a partial image after a core reset. The slot contents in the SRAMs are not reset: a slot whose
 update or load was cut short holds a mix of old and new values, and must be
 loaded again or restarted with START. The registers on ``hclk`` keep their
-values. ``STATUS.CORE_READY`` is 0 from the start of the core reset until
-the refresh is complete.
+values. ``STATUS.CORE_READY`` reads 0 in every transfer whose address phase
+is four ``clk`` cycles and four ``hclk`` cycles or more after ``rst_n``
+falls, until the refresh is complete.
 
 7.2 Fabric reset
 ----------------
@@ -301,12 +310,18 @@ without a synchronizer, so a transfer in the first ``hclk`` cycle after
 ``hresetn`` rises is served normally. While ``hresetn`` is low,
 ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored. A
 fabric reset returns every register to its reset value, so ``ENABLE``
-becomes 0 and the core, once refreshed, accepts no new token header. Until
-that refresh completes, ``tok_ready`` and ``state_load_ready`` are low and
-no new store beat is offered. Tokens already accepted, results and a save
-or load already started in the core continue and complete. ``BUSY`` reads 1
-after the fabric reset until such a command has completed, and
-``CORE_READY`` stays 1 through a fabric reset.
+becomes 0 and the core, once refreshed, accepts no new token header. From
+the sixth ``clk`` edge after ``hresetn`` falls until that refresh
+completes, no token header or load beat is accepted, and no store beat is
+offered after the one on offer. The remaining beats of a token whose header
+was accepted are still taken without a gap. Tokens already accepted and
+their results continue and complete. ``CORE_READY`` stays 1 through a
+fabric reset.
+
+A ``CMD`` write that ended OKAY before ``hresetn`` fell is never dropped. Its
+command runs once to its end, and ``BUSY`` reads 1 from the first transfer
+after the reset until the command has completed, so a ``CMD`` write in that
+time ends with ERROR.
 
 7.3 Refresh
 -----------
@@ -332,8 +347,8 @@ Case                                             Outcome
 Token for a slot under save or load              Accepted into the partition's buffer if one is free; it is
                                                  computed after the save or load ends
 Token accepted before a save or load of its      Included in the saved image, or overwritten by the load.
-slot                                             Every token whose header was accepted before the ``CMD``
-                                                 write's data phase is written back first
+slot                                             Every token whose header was accepted before the end of the
+                                                 ``CMD`` write's data phase is written back first
 Token accepted after a save or load command      Computed after the command ends, if its header was accepted
                                                  more than 64 ``clk`` cycles after the ``CMD`` write's data
                                                  phase. Within that window the order is free
