@@ -83,6 +83,9 @@ Clock     ``func``   ``shift``  Drives
 ``hclk``  400 MHz    200 MHz    The AHB-Lite slave and the register block
 ========= ========== ========== =========================================
 
+``hclk`` may stop while ``hresetn`` is high. Register writes, commands,
+status and the refresh after a core reset then wait for it.
+
 The top's clock tree drives the partitions' ``clk`` pins and its own
 registers. The partition's internal latency, from its ``clk`` pin to its
 registers, is given below for a rising edge. It is the clock tree path of the
@@ -141,8 +144,10 @@ Reset        Effect of this reset alone
              transfer in the first ``hclk`` cycle after the reset is served.
              While it is low, ``hreadyout`` is high and transfers are
              ignored. Every register returns to its reset value, so
-             ``ENABLE`` becomes 0. Accepted tokens, results and a started
-             save or load complete, and ``CORE_READY`` stays 1.
+             ``ENABLE`` becomes 0. Accepted tokens and their results
+             complete, and ``CORE_READY`` stays 1. A save or load whose
+             ``CMD`` write ended OKAY before the reset runs once to its end,
+             with ``BUSY`` at 1 until it has completed.
 ============ ================================================================
 
 The resets need no order. The refresh request after either reset stays
@@ -243,8 +248,9 @@ Reset          Steps
 ============== ================================================================
 ``hresetn``    Rewrite every ``SHIFTh``, then ``CTRL`` (with ``ORDERED`` in
                revision B), and send no token until 64 ``clk`` cycles after the
-               last write. ``BUSY`` reads 1 until a command started before the
-               reset has completed.
+               last write. ``BUSY`` reads 1, and a ``CMD`` write ends with
+               ERROR, until a command written before the reset has
+               completed.
 ``rst_n``      Wait for ``STATUS.CORE_READY``. Discard a partial save image and
                repeat the command. Reload each slot or restart it with START,
                because an update or load cut short leaves the slot partly

@@ -425,15 +425,17 @@ Reset        Effect
              keep their values. The ports stay idle until the refresh ends.
 ``hresetn``  Returns every register to its reset value, so ``ENABLE`` and the
              shift fields become 0 after the refresh. Accepted tokens, results
-             and a started command complete.
+             and a command written before the reset complete.
 ============ ===============================================================
 
-Control and shift values reach ``clk`` by a handshake with held data, status
-returns the same way, and commands cross as single pulses. Both ends of every
-handshake are cleared when either domain is reset. After either reset, once
-both domains are out of reset, the core refreshes its copies of ``CTRL`` and
-every ``SHIFTh``. The request stays pending while the other domain is in reset,
-so it is not lost when ``rst_n`` ends before ``hresetn``.
+Control and shift values reach ``clk`` by a handshake with held data, and a
+command crosses as a request that is held until the core acknowledges it.
+Status flags return through synchronizers. The register handshake is cleared
+when either domain is reset, and the command handshake by a core reset only,
+so a command written before a fabric reset runs once to its end. After either
+reset, once both domains are out of reset, the core refreshes its copies of
+``CTRL`` and every ``SHIFTh``. The request stays pending while the other domain
+is in reset, so it is not lost when ``rst_n`` ends before ``hresetn``.
 
 8. Floorplan
 ============
