@@ -110,28 +110,50 @@
    output logic                             state_store_valid,
    input  logic                             state_store_ready,
    output logic [BEAT_BITS-1:0]             state_store_data
-@@ -96,6 +97,7 @@
+@@ -96,6 +97,9 @@
    logic                   burst_open;
    logic [1:0]             settle;
    logic                   grant_idle;
 +  logic                   out_waiting;
++  logic                   ordered_active;
++  logic                   ordered_start;
    logic                   grant_out;
    logic                   grant_store;
  
-@@ -121,10 +123,11 @@
+@@ -121,10 +125,20 @@
      end
    end
  
 -  assign out_pick    = out_start + out_offset;
-+  assign out_pick    = out_start + (ordered_grant ? 3'd0 : out_offset);
++  // The ordered grant starts one cycle after the core's copy of ORDERED
++  // rises, the cycle in which the pointer is back at u_head0. Like that
++  // copy, the flop has no reset.
++  always_ff @(posedge clk) begin
++    ordered_active <= ordered_grant;
++  end
++
++  assign ordered_start = ordered_grant && !ordered_active;
++
++  assign out_pick    = out_start + (ordered_active ? 3'd0 : out_offset);
    assign store_pick  = store_pointer + store_offset;
    assign grant_idle  = !burst_open && (settle == 2'd0);
 -  assign grant_out   = grant_idle && (|out_requests) && out_room;
-+  assign out_waiting = ordered_grant ? out_rotated[0] : (|out_requests);
++  assign out_waiting = ordered_active ? out_rotated[0] : (|out_requests);
 +  assign grant_out   = grant_idle && out_waiting && out_room;
    assign grant_store = grant_idle && !grant_out && (|store_requests) && store_room;
  
    // ==========================================================================
+@@ -151,7 +165,9 @@
+       store_pointer <= '0;
+     end else begin
+       tx_grant <= grant_next;
+-      if (grant_out) begin
++      if (ordered_start) begin
++        out_pointer <= '0;
++      end else if (grant_out) begin
+         out_pointer <= out_pick + 1'b1;
+       end
+       if (grant_store) begin
 --- a/rtl/lre_top.sv
 +++ b/rtl/lre_top.sv
 @@ -62,6 +62,7 @@

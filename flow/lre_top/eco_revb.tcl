@@ -296,7 +296,7 @@ eco_connect $read_data_1 D $read_new
 
 # hold_ordered sits on an ungated hclk leaf and takes hold_load as its
 # enable, ordered_copy takes the held value on refresh_capture. The copy is
-# placed by the arbiter's out_room load, which it gates.
+# placed by the arbiter's out_room load, beside the grant logic it drives.
 set hold_gate [clock_gate_of [register u_crossing/hold_enable]]
 set copy_gate [clock_gate_of [lindex [dict values [dict filter $registers key u_crossing/shift_copy*]] 0 0]]
 set hold_load [pin_net $hold_gate ENA]
@@ -346,15 +346,34 @@ eco_connect $copy_flop D $copy_d
 # Change B: strict ascending grant
 # ============================================================================
 
-# The arbiter reads out_room & (!ordered_copy | out_rotated[0]). With the
+# ordered_active is ordered_copy one cycle later and selects the grant. In
+# the cycle in which the copy is set and ordered_active is not, the output
+# pointer's next value is forced to u_head0, so the ordered grant always
+# starts there.
+set copy_q_n    [pin_net $copy_flop QN]
+set active_flop [eco_take $change flop $room_x $room_y clk]
+eco_connect $active_flop D $ordered
+set active_q_n  [pin_net $active_flop QN]
+set start_n     [eco_gate $change nand $room_x $room_y revb_ordered_start_n \
+  [list A $ordered B $active_q_n]]
+
+foreach bit {0 1 2} {
+  set pointer_flop($bit) [register u_collector/out_pointer\[$bit\]]
+  set pointer_old($bit)  [pin_net $pointer_flop($bit) D]
+  lassign [eco_centre $pointer_flop($bit)] pointer_x pointer_y
+  set pointer_new($bit)  [eco_gate $change mux $pointer_x $pointer_y revb_out_pointer_next_$bit \
+    [list A1 $pointer_old($bit) A2 $start_n]]
+  eco_connect $pointer_flop($bit) D $pointer_new($bit)
+}
+
+# The arbiter reads out_room & (!ordered_active | out_rotated[0]). With the
 # request at the pointer present, the base arbiter's offset is zero and it
 # grants the pointer's partition, so only the missing request needs a gate.
-set copy_q_n [pin_net $copy_flop QN]
 if {$at_pointer_net eq ""} {
   set at_pointer_net [eco_gate $change inverter $room_x $room_y revb_out_rotated_0 [list A $at_pointer_n_net]]
 }
 set room_gated [eco_gate $change mux $room_x $room_y revb_out_room_ordered \
-  [list A1 $room_net A2 $copy_q_n B1 $room_net B2 $at_pointer_net]]
+  [list A1 $room_net A2 $active_q_n B1 $room_net B2 $at_pointer_net]]
 foreach iterm $room_loads {
   eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $room_gated
 }
@@ -363,9 +382,9 @@ foreach iterm $room_loads {
 # Functional checks on signatures
 # ============================================================================
 
-# The register block and the crossing must compute the next values of the
-# revision B RTL, and the arbiter must see out_room unchanged with ORDERED
-# clear and gated by the pointer's request with it set.
+# The register block, the crossing and the pointer must compute the next
+# values of the revision B RTL, and the arbiter must see out_room unchanged
+# with ordered_active clear and gated by the pointer's request with it set.
 set checks {}
 proc check {name passed} {
   global checks
@@ -386,10 +405,20 @@ set capture_sig [sig_of $capture]
 set copy_q_sig [expr {~[sig_of $copy_q_n] & $eco_mask}]
 check "ordered_copy next value" \
   [expr {[sig_of $copy_d] == (($capture_sig & $hold_q_sig) | (~$capture_sig & $copy_q_sig & $eco_mask))}]
+check "ordered_active next value" [expr {[sig_of [pin_net $active_flop D]] == $copy_q_sig}]
+set active_sig [expr {~[sig_of $active_q_n] & $eco_mask}]
+set start_sig  [expr {$copy_q_sig & ~$active_sig & $eco_mask}]
+set pointer_same 1
+foreach bit {0 1 2} {
+  if {[sig_of $pointer_new($bit)] != ([sig_of $pointer_old($bit)] & ~$start_sig & $eco_mask)} {
+    set pointer_same 0
+  }
+}
+check "out_pointer next value" $pointer_same
 
 foreach {label ordered_sig expected} [list "clear" 0 [sig_of $room_net] \
                                            "set" $eco_mask [expr {[sig_of $room_net] & $at_pointer}]] {
-  sig_set $copy_q_n [expr {~$ordered_sig & $eco_mask}]
+  sig_set $active_q_n [expr {~$ordered_sig & $eco_mask}]
   sig_clear
   set same 1
   foreach iterm $room_loads {
@@ -416,7 +445,10 @@ foreach {label net} [list "CTRL write" $write_net "CTRL write, inverted" $write_
                           "hresetn" $reset_net "hwdata\[1\]" $data_net \
                           "read select, words $select_words" $select_net \
                           "hold_load" $hold_load "refresh_capture" $capture \
-                          "out_room" $room_net "request at the pointer" $at_pointer_net] {
+                          "out_room" $room_net "request at the pointer" $at_pointer_net \
+                          "out_pointer\[0\] next, base" $pointer_old(0) \
+                          "out_pointer\[1\] next, base" $pointer_old(1) \
+                          "out_pointer\[2\] next, base" $pointer_old(2)] {
   puts $file [format "  %-28s %s" $label [$net getName]]
 }
 puts $file [format "  %-28s %s" "arbiter loads of out_room" \
