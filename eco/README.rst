@@ -36,39 +36,107 @@ inverter in each lane. The output saturation is unchanged.
 3. Change B: Ordered Grant
 ==========================
 
+3.1 Design
+----------
+
 ``CTRL`` bit 1 (``ORDERED``), reserved in revision A, selects the output
 grant. With the bit set, the collector grants an output only to the
-partition at its round-robin pointer, which waits there and then moves on
-by one, so the outputs of every token leave in ascending head order. With
-the bit clear, the grant stays round-robin over the waiting partitions.
-Store bursts are always granted round-robin. The new signals are listed
-below.
+partition at its output pointer, which waits there and then moves on by one.
+The pointer is set to ``u_head0`` in the cycle in which the core's copy of the
+bit rises, and the ordered grant takes effect one cycle later, so it always
+starts at ``u_head0``. With the bit clear, the grant stays round-robin over
+the waiting partitions. Store bursts are always granted round-robin. The new
+signals are listed below.
 
-================ ====== ====================== ==========================================
-Signal           Clock  Module                 Function
-================ ====== ====================== ==========================================
-``ctrl_ordered`` hclk   ``lre_top_registers``  ``CTRL[1]``, cleared by ``hresetn``, read
-                                               back through ``ctrl_next``
-``hold_ordered`` hclk   ``lre_top_crossing``   Held copy, loaded with ``hold_load``
-``ordered_copy`` clk    ``lre_top_crossing``   Core copy, loaded with ``refresh_capture``
-``out_waiting``  clk    ``lre_top_collector``  The pointer's own request with the copy set,
-                                               any request with it clear
-================ ====== ====================== ==========================================
+================== ====== ====================== ==========================================
+Signal             Clock  Module                 Function
+================== ====== ====================== ==========================================
+``ctrl_ordered``   hclk   ``lre_top_registers``  ``CTRL[1]``, cleared by ``hresetn``, read
+                                                 back through ``ctrl_next``
+``hold_ordered``   hclk   ``lre_top_crossing``   Held copy, loaded with ``hold_load``
+``ordered_copy``   clk    ``lre_top_crossing``   Core copy, loaded with ``refresh_capture``
+``ordered_active`` clk    ``lre_top_collector``  ``ordered_copy`` one cycle later, selects
+                                                 the grant
+``ordered_start``  clk    ``lre_top_collector``  ``ordered_copy`` set and ``ordered_active``
+                                                 clear, sets ``out_pointer`` to 0
+``out_waiting``    clk    ``lre_top_collector``  The pointer's own request with
+                                                 ``ordered_active`` set, any request with
+                                                 it clear
+================== ====== ====================== ==========================================
 
 The bit rides on the held mirror of ``CTRL``, so it reaches the core within
 the 64 ``clk`` cycles of Interface Specification, section 6.2. The held
 registers of revision A are clocked by the gated ``hold_clk``. A spare flop
 sits on an ungated ``hclk`` leaf, so ``hold_ordered`` takes ``hold_load`` as an
-enable instead. ``ordered_copy`` has no reset, which saves the gate that a
-reset costs on a spare scan flop. No output can wait between a core reset
-and the refresh that follows it, so its value before that refresh is never
-used.
+enable instead. ``ordered_copy`` and ``ordered_active`` have no reset, which
+saves the gate that a reset costs on a spare scan flop. No output can wait
+between a core reset and the refresh that follows it, and the core reset
+sets the pointer to ``u_head0`` itself, so their values before that refresh
+are never used.
 
-The bench patch adds a check to the ``commands`` run, compiled only with
-``LRE_REVISION_B``. It sets ``ORDERED``, holds ``out_ready`` low and sends one
-token to head 3 and then to heads 0 to 2 and 4 to 7. Head 3's output fills the
-output buffer, and the other seven must then leave in ascending head order.
-Round-robin would continue from head 4.
+The pointer is cleared by ``ordered_start``, which depends on ``clk``
+registers only. Clearing it on ``refresh_capture`` with ``hold_ordered`` set
+would be one cycle earlier, but would carry the ``hclk`` value to the pointer
+through logic. A grant in the cycle of ``ordered_start`` is still made by
+round-robin and keeps its place, and ``ordered_start`` overrides its move of
+the pointer.
+
+3.2 Order of the Outputs
+------------------------
+
+The grant keeps no record of steps. The outputs of every step leave in
+ascending head order from ``u_head0`` when ``ORDERED`` takes effect at a step
+boundary, where every head has had the same number of outputs granted, and
+software then sends one token to every head in each step. This holds
+wherever round-robin, or the round-robin drain that follows a fabric reset,
+left the pointer. Software meets the condition by writing ``ORDERED`` when
+every head has been sent the same number of tokens since the last core reset
+and every output of them has been received.
+
+When ``ORDERED`` takes effect with some heads already granted in the current
+step (after round-robin, after such a drain, or between the grants of one
+step), the grant still starts at ``u_head0``. The heads already granted then
+send their output of the next step in the same pass as the heads still due,
+so the two groups stay one step apart for as long as ``ORDERED`` is set, and
+every later step leaves out of order. The output of the last step sent to a
+head of the later group waits until a further step is sent or ``ORDERED`` is
+cleared. For example, with heads 0 to 2 and 4 to 7 granted by round-robin,
+``ORDERED`` set, and then head 3's token and one whole step sent, the outputs
+leave as 0 1 2 3 4 5 6 7, where 3 is head 3's earlier output, and head 3's
+output of the step waits while the grant waits at ``u_head0``.
+
+3.3 Limit of the Spare Cells
+----------------------------
+
+Keeping the outputs in order after a change in mid-step needs the collector
+to know, when the bit takes effect, which heads have already been granted in
+the current step. After round-robin this can be any set of heads that holds
+the head granted last. For one pointer value that is 2^7 = 128 sets, for which
+the collector's base registers (pointer, requests and burst state) hold the
+same values, so at least seven more flops are needed. Each of them must keep
+its value over idle cycles and change on a grant, so its D input needs a new
+gate of its own, fed from its own ``QN``. The grant must then pass
+over the heads already granted. The base arbiter picks a partition from
+``out_pointer`` and the request registers alone, so at least three more gates
+must drive the pointer's next value or the pick. The end of a step must also
+be found over all eight heads, which is not counted here. The lower bound is
+listed below.
+
+======================================================== ===========
+Part                                                     Spare cells
+======================================================== ===========
+Change B without the pointer reset, as mapped (4.3)      21
+Flops that record the heads granted in the step          7
+A gate at the D input of each of those flops             7
+Gates that drive the pointer's next value or the pick    3
+Total, at least                                          38
+======================================================== ===========
+
+The savings known in the 21 cells come to three (the inverter at
+``ctrl_ordered``, by storing the bit inverted, and two of the four repeaters,
+by placing ``ordered_copy`` beside the crossing). That still leaves at least 35 cells against the limit of 30, so the order after a change
+in mid-step cannot be kept within change B. It stays open as a defect of
+revision B, and the usage condition of section 3.2 applies.
 
 4. Spare Cell Count
 ===================
@@ -110,14 +178,44 @@ change B over the register block, the crossing and the collector.
 Change Inverter NAND2 NOR2 XOR2 Mux Flop Added Net
 ====== ======== ===== ==== ==== === ==== ===== ===
 A      +4       0     +4   0    -4  0    8     +4
-B      +11      +1    -1   0    +8  +3   23    +22
+B      +13      +2    0    0    +8  +4   28    +27
 ====== ======== ===== ==== ==== === ==== ===== ===
 
-Change B adds 7 cells in the register block, 8 in the crossing and 8 in the
-collector. Both changes are within the limit of 30. These are synthesis
-estimates. The netlist change will be mapped by hand onto the placed spares
-in a later stage, where one select inverter for several muxes, or a flop's
-QN, can replace several of the inverters counted here.
+Change B adds 7 cells in the register block, 8 in the crossing and 13 in the
+collector. Added exceeds the sum of the types by one, because the register
+block loses a NOR2 and the collector gains one. Both changes are within the
+limit of 30. These are synthesis estimates.
+
+4.3 Netlist Change
+------------------
+
+The revision B stage of the top (``flow/lre_top/eco_revb.tcl``) maps change B
+by hand onto the placed spares, where a flop's ``QN`` or a net of the base
+replaces several of the inverters counted above. The cells by part are listed
+below. The first four rows are the stage's mapping on the top of run
+release-revb-vt (21 cells, LRE Run Record: Release Runs, section 7.3). The
+cells of the pointer reset take no net that the stage finds by function, so
+their number does not depend on the base. The stage has not yet run with the
+pointer reset.
+
+============================== ===== ======== ===== ==== === =====
+Part                           Flop  Inverter NAND2 NOR2 Mux Total
+============================== ===== ======== ===== ==== === =====
+``CTRL`` bit and read data     1     1        0     1    4   7
+Held value and core copy       2     4        0     0    2   8
+Repeaters up the column        0     4        0     0    0   4
+Grant wait at the pointer      0     1        0     0    1   2
+Pointer reset                  1     0        1     0    3   5
+Change B                       4     10       1     1    10  26
+============================== ===== ======== ===== ==== === =====
+
+The pointer reset uses a spare ``clk`` flop for ``ordered_active`` (its D on
+the inverted ``QN`` of ``ordered_copy``), a NAND2 of ``ordered_copy`` and the
+``QN`` of ``ordered_active`` (low in the cycle of ``ordered_start``), and an
+AO22 at the D input of each ``out_pointer`` register that ANDs its base next
+value with that NAND2. The grant wait takes the ``QN`` of ``ordered_active`` in
+place of that of ``ordered_copy``. The stage checks the next values of both
+registers on signatures before it routes.
 
 The target was seen to fail on bad input. A patch that moves the clamp to
 -32,000 (written under ``build/eco/bad`` and not committed) gave 36 for
@@ -137,8 +235,13 @@ runs only. The results are listed below.
 =============================== ================== =========================== ==============================
 RTL                             Bench              Runs                        Result
 =============================== ================== =========================== ==============================
-Revision B                      Revision B,        All twelve runs of          All BENCH PASS, workload at
-                                ``LRE_REVISION_B`` ``designs/lre_top.json``    1,024.0 cycles a token
+Revision B                      Revision B,        All twelve runs of          10 of 12 pass, workload at
+                                ``LRE_REVISION_B`` ``designs/lre_top.json``    1,024.0 cycles a token. The
+                                                                               ordered grant checks of
+                                                                               ``stalls +seed=3`` and
+                                                                               ``commands +seed=5`` expect
+                                                                               it to start at the head after
+                                                                               the last output and fail
 Revision A                      Revision A         All twelve runs             All BENCH PASS
 Revision B                      Revision A         ``saturation +seed=4``      BENCH FAIL at the R2 token
                                                                                (head 1, slot 0): o[0] is
@@ -152,8 +255,11 @@ Revision B, collector hunk out  Revision B,        ``commands +seed=5``        B
                                 ``LRE_REVISION_B``                             order 3, 4, 5, 6, 7, 0, 1, 2
 =============================== ================== =========================== ==============================
 
-These runs are not part of ``make eco-count``. The revision B sign-off
-configuration is meant to repeat them through the bench check.
+The first row is ``make eco-bench`` (``signoff run`` of the bench check) on
+the current patches. The other rows were run before the pointer reset of
+section 3.1 and have not been repeated. These runs are not part of ``make
+eco-count``. The revision B sign-off configuration repeats the first through
+its bench check.
 
 6. Document Changes
 ===================
@@ -181,7 +287,15 @@ The items below were not done here.
   revision B RTL and its sign-off.
 - A check that enough spare clusters lie within reach of the register block
   and the collector. Each cluster holds one cell of each type, and change B
-  as counted uses ten inverters, seven muxes and three flops.
+  as mapped uses ten inverters, ten muxes, one NAND2, one NOR2 and four
+  flops.
+- The order of the outputs after ``ORDERED`` takes effect in mid-step
+  (section 3.3). It cannot be kept within the spare cells of change B.
+- The revision B stage with the pointer reset, its equivalence and sign-off,
+  and the timing of the ``out_pointer`` paths through the added AO22. The new
+  lines ran only on a small netlist made for the purpose, outside the flow.
+- The ordered grant checks of the bench patch that expect the grant to start
+  at the head after the last output (section 5).
 - A design description and sign-off configuration for revision B. They need
   the files of ``build/eco/revision_b``, the bench define ``LRE_REVISION_B``,
   and ``u_crossing.hold_ordered`` in the held-value crossing entry.
