@@ -233,9 +233,9 @@ no port, pin, budget or beat format changes.
 =============
 
 Revision B adds ``CTRL`` bit 1, ``ORDERED``, which is reserved in revision A.
-With the bit set, the collector grants the lowest-numbered partition with a
-waiting output. With it clear, the grant stays round-robin. Store bursts are
-always granted round-robin. The bit is cleared by ``hresetn`` and reaches the
+The ordered grant and the step boundary at which the bit must be set are
+given in the Interface Specification, section 6.4. With the bit clear, the
+grant stays round-robin. The bit is cleared by ``hresetn`` and reaches the
 core within 64 ``clk`` cycles of its write, like ``ENABLE``. The ``ID``
 register is the same in both revisions, so software tells them apart by
 writing ``ORDERED`` and reading it back (0 in revision A).
@@ -249,15 +249,18 @@ The steps that software must take after each reset are given below.
 ============== ================================================================
 Reset          Steps
 ============== ================================================================
-``hresetn``    Rewrite every ``SHIFTh``, then ``CTRL`` (with ``ORDERED`` in
-               revision B), and send no token until 64 ``clk`` cycles after the
-               last write. ``BUSY`` reads 1, and a ``CMD`` write ends with
+``hresetn``    Rewrite every ``SHIFTh``, then ``CTRL``, and send no token until
+               64 ``clk`` cycles after the last write. In revision B, write
+               ``ORDERED`` only at a step boundary (Interface Specification,
+               section 6.4). ``BUSY`` reads 1, and a ``CMD`` write ends with
                ERROR, until a command written before the reset has
                completed.
 ``rst_n``      Wait for ``STATUS.CORE_READY``. Discard a partial save image and
                repeat the command. Reload each slot or restart it with START,
                because an update or load cut short leaves the slot partly
-               written.
+               written. With ``ORDERED`` set, resume the token stream with a
+               whole step from the token of ``u_head0``, because the output
+               pointer waits there.
 ============== ================================================================
 
 9. Hand-off Views

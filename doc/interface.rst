@@ -254,26 +254,40 @@ The collector keeps one output pointer, the partition after the one whose
 output was granted last, in both modes. With ``ORDERED`` clear the grant goes
 to the first partition at or after the pointer that has an output waiting.
 With ``ORDERED`` set it goes to the partition at the pointer only, and waits
-until that partition has an output, so outputs leave from ``u_head0`` to
-``u_head7`` and then from ``u_head0`` again. Every head must then get one
-token in each step of a layer, because a head without a token holds back the
-outputs of the heads after it. With ``ORDERED`` set, tokens must come in
-token-major order. Store bursts have their own round-robin
-pointer in both modes and are granted while an output grant waits. A core
-reset sets the output pointer to ``u_head0``.
+until that partition has an output. The pointer is set to ``u_head0`` in the
+cycle in which the core's copy of ``ORDERED`` rises, before the first ordered
+grant, and a core reset also sets it to ``u_head0``. Store bursts have their
+own round-robin pointer in both modes and are granted while an output grant
+waits.
+
+A step is one output of every head. With ``ORDERED`` set, tokens must come
+in token-major order, one token to every head in each step, because a head
+without a token holds back the outputs of the heads after it. The outputs of
+every step then leave from ``u_head0`` to ``u_head7``, provided that
+``ORDERED`` took effect at a step boundary, where every head has had the same
+number of outputs granted since the last core reset. Software meets this by
+setting ``ORDERED`` only when every head has been sent the same number of
+tokens since the last core reset and every output of them has been received.
+
+Setting ``ORDERED`` elsewhere is a known defect of revision B. The heads
+already granted in the current step then stay one step ahead of the rest
+while ``ORDERED`` is set, every later step leaves out of order, and the last
+output of a head that is behind waits until a further step is sent or
+``ORDERED`` is cleared. A collector that tracks each head's step needs more
+spare gates than the 30 of the change order.
 
 A written ``ORDERED`` value reaches the collector together with ``ENABLE``,
 within the time given in section 6.2. Every grant made after that uses the
-new value. A grant made earlier uses the old or the new value, and
-the choice is free. A change may fall between the grants of one token's
-outputs. The outputs already granted then keep their place, and the rest are
-granted by the new rule from the pointer. A change never splits an output,
-and the outputs of one head slot always leave in token order.
+new value. A grant made earlier uses the old or the new value, and the
+choice is free. A change never splits an output, and the outputs of one head
+slot always leave in token order.
 
 Only ``hresetn`` resets the bit. After a fabric reset the outputs that are
 still waiting are granted round-robin once the refresh of section 7.3 is
-complete. A core reset leaves the bit as written, and the refresh after the
-core reset restores the core's copy before any output can be waiting.
+complete, and ``ORDERED`` is then set again by the rule above. A core reset
+leaves the bit as written. The refresh after the core reset restores the
+core's copy before any output can be waiting, and the stream then resumes
+at a step boundary with the token of ``u_head0``.
 
 7. Clocks, Resets and Refresh
 =============================

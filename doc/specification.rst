@@ -653,7 +653,7 @@ select into bit 0 of the write data, built from a spare NOR2 and inverter in
 each lane. The output saturation is unchanged.
 
 The ordered grant adds ``CTRL`` bit 1, which is reserved in revision A. The bit
-is a spare ``hclk`` flop in the register block, crosses to ``clk`` with the held
-``CTRL`` value in a spare ``clk`` flop, and when set forces the collector's
-round-robin pointer to head 0, so the lowest-numbered waiting head is granted
-first. It uses the spare clusters of the register block and the collector.
+is a spare ``hclk`` flop in the register block and crosses to ``clk`` with the
+held ``CTRL`` value in a spare ``clk`` flop. Its grant rule is given in the
+Interface Specification, section 6.4. It uses the spare clusters of the
+register block and the collector.

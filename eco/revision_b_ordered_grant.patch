@@ -206,21 +206,17 @@
      .state_store_data  (state_store_data)
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -119,7 +119,12 @@
+@@ -122,7 +122,8 @@
  
  The outputs of one head slot leave in token order. The outputs of
  different heads are interleaved by the collector's grant, which is
 -round-robin over the partitions with a waiting output. The nine beats of
-+round-robin over the partitions with a waiting output. With
-+``CTRL.ORDERED`` set, the grant instead waits for the partition after the
-+last one granted, in ascending order and from ``u_head0`` again after
-+``u_head7``, so the outputs of every token leave in head order. This needs
-+one token for every head in each step of a layer, because a head that gets
-+no token holds back the outputs of the heads after it. The nine beats of
++round-robin over the partitions with a waiting output, or in ascending head
++order with ``CTRL.ORDERED`` set (section 6.4). The nine beats of
  one output are never interleaved with another output. A partition with an
  output and a store burst waiting sends the output first, but an output that
  becomes ready after a store burst has been granted to its partition, up to
-@@ -190,7 +195,7 @@
+@@ -195,7 +196,7 @@
  Register  Bits    Field          Description
  ========= ======= ============== ==========================================================
  CTRL      [0]     ENABLE         1: token headers may be accepted
@@ -229,13 +225,13 @@
  STATUS    [0]     BUSY           A save or load is pending or running
  STATUS    [1]     CORE_READY     Core out of reset and its register copies refreshed
  CMD       [2:0]   HEAD           Head of the slot to save or load
-@@ -307,7 +312,8 @@
+@@ -373,7 +374,8 @@
  ``out_ready`` held low                           Each partition stops before the last row of its next token;
                                                   no result is lost; the store stream keeps moving
  ``state_store_ready`` held low                   The save waits; outputs keep moving
 -Two partitions with results waiting              Round-robin over partitions, one whole output at a time
-+Two partitions with results waiting              Round-robin over partitions, or strict ascending head order
-+                                                 with ``CTRL.ORDERED`` set, one whole output at a time
++Two partitions with results waiting              Round-robin over partitions, or ascending head order with
++                                                 ``CTRL.ORDERED`` set (section 6.4), one whole output at a time
  Output and store burst waiting in one partition  The output is sent first
  ================================================ ============================================================
  
