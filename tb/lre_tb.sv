@@ -581,6 +581,10 @@ module lre_tb;
   bit      hreset_release_request = 1'b0;
   realtime hreset_release_time = 0.0;
   int      hreset_edges = 0;
+  bit      hreset_released = 1'b0;
+
+  // a transfer that may end with either response, judged by its test
+  AhbOp    either_response = null;
 
   // a completed write changes the bench's register image
   function automatic void register_written(AhbOp op);
@@ -627,7 +631,7 @@ module lre_tb;
     op.done      = 1'b1;
     op.done_time = $realtime;
     if (hresp && !ahb_waited) report_error($sformatf("%s: ERROR response without its first cycle", op.what));
-    if (op.error != op.expect_error)
+    if (op.error != op.expect_error && op != either_response)
       report_error($sformatf("%s: response %s, expected %s", op.what, op.error ? "ERROR" : "OKAY",
                              op.expect_error ? "ERROR" : "OKAY"));
     if (!op.write && !op.error && op.check_data && ((hrdata & op.expect_mask) !== (op.expect_data & op.expect_mask)))
@@ -636,6 +640,7 @@ module lre_tb;
   endfunction
 
   always @(posedge hclk) begin
+    hreset_released = 1'b0;
     if (hreset_assert_request) begin
       hreset_assert_request = 1'b0;
       hresetn <= 1'b0;
@@ -644,6 +649,7 @@ module lre_tb;
       hreset_release_request = 1'b0;
       hreset_release_time = $realtime;
       hresetn <= 1'b1;
+      hreset_released = 1'b1;
       ahb_hold = 1'b0;
     end
 
@@ -653,9 +659,11 @@ module lre_tb;
       report_error("hreadyout low or hresp high while hresetn is low");
     if (hreset_edges != 1 && (hreadyout === 1'bx || hresp === 1'bx)) report_error("hreadyout or hresp is unknown");
 
-    if (hreset_edges == 1) begin
+    // A reset sampled at one edge only is released at the edge that applies
+    // it, so the first transfer after it goes out there too.
+    if (hreset_edges == 1 && !hreset_released) begin
       // reset not yet applied
-    end else if (hreadyout) begin
+    end else if (hreadyout || hreset_edges == 1) begin
       if (ahb_data_op != null) complete_transfer(ahb_data_op);
       else if (hresp) report_error("hresp high with no transfer in its data phase");
       ahb_data_op = ahb_address_op;
@@ -1620,6 +1628,138 @@ module lre_tb;
     ahb_write(ADDR_CTRL, 32'h1, 1'b0, "CTRL after both resets");
     send_round(1'b1);
     wait_drained(3000, "tokens after both resets");
+    commands_across_fabric_resets();
+  endtask
+
+  // ------------------------------------------------------------ commands across short fabric resets
+  // The register values after hresetn, which the core takes at its refresh
+  function automatic void fabric_registers_reset();
+    for (int s = 0; s < SLOTS; s++) begin
+      kv_shift_core[s]  = 0;
+      out_shift_core[s] = 0;
+    end
+    for (int h = 0; h < HEADS; h++) settle_until[h] = hreset_release_time + SETTLE_CYCLES * clk_period;
+    enable_register = 1'b0;
+    enable_off_from = hreset_release_time + SETTLE_CYCLES * clk_period;
+  endfunction
+
+  // A CMD write on an idle engine, and hresetn sampled low at one edge (the
+  // second after the write's data phase) or at the first two. In the first
+  // cycle after the reset a STATUS read or a second CMD write is made. If the
+  // core took the command before the reset, it runs to its end with BUSY 1.
+  // If not, it is dropped: none of its beats may move and BUSY stays 0.
+  task automatic command_across_fabric_reset(int op, int head, int slot, int low_edges, bit write_first,
+                                             int next_op, int next_head, int next_slot);
+    int          index = 2 * head + slot;
+    int          kept [$];
+    logic [31:0] next_word = 32'(next_op << 4 | next_slot << 3 | next_head);
+    string       what;
+    AhbOp        command_write;
+    AhbOp        first;
+    bit          taken;
+    logic [31:0] status;
+    longint      limit;
+
+    what = $sformatf("%0d.%0d across hresetn low at %0d edges, ", head, slot, low_edges);
+    if (op == OP_LOAD) what = {"load ", what};
+    else what = {"save ", what};
+    if (write_first) what = {what, "CMD first"};
+    else what = {what, "STATUS first"};
+    wait_idle_command(what);
+    for (int e = 0; e < ROWS * COLS; e++) kept.push_back(state_value[index][e / COLS][e % COLS]);
+    random_image(1'b0);
+
+    // address phase at E0, data phase ends at E1
+    command_write = write_op(ADDR_CMD, 32'(op << 4 | slot << 3 | head), 1'b0, {what, ": CMD"});
+    ahb_queue.push_back(command_write);
+    while (ahb_data_op != command_write) begin
+      @(posedge hclk);
+      #(0.1);
+    end
+    if (low_edges == 2) hreset_assert_request = 1'b1;
+    while (!command_write.done) begin
+      @(posedge hclk);
+      #(0.1);
+    end
+    ahb_hold = 1'b1;
+    if (low_edges == 1) hreset_assert_request = 1'b1;
+    @(posedge hclk);
+    #(0.1);
+
+    // hresetn rises at E3, and the next address phase is at E4
+    if (write_first) begin
+      first = write_op(ADDR_CMD, next_word, 1'b0, {what, ": CMD in the first cycle"});
+      either_response = first;
+    end else begin
+      first = read_op(ADDR_STATUS, CORE_READY, CORE_READY, 1'b0, {what, ": STATUS in the first cycle"});
+    end
+    ahb_queue.push_back(first);
+    hreset_release_request = 1'b1;
+    ahb_wait(first);
+    either_response = null;
+    fabric_registers_reset();
+    if (first.done_time - hreset_release_time > (first.error ? 3.0 : 2.0) * hclk_period + 0.01)
+      bench_error($sformatf("%s: the first transfer did not take the first cycle after hresetn", what));
+    taken = write_first ? first.error : first.rdata[0];
+    if (taken) $display("%s: BUSY, the command runs on", what);
+    else $display("%s: not BUSY, the command is dropped", what);
+    limit = cycle + 4000;
+
+    if (taken) begin
+      // BUSY until the last beat has moved, and CMD refused meanwhile
+      if (!write_first) ahb_write(ADDR_CMD, next_word, 1'b1, {what, ": CMD while BUSY"});
+      status = BUSY;
+      while (status[0] && cycle < limit) begin
+        ahb_read(ADDR_STATUS, status, 1'b0, {what, ": STATUS poll"});
+        if (!status[1]) report_error($sformatf("%s: CORE_READY read 0 after the fabric reset", what));
+      end
+      if (status[0]) report_error($sformatf("%s: BUSY still 1 after 4,000 cycles", what));
+      if (op == OP_SAVE && save_active)
+        report_error($sformatf("%s: BUSY read 0 after %0d of 512 store beats", what, save_count));
+      if (op == OP_LOAD && load_active)
+        report_error($sformatf("%s: BUSY read 0 after %0d of 512 load beats", what, load_count));
+    end else begin
+      if ((op == OP_SAVE ? save_count : load_count) != 0)
+        report_error($sformatf("%s: BUSY read 0 after %0d beats of the command had moved", what,
+                               op == OP_SAVE ? save_count : load_count));
+      if (op == OP_SAVE) begin
+        save_active = 1'b0;
+      end else begin
+        load_active = 1'b0;
+        load_window = 1'b0;
+        for (int e = 0; e < ROWS * COLS; e++) state_value[index][e / COLS][e % COLS] = kept[e];
+      end
+
+      // the second command runs in its place
+      if (write_first) begin
+        if (next_op == OP_SAVE) wait_save_done(3000, what);
+        else wait_load_done(3000, what);
+        wait_idle_command(what);
+      end
+
+      // The port monitors flag any beat of the dropped command
+      limit = cycle + 1500;
+      while (cycle < limit) begin
+        ahb_read(ADDR_STATUS, status, 1'b0, {what, ": STATUS poll"});
+        if (status[0]) begin
+          report_error($sformatf("%s: BUSY read 1 with no CMD write after it had read 0", what));
+          break;
+        end
+      end
+    end
+
+    if (op == OP_LOAD) save_slot_and_check(head, slot, {what, ": save of the slot"});
+  endtask
+
+  task automatic commands_across_fabric_resets();
+    command_across_fabric_reset(OP_LOAD, 1, 1, 1, 1'b0, OP_SAVE, 2, 0);
+    command_across_fabric_reset(OP_LOAD, 1, 1, 2, 1'b0, OP_SAVE, 2, 0);
+    command_across_fabric_reset(OP_SAVE, 4, 0, 1, 1'b0, OP_LOAD, 3, 0);
+    command_across_fabric_reset(OP_SAVE, 4, 0, 2, 1'b0, OP_LOAD, 3, 0);
+    command_across_fabric_reset(OP_LOAD, 5, 0, 1, 1'b1, OP_SAVE, 2, 0);
+    command_across_fabric_reset(OP_LOAD, 5, 0, 2, 1'b1, OP_SAVE, 2, 0);
+    command_across_fabric_reset(OP_SAVE, 6, 1, 1, 1'b1, OP_LOAD, 3, 0);
+    command_across_fabric_reset(OP_SAVE, 6, 1, 2, 1'b1, OP_LOAD, 3, 0);
   endtask
 
   // ------------------------------------------------------------ core reset alone
