@@ -4,7 +4,7 @@
 
 --- a/tb/lre_tb.sv
 +++ b/tb/lre_tb.sv
-@@ -986,6 +986,39 @@
+@@ -986,6 +986,40 @@
      drain_in_order(order, base, what);
    endtask
  
@@ -20,8 +20,9 @@
 +    return output_order.size() == 0 ? 0 : (output_order[$] + 1) % HEADS;
 +  endfunction
 +
-+  // With ORDERED set the grant waits at the head after the one granted
-+  // last, so head `next` goes first although head next+3 finishes first
++  // With ORDERED set the grant waits at the pointer, so head `next` goes
++  // first although head next+3 finishes first. Setting ORDERED puts the
++  // pointer at head 0.
 +  task automatic ordered_grant_case(int next, string what);
 +    int base;
 +    int order [HEADS];
@@ -33,30 +34,30 @@
 +  // ORDERED set, cleared and set again between tokens
 +  task automatic check_ordered_changes();
 +    set_ordered(1'b1, "CTRL with ORDERED");
-+    ordered_grant_case(head_after_last_output(), "ordered grant");
++    ordered_grant_case(0, "ordered grant");
 +    set_ordered(1'b0, "CTRL without ORDERED");
 +    grant_order_case(3, "round-robin grant after ORDERED is cleared");
 +    set_ordered(1'b1, "CTRL with ORDERED again");
-+    ordered_grant_case(head_after_last_output(), "ordered grant after ORDERED is set again");
++    ordered_grant_case(0, "ordered grant after ORDERED is set again");
 +    set_ordered(1'b0, "CTRL without ORDERED");
 +  endtask
 +
    // ------------------------------------------------------------ core reset
    // The core drops every buffered token, unsent result and command. A slot
    // with a token outstanding holds a mix of old and new values.
-@@ -1248,6 +1281,11 @@
+@@ -1248,6 +1282,11 @@
  
      // head 3 fills the output buffer first
      grant_order_case(3, "round-robin grant after a stall");
 +    if (REVISION_B) begin
 +      set_ordered(1'b1, "CTRL with ORDERED");
-+      ordered_grant_case(head_after_last_output(), "ordered grant after a stall");
++      ordered_grant_case(0, "ordered grant after a stall");
 +      set_ordered(1'b0, "CTRL without ORDERED");
 +    end
  
      // outputs move while state_store_ready is held low during a save
      store_hold_low = 1'b1;
-@@ -1261,6 +1299,68 @@
+@@ -1261,6 +1300,68 @@
  
      save_beside_held_result(2);
      stall_after_held_result(5);
@@ -125,7 +126,7 @@
    endtask
  
    // ------------------------------------------------------------ held results
-@@ -1455,6 +1555,7 @@
+@@ -1455,6 +1556,7 @@
      // tokens still run normally
      send_round(1'b0);
      wait_drained(3000, "round after the commands");
@@ -133,7 +134,7 @@
  
      // Each case is a token of the slot to save with two tokens of the other
      // slot behind it. In the first pass the save is written while that token
-@@ -1629,6 +1730,101 @@
+@@ -1629,6 +1731,101 @@
      send_round(1'b1);
      wait_drained(3000, "tokens after both resets");
      commands_across_fabric_resets();
@@ -235,7 +236,7 @@
    endtask
  
    // ------------------------------------------------------------ commands across short fabric resets
-@@ -1831,10 +2027,28 @@
+@@ -1836,10 +2033,28 @@
      send_round(1'b0);
      wait_drained(3000, "second round after core reset");
      save_slot_and_check(5, 1, "save after core reset");

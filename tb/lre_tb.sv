@@ -1649,7 +1649,7 @@ module lre_tb;
   // core took the command before the reset, it runs to its end with BUSY 1.
   // If not, it is dropped: none of its beats may move and BUSY stays 0.
   task automatic command_across_fabric_reset(int op, int head, int slot, int low_edges, bit write_first,
-                                             int next_op, int next_head, int next_slot);
+                                             int next_op, int next_head, int next_slot, int delay_edges = 0);
     int          index = 2 * head + slot;
     int          kept [$];
     logic [31:0] next_word = 32'(next_op << 4 | next_slot << 3 | next_head);
@@ -1668,6 +1668,7 @@ module lre_tb;
     wait_idle_command(what);
     for (int e = 0; e < ROWS * COLS; e++) kept.push_back(state_value[index][e / COLS][e % COLS]);
     random_image(1'b0);
+    repeat (delay_edges) @(posedge hclk);
 
     // address phase at E0, data phase ends at E1
     command_write = write_op(ADDR_CMD, 32'(op << 4 | slot << 3 | head), 1'b0, {what, ": CMD"});
@@ -1751,11 +1752,15 @@ module lre_tb;
     if (op == OP_LOAD) save_slot_and_check(head, slot, {what, ": save of the slot"});
   endtask
 
+  // Each STATUS case runs twice, one hclk cycle apart, which moves the
+  // hclk edges by half a clk cycle against the core's synchronizers.
   task automatic commands_across_fabric_resets();
-    command_across_fabric_reset(OP_LOAD, 1, 1, 1, 1'b0, OP_SAVE, 2, 0);
-    command_across_fabric_reset(OP_LOAD, 1, 1, 2, 1'b0, OP_SAVE, 2, 0);
-    command_across_fabric_reset(OP_SAVE, 4, 0, 1, 1'b0, OP_LOAD, 3, 0);
-    command_across_fabric_reset(OP_SAVE, 4, 0, 2, 1'b0, OP_LOAD, 3, 0);
+    for (int delay = 0; delay < 2; delay++) begin
+      command_across_fabric_reset(OP_LOAD, 1, 1, 1, 1'b0, OP_SAVE, 2, 0, delay);
+      command_across_fabric_reset(OP_LOAD, 1, 1, 2, 1'b0, OP_SAVE, 2, 0, delay);
+      command_across_fabric_reset(OP_SAVE, 4, 0, 1, 1'b0, OP_LOAD, 3, 0, delay);
+      command_across_fabric_reset(OP_SAVE, 4, 0, 2, 1'b0, OP_LOAD, 3, 0, delay);
+    end
     command_across_fabric_reset(OP_LOAD, 5, 0, 1, 1'b1, OP_SAVE, 2, 0);
     command_across_fabric_reset(OP_LOAD, 5, 0, 2, 1'b1, OP_SAVE, 2, 0);
     command_across_fabric_reset(OP_SAVE, 6, 1, 1, 1'b1, OP_LOAD, 3, 0);
