@@ -235,13 +235,12 @@ runs only. The results are listed below.
 =============================== ================== =========================== ==============================
 RTL                             Bench              Runs                        Result
 =============================== ================== =========================== ==============================
-Revision B                      Revision B,        All twelve runs of          10 of 12 pass, workload at
-                                ``LRE_REVISION_B`` ``designs/lre_top.json``    1,024.0 cycles a token. The
-                                                                               ordered grant checks of
-                                                                               ``stalls +seed=3`` and
-                                                                               ``commands +seed=5`` expect
-                                                                               it to start at the head after
-                                                                               the last output and fail
+Revision B                      Revision B,        All twelve runs of          11 of 12 pass, workload at
+                                ``LRE_REVISION_B`` ``designs/lre_top.json``    1,024.0 cycles a token.
+                                                                               ``stalls +seed=3`` fails on
+                                                                               ``ORDERED`` set in mid-step
+                                                                               (section 3.3), listed in
+                                                                               ``signoff/pending``
 Revision A                      Revision A         All twelve runs             All BENCH PASS
 Revision B                      Revision A         ``saturation +seed=4``      BENCH FAIL at the R2 token
                                                                                (head 1, slot 0): o[0] is
@@ -256,8 +255,10 @@ Revision B, collector hunk out  Revision B,        ``commands +seed=5``        B
 =============================== ================== =========================== ==============================
 
 The first row is ``make eco-bench`` (``signoff run`` of the bench check) on
-the current patches. The other rows were run before the pointer reset of
-section 3.1 and have not been repeated. These runs are not part of ``make
+the current patches. Its ordered grant checks cover round-robin traffic
+before ``ORDERED`` is set, a fabric reset while ordered outputs wait, and
+``ORDERED`` set in mid-step. The other rows were run before the pointer
+reset of section 3.1 and have not been repeated. These runs are not part of ``make
 eco-count``. The revision B sign-off configuration repeats the first through
 its bench check.
 
@@ -281,21 +282,12 @@ Specification, section 5.2, Collector     Round-robin or ascending head grant of
 7. Open Items
 =============
 
-The items below were not done here.
+The items below are open.
 
-- The netlist change on the routed databases, its equivalence with the
-  revision B RTL and its sign-off.
-- A check that enough spare clusters lie within reach of the register block
-  and the collector. Each cluster holds one cell of each type, and change B
-  as mapped uses ten inverters, ten muxes, one NAND2, one NOR2 and four
-  flops.
 - The order of the outputs after ``ORDERED`` takes effect in mid-step
-  (section 3.3). It cannot be kept within the spare cells of change B.
-- The revision B stage with the pointer reset, its equivalence and sign-off,
-  and the timing of the ``out_pointer`` paths through the added AO22. The new
+  (section 3.3). It cannot be kept within the spare cells of change B, and
+  the bench check that shows it is listed in ``signoff/pending``.
+- The revision B stage with the pointer reset on a routed base, its
+  equivalence and sign-off, the spare cells it finds near the collector, and
+  the timing of the ``out_pointer`` paths through the added AO22. The new
   lines ran only on a small netlist made for the purpose, outside the flow.
-- The ordered grant checks of the bench patch that expect the grant to start
-  at the head after the last output (section 5).
-- A design description and sign-off configuration for revision B. They need
-  the files of ``build/eco/revision_b``, the bench define ``LRE_REVISION_B``,
-  and ``u_crossing.hold_ordered`` in the held-value crossing entry.

@@ -30,6 +30,7 @@ for name in ("lre_head", "lre_top"):
 
 (eco_dir / "lre_top_revision_b.toml").write_text(
     'include = "signoff/lre_top.limits.toml"\n'
+    'name    = "lre_top-revb"\n'
     f'design  = "{eco_dir}/lre_top_revision_b.json"\n'
     "\n[[macro]]\nname = \"fakeram_256x64\"\n")
 print(f"revision_b_design: {eco_dir}/lre_head_revision_b.json, {eco_dir}/lre_top_revision_b.json, "
