@@ -6,7 +6,7 @@ BUILD      ?= build
 THREADS    ?= 4
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad scan-shift-top-lockup-bad sram-view-bad
+.PHONY: four-state four-state-bad sram-view-bad
 
 # A bad-input target passes only when its check fails on the defect
 # (exit status 1), not when the check cannot run (status 2).
@@ -31,25 +31,81 @@ four-state-bad:
 	  || { echo "$@: the reset of ctrl_enable was not found"; exit 1; }
 	$(call expect_failure,bash scripts/four_state/run.sh $(CHECKS_DIR)/four_state_bad/rtl $(CHECKS_DIR)/four_state_bad/sim)
 
-# ---------------------------------------------------------------- scan shift
+# ---------------------------------------------------------------- scan shift, final databases
+# Each level and revision is shifted on the database that is signed off and
+# handed off, because hold repair, the slew split of scan_en and the
+# revision B rewiring all come after the chains stage. Every trace is held
+# to the order file of that stage.
+SHIFT_HEAD_ENV := HEAD_DIR=$(BUILD)/lre_head THREADS=$(THREADS)
+SHIFT_TOP_ENV  := SHIFT_LEVEL=lre_top TOP_DIR=$(BUILD)/lre_top SHIFT_HEAD_ORDER=$(BUILD)/lre_head/chains.txt \
+                  THREADS=$(THREADS)
+
+.PHONY: scan-shift-final scan-shift-final-bad scan-shift-revb scan-shift-revb-bad
+.PHONY: scan-shift-top-final scan-shift-top-final-bad scan-shift-top-revb scan-shift-top-revb-bad
+
+# A bad case must fail on the named chain in the named way, and not merely
+# fail.
+define scan_shift_bad
+	@rm -rf $(1) $(1).log
+	@mkdir -p $(dir $(1))
+	$(call expect_failure,$(2) bash scripts/scan_shift/run.sh $(1) $(3) $(4) > $(1).log 2>&1)
+	@grep -E '^scan_shift: (defect|MISS|chain [0-9]+ first mismatch|verdict)' $(1).log
+	@grep -qE '$(5)' $(1).log || { echo "$@: no line matches '$(5)'"; exit 1; }
+endef
+
+scan-shift-final: $(BUILD)/lre_head/final/lre_head.odb
+	@$(SHIFT_HEAD_ENV) SHIFT_DB=$< bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_final
+
+# The copy has an inverter before the middle flop of chain 1.
+scan-shift-final-bad: $(BUILD)/lre_head/final/lre_head.odb
+	$(call scan_shift_bad,$(CHECKS_DIR)/scan_shift_final_bad,$(SHIFT_HEAD_ENV) SHIFT_DB=$<,1,invert,^scan_shift: chain 1 first mismatch)
+
+scan-shift-revb: $(BUILD)/lre_head/revb/lre_head.odb
+	@$(SHIFT_HEAD_ENV) SHIFT_DB=$< bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_revb
+
+# The copy has the middle flop of chain 2 and the one after it swapped.
+scan-shift-revb-bad: $(BUILD)/lre_head/revb/lre_head.odb
+	$(call scan_shift_bad,$(CHECKS_DIR)/scan_shift_revb_bad,$(SHIFT_HEAD_ENV) SHIFT_DB=$<,2,swap,^scan_shift: MISS chain 2: order differs)
+
+scan-shift-top-final: $(BUILD)/lre_top/final/lre_top.odb
+	@$(SHIFT_TOP_ENV) SHIFT_DB=$< bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_final
+
+# The copy has the scan input of u_head1's chain 1 (top chain 5) on a net
+# with no driver.
+scan-shift-top-final-bad: $(BUILD)/lre_top/final/lre_top.odb
+	$(call scan_shift_bad,$(CHECKS_DIR)/scan_shift_top_final_bad,$(SHIFT_TOP_ENV) SHIFT_DB=$<,5,cut,^scan_shift: chain 5 first mismatch)
+
+scan-shift-top-revb: $(BUILD)/lre_top/revb/lre_top.odb
+	@$(SHIFT_TOP_ENV) SHIFT_DB=$< bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_revb
+
+# The copy has an inverter before the middle flop of the hclk chain (33).
+scan-shift-top-revb-bad: $(BUILD)/lre_top/revb/lre_top.odb
+	$(call scan_shift_bad,$(CHECKS_DIR)/scan_shift_top_revb_bad,$(SHIFT_TOP_ENV) SHIFT_DB=$<,33,invert,^scan_shift: chain 33 first mismatch)
+
+# ---------------------------------------------------------------- scan shift, chains stage
+# An early check of the chain stitching alone, for work on the chains
+# stages. It is not part of make signoff.
+.PHONY: scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad scan-shift-top-lockup-bad
+
 scan-shift: $(BUILD)/lre_head/chains.odb
-	@HEAD_DIR=$(BUILD)/lre_head THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift
+	@$(SHIFT_HEAD_ENV) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift
 
 # The copy of the netlist has chain 1 cut in the middle.
 scan-shift-bad: $(BUILD)/lre_head/chains.odb
-	$(call expect_failure,HEAD_DIR=$(BUILD)/lre_head THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_bad 1)
+	$(call expect_failure,$(SHIFT_HEAD_ENV) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_bad 1)
 
-# The top's own chains, 32 on clk and 33 on hclk, with empty partitions.
+# The top's 34 chains: 0 to 31 through the partitions, 32 on clk and 33 on
+# hclk.
 scan-shift-top: $(BUILD)/lre_top/chains/lre_top.odb
-	@SHIFT_LEVEL=lre_top TOP_DIR=$(BUILD)/lre_top THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top
+	@$(SHIFT_TOP_ENV) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top
 
 scan-shift-top-bad: $(BUILD)/lre_top/chains/lre_top.odb
-	$(call expect_failure,SHIFT_LEVEL=lre_top TOP_DIR=$(BUILD)/lre_top THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_bad 33)
+	$(call expect_failure,$(SHIFT_TOP_ENV) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_bad 33)
 
 # The copy of the netlist has the middle lockup latch of chain 32 with its
 # data input tied low.
 scan-shift-top-lockup-bad: $(BUILD)/lre_top/chains/lre_top.odb
-	$(call expect_failure,SHIFT_LEVEL=lre_top TOP_DIR=$(BUILD)/lre_top THREADS=$(THREADS) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_lockup_bad 32 lockup)
+	$(call expect_failure,$(SHIFT_TOP_ENV) bash scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_top_lockup_bad 32 lockup)
 
 # ---------------------------------------------------------------- SRAM power view
 # A view with no internal power to remove must stop the copy.

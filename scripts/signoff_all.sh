@@ -60,15 +60,16 @@ wait
   step head-signoff      head-signoff SIGNOFF_JOBS=4
   step head-revb         head-revb THREADS=4
   step head-revb-signoff head-revb-signoff SIGNOFF_JOBS=4
-  for check in scan-shift scan-shift-bad floorplan-check floorplan-check-bad \
-               floorplan-check-outline-bad; do
+  for check in scan-shift-final scan-shift-final-bad scan-shift-revb scan-shift-revb-bad \
+               floorplan-check floorplan-check-bad floorplan-check-outline-bad; do
     step "$check"        "$check" THREADS=4
   done
 ) &
 wait
 
 # ---------------------------------------------------------------- checks across both levels
-for check in scan-shift-top scan-shift-top-bad scan-shift-top-lockup-bad flat-timing flat-timing-bad \
+for check in scan-shift-top-final scan-shift-top-final-bad scan-shift-top-revb scan-shift-top-revb-bad \
+             flat-timing flat-timing-bad \
              floorplan-check-top floorplan-check-top-bad spare-map spare-map-bad \
              layer-compare layer-compare-bad ir-budget ir-budget-bad; do
   step "$check"          "$check" THREADS=8
@@ -78,7 +79,7 @@ done
 printf '%-22s %-7s %6d s\n' total - $(($(date +%s) - started)) >> "$OUT/steps.txt"
 cat "$OUT/steps.txt"
 failed=$(awk '$2 == "FAILED" { printf " %s", $1 }' "$OUT/steps.txt")
-expected=29
+expected=32
 count=$(awk '$1 != "total"' "$OUT/steps.txt" | wc -l)
 if [ "$count" -ne "$expected" ]; then
   echo "signoff: $count steps ended, $expected expected"

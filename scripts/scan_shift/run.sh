@@ -12,22 +12,28 @@ cut_kind=${3:-flop}
 level=${SHIFT_LEVEL:-lre_head}
 threads=${THREADS:-4}
 
-# The partition's four chains, or the top's two (32 on clk, 33 on hclk)
-# with the partitions as empty shells.
+# The level's database defaults to its chains stage. A later database of the
+# level (SHIFT_DB) is held to the order file that its chains stage wrote. At
+# the top every partition is a shell whose chains have the lengths of the
+# partition's order file.
 case "$level" in
   lre_head)
     head_dir=${HEAD_DIR:-build/lre_head}
-    database=$head_dir/chains.odb
-    order=$head_dir/chains.txt
+    database=${SHIFT_DB:-$head_dir/chains.odb}
+    order=${SHIFT_ORDER:-$head_dir/chains.txt}
+    head_order=""
     expected_chains=4
+    head_chains=0
     bench=scripts/scan_shift/scan_shift_tb.sv
     shells=""
     ;;
   lre_top)
     top_dir=${TOP_DIR:-build/lre_top}
-    database=$top_dir/chains/lre_top.odb
-    order=$top_dir/chains/chains.txt
-    expected_chains=2
+    database=${SHIFT_DB:-$top_dir/chains/lre_top.odb}
+    order=${SHIFT_ORDER:-$top_dir/chains/chains.txt}
+    head_order=${SHIFT_HEAD_ORDER:-build/lre_head/chains.txt}
+    expected_chains=34
+    head_chains=4
     bench=scripts/scan_shift/scan_shift_top_tb.sv
     shells="rtl/lre_pkg.sv scripts/scan_shift/lre_head_shell.sv"
     ;;
@@ -48,25 +54,54 @@ for tool in openroad yosys verilator timeout awk; do
   command -v "$tool" > /dev/null || broken "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || broken "FLOW_HOME is not set"
-[ -f "$database" ] || broken "no $database, which the level's chains stage builds"
+[ -f "$database" ] || broken "no $database"
 [ -f "$order" ] || broken "no $order, which the level's chains stage writes"
+[ -z "$head_order" ] || [ -f "$head_order" ] || broken "no $head_order, which the partition's chains stage writes"
+echo "scan_shift: $level, database $database"
 
 rm -rf "$out"
 mkdir -p "$out"
 
 # ---------------------------------------------------------------- netlist and chain trace
-SHIFT_DB=$database SHIFT_ORDER=$order SHIFT_OUT=$out \
+# A defect of kind cut, invert or swap is made in the database before the
+# trace, and one of kind flop or lockup in the netlist after it.
+defect=""
+case "$cut_kind" in
+  cut|invert|swap) defect="$cut_kind $cut_chain" ;;
+esac
+SHIFT_DB=$database SHIFT_ORDER=$order SHIFT_OUT=$out SHIFT_HEAD_CHAINS=$head_chains SHIFT_DEFECT=$defect \
   timeout 600 openroad -no_init -no_splash -threads "$threads" -exit scripts/scan_shift/netlist.tcl \
   > "$out/netlist.log" 2>&1 || { tail -n 5 "$out/netlist.log"; broken "netlist.tcl failed, see $out/netlist.log"; }
+[ -f "$out/misses.txt" ] && [ -f "$out/expected.txt" ] || broken "netlist.tcl wrote no trace, see $out/netlist.log"
 grep '^scan_shift: ' "$out/netlist.log"
 
-chains=$(awk 'NR > 1 { count++ } END { print count + 0 }' "$out/chains.txt")
-[ "$chains" -eq "$expected_chains" ] || broken "$chains chains traced, the bench drives $expected_chains"
-read -ra plusargs <<< "$(awk 'NR > 1 { printf "+length%d=%d +inversions%d=%d ", $1, $2, $1, $3 }' "$out/chains.txt")"
+chains=$(awk 'NR > 1 { count++ } END { print count + 0 }' "$out/expected.txt")
+[ "$chains" -eq "$expected_chains" ] || broken "$chains chains in the database, the bench drives $expected_chains"
+misses=$(wc -l < "$out/misses.txt")
+
+# Every flop inverts once, so a chain's expected inversions are its length.
+# A chain through a partition adds that partition chain's length.
+head_figures=""
+if [ -n "$head_order" ]; then
+  head_figures=$(awk 'NR > 1 { count[$1]++ } END { for (j = 0; j < '"$head_chains"'; j++) printf "%d ", count[j] + 0 }' "$head_order")
+  for length in $head_figures; do
+    [ "$length" -gt 0 ] || broken "a chain of $head_order is empty"
+  done
+fi
+read -ra plusargs <<< "$(awk -v heads="$head_figures" '
+  BEGIN { split(heads, head, " ") }
+  NR > 1 {
+    length_here = $2
+    if (NF > 2) { count = split($3, passes, ","); for (p = 1; p <= count; p++) length_here += head[passes[p] + 1] }
+    printf "+length%d=%d +inversions%d=%d ", $1, length_here, $1, length_here
+  }
+  END { for (j = 1; j in head; j++) printf "+head_length%d=%d +head_inversions%d=%d ", j - 1, head[j], j - 1, head[j] }
+' "$out/expected.txt")"
 
 # ---------------------------------------------------------------- cut chain
-# For the bad-input run, the middle flop of one chain takes its scan input
-# from a constant, or the middle lockup latch of the chain its data input.
+# For the bad-input run of kind flop or lockup, the middle flop of one chain
+# takes its scan input from a constant, or the middle lockup latch of the
+# chain its data input.
 if [ -n "$cut_chain" ] && [ "$cut_kind" = lockup ]; then
   middle=$(awk -v chain="$cut_chain" 'NR > 1 && $1 == chain { count++ } END { print int(count / 2) }' "$out/lockups.txt")
   victim=$(awk -v chain="$cut_chain" -v position="$middle" 'NR > 1 && $1 == chain { if (seen++ == position) print $2 }' "$out/lockups.txt" | tr -d '\\')
@@ -82,7 +117,7 @@ if [ -n "$cut_chain" ] && [ "$cut_kind" = lockup ]; then
   [ "$(cat "$out/cut.count")" -eq 1 ] || broken "data input of $victim not found in the netlist"
   mv "$out/${level}_cut.v" "$out/$level.v"
   echo "scan_shift: chain $cut_chain cut at lockup latch $victim, D tied low"
-elif [ -n "$cut_chain" ]; then
+elif [ -n "$cut_chain" ] && [ "$cut_kind" = flop ]; then
   middle=$(awk -v chain="$cut_chain" 'NR > 1 && $1 == chain { count++ } END { print int(count / 2) }' "$order")
   victim=$(awk -v chain="$cut_chain" -v position="$middle" 'NR > 1 && $1 == chain && $2 == position { print $3 }' "$order" | tr -d '\\')
   [ -n "$victim" ] || broken "chain $cut_chain has no flop at position $middle"
@@ -142,9 +177,17 @@ grep '^scan_shift: ' "$out/sim.log"
 [ "$(grep -c '^scan_shift: chain .* bits compared' "$out/sim.log")" -eq "$chains" ] \
   || broken "not every chain was reported"
 verdict=$(grep -E '^scan_shift: (PASS|FAIL)$' "$out/sim.log")
-echo "scan_shift: took $SECONDS s"
 case "$verdict" in
-  "scan_shift: PASS") exit 0 ;;
-  "scan_shift: FAIL") exit 1 ;;
+  "scan_shift: PASS"|"scan_shift: FAIL") ;;
   *) broken "no verdict in $out/sim.log" ;;
 esac
+
+# The shift alone cannot see a change of order, so a miss of the trace
+# fails the check as well.
+echo "scan_shift: trace $misses misses, shift ${verdict#scan_shift: }, took $SECONDS s"
+if [ "$misses" -gt 0 ] || [ "$verdict" = "scan_shift: FAIL" ]; then
+  echo "scan_shift: verdict FAIL"
+  exit 1
+fi
+echo "scan_shift: verdict PASS"
+exit 0

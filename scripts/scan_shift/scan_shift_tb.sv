@@ -15,7 +15,7 @@ module scan_shift_tb;
   // Chain figures
   // ==========================================================================
 
-  // From the netlist trace: +length<c>=L +inversions<c>=N
+  // From the order files: +length<c>=L +inversions<c>=N
   int length [CHAINS];
   int inversions [CHAINS];
   int cycles;
@@ -63,13 +63,15 @@ module scan_shift_tb;
   // ==========================================================================
 
   // A bit driven in cycle k leaves the chain in cycle k + length, inverted
-  // once for every inverting stage.
-  bit       sent [CHAINS][$];
-  bit [31:0] random_state [CHAINS];
-  int       compared [CHAINS];
-  int       mismatches [CHAINS];
-  bit       expected;
-  bit       failed;
+  // once for every inverting stage. The bits sent are kept one word a
+  // cycle, because Verilator 5.046 mixes up the queues of an unpacked array
+  // of more than 32 of them.
+  logic [CHAINS-1:0] sent [$];
+  bit [31:0]         random_state [CHAINS];
+  int                compared [CHAINS];
+  int                mismatches [CHAINS];
+  bit                expected;
+  bit                failed;
 
   initial begin
     #1;
@@ -87,7 +89,7 @@ module scan_shift_tb;
       @(negedge clk);
       for (int c = 0; c < CHAINS; c++) begin
         if (cycle >= length[c]) begin
-          expected = sent[c][cycle - length[c]] ^ inversions[c][0];
+          expected = sent[cycle - length[c]][c] ^ inversions[c][0];
           compared[c]++;
           if (scan_out[c] !== expected) begin
             if (mismatches[c] == 0) begin
@@ -103,8 +105,8 @@ module scan_shift_tb;
         random_state[c] ^= random_state[c] >> 17;
         random_state[c] ^= random_state[c] << 5;
         scan_in[c] = random_state[c][0];
-        sent[c].push_back(random_state[c][0]);
       end
+      sent.push_back(scan_in);
     end
 
     failed = 1'b0;

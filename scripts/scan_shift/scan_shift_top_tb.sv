@@ -1,16 +1,12 @@
 // ============================================================================
-// scan_shift_top_tb.sv       Shift through the top's own chains
+// scan_shift_top_tb.sv       Shift through every chain of lre_top
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 2;
-  localparam int PORTS  = 34;
-
-  // Chain c of the bench is chain FIRST + c of the top
-  localparam int FIRST  = 32;
+  localparam int CHAINS = 34;
 
   // Each chain is flushed once, then checked over its whole length
   localparam int EXTRA_CYCLES = 16;
@@ -19,7 +15,7 @@ module scan_shift_tb;
   // Chain figures
   // ==========================================================================
 
-  // From the netlist trace: +length<c>=L +inversions<c>=N
+  // From the order files: +length<c>=L +inversions<c>=N
   int length [CHAINS];
   int inversions [CHAINS];
   int cycles;
@@ -28,8 +24,8 @@ module scan_shift_tb;
   initial begin
     cycles = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", FIRST + c), length[c])) figures_missing = 1'b1;
-      if (!$value$plusargs($sformatf("inversions%0d=%%d", FIRST + c), inversions[c])) figures_missing = 1'b1;
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), length[c])) figures_missing = 1'b1;
+      if (!$value$plusargs($sformatf("inversions%0d=%%d", c), inversions[c])) figures_missing = 1'b1;
       if (2 * length[c] + EXTRA_CYCLES > cycles) cycles = 2 * length[c] + EXTRA_CYCLES;
     end
   end
@@ -41,16 +37,11 @@ module scan_shift_tb;
   // Both clocks run at 200 MHz in shift mode.
   logic              clk = 1'b0;
   logic              hclk = 1'b0;
-  logic [PORTS-1:0]  scan_in_ports;
-  logic [PORTS-1:0]  scan_out_ports;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
   always #2.5 clk = ~clk;
   always #2.5 hclk = ~hclk;
-
-  assign scan_in_ports = {scan_in, 32'd0};
-  assign scan_out      = scan_out_ports[FIRST +: CHAINS];
 
   lre_top dut (
     .clk               (clk),
@@ -80,8 +71,8 @@ module scan_shift_tb;
     .hresp             (),
     .hrdata            (),
     .scan_en           (1'b1),
-    .scan_in           (scan_in_ports),
-    .scan_out          (scan_out_ports)
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
   );
 
   // ==========================================================================
@@ -89,13 +80,15 @@ module scan_shift_tb;
   // ==========================================================================
 
   // A bit driven in cycle k leaves the chain in cycle k + length, inverted
-  // once for every inverting stage.
-  bit       sent [CHAINS][$];
-  bit [31:0] random_state [CHAINS];
-  int       compared [CHAINS];
-  int       mismatches [CHAINS];
-  bit       expected;
-  bit       failed;
+  // once for every inverting stage. The bits sent are kept one word a
+  // cycle, because Verilator 5.046 mixes up the queues of an unpacked array
+  // of more than 32 of them.
+  logic [CHAINS-1:0] sent [$];
+  bit [31:0]         random_state [CHAINS];
+  int                compared [CHAINS];
+  int                mismatches [CHAINS];
+  bit                expected;
+  bit                failed;
 
   initial begin
     #1;
@@ -113,12 +106,12 @@ module scan_shift_tb;
       @(negedge clk);
       for (int c = 0; c < CHAINS; c++) begin
         if (cycle >= length[c]) begin
-          expected = sent[c][cycle - length[c]] ^ inversions[c][0];
+          expected = sent[cycle - length[c]][c] ^ inversions[c][0];
           compared[c]++;
           if (scan_out[c] !== expected) begin
             if (mismatches[c] == 0) begin
               $display("scan_shift: chain %0d first mismatch in cycle %0d, scan_out %b, expected %b",
-                       FIRST + c, cycle, scan_out[c], expected);
+                       c, cycle, scan_out[c], expected);
             end
             mismatches[c]++;
           end
@@ -129,14 +122,14 @@ module scan_shift_tb;
         random_state[c] ^= random_state[c] >> 17;
         random_state[c] ^= random_state[c] << 5;
         scan_in[c] = random_state[c][0];
-        sent[c].push_back(random_state[c][0]);
       end
+      sent.push_back(scan_in);
     end
 
     failed = 1'b0;
     for (int c = 0; c < CHAINS; c++) begin
       $display("scan_shift: chain %0d, length %0d, %0d inversions, %0d bits compared, %0d mismatches",
-               FIRST + c, length[c], inversions[c], compared[c], mismatches[c]);
+               c, length[c], inversions[c], compared[c], mismatches[c]);
       if (mismatches[c] != 0 || compared[c] < length[c] + EXTRA_CYCLES) failed = 1'b1;
     end
     $display("scan_shift: %0d shift cycles", cycles);
