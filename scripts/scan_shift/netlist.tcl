@@ -143,7 +143,7 @@ proc trace {chain} {
   global block
   set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set result [dict create flops {} passes {} latches {} inversions 0 miss ""]
+  set result [dict create flops {} passes {} latches {} inversions 0 buffers 0 miss ""]
   set stages 0
 
   while {$net ne $start} {
@@ -170,6 +170,7 @@ proc trace {chain} {
         set net [[$inst findITerm SI] getNet]
       }
       "BUF* Y" - "HB* Y" {
+        dict incr result buffers
         set net [[$inst findITerm A] getNet]
       }
       "DLL* Q" {
@@ -209,7 +210,7 @@ proc first_difference {traced listed} {
 }
 
 set summary [open $out/chains.txt w]
-puts $summary [format "%-6s %-7s %-11s %-8s %s" chain flops inversions lockups partitions]
+puts $summary [format "%-6s %-7s %-11s %-8s %-8s %s" chain flops inversions buffers lockups partitions]
 set lockup_list [open $out/lockups.txt w]
 puts $lockup_list [format "%-6s %s" chain instance]
 set miss_list [open $out/misses.txt w]
@@ -244,10 +245,10 @@ foreach chain $chains {
   foreach latch [dict get $result latches] {
     puts $lockup_list [format "%-6d %s" $chain $latch]
   }
-  puts $summary [format "%-6d %-7d %-11d %-8d %s" $chain [llength $flops] $inversions \
-    [llength [dict get $result latches]] [join [lmap pass $passes {join $pass /}] ,]]
-  puts "scan_shift: chain $chain traced, [llength $flops] flops, [llength [dict get $result latches]] lockup latches,\
-    $inversions inversions[expr {[llength $passes] ? ", through [join [lmap pass $passes {join $pass /}] {, }]" : ""}]"
+  puts $summary [format "%-6d %-7d %-11d %-8d %-8d %s" $chain [llength $flops] $inversions \
+    [dict get $result buffers] [llength [dict get $result latches]] [join [lmap pass $passes {join $pass /}] ,]]
+  puts "scan_shift: chain $chain traced, [llength $flops] flops, [dict get $result buffers] buffers and delay cells,\
+    [llength [dict get $result latches]] lockup latches, $inversions inversions[expr {[llength $passes] ? ", through [join [lmap pass $passes {join $pass /}] {, }]" : ""}]"
   foreach miss $misses {
     puts $miss_list "chain $chain: $miss"
     puts "scan_shift: MISS chain $chain: $miss"
