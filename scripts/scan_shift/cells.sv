@@ -20,13 +20,3 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK && enable_latched;
 
 endmodule
-
-// Tap cells have no Liberty view
-module TAPCELL_ASAP7_75t_L;
-endmodule
-
-module TAPCELL_ASAP7_75t_R;
-endmodule
-
-module TAPCELL_ASAP7_75t_SL;
-endmodule

@@ -286,4 +286,15 @@ foreach net [$block getNets] {
   }
 }
 
-write_verilog $out/[$block getName].v
+# Fill and tap cells have no signal pin and no model, and stay out.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach terminal [$master getMTerms] {
+      if {[$terminal getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {$signals == 0} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $out/[$block getName].v
