@@ -48,6 +48,7 @@ rest on the kit's typical-only SRAM view and are estimates.
 | Spares | 2 to 3% of area, within 15 µm | 2.57%, pass | 2.11%, misses (open) |
 | Revision B gates | at most 30 a change | 8 | 21 |
 | Layers below M1 | identical to the base | identical | identical |
+| Scan shift, 200 MHz | every chain | not shown (chains stage only) | not shown (own 2 of 34 chains, chains stage) |
 | DRC, LVS | clean | pass | pass (DRC on 576 of 2,880 windows) |
 | Power, workload | not bounded | 25.18 mW | 207.09 mW |
 
@@ -86,6 +87,15 @@ is not made. The table compares the partition with release 1.0.
 | Detailed route | 5,236 s | 8,165 s (slower machine) |
 | Repair on the routed layout | 7,661 s, 3 attempts | 1,797 s, 2 attempts |
 
+The scan shift now runs on the final database of each level and revision
+and shifts all 34 chains of the top, held to the chain order and polarity
+of the chains stage (LRE Run Record: Scan Shift on the Final Databases).
+Release 1.0 had shifted the chains-stage databases alone. On the
+partition's final database, built by the flow of this commit, all four
+chains shift with 0 mismatches and the bad case (an inverted chain) fails.
+The top's final databases and both revision B databases have not been
+shifted yet.
+
 At the top's clock tree stage the hold cells fall from 6,154 to 2,159,
 against the aim of about 1,000. Its global route has no overflow (top-route-9),
 and its detailed route, sign-off, revision B and flat timing have not been
@@ -113,6 +123,9 @@ run with this flow.
 - The top's repair rounds now count the port budgets from each corner's
   mean, as sign-off does, but no round has run with it yet.
 - One mutant of the partition survives, argued equivalent.
+- The scan shift of the partition's revision B and of both top databases
+  on their final databases. The top's code path has run only on a trial
+  top at its chains and clock tree stages.
 
 Each item of release 1.0, with its cause, is in LRE Run Record: Release
 Runs, section 10. Two limits of the top's timing view (its clock latency at
@@ -143,7 +156,9 @@ The main make targets are listed below.
 | `make head-eco`, `make top-eco` | Repair stage on a level's routed layout (the top's further rounds `make top-eco2`, `make top-eco3` and the Vt stage `make top-eco4`) |
 | `make head-revb`, `make top-revb` | Revision B on a level's routed base database |
 | `make eco-count`, `make eco-bench` | Revision B gate count and the bench in revision B mode |
-| `make flat-timing`, `make scan-shift`, `make scan-shift-top`, `make four-state` | Own timing and simulation checks |
+| `make flat-timing`, `make four-state` | Own timing and reset simulation checks |
+| `make scan-shift-final`, `make scan-shift-revb`, `make scan-shift-top-final`, `make scan-shift-top-revb` | Scan shift of every chain on the final database of each level and revision |
+| `make scan-shift`, `make scan-shift-top` | Early scan shift on the chains-stage databases, outside `make signoff` |
 | `make floorplan-check`, `make floorplan-check-top`, `make spare-map`, `make layer-compare`, `make ir-budget` | Own layout checks |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level and revision, with a manifest |
 | `make pictures` | Layout pictures and maps in `runs/` |
