@@ -135,8 +135,10 @@ failed as it should, in 276 s:
 
     scan_shift: chain 1, length 2155, 2155 inversions, 2173 bits compared, 2173 mismatches
 
-No stage of this build broke, reordered or inverted a chain, so no stage
-was changed. The repair on the routed layout added one cell and no scan
+The early check on ``chains.odb`` (``make scan-shift``) passed in 261 s,
+and its bad case (``make scan-shift-bad``) still fails on the changed
+scripts. No stage of this build broke, reordered or inverted a chain, so no
+stage was changed. The repair on the routed layout added one cell and no scan
 path cell (the buffer counts equal those of ``routed.odb``).
 
 3.2 Top
