@@ -106,5 +106,75 @@ written from its clock tree stage                                  +2,869.9 ps (
 ======================================== ========== ============== ================
 
 The top netlist is read before its scan stage, so only the clock gates and
-the partitions' pins are enable endpoints there. The sign-off readings of
-both levels are in the run table.
+the partitions' pins are enable endpoints there.
+
+The partition's sign-off on head-route-7 (section 4) then read the figures
+below against head-route-6, whose layout it equals.
+
+=========================== ============== ============
+Figure                      head-route-6   head-route-7
+=========================== ============== ============
+Timed endpoints             35,758         44,439
+Timing exceptions           2              1
+Setup at SS, shift          not recorded   +841.4 ps
+Hold at FF, shift           +3.5 ps        +3.5 ps
+=========================== ============== ============
+
+The 8,681 new endpoints are the SE pins and the clock gates' test enables.
+The worst shift path now runs from ``scan_en`` to
+``g_lane[1].u_output/ring[339]`` through a serial chain of 21
+``scan_enable_split`` buffers that the routed repair's slew fix built, each
+driving 12 pins and the next, 2.04 ns from the port. It meets the budget
+with 841.4 ps to spare, and a balanced tree would be far shorter. The
+flow's split was not changed, since that would change the signed-off
+layout. The top's shift timing has not been read at sign-off.
+
+4. Partition Rebuild and Top Tree Stage
+=======================================
+
+The build folder was empty at the start of these runs. The partition was
+built by ``make head-route THREADS=8`` and ``make head-views THREADS=8`` on
+the flow of commit 60f1f6d, whose stage inputs equal those of head-route-6
+(run head-route-7). Its first detailed route pass left 14,402 markers, as
+in head-route-6, and every figure of its sign-off equals head-route-6 but
+the shift mode's. The stage times at 8 threads are given below.
+
+=============================== ============ =========================================
+Stage                           Time         Result
+=============================== ============ =========================================
+Synthesis                       138.0 s      \-
+Global and detailed route       8,063.3 s    0 markers
+Repair on the routed layout     1,986 s      2 attempts, DRT-1231 at
+                                             ``u_row_fifo/g_buffer[0].g_beat[14]``
+                                             ``.group[39]`` SE, then 0 markers
+Finish                          121.4 s      \-
+Sign-off (4 jobs)               2,343 s      ``SIGNOFF PASS lre_head: 28 passed``
+Revision B stage (4 threads)    1,632.8 s    8 gates, 0 markers (head-revb-4)
+=============================== ============ =========================================
+
+The first sign-off of head-revb-4 failed its bench and gate-level runs on
+the mid-step case of section 2, which the partition's bench meets through
+the revision B top. The rows of ``signoff/pending`` were widened to both
+levels of revision B, and the sign-off was run again.
+
+The top was then built on head-route-7's views by ``make top-route
+THREADS=8`` (runs top-cts-10 and top-route-10). Its tree stage read the
+figures below against top-cts-9, which was made on head-route-6's views by
+the flow before the crossing change.
+
+=============================== ============ ============
+Figure                          top-cts-9    top-cts-10
+=============================== ============ ============
+Hold cells                      2,159        1,692
+Hold cells on scan data pins    9            9
+Lockup latches                  81           84
+Cells                           22,448       21,989
+Setup at SS                     +10.4 ps     -10.9 ps
+Hold at FF                      +19.4 ps     +20.0 ps
+=============================== ============ ============
+
+The partition views are the same in both runs, so the difference comes
+from the top's own netlist and placement. The routing stage's global route
+then had no overflow. Its repair left one setup miss of -12.8 ps at
+``u_collector/u_store_buffer/u_out_gate/u_icg/ENA`` and inserted 172 hold
+cells. The detailed route had not finished when this record was written.

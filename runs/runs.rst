@@ -82,6 +82,15 @@ top-cts-9                  0524baa clock tree    +10.4     0        +19.4    \- 
 top-route-9                0524baa global route  -1.1 GR   -1.1     +18.3 GR 0          \-    \-           hold_recovery.rst
 head-revb-3                0524baa revision B    \-        \-       \-       0          0     \-           hold_recovery.rst
 head-revb-3 sign-off       0524baa sign-off PASS +53.2     0        +3.5     0          clean \-           hold_recovery.rst
+bench-command-reset-1      fb2e495 RTL bench     \-        \-       \-       \-         \-    \-           command_reset_grant.rst
+bench-command-reset-2      9ad457f RTL bench     \-        \-       \-       \-         \-    \-           command_reset_grant.rst
+eco-bench-grant-1          fb2e495 RTL bench     \-        \-       \-       \-         \-    \-           command_reset_grant.rst
+eco-bench-grant-2          e83d510 RTL bench     \-        \-       \-       \-         \-    \-           command_reset_grant.rst
+head-route-7               60f1f6d routed        +53.2 ext 0        +3.6     0          0     11,394.9     command_reset_grant.rst
+head-route-7 sign-off      ab00984 sign-off PASS +53.2     0        +3.5     0          clean 11,394.9     command_reset_grant.rst
+head-revb-4                ab00984 revision B    \-        \-       \-       0          0     \-           command_reset_grant.rst
+top-cts-10                 ab00984 clock tree    -10.9     -10.9    +20.0    \-         \-    \-           command_reset_grant.rst
+top-route-10               ab00984 global route  -12.8 GR  -12.8    \-       0          \-    \-           command_reset_grant.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -176,16 +176,31 @@ the queues of an unpacked array of more than 32 queues (33 gives wrong
 contents in a small test, 32 does not), and the bench kept one queue a
 chain. It now keeps one word a cycle.
 
-4. Not Run
+4. Main Build
+=============
+
+The main build's partition (run head-route-7, the flow of commit 60f1f6d)
+and its revision B (head-revb-4) were then shifted on their final databases
+at 2 threads. Both passed, and both bad cases failed as they should.
+
+=============================== ===================================================== ======
+Target                          Result                                                Time
+=============================== ===================================================== ======
+``make scan-shift-final``       pass, 4 chains, 0 mismatches                          232 s
+``make scan-shift-final-bad``   fails: chain 1 has 2,156 inversions against 2,155     \-
+                                flops, so the chain is inverted
+``make scan-shift-revb``        pass, 4 chains, 0 mismatches (8 spare gates wired)    197 s
+``make scan-shift-revb-bad``    fails: chain 2's order differs from the chains        \-
+                                stage's at position 1077
+=============================== ===================================================== ======
+
+5. Not Run
 ==========
 
-The partition's revision B database was not built in this session, so
-``make scan-shift-revb`` and its bad case (the swap, seen to fail on
-``cts.odb`` above) did not run on it. The top's route, repair rounds,
-final database and revision B did not exist, so ``make
-scan-shift-top-final``, ``make scan-shift-top-revb`` and their bad cases
-did not run on them, and the top's figures above rest on a trial top
-with trial partition views up to its clock tree stage. ``make signoff``
-was not run, so its 32 steps were not seen together. The partition's
-``routed_eco.odb`` was not shifted apart from the final database, which
-is that database with fill cells added.
+The top's route, repair rounds, final database and revision B did not
+exist, so ``make scan-shift-top-final``, ``make scan-shift-top-revb`` and
+their bad cases did not run on them, and the top's figures above rest on a
+trial top with trial partition views up to its clock tree stage. ``make
+signoff`` was not run, so its 32 steps were not seen together. The
+partition's ``routed_eco.odb`` was not shifted apart from the final
+database, which is that database with fill cells added.

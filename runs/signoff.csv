@@ -9,13 +9,13 @@ lre_head,cell_area_um2,6169.6
 lre_head,core_area_um2,21304.8
 lre_head,die_area_um2,21955.4
 lre_head,excepted_endpoints,0
-lre_head,exceptions,2
+lre_head,exceptions,1
 lre_head,hold_slack_ns,0.003509
 lre_head,period_ns,1
 lre_head,power_mw,24.4334
 lre_head,setup_slack_ns,0.053216
 lre_head,synth_cells,32417
-lre_head,timed_endpoints,35758
+lre_head,timed_endpoints,44439
 lre_head,wire_length_um,340494
 lre_head-revb,bench_cycles,10662
 lre_head-revb,bench_head_major_stall_cycles,1013

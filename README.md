@@ -24,7 +24,12 @@ that verdict counts as signed off:
     SIGNOFF PASS lre_top-revb: 30 passed
 
 `signoff run --release` passes on all four as well. The design as a whole
-is not signed off. The project's own spare-map check fails at the top, the
+is not signed off. Release 1.0 also carries three defects found since, whose
+RTL mends (below) have not yet been laid out: `BUSY` can read 0 in the first
+transfer after a fabric reset of one or two `hclk` cycles while a command
+runs (both revisions), and revision B's ordered grant starts from wherever
+round-robin left its pointer and loses the order when `ORDERED` is set in
+mid-step. The project's own spare-map check fails at the top, the
 spine segment target is missed, and the release build was made in three
 passes, not by one `make signoff` from an empty folder. How it was built,
 with its deviations and stage times, is in LRE Run Record: Release Runs,
@@ -59,73 +64,79 @@ head-route-5 and top-eco-8, and the top's spare share from top-place-5.
 
 ## Towards release 1.1
 
-The flow at this commit recovers the hold cells at both levels (LRE Run
-Record: Hold Cell Recovery). Both levels build their clock tree before they
-stitch their scan chains, so that a chain follows the tree's leaves, and the
-partition's hold margins are derived per stage (LRE State Engine
-Specification, section 9.3). The partition was rebuilt with it from an
-empty folder (run head-route-6, flow of commit ee82675, sign-off on commit
-0524baa) and signs off:
+The partition was rebuilt from an empty folder by the flow of this commit
+(run head-route-7, RTL and stage inputs of commit 60f1f6d, views and
+sign-off on commit ab00984). It equals head-route-6 in every layout figure
+and signs off with `scan_en` now timed in shift mode:
 
     SIGNOFF PASS lre_head: 28 passed
     SIGNOFF PASS lre_head-revb: 29 passed
 
-Its revision B (head-revb-3) uses 8 spare gates and leaves every base layer
-identical. The top has been run to its clock tree stage on that partition's views (run
-top-cts-9, commit 0524baa) and is not yet routed or signed off. Release 1.1
-is not made. The table compares the partition with release 1.0.
+The table compares it with release 1.0. The power and IR figures are
+estimates.
 
-| Figure | Release 1.0 (head-route-5) | head-route-6 |
+| Figure | Release 1.0 (head-route-5) | head-route-7 |
 |---|---|---|
 | Hold cells | 8,664 | 774 |
 | Cells in the layout | 46,285 | 36,954 |
 | Cell area | 7,120.3 µm² | 6,169.6 µm² |
 | Setup at SS, func | +12.0 ps | +53.2 ps |
+| Setup at SS, shift | +2,591.4 ps (`scan_en` not timed) | +841.4 ps (`scan_en` timed) |
 | Hold at FF, func and shift | +12.5 / +12.5 ps | +3.5 / +3.5 ps |
-| Power, workload (estimate) | 25.18 mW | 24.43 mW |
-| Static IR drop (estimate) | 0.364% | 0.314% |
-| Detailed route | 5,236 s | 8,165 s (slower machine) |
-| Repair on the routed layout | 7,661 s, 3 attempts | 1,797 s, 2 attempts |
+| Timed endpoints | \- | 44,439 (35,758 without the enable pins) |
+| Scan shift on the final database | not run | 4 chains, 0 mismatches |
+| Power, workload | 25.18 mW | 24.43 mW |
+| Static IR drop | 0.364% | 0.314% |
+| Detailed route | 5,236 s | 8,063 s (slower machine) |
+| Repair on the routed layout | 7,661 s, 3 attempts | 1,986 s, 2 attempts |
 
-The scan shift now runs on the final database of each level and revision
-and shifts all 34 chains of the top, held to the chain order and polarity
-of the chains stage (LRE Run Record: Scan Shift on the Final Databases).
-Release 1.0 had shifted the chains-stage databases alone. On the
-partition's final database, built by the flow of this commit, all four
-chains shift with 0 mismatches and the bad case (an inverted chain) fails.
-The top's final databases and both revision B databases have not been
-shifted yet.
+The changes since release 1.0 that the top has not yet been built with are
+listed below, each with its run record.
 
-At the top's clock tree stage the hold cells fall from 6,154 to 2,159,
-against the aim of about 1,000. Its global route has no overflow (top-route-9),
-and its detailed route, sign-off, revision B and flat timing have not been
-run with this flow.
+- A command written before `hresetn` falls is kept through the fabric reset
+  and runs once, with `BUSY` at 1 until it completes (LRE Run Record:
+  Command Across a Fabric Reset, Ordered Grant, Scan Enable, section 1).
+- Revision B sets the output pointer to `u_head0` when `ORDERED` takes
+  effect, 26 spare gates for change B against 30 (section 2 of that
+  record). The order after `ORDERED` is set in mid-step cannot be kept
+  within the spare gates. It is a listed defect, and the Interface
+  Specification, section 6.4, gives the step boundary at which software
+  must set the bit.
+- Shift mode times `scan_en` against its 2.0 ns port budget at both levels
+  (section 3 of that record).
+- The scan shift runs on the final database of each level and revision,
+  with all 34 chains at the top (LRE Run Record: Scan Shift on the Final
+  Databases).
+
+The top's clock tree stage on head-route-7's views (run top-cts-10) has
+1,692 hold cells, against 6,154 in release 1.0 and the aim of about 1,000.
+Its route had not finished when this commit was made, so the top, its
+revision B and flat timing are not yet built or signed off with these
+changes.
 
 ## Open items
 
-- Release 1.1: the top's route, repair and sign-off, its revision B on
-  the new base, flat timing, and one `make signoff` from an
-  empty folder (now `scripts/signoff_all.sh`, which runs independent steps
-  side by side). On this machine the partition alone took 3.1 h to its views
-  (detailed route 8,165 s), so the whole build is expected to exceed six
-  hours.
-- The top's hold cells at its clock tree stage (2,159) miss the aim of
+- Release 1.1: the top's route, repair rounds and sign-off, its revision B
+  on the new base, flat timing, the scan shift of the top's final databases,
+  and one `make signoff` from an empty folder (`scripts/signoff_all.sh`).
+  On this machine the partition alone takes 3.1 h to its views, so the
+  whole build runs past six hours.
+- Revision B's ordered grant after `ORDERED` is set in mid-step (listed in
+  `signoff/pending` under the revision B bench).
+- The partition's scan enable net is split into a serial chain of 21
+  buffers by the routed repair's slew fix, 2.04 ns from the port to the
+  farthest SE pin. It meets the shift budget with 841.4 ps to spare.
+- The top's hold cells at its clock tree stage (1,692) miss the aim of
   about 1,000. The rest lie on input ports and on paths between the
   column's tree and the spine stages' trees.
 - The top's spare map missed at `u_registers` in release 1.0 (listed in
   `signoff/pending`). The routing stage now ties each constant `hrdata`
-  bit beside its pin in place of moving the register block's cells there;
-  the check has not yet run on a routed top.
+  bit beside its pin, and the check has not yet run on a routed top.
 - The spine's single-cycle segments reach about 350 µm against about
   200 µm, after three placements (listed in `signoff/pending`).
-- The partition's repair stage still retries its detailed route after
-  DRT-1231, with the tree's rule taken off (two attempts in head-route-6).
-- The top's repair rounds now count the port budgets from each corner's
-  mean, as sign-off does, but no round has run with it yet.
+- The partition's repair stage retries its detailed route after DRT-1231,
+  with the tree's rule taken off (two attempts in head-route-7).
 - One mutant of the partition survives, argued equivalent.
-- The scan shift of the partition's revision B and of both top databases
-  on their final databases. The top's code path has run only on a trial
-  top at its chains and clock tree stages.
 
 Each item of release 1.0, with its cause, is in LRE Run Record: Release
 Runs, section 10. Two limits of the top's timing view (its clock latency at
@@ -144,7 +155,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
 a line `N passed, N failed`. The last CI run, on a fresh clone of commit
-cdbfe30 with an empty HOME, passed all 20 checks in 17 min 27 s.
+ab00984 with an empty HOME, passed all 20 checks in 19 min 52 s.
 
 The main make targets are listed below.
 
