@@ -217,8 +217,9 @@ F10  The partition synthesizes to 32,418 cells    minor    The specification sta
 4. Findings of Release 1.0
 ==========================
 
-Release 1.0 was read as a whole once it was signed off. Its findings are
-listed below with the runs that show their fixes in ``runs/``.
+Release 1.0 was read as a whole once it was signed off, and its interfaces
+and checks again later (H8 to H12). Its findings are listed below with the
+runs that show their fixes in ``runs/``.
 
 ==== ============================================ ======== ============================================ ======================
 No.  Failing case                                 Severity Fix, or reason for none                      Covered by
@@ -248,6 +249,25 @@ H6   The top's Vt stage stopped on a bracketed    minor    The stage carries the
 H7   The README had grown to 20 kB, and the       minor    The README is short, the narrative is in     README
      partition picture showed no units.                    the release record, and the placement map
                                                            colours the lanes and outlines the SRAMs.
+H8   A ``CMD`` write, then ``hresetn`` low at     serious  A fabric reset keeps the command request,    resets (fabric),
+     one ``hclk`` edge: ``STATUS`` in the first            and the core's handshake is reset by a core  both revisions
+     cycle after reads ``BUSY`` 0, then 1 with no          reset only, so the command runs once and
+     write, while the load runs.                           ``BUSY`` reads 1 until it completes.
+H9   Revision B, ``ORDERED`` set after            serious  The pointer goes to ``u_head0`` when the     revision B bench,
+     round-robin whose last grant was                      core's copy of ``ORDERED`` rises (26 spare   stalls and resets
+     ``u_head4``: every step leaves as 5 6 7 0             gates for change B).                         (fabric)
+     1 2 3 4.
+H10  Revision B, ``ORDERED`` set when seven       serious  None within the change order: a record of    revision B bench,
+     heads have been granted in a step: head 3's           each head's step needs at least 35 spare     stalls (listed miss)
+     late output takes its next one's place, and           gates against 30. The Interface
+     its last output is held.                              Specification, section 6.4, gives the step
+                                                           boundary at which software sets the bit.
+H11  A chain broken, reordered or inverted after  serious  The shift simulation runs on the final       scan shift, final
+     the chains stage passes every check, which            database of each level and revision, held    and revision B
+     shifted the chains-stage databases only.              to the chains stage's order and polarity.
+H12  ``scan_en`` is held at 1 by case analysis    minor    Shift mode leaves ``scan_en`` free with its  sign-off, shift mode
+     in shift mode, so its tree to the SE pins is          2.0 ns budget: 8,681 more endpoints at the
+     bounded by nothing.                                   partition, +841.4 ps at SS.
 ==== ============================================ ======== ============================================ ======================
 
 5. Runs and Checks

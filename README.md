@@ -24,12 +24,13 @@ that verdict counts as signed off:
     SIGNOFF PASS lre_top-revb: 30 passed
 
 `signoff run --release` passes on all four as well. The design as a whole
-is not signed off. Release 1.0 also carries three defects found since, whose
-RTL mends (below) have not yet been laid out: `BUSY` can read 0 in the first
-transfer after a fabric reset of one or two `hclk` cycles while a command
-runs (both revisions), and revision B's ordered grant starts from wherever
-round-robin left its pointer and loses the order when `ORDERED` is set in
-mid-step. The project's own spare-map check fails at the top, the
+is not signed off. Release 1.0 also carries three defects found since.
+`BUSY` can read 0 in the first transfer after a fabric reset of one or two
+`hclk` cycles while a command runs (both revisions). Revision B's ordered
+grant starts from wherever round-robin left its pointer, and it loses the
+order when `ORDERED` is set in mid-step. The first two are mended in the
+RTL and the revision B patch (below) but not yet laid out, and the third
+is open. The project's own spare-map check fails at the top, the
 spine segment target is missed, and the release build was made in three
 passes, not by one `make signoff` from an empty folder. How it was built,
 with its deviations and stage times, is in LRE Run Record: Release Runs,
@@ -90,8 +91,8 @@ estimates.
 | Detailed route | 5,236 s | 8,063 s (slower machine) |
 | Repair on the routed layout | 7,661 s, 3 attempts | 1,986 s, 2 attempts |
 
-The changes since release 1.0 that the top has not yet been built with are
-listed below, each with its run record.
+The changes since release 1.0 are listed below, each with its run record.
+The top has not yet been routed or signed off with them.
 
 - A command written before `hresetn` falls is kept through the fabric reset
   and runs once, with `BUSY` at 1 until it completes (LRE Run Record:
