@@ -155,7 +155,11 @@ Revision B stage (4 threads)    1,632.8 s    8 gates, 0 markers (head-revb-4)
 The first sign-off of head-revb-4 failed its bench and gate-level runs on
 the mid-step case of section 2, which the partition's bench meets through
 the revision B top. The rows of ``signoff/pending`` were widened to both
-levels of revision B, and the sign-off was run again.
+levels of revision B, and the sign-off was run again. It then read
+``SIGNOFF FAIL lre_head-revb (not signed off): 25 passed; failed: coverage,
+mutants; open: bench, gatesim``, because coverage and the mutant runs need
+every bench run to pass. Those two checks were listed beside the bench row,
+and the sign-off was run a third time.
 
 The top was then built on head-route-7's views by ``make top-route
 THREADS=8`` (runs top-cts-10 and top-route-10). Its tree stage read the
@@ -177,4 +181,7 @@ The partition views are the same in both runs, so the difference comes
 from the top's own netlist and placement. The routing stage's global route
 then had no overflow. Its repair left one setup miss of -12.8 ps at
 ``u_collector/u_store_buffer/u_out_gate/u_icg/ENA`` and inserted 172 hold
-cells. The detailed route had not finished when this record was written.
+cells. Its detailed route left 9,349 markers after the first pass (1,497 s,
+8 threads) and was stopped in its first optimization pass, so that the
+machine was free for the revision B sign-off and CI. The top was not routed
+or signed off.

@@ -27,13 +27,13 @@ lre_head-revb,cell_area_um2,6169.6
 lre_head-revb,core_area_um2,21304.8
 lre_head-revb,die_area_um2,21955.4
 lre_head-revb,excepted_endpoints,0
-lre_head-revb,exceptions,2
+lre_head-revb,exceptions,1
 lre_head-revb,hold_slack_ns,0.003509
 lre_head-revb,period_ns,1
 lre_head-revb,power_mw,24.4361
 lre_head-revb,setup_slack_ns,0.053216
 lre_head-revb,synth_cells,32750
-lre_head-revb,timed_endpoints,35758
+lre_head-revb,timed_endpoints,44439
 lre_head-revb,wire_length_um,340560
 lre_top,bench_cycles,10662
 lre_top,bench_head_major_stall_cycles,1013

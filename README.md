@@ -111,9 +111,10 @@ The top has not yet been routed or signed off with them.
 
 The top's clock tree stage on head-route-7's views (run top-cts-10) has
 1,692 hold cells, against 6,154 in release 1.0 and the aim of about 1,000.
-Its route had not finished when this commit was made, so the top, its
-revision B and flat timing are not yet built or signed off with these
-changes.
+Its global route has no overflow, and its detailed route was stopped after
+the first pass (9,349 markers) to free the machine for the revision B
+sign-off. The top, its revision B and flat timing are not yet built or
+signed off with these changes.
 
 ## Open items
 
