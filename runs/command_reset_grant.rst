@@ -159,7 +159,12 @@ levels of revision B, and the sign-off was run again. It then read
 ``SIGNOFF FAIL lre_head-revb (not signed off): 25 passed; failed: coverage,
 mutants; open: bench, gatesim``, because coverage and the mutant runs need
 every bench run to pass. Those two checks were listed beside the bench row,
-and the sign-off was run a third time.
+and the third sign-off read::
+
+  SIGNOFF OPEN lre_head-revb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+Every layout, timing and equivalence check of head-revb-4 passes. It stays
+unsigned while the mid-step case is open.
 
 The top was then built on head-route-7's views by ``make top-route
 THREADS=8`` (runs top-cts-10 and top-route-10). Its tree stage read the

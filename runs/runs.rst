@@ -89,6 +89,7 @@ eco-bench-grant-2          e83d510 RTL bench     \-        \-       \-       \- 
 head-route-7               60f1f6d routed        +53.2 ext 0        +3.6     0          0     11,394.9     command_reset_grant.rst
 head-route-7 sign-off      ab00984 sign-off PASS +53.2     0        +3.5     0          clean 11,394.9     command_reset_grant.rst
 head-revb-4                ab00984 revision B    \-        \-       \-       0          0     \-           command_reset_grant.rst
+head-revb-4 sign-off       8258a10 sign-off OPEN +53.2     0        +3.5     0          clean \-           command_reset_grant.rst
 top-cts-10                 ab00984 clock tree    -10.9     -10.9    +20.0    \-         \-    \-           command_reset_grant.rst
 top-route-10               ab00984 global route  -12.8 GR  -12.8    \-       0          \-    \-           command_reset_grant.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================

@@ -68,10 +68,14 @@ head-route-5 and top-eco-8, and the top's spare share from top-place-5.
 The partition was rebuilt from an empty folder by the flow of this commit
 (run head-route-7, RTL and stage inputs of commit 60f1f6d, views and
 sign-off on commit ab00984). It equals head-route-6 in every layout figure
-and signs off with `scan_en` now timed in shift mode:
+and signs off with `scan_en` now timed in shift mode. Its revision B
+(head-revb-4, 8 spare gates, 0 markers) passes every layout and timing
+check, but is not signed off, because the revision B bench, which runs
+through the revision B top, holds the open mid-step case of the ordered
+grant, and coverage and the mutant runs need every bench run to pass:
 
     SIGNOFF PASS lre_head: 28 passed
-    SIGNOFF PASS lre_head-revb: 29 passed
+    SIGNOFF OPEN lre_head-revb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
 
 The table compares it with release 1.0. The power and IR figures are
 estimates.
@@ -157,7 +161,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
 a line `N passed, N failed`. The last CI run, on a fresh clone of commit
-ab00984 with an empty HOME, passed all 20 checks in 19 min 52 s.
+8258a10 with an empty HOME, passed all 20 checks in 20 min 49 s.
 
 The main make targets are listed below.
 
