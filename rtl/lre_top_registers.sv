@@ -89,13 +89,18 @@ module lre_top_registers
   // Registers
   // ==========================================================================
 
+  logic                   write_taken;
   logic                   ctrl_write;
   logic [HEADS-1:0]       shift_write;
   logic [4:0]             command;
   logic [HEADS-1:0][15:0] shift;
 
-  assign ctrl_write    = write_pending && (write_index == INDEX_CTRL);
-  assign command_write = write_pending && (write_index == INDEX_CMD);
+  // A write whose data phase ends at an edge that samples hresetn low is
+  // ignored. write_pending clears only at that edge, and command_write
+  // reaches the crossing, whose command request a fabric reset leaves alone.
+  assign write_taken   = write_pending && hresetn;
+  assign ctrl_write    = write_taken && (write_index == INDEX_CTRL);
+  assign command_write = write_taken && (write_index == INDEX_CMD);
   assign command_value = hwdata[4:0];
 
   always_ff @(posedge hclk) begin
@@ -119,7 +124,7 @@ module lre_top_registers
     logic        shift_clk;
     logic [15:0] value;
 
-    assign shift_write[h] = write_pending && (write_index == INDEX_SHIFT + 4'(h));
+    assign shift_write[h] = write_taken && (write_index == INDEX_SHIFT + 4'(h));
 
     lre_clock_gate u_shift_gate (
       .clk       (hclk),
