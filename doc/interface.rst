@@ -323,6 +323,8 @@ falls, until the refresh is complete.
 without a synchronizer, so a transfer in the first ``hclk`` cycle after
 ``hresetn`` rises is served normally. While ``hresetn`` is low,
 ``hreadyout`` is high, ``hresp`` is OKAY and transfers are ignored. A
+write whose data phase ends at an edge at which ``hresetn`` is low is
+ignored too, so a ``CMD`` write cut by the reset starts no command. A
 fabric reset returns every register to its reset value, so ``ENABLE``
 becomes 0 and the core, once refreshed, accepts no new token header. From
 the sixth ``clk`` edge after ``hresetn`` falls until that refresh

@@ -146,7 +146,11 @@ set read_cone [lsort -unique $read_cone]
 lassign [eco_centre $ctrl_enable] ctrl_x ctrl_y
 lassign [eco_centre $read_data_1] read_x read_y
 
-set ctrl_write_matches [sig_find $ctrl_cone $ctrl_write]
+# The RTL gates the write strobe with hresetn, which the reset of
+# ctrl_enable makes redundant, so synthesis may keep the strobe either way.
+# Both serve ctrl_ordered, whose next value is cleared while hresetn is low.
+set ctrl_write_taken   [expr {$ctrl_write & $port_sig(hresetn)}]
+set ctrl_write_matches [concat [sig_find $ctrl_cone $ctrl_write_taken] [sig_find $ctrl_cone $ctrl_write]]
 set reset_matches      [sig_find $ctrl_cone $port_sig(hresetn)]
 set write_net   [found $ctrl_write_matches 1 $ctrl_x $ctrl_y]
 set write_n_net [found $ctrl_write_matches 0 $ctrl_x $ctrl_y]
@@ -247,11 +251,40 @@ lassign [eco_centre [[lindex $room_loads 0] getInst]] room_x room_y
 set at_pointer_matches [sig_find $grant_cone $at_pointer]
 set at_pointer_net [found $at_pointer_matches 1 $room_x $room_y]
 set at_pointer_n_net [found $at_pointer_matches 0 $room_x $room_y]
-if {$at_pointer_net eq "" && $at_pointer_n_net eq ""} {
-  error "eco: no net of the request at the output pointer in the collector"
+
+# Synthesis need not form the request at the pointer as one net. It is then
+# selected by one pointer bit from two nets that each equal it for one value
+# of that bit, which takes one spare AO22.
+proc sig_find_where {nets target region} {
+  set found {}
+  foreach net $nets {
+    if {(([sig_of $net] ^ $target) & $region) == 0} { lappend found [list $net 1] }
+  }
+  return $found
 }
-foreach net [sig_cone [eco_driver [expr {$at_pointer_net ne "" ? $at_pointer_net : $at_pointer_n_net}]]] {
-  if {$net eq $room_net} { error "eco: the request at the pointer depends on out_room" }
+
+set at_pointer_halves {}
+if {$at_pointer_net eq "" && $at_pointer_n_net eq ""} {
+  foreach bit {0 1 2} {
+    set high_net [found [sig_find_where $grant_cone $at_pointer $pointer_sig($bit)] 1 $room_x $room_y]
+    set low_net  [found [sig_find_where $grant_cone $at_pointer [expr {~$pointer_sig($bit) & $eco_mask}]] \
+                    1 $room_x $room_y]
+    if {$high_net ne "" && $low_net ne ""} {
+      set at_pointer_halves [list $bit $high_net $low_net]
+      break
+    }
+  }
+  if {$at_pointer_halves eq ""} {
+    error "eco: no net of the request at the output pointer in the collector"
+  }
+  set at_pointer_sources [lrange $at_pointer_halves 1 2]
+} else {
+  set at_pointer_sources [list [expr {$at_pointer_net ne "" ? $at_pointer_net : $at_pointer_n_net}]]
+}
+foreach source $at_pointer_sources {
+  foreach net [sig_cone [eco_driver $source]] {
+    if {$net eq $room_net} { error "eco: the request at the pointer depends on out_room" }
+  }
 }
 
 # ============================================================================
@@ -369,7 +402,16 @@ foreach bit {0 1 2} {
 # The arbiter reads out_room & (!ordered_active | out_rotated[0]). With the
 # request at the pointer present, the base arbiter's offset is zero and it
 # grants the pointer's partition, so only the missing request needs a gate.
-if {$at_pointer_net eq ""} {
+if {$at_pointer_halves ne ""} {
+  lassign $at_pointer_halves select_bit high_net low_net
+  set select_n [pin_net [register u_collector/out_pointer\[$select_bit\]] QN]
+  set select   [found [sig_find $grant_cone $pointer_sig($select_bit)] 1 $room_x $room_y]
+  if {$select eq ""} {
+    set select [eco_gate $change inverter $room_x $room_y revb_out_pointer_$select_bit [list A $select_n]]
+  }
+  set at_pointer_net [eco_gate $change mux $room_x $room_y revb_out_rotated_0 \
+    [list A1 $select A2 $high_net B1 $select_n B2 $low_net]]
+} elseif {$at_pointer_net eq ""} {
   set at_pointer_net [eco_gate $change inverter $room_x $room_y revb_out_rotated_0 [list A $at_pointer_n_net]]
 }
 set room_gated [eco_gate $change mux $room_x $room_y revb_out_room_ordered \
