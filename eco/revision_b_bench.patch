@@ -134,10 +134,10 @@
  
      // Each case is a token of the slot to save with two tokens of the other
      // slot behind it. In the first pass the save is written while that token
-@@ -1629,6 +1731,101 @@
-     send_round(1'b1);
+@@ -1630,6 +1732,101 @@
      wait_drained(3000, "tokens after both resets");
      commands_across_fabric_resets();
+     commands_cut_by_fabric_resets();
 +    if (REVISION_B) begin
 +      ordered_across_fabric_reset();
 +      ordered_step_across_fabric_reset();
@@ -236,7 +236,7 @@
    endtask
  
    // ------------------------------------------------------------ commands across short fabric resets
-@@ -1836,10 +2033,28 @@
+@@ -1909,10 +2106,28 @@
      send_round(1'b0);
      wait_drained(3000, "second round after core reset");
      save_slot_and_check(5, 1, "save after core reset");

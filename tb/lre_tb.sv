@@ -1629,6 +1629,7 @@ module lre_tb;
     send_round(1'b1);
     wait_drained(3000, "tokens after both resets");
     commands_across_fabric_resets();
+    commands_cut_by_fabric_resets();
   endtask
 
   // ------------------------------------------------------------ commands across short fabric resets
@@ -1765,6 +1766,78 @@ module lre_tb;
     command_across_fabric_reset(OP_LOAD, 5, 0, 2, 1'b1, OP_SAVE, 2, 0);
     command_across_fabric_reset(OP_SAVE, 6, 1, 1, 1'b1, OP_LOAD, 3, 0);
     command_across_fabric_reset(OP_SAVE, 6, 1, 2, 1'b1, OP_LOAD, 3, 0);
+  endtask
+
+  // ------------------------------------------------------------ commands cut by short fabric resets
+  // hresetn falls together with the write data of a CMD write on an idle
+  // engine, so the edge that ends the data phase samples it low. The write is
+  // ignored: BUSY reads 0 in the first transfer after the reset, no beat of
+  // the command moves, and the command written again runs to its end.
+  task automatic command_cut_by_fabric_reset(int op, int head, int slot, int low_edges);
+    logic [31:0] word = 32'(op << 4 | slot << 3 | head);
+    string       what;
+    AhbOp        command_write;
+    AhbOp        status_read;
+    AhbOp        command_read;
+    logic [31:0] status;
+    longint      limit;
+
+    what = $sformatf("%s %0d.%0d cut by hresetn low at %0d edges", op == OP_LOAD ? "load" : "save", head, slot,
+                     low_edges);
+    wait_idle_command(what);
+    random_image(1'b0);
+
+    // address phase at E0, hresetn low from just after it. The write is
+    // queued clear of an edge, so that it cannot go out before hresetn is
+    // requested.
+    @(posedge hclk);
+    #(0.1);
+    command_write = write_op(ADDR_CMD, word, 1'b0, {what, ": CMD"});
+    ahb_queue.push_back(command_write);
+    while (ahb_address_op != command_write) begin
+      @(posedge hclk);
+      #(0.1);
+    end
+    ahb_hold = 1'b1;
+    hreset_assert_request = 1'b1;
+    @(posedge hclk);
+    #(0.1);
+
+    // hresetn low at E1 to E(low_edges), STATUS and CMD read in the next transfers
+    repeat (low_edges - 1) @(posedge hclk);
+    #(0.1);
+    status_read  = read_op(ADDR_STATUS, CORE_READY, BUSY | CORE_READY, 1'b0, {what, ": STATUS in the first cycle"});
+    command_read = read_op(ADDR_CMD, 32'h0, '1, 1'b0, {what, ": CMD after the reset"});
+    ahb_queue.push_back(status_read);
+    ahb_queue.push_back(command_read);
+    hreset_release_request = 1'b1;
+    ahb_wait(command_read);
+    fabric_registers_reset();
+    if (status_read.done_time - hreset_release_time > 2.0 * hclk_period + 0.01)
+      bench_error($sformatf("%s: the first transfer did not take the first cycle after hresetn", what));
+    if (save_active || load_active)
+      bench_error($sformatf("%s: the cut write was taken as a command", what));
+
+    // BUSY stays 0, and the port monitors flag any beat
+    limit = cycle + 1500;
+    while (cycle < limit) begin
+      ahb_read(ADDR_STATUS, status, 1'b0, {what, ": STATUS poll"});
+      if (status[0]) begin
+        report_error($sformatf("%s: BUSY read 1 with no command accepted", what));
+        break;
+      end
+    end
+
+    // the command written again
+    if (op == OP_LOAD) load_slot_and_wait(head, slot, {what, ": load after the reset"});
+    save_slot_and_check(head, slot, {what, ": save after the reset"});
+  endtask
+
+  task automatic commands_cut_by_fabric_resets();
+    command_cut_by_fabric_reset(OP_LOAD, 4, 1, 1);
+    command_cut_by_fabric_reset(OP_LOAD, 4, 1, 3);
+    command_cut_by_fabric_reset(OP_SAVE, 7, 0, 1);
+    command_cut_by_fabric_reset(OP_SAVE, 7, 0, 3);
   endtask
 
   // ------------------------------------------------------------ core reset alone
