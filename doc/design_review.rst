@@ -218,7 +218,7 @@ F10  The partition synthesizes to 32,418 cells    minor    The specification sta
 ==========================
 
 Release 1.0 was read as a whole once it was signed off, and its interfaces
-and checks again later (H8 to H12). Its findings are listed below with the
+and checks again later (H8 to H14). Its findings are listed below with the
 runs that show their fixes in ``runs/``.
 
 ==== ============================================ ======== ============================================ ======================
@@ -268,6 +268,14 @@ H11  A chain broken, reordered or inverted after  serious  The shift simulation 
 H12  ``scan_en`` is held at 1 by case analysis    minor    Shift mode leaves ``scan_en`` free with its  sign-off, shift mode
      in shift mode, so its tree to the SE pins is          2.0 ns budget: 8,681 more endpoints at the
      bounded by nothing.                                   partition, +841.4 ps at SS.
+H13  A ``CMD`` write whose data phase ends at     serious  Every register write is gated by             resets (fabric),
+     the first edge with ``hresetn`` low: the              ``hresetn`` at the edge that ends its data   both revisions
+     command runs, ``BUSY`` stays 1, and the               phase, so the cut write starts no command.
+     engine waits for 512 beats that nobody
+     sends.
+H14  The revision B top stage found no net of     minor    The request is selected by one pointer bit   revision B stage,
+     the request at the output pointer on a new            from two nets that each equal it for one     top
+     synthesis of the base.                                value of the bit (one spare AO22).
 ==== ============================================ ======== ============================================ ======================
 
 5. Runs and Checks
