@@ -31,7 +31,7 @@ TOP_ENV       := FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="$(TOP_VT)" KIT_MACROS= THR
                  TOP_TREE=$(TOP_DIR)/tree/lre_top.odb \
                  TOP_CHAINS=$(TOP_DIR)/chains/lre_top.odb \
                  TOP_CTS=$(TOP_DIR)/cts/lre_top.odb \
-                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb TOP_REPAIRED=$(TOP_DIR)/eco4/lre_top.odb
+                 TOP_ROUTED=$(TOP_DIR)/route/lre_top.odb TOP_REPAIRED=$(TOP_DIR)/eco5/lre_top.odb
 TOP_OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-scan top-place top-clean top-force
@@ -279,7 +279,27 @@ $(TOP_DIR)/eco4/lre_top.odb: $(TOP_DIR)/eco4.hash
 	  || { rm -f $@; tail -n 30 $(TOP_DIR)/logs/eco_gates.log; exit 1; }
 	@cat $(TOP_DIR)/logs/eco_gates.time
 
-$(eval $(call top_hash,final,$(TOP_DIR)/eco4/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
+# A fifth stage builds the scan enable net again as a tree of clusters.
+# The slew repairs of the earlier stages buffer it along its Steiner tree,
+# which gave a serial chain of 112 buffers, 3.5 ns at SS from the port to
+# the partitions' pins, against the shift budget of about 0.9 ns.
+TOP_ECO5_ENV := TOP_ROUTED=$(TOP_DIR)/eco4/lre_top.odb \
+                ECO_LEVEL=lre_top ECO_DB_IN=$(TOP_DIR)/eco5/pre_route.odb \
+                ECO_DB_OUT=$(TOP_DIR)/eco5/lre_top.odb ECO_NETS=$(TOP_DIR)/eco5/retry_nets.txt \
+                ECO_DRC=$(TOP_DIR)/eco5/eco_drc.rpt ECO_REPORT=$(TOP_DIR)/eco5/eco_timing.rpt \
+                ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M5-M7
+
+$(eval $(call top_hash,eco5,$(TOP_DIR)/eco4/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_KIT) flow/lre_top/scan_enable_tree.tcl flow/lre_top/channels.tcl flow/common/eco_droute.tcl flow/common/eco_stage.sh flow/common/checks.tcl,$(TOP_VT)))
+
+.PHONY: top-eco5
+top-eco5: $(TOP_DIR)/eco5/lre_top.odb
+
+$(TOP_DIR)/eco5/lre_top.odb: $(TOP_DIR)/eco5.hash
+	@mkdir -p $(TOP_DIR)/logs/eco5 $(TOP_DIR)/eco5
+	@$(TOP_ENV) TOP_OUT=$(TOP_DIR)/eco5 $(TOP_ECO5_ENV) \
+	  flow/common/eco_stage.sh top $(TOP_DIR)/logs/eco5 flow/lre_top/scan_enable_tree.tcl
+
+$(eval $(call top_hash,final,$(TOP_DIR)/eco5/lre_top.odb $(TOP_SDC) $(TOP_KIT) flow/lre_top/finish.tcl flow/common/checks.tcl,$(TOP_VT)))
 
 $(TOP_DIR)/final/lre_top.odb: $(TOP_DIR)/final.hash
 	$(call top_stage,finish)
