@@ -84,6 +84,13 @@ modes  = ["func"]
 reason = "the core reset pin is asynchronous and enters a two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_core_sync.stage1"]
+modes  = ["shift"]
+reason = "with scan_en low in shift mode, the core reset pin enters the same two-stage reset synchronizer as in the functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["hresetn"]
 to     = ["u_crossing.u_fabric_reset_sync*"]
