@@ -254,8 +254,8 @@ H8   A ``CMD`` write, then ``hresetn`` low at     serious  A fabric reset keeps 
      cycle after reads ``BUSY`` 0, then 1 with no          reset only, so the command runs once and
      write, while the load runs.                           ``BUSY`` reads 1 until it completes.
 H9   Revision B, ``ORDERED`` set after            serious  The pointer goes to ``u_head0`` when the     revision B bench,
-     round-robin whose last grant was                      core's copy of ``ORDERED`` rises (26 spare   stalls and resets
-     ``u_head4``: every step leaves as 5 6 7 0             gates for change B).                         (fabric)
+     round-robin whose last grant was                      core's copy of ``ORDERED`` rises (27 spare   stalls and resets
+     ``u_head4``: every step leaves as 5 6 7 0             cells for change B as mapped).               (fabric)
      1 2 3 4.
 H10  Revision B, ``ORDERED`` set when seven       serious  None within the change order: a record of    revision B bench,
      heads have been granted in a step: head 3's           each head's step needs at least 35 spare     stalls (listed miss)

@@ -332,7 +332,11 @@ receive bus, which comes before the next command can start. A core reset also
 clears it. Scan wiring and ``scan_en`` are not staged. ``scan_en`` is constant
 in ``func``, and in ``shift`` it is timed as an input with the 2.0 ns budget of
 section 9.1, which leaves 3.0 ns of the 5 ns shift cycle for its buffer tree
-to every scan flip-flop, clock gate and partition. The receive bus carries about
+to every scan flip-flop, clock gate and partition. A partition's own tree
+takes up to 1.7 ns of it at SS (the setup time of its view's ``scan_en``
+pin). At the top, a stage after the repair rounds drives the 6,000 loads of
+``scan_en`` by a tree of clusters, because slew repair alone buffers such a
+net in series along its route. The receive bus carries about
 168 beats in 1,024 cycles at the workload, so the three cycles of latency cost
 no throughput.
 

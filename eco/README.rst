@@ -192,21 +192,23 @@ limit of 30. These are synthesis estimates.
 The revision B stage of the top (``flow/lre_top/eco_revb.tcl``) maps change B
 by hand onto the placed spares, where a flop's ``QN`` or a net of the base
 replaces several of the inverters counted above. The cells by part are listed
-below. The first four rows are the stage's mapping on the top of run
-release-revb-vt (21 cells, LRE Run Record: Release Runs, section 7.3). The
-cells of the pointer reset take no net that the stage finds by function, so
-their number does not depend on the base. The stage has not yet run with the
-pointer reset.
+below, as the stage mapped them on the routed top of run top-route-11 (27
+cells, LRE Run Record: Release 1.1 Top and Revision B, section 2). Two parts
+depend on the nets that the stage finds in the base. On that synthesis the
+``CTRL`` write strobe exists only inverted, which costs one inverter, and no
+single net carries the request at the output pointer, so an AO22 selects it
+by ``out_pointer[0]`` from two nets that each equal it for one value of that
+bit.
 
 ============================== ===== ======== ===== ==== === =====
 Part                           Flop  Inverter NAND2 NOR2 Mux Total
 ============================== ===== ======== ===== ==== === =====
-``CTRL`` bit and read data     1     1        0     1    4   7
+``CTRL`` bit and read data     1     2        0     1    4   8
 Held value and core copy       2     4        0     0    2   8
 Repeaters up the column        0     4        0     0    0   4
-Grant wait at the pointer      0     1        0     0    1   2
+Grant wait at the pointer      0     0        0     0    2   2
 Pointer reset                  1     0        1     0    3   5
-Change B                       4     10       1     1    10  26
+Change B                       4     10       1     1    11  27
 ============================== ===== ======== ===== ==== === =====
 
 The pointer reset uses a spare ``clk`` flop for ``ordered_active`` (its D on
@@ -287,7 +289,5 @@ The items below are open.
 - The order of the outputs after ``ORDERED`` takes effect in mid-step
   (section 3.3). It cannot be kept within the spare cells of change B, and
   the bench check that shows it is listed in ``signoff/pending``.
-- The revision B stage with the pointer reset on a routed base, its
-  equivalence and sign-off, the spare cells it finds near the collector, and
-  the timing of the ``out_pointer`` paths through the added AO22. The new
-  lines ran only on a small netlist made for the purpose, outside the flow.
+- The sign-off of the revision B top with the pointer reset, on the layout
+  of run top-route-11 with its scan enable tree.

@@ -92,6 +92,13 @@ head-revb-4                ab00984 revision B    \-        \-       \-       0  
 head-revb-4 sign-off       8258a10 sign-off OPEN +53.2     0        +3.5     0          clean \-           command_reset_grant.rst
 top-cts-10                 ab00984 clock tree    -10.9     -10.9    +20.0    \-         \-    \-           command_reset_grant.rst
 top-route-10               ab00984 global route  -12.8 GR  -12.8    \-       0          \-    \-           command_reset_grant.rst
+bench-cut-command-1        297c382 RTL bench     \-        \-       \-       \-         \-    \-           release_1_1.rst
+bench-cut-command-2        f8316c3 RTL bench     \-        \-       \-       \-         \-    \-           release_1_1.rst
+head-route-7 sign-off 2    f8316c3 sign-off PASS +53.2     0        +3.5     0          clean 11,394.9     release_1_1.rst
+head-revb-4 sign-off 3     f8316c3 sign-off OPEN +53.2     0        +3.5     0          clean \-           release_1_1.rst
+top-cts-11                 714beb7 clock tree    +0.1      0        +18.4    \-         \-    3,483 (top)  release_1_1.rst
+top-route-11               714beb7 routed, GDS   +38.7 ext 0        +7.6     0          0     \-           release_1_1.rst
+top-route-11 sign-off 1    9e5f7d9 sign-off stop -2,592.3  \-       \-       0          \-    \-           release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -1,0 +1,134 @@
+==================================================
+LRE Run Record: Release 1.1 Top and Revision B
+==================================================
+
+1. Command Write Cut by a Fabric Reset
+======================================
+
+A ``CMD`` write of a load (0x1C) had its address phase at ``hclk`` edge E0,
+and ``hresetn`` fell with the write data, so E1, the edge that ends the data
+phase, was the first to sample it low. ``STATUS`` in the first transfer after
+the reset read 0x3 (``BUSY`` 1) and ``CMD`` read 0. About 30 ``clk`` cycles
+later ``state_load_ready`` rose and waited for 512 load beats that no DMA
+would send, and every later ``CMD`` write ended with ERROR. With a save in
+the write, the engine offered 512 store beats.
+
+``command_write`` in ``lre_top_registers`` is ``write_pending`` decoded for
+``CMD``. ``write_pending`` is cleared by the edge that first samples
+``hresetn`` low, so the strobe is still high in the cycle before that edge.
+The register block's own flops give ``hresetn`` priority, but the crossing's
+command request and ``command_hold`` are kept through a fabric reset and took
+the write at that edge. Every register write is now gated by ``hresetn``
+(``write_taken``, commit 0cc190e), so the write is ignored like every
+transfer in reset (LRE State Engine: Interface Specification, section 7.2).
+The other paths from the register block to the core were read: ``CTRL`` and
+the ``SHIFTh`` registers are reset at that edge, and the hold register's
+load is already gated by ``hresetn``.
+
+The fabric reset run of the testbench gained four cases: a load and a save,
+``hresetn`` low at one edge and at three, each with a ``STATUS`` and a
+``CMD`` read after the reset, 1,500 cycles with ``BUSY`` watched, and the
+command written again and run to its end. The results of the sign-off bench
+check (``--only design,bench``, 4 jobs) are given below.
+
+====================== ============ ===================================================
+RTL                    Bench items  Result
+====================== ============ ===================================================
+Before commit 0cc190e  15 of 16     fabric reset run fails: "load 4.1 cut by hresetn
+                                    low at 1 edges: STATUS in the first cycle: read
+                                    00000003, expected 00000002", then
+                                    ``state_load_ready`` high with no load
+Commit f8316c3         16 of 16     all twelve runs pass
+Revision B, f8316c3    15 of 16     only the listed mid-step case of
+                                    ``stalls +seed=3`` fails
+====================== ============ ===================================================
+
+The run stops at its first failing case, so the other three cases were
+shown to fail on the old RTL each in a copy of the testbench that runs it
+first. The fabric reset run grew from 38,204 to 50,514 cycles.
+
+2. Revision B Signals on the New Synthesis
+==========================================
+
+The revision B stage finds the base signals that it wires to by their
+function, simulated on 1,024 patterns. On the placed database of this build
+it found no net of the request at the output pointer, which the strict
+grant needs. Synthesis had formed the arbiter's priority logic without that
+term. The nearest net differed on 244 of the 1,024 patterns, but two nets of
+the collector (``_0310_`` and ``_0418_``) each equal it for one value of
+``out_pointer[0]``. The stage now selects it from two such nets by one
+pointer bit, with one spare AO22, where no single net carries it. It also
+matches the ``CTRL`` write strobe with or without the new ``hresetn`` gate,
+since the reset of ``ctrl_enable`` makes the gate redundant (commit
+714beb7).
+
+On the clock tree database every functional check of the stage passed with
+27 spare cells for change B (23 gates and 4 flops), against the limit of
+30, and the stage mapped the same 27 cells on the routed top of
+top-route-11 (``spares_used.txt`` of the stage).
+
+3. Top Layout
+=============
+
+The top was built on the partition views of head-route-7 with the RTL of
+commit 0cc190e and the flow of commit 714beb7 (run top-route-11, 8
+threads). Synthesis, placement and the tree stages ran from their inputs'
+new content. The partition itself did not change, and its stages were
+taken from the build folder. The stages are given below.
+
+============================== ============ ===============================================
+Stage                          Time         Result
+============================== ============ ===============================================
+Synthesis to placement         242 s        17,772 top cells, 3,482.8 um2; spares 80
+                                            clusters, 2.12% of the top cells' area
+Tree, chains and clock tree    548 s        86 lockup latches; 1,878 hold cells; setup
+                                            -105.3 ps before repair, +0.1 ps after, hold
+                                            +18.4 ps
+Route                          6,326.9 s    global route 12.99% usage, no overflow; at
+                                            global route after repair setup -22.7 ps, hold
+                                            +8.8 ps; markers by pass 8,337; 1,199; 685; 31;
+                                            8; 8; 0
+Repair, first round            2,133 s      extracted: setup -37.0 ps, hold +6.5 ps, 27
+                                            slew pins over; 275 cells, 873 nets, markers
+                                            by pass 2,781; 139; 81; 0
+Repair, second round           1,931 s      setup -16.4 ps, hold +12.0 ps, one slew pin
+                                            over (``wire5781/A``, 404.8 ps); 23 cells, 77
+                                            nets, 283; 7; 2; 0
+Repair, third round            1,832 s      setup -5.5 ps, hold +12.0 ps, two slew pins
+                                            over (``wire6026/A``, 513.8 ps); 3 cells, 28
+                                            nets, 23; 3; 1; 0
+Clock gate stage               57.5 s       one ICGx1 given the SLVT master, setup -5.5 to
+                                            +23.4 ps, hold +12.0 ps
+Finish and GDS                 about 160 s  setup +38.7 ps, hold +0.2 ps at SS and +7.6 ps
+                                            at FF (the flow's own extraction)
+============================== ============ ===============================================
+
+Every repair round ended in one attempt of its detailed route. Against
+top-cts-10, the tree stage has 186 more hold cells (1,878 against 1,692).
+The aim of about 1,000 is still missed.
+
+The first sign-off of this layout was stopped once its timing and crossing
+checks had failed. Every other check that had ended passed, among them
+``bench`` (16 of 16), ``equiv``, ``electrical``, ``lvs``, ``ir`` and
+``mutants``:
+
+    FAIL  slack        27 of 30 items passed
+          fail setup/shift/SS: -2.5923 ns (at least 0), scan_en to u_head0/scan_en; 417 of 19125 endpoints miss
+    FAIL  crossings    9 of 10 items passed
+          fail unlisted/shift: 1 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset.u_core_sync.stage1 (clk)
+
+The repairs of the earlier stages had buffered ``scan_en`` along its Steiner
+tree through its 6,027 loads, which gave a serial chain of 112 buffers,
+3.5 ns at SS from the port to the partitions' pins against a window of
+about 0.9 ns. With ``scan_en`` free in shift mode, the crossing check
+reaches the core reset synchronizer's first stage, whose scan data had
+stood in its place under the former case analysis. That crossing is the
+same reset synchronizer as in the functional mode, and it is listed for
+shift mode with its reason.
+
+A fifth stage (``make top-eco5``, commit 0c31b2b) takes the chain apart on
+the repaired database and drives the loads by a tree of clusters: 147
+leaves of at most 48 loads within 80 um, 32 buffers of at most 8 leaves
+within 250 um, then 4 and 1. On the placement estimate, shift setup read
++215.3 ps at SS at ``u_head0/scan_en`` and hold +103.8 ps at FF. Only the
+tree's buffers move, and the nets on and beside them are routed again.

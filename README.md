@@ -24,13 +24,13 @@ that verdict counts as signed off:
     SIGNOFF PASS lre_top-revb: 30 passed
 
 `signoff run --release` passes on all four as well. The design as a whole
-is not signed off. Release 1.0 also carries three defects found since.
+is not signed off. Release 1.0 also carries four defects found since.
 `BUSY` can read 0 in the first transfer after a fabric reset of one or two
-`hclk` cycles while a command runs (both revisions). Revision B's ordered
-grant starts from wherever round-robin left its pointer, and it loses the
-order when `ORDERED` is set in mid-step. The first two are mended in the
-RTL and the revision B patch (below) but not yet laid out, and the third
-is open. The project's own spare-map check fails at the top, the
+`hclk` cycles while a command runs, and a `CMD` write cut by a fabric
+reset runs its command (both revisions). Revision B's ordered grant starts
+from wherever round-robin left its pointer, and it loses the order when
+`ORDERED` is set in mid-step. The first three are mended in release 1.1
+(below), and the fourth is open. The project's own spare-map check fails at the top, the
 spine segment target is missed, and the release build was made in three
 passes, not by one `make signoff` from an empty folder. How it was built,
 with its deviations and stage times, is in LRE Run Record: Release Runs,
@@ -65,11 +65,14 @@ head-route-5 and top-eco-8, and the top's spare share from top-place-5.
 
 ## Towards release 1.1
 
-The partition was rebuilt from an empty folder by the flow of this commit
-(run head-route-7, RTL and stage inputs of commit 60f1f6d, views and
-sign-off on commit ab00984). It equals head-route-6 in every layout figure
-and signs off with `scan_en` now timed in shift mode. Its revision B
-(head-revb-4, 8 spare gates, 0 markers) passes every layout and timing
+Release 1.1 carries every mend since release 1.0 and is built by the flow
+of this commit. Its figures come from the runs named below, and LRE Run
+Record: Release 1.1 Top and Revision B gives their stages and results.
+
+The partition was rebuilt from an empty folder (run head-route-7, RTL and
+stage inputs of commit 60f1f6d) and signed off again with the testbench of
+commit f8316c3 (head-route-7 sign-off 2). It equals head-route-6 in every
+layout figure. Its revision B passes every layout, timing and equivalence
 check, but is not signed off, because the revision B bench, which runs
 through the revision B top, holds the open mid-step case of the ordered
 grant, and coverage and the mutant runs need every bench run to pass:
@@ -77,8 +80,8 @@ grant, and coverage and the mutant runs need every bench run to pass:
     SIGNOFF PASS lre_head: 28 passed
     SIGNOFF OPEN lre_head-revb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
 
-The table compares it with release 1.0. The power and IR figures are
-estimates.
+The table compares the partition with release 1.0. The power and IR
+figures are estimates.
 
 | Figure | Release 1.0 (head-route-5) | head-route-7 |
 |---|---|---|
@@ -92,52 +95,51 @@ estimates.
 | Scan shift on the final database | not run | 4 chains, 0 mismatches |
 | Power, workload | 25.18 mW | 24.43 mW |
 | Static IR drop | 0.364% | 0.314% |
-| Detailed route | 5,236 s | 8,063 s (slower machine) |
-| Repair on the routed layout | 7,661 s, 3 attempts | 1,986 s, 2 attempts |
 
-The changes since release 1.0 are listed below, each with its run record.
-The top has not yet been routed or signed off with them.
+The top was built on the partition's views with the RTL of commit 0cc190e
+(run top-route-11). It routed with 0 markers, and three repair rounds and
+the clock gate stage each ended in one attempt. Its first sign-off failed
+shift-mode setup by 2,592 ps: the slew repairs had chained `scan_en`
+through 112 buffers in series. A fifth stage now drives the 6,027 loads of
+`scan_en` by a tree of clusters (184 buffers in four levels, 0 markers).
+The top's sign-off and its revision B are being run on that layout, and
+their verdicts are not yet recorded here.
+
+The changes since release 1.0 are listed below.
 
 - A command written before `hresetn` falls is kept through the fabric reset
-  and runs once, with `BUSY` at 1 until it completes (LRE Run Record:
-  Command Across a Fabric Reset, Ordered Grant, Scan Enable, section 1).
+  and runs once, with `BUSY` at 1 until it completes.
+- A write whose data phase ends at an edge that samples `hresetn` low is
+  ignored, so a `CMD` write cut by the reset starts no command (four cases
+  of the fabric reset run fail before the mend and pass after it).
 - Revision B sets the output pointer to `u_head0` when `ORDERED` takes
-  effect, 26 spare gates for change B against 30 (section 2 of that
-  record). The order after `ORDERED` is set in mid-step cannot be kept
-  within the spare gates. It is a listed defect, and the Interface
-  Specification, section 6.4, gives the step boundary at which software
-  must set the bit.
-- Shift mode times `scan_en` against its 2.0 ns port budget at both levels
-  (section 3 of that record).
+  effect. Change B maps to 27 spare cells on the routed top of
+  top-route-11, against 30. The order after `ORDERED` is set in mid-step
+  cannot be kept within the spare cells. It is a listed defect, and the
+  Interface Specification, section 6.4, gives the step boundary at which
+  software must set the bit.
+- Shift mode times `scan_en` against its 2.0 ns port budget at both levels,
+  and the top drives it by a tree.
 - The scan shift runs on the final database of each level and revision,
-  with all 34 chains at the top (LRE Run Record: Scan Shift on the Final
-  Databases).
-
-The top's clock tree stage on head-route-7's views (run top-cts-10) has
-1,692 hold cells, against 6,154 in release 1.0 and the aim of about 1,000.
-Its global route has no overflow, and its detailed route was stopped after
-the first pass (9,349 markers) to free the machine for the revision B
-sign-off. The top, its revision B and flat timing are not yet built or
-signed off with these changes.
+  with all 34 chains at the top.
 
 ## Open items
 
-- Release 1.1: the top's route, repair rounds and sign-off, its revision B
-  on the new base, flat timing, the scan shift of the top's final databases,
-  and one `make signoff` from an empty folder (`scripts/signoff_all.sh`).
-  On this machine the partition alone takes 3.1 h to its views, so the
-  whole build runs past six hours.
+- The sign-off of the top and of its revision B on the layout with the
+  scan enable tree, flat timing, the spare map, the layer comparison and
+  the scan shift of the top's final databases on it.
+- One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
+  this machine the partition alone takes 3.1 h to its views and the top
+  about 4.4 h from synthesis to GDS, so the whole build runs past a
+  session.
 - Revision B's ordered grant after `ORDERED` is set in mid-step (listed in
   `signoff/pending` under the revision B bench).
 - The partition's scan enable net is split into a serial chain of 21
   buffers by the routed repair's slew fix, 2.04 ns from the port to the
-  farthest SE pin. It meets the shift budget with 841.4 ps to spare.
-- The top's hold cells at its clock tree stage (1,692) miss the aim of
-  about 1,000. The rest lie on input ports and on paths between the
-  column's tree and the spine stages' trees.
-- The top's spare map missed at `u_registers` in release 1.0 (listed in
-  `signoff/pending`). The routing stage now ties each constant `hrdata`
-  bit beside its pin, and the check has not yet run on a routed top.
+  farthest SE pin. It meets the shift budget with 841.4 ps to spare, and
+  the top's window for its own tree is about 0.9 ns because of it.
+- The top's hold cells at its clock tree stage (1,878 in top-cts-11) miss
+  the aim of about 1,000.
 - The spine's single-cycle segments reach about 350 µm against about
   200 µm, after three placements (listed in `signoff/pending`).
 - The partition's repair stage retries its detailed route after DRT-1231,
@@ -161,7 +163,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
 a line `N passed, N failed`. The last CI run, on a fresh clone of commit
-8258a10 with an empty HOME, passed all 20 checks in 20 min 49 s.
+9e5f7d9 with an empty HOME, passed all 20 checks in 19 min 40 s.
 
 The main make targets are listed below.
 
@@ -170,7 +172,7 @@ The main make targets are listed below.
 | `make test THREADS=4` | Landing checks: lock, model, benches, partition and top placement, early sign-off, floorplan checks |
 | `make signoff THREADS=8` | Both levels and revisions to GDS, `signoff run --record` on each, then every own check |
 | `make head-signoff`, `make top-signoff` | One level to GDS and its sign-off |
-| `make head-eco`, `make top-eco` | Repair stage on a level's routed layout (the top's further rounds `make top-eco2`, `make top-eco3` and the Vt stage `make top-eco4`) |
+| `make head-eco`, `make top-eco` | Repair stage on a level's routed layout (the top's further rounds `make top-eco2`, `make top-eco3`, the Vt stage `make top-eco4` and the scan enable tree `make top-eco5`) |
 | `make head-revb`, `make top-revb` | Revision B on a level's routed base database |
 | `make eco-count`, `make eco-bench` | Revision B gate count and the bench in revision B mode |
 | `make flat-timing`, `make four-state` | Own timing and reset simulation checks |
