@@ -142,15 +142,17 @@ proc drive {group cell} {
   return [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [$inst findITerm A]]
 }
 
-# Leaves of at most 48 loads within 80 um, a level of at most 8 leaves
-# within 250 um, then levels of at most 8 buffers up to one root, which the
-# port buffer drives.
+# Leaves of at most 48 loads within 80 um and a level of at most 8 leaves
+# within 250 um. Above them each buffer drives two neighbours, up to one
+# root, which the port buffer drives. With eight buffers to a net there,
+# the nets crossed the die, and sign-off read 531 ps of slew at SS on the
+# farthest inputs (top-route-11, limit 320 ps).
 set level 0
 set items $sinks
 while {[llength $items] > 1} {
-  set count [expr {$level == 0 ? 48 : 8}]
+  set count [expr {$level == 0 ? 48 : ($level == 1 ? 8 : 2)}]
   set span  [expr {$level == 0 ? 80 : ($level == 1 ? 250 : Inf)}]
-  set cell  [expr {$level == 0 ? "BUFx12f_ASAP7_75t_R" : "BUFx16f_ASAP7_75t_R"}]
+  set cell  [expr {$level == 0 ? "BUFx12f_ASAP7_75t_R" : ($level == 1 ? "BUFx16f_ASAP7_75t_R" : "BUFx24_ASAP7_75t_R")}]
   set parents {}
   foreach group [groups $items $count $span] {
     lappend parents [drive $group $cell]
@@ -195,6 +197,7 @@ if {[info exists ::env(SCAN_ENABLE_TRIAL)]} {
     report_checks -corner $corner -path_delay min -from [get_ports scan_en] -format end -group_path_count 5
     report_checks -corner $corner -path_delay max -from [get_ports scan_en] -digits 1
   }
+  report_check_types -max_slew -violators
   exit 0
 }
 
@@ -204,6 +207,20 @@ if {[info exists ::env(SCAN_ENABLE_TRIAL)]} {
 
 set touched [eco_touched_nets $block $changed 0.25]
 dict set touched [$trunk getName] $trunk
+
+# Clock nets keep their wires unless they reach a tree buffer, as in the
+# repair rounds. Rerouted as neighbours' nets, a leaf net of the spare
+# flops read 71.3 ps of clock slew at TT (limit 60 ps).
+set own {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set own [$net getName] 1 }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $own $name]} { dict unset touched $name }
+}
 set crossing [channel_crossing_nets $block]
 dict for {name net} $crossing { dict set touched $name $net }
 dict for {name net} $touched {
