@@ -132,3 +132,26 @@ leaves of at most 48 loads within 80 um, 32 buffers of at most 8 leaves
 within 250 um, then 4 and 1. On the placement estimate, shift setup read
 +215.3 ps at SS at ``u_head0/scan_en`` and hold +103.8 ps at FF. Only the
 tree's buffers move, and the nets on and beside them are routed again.
+
+The sign-off of the first tree (8 jobs) was stopped once its timing,
+crossing, electrical and clock checks had ended. Shift-mode setup now
+passed with every other timing item (``slack`` 30 of 30), ``crossings``
+passed 11 of 11 with the new entry, and ``bench`` (16 of 16), ``equiv`` and
+``gatesim`` (24 of 24) passed. Two checks failed:
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 6 pins over; worst scan_enable_tree_1516197/A 0.5309 ns (at most 0.32)
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 71.33 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
+
+The pins over the slew limit were inputs of the tree's second level, which
+the third level drove with eight buffers to a net across the die. The
+stage had also routed again the clock nets of the cells beside its
+buffers, which the repair rounds leave alone, and one spare flop's leaf
+came out slower. Above the second level each buffer now drives two
+neighbours (BUFx24), and clock nets keep their wires unless they reach a
+tree buffer (commit 191ea69). On the placement estimate, shift setup read
++181.8 ps at SS, hold +152.8 ps at FF, and no pin of the tree was over the
+slew limit. On the first tree, the scan shift of the final database passed
+all 34 chains in 226 s (its bad case failed on chain 5), and flat timing
+passed.
