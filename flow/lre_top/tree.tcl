@@ -467,9 +467,17 @@ foreach clock {clk hclk} {
       $iterm disconnect
       $iterm connect $net
     }
-    lassign [[lindex $iterms 0] getInst] first
-    lassign [$first getLocation] x y
-    $driver setLocation $x $y
+    # The buffer goes to the centre of its flops. Placed on the first of
+    # them, a leaf of spare flops ran 86 um from its buffer and read 71.3 ps
+    # of clock slew at TT in the sign-off of top-route-11 (limit 60 ps).
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $driver setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
     $driver setPlacementStatus PLACED
     set key [$driver getName]
     dict set group_pins $key [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/CLK" }]
