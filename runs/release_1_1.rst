@@ -110,7 +110,7 @@ The aim of about 1,000 is still missed.
 The first sign-off of this layout was stopped once its timing and crossing
 checks had failed. Every other check that had ended passed, among them
 ``bench`` (16 of 16), ``equiv``, ``electrical``, ``lvs``, ``ir`` and
-``mutants``:
+``mutants``::
 
     FAIL  slack        27 of 30 items passed
           fail setup/shift/SS: -2.5923 ns (at least 0), scan_en to u_head0/scan_en; 417 of 19125 endpoints miss
@@ -137,7 +137,7 @@ The sign-off of the first tree (8 jobs) was stopped once its timing,
 crossing, electrical and clock checks had ended. Shift-mode setup now
 passed with every other timing item (``slack`` 30 of 30), ``crossings``
 passed 11 of 11 with the new entry, and ``bench`` (16 of 16), ``equiv`` and
-``gatesim`` (24 of 24) passed. Two checks failed:
+``gatesim`` (24 of 24) passed. Two checks failed::
 
     FAIL  electrical   7 of 13 items passed
           fail slew/func/SS: 6 pins over; worst scan_enable_tree_1516197/A 0.5309 ns (at most 0.32)
@@ -155,3 +155,82 @@ tree buffer (commit 191ea69). On the placement estimate, shift setup read
 slew limit. On the first tree, the scan shift of the final database passed
 all 34 chains in 226 s (its bad case failed on chain 5), and flat timing
 passed.
+
+4. Sign-off of the Top
+======================
+
+The stage with the two-neighbour tree (run top-enable-11, commit 191ea69)
+took 2,227 s in one attempt: 210 buffers in seven levels, 665 nets routed
+again, markers by pass 5,414 to 0. The finish stage read setup +38.3 ps
+and hold +7.7 ps at FF. The sign-off of that layout (8 jobs, run
+top-route-11 sign-off 3) failed one check::
+
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 71.327 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
+          fail slew/shift/TT: 71.327 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
+
+Every other check that had ended when this record was written passed,
+among them ``slack`` (30 of 30), ``electrical`` (13 of 13), ``crossings``
+(11 of 11), ``bench`` (16 of 16), ``equiv``, ``gatesim`` (24 of 24),
+``lvs``, ``ir`` and ``mutants``. The ``drc`` check had not ended, so the
+run has no verdict line here. ``scan_en`` now
+meets shift setup with +222.3 ps at SS at ``u_head2/scan_en``.
+
+The clock slew miss is the same value as on the first tree, so it does not
+come from the tree's stage. The tree stage places the clock buffer of each
+group of free flops on the first flop of the group. ``free_clock_49``
+stands beside a lockup latch at y = 13.2 um and clocks two spare flops up
+to y = 99.4 um, 86 um away. The buffer is now placed at the centre of its
+flops (commit e5bc16a), which needs the top to be built again from its
+tree stage. That change is not yet laid out.
+
+5. Revision B and Own Checks
+============================
+
+The revision B stage (run top-revb-5, 6 threads, 3,414 s) read the final
+database of top-route-11 with its scan enable tree. It found every base
+signal by function, passed every functional check on 1,024 patterns, and
+wired 27 spare cells for change B (23 gates and 4 flops), against 30. It
+added, removed, moved or resized no cell, made 23 nets, and routed 60 nets
+again in three rounds with 0 markers.
+
+A full sign-off of revision B could not end within the session, because
+the top's own sign-off still held most of the cores. A partial run
+(``--only`` of ``design``, ``structure``, ``crossings``, ``equiv``,
+``placement``, ``electrical``, ``slack``, ``clocks`` and ``routing``, 6
+jobs) gave the results below, and equivalence to the revision B RTL passed::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  crossings    12 of 12 items passed
+    FAIL  clocks       14 of 16 items passed
+          fail slew/shift/TT: 71.327 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
+
+The clock miss is the base's (section 4). Revision B's bench, coverage,
+mutants and gate-level runs were not run on this layout. They hold the
+open mid-step case of the ordered grant, listed in ``signoff/pending``.
+
+The project's own checks on these databases gave the results below. Each
+bad case failed as it should.
+
+====================== =========================================================
+Check                  Result
+====================== =========================================================
+Scan shift, top final  34 chains, 0 mismatches (300 s); bad case fails on chain 5
+Scan shift, top rev. B 34 chains, 0 mismatches (238 s); bad case run (below)
+Flat timing            pass, func and shift; func setup +19.6 ps at SS, hold
+                       +3.5 ps at FF (inside a partition), crossing hold +9.5 ps
+Floorplan, top         0 targets missed; bad case fails on a channel
+Spare map              pass at both levels (see below); bad case fails
+Layer comparison       partition: all 14 base layers identical; top (below)
+IR budget              not run: it reads the top's sign-off report
+====================== =========================================================
+
+The spare map first failed at the top with 80 misses, "spare flop is on
+no scan chain". Its trace of a chain stopped at the lockup latches that
+the chains stage puts between clock leaves, so every spare flop behind one
+read as off the chains, while the scan shift passed every chain. The trace
+now passes a lockup latch from its D input, and the map passes: every unit
+with a rule has each spare type within 15 um. The miss of release 1.0 at
+``u_registers`` is gone, and its row is taken out of ``signoff/pending``.

@@ -99,6 +99,12 @@ head-revb-4 sign-off 3     f8316c3 sign-off OPEN +53.2     0        +3.5     0  
 top-cts-11                 714beb7 clock tree    +0.1      0        +18.4    \-         \-    3,483 (top)  release_1_1.rst
 top-route-11               714beb7 routed, GDS   +38.7 ext 0        +7.6     0          0     \-           release_1_1.rst
 top-route-11 sign-off 1    9e5f7d9 sign-off stop -2,592.3  \-       \-       0          \-    \-           release_1_1.rst
+top-enable-11 first tree   0c31b2b repair        +37.9 ext 0        +8.2     0          0     \-           release_1_1.rst
+top-route-11 sign-off 2    5d37573 sign-off stop \-        \-       \-       0          \-    \-           release_1_1.rst
+top-enable-11              191ea69 repair        +38.3 ext 0        +7.7     0          0     \-           release_1_1.rst
+top-route-11 sign-off 3    191ea69 sign-off FAIL \-        \-       \-       0          \-    \-           release_1_1.rst
+top-revb-5                 191ea69 revision B    \-        \-       \-       0          0     \-           release_1_1.rst
+top-revb-5 partial         191ea69 sign-off part \-        \-       \-       0          \-    \-           release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -119,6 +119,11 @@ proc step_back {net} {
   if {[string match ICG* [[$driver getMaster] getName]]} {
     return [list $driver [[$driver findITerm CLK] getNet]]
   }
+
+  # A lockup latch passes the chain on from its D input
+  if {[string match DLL* [[$driver getMaster] getName]]} {
+    return [list $driver [[$driver findITerm D] getNet]]
+  }
   set inputs {}
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }

@@ -30,8 +30,9 @@ is not signed off. Release 1.0 also carries four defects found since.
 reset runs its command (both revisions). Revision B's ordered grant starts
 from wherever round-robin left its pointer, and it loses the order when
 `ORDERED` is set in mid-step. The first three are mended in release 1.1
-(below), and the fourth is open. The project's own spare-map check fails at the top, the
-spine segment target is missed, and the release build was made in three
+(below), and the fourth is open. In release 1.0 the project's own
+spare-map check fails at the top, the spine segment target is missed, and
+the release build was made in three
 passes, not by one `make signoff` from an empty folder. How it was built,
 with its deviations and stage times, is in LRE Run Record: Release Runs,
 section 8.
@@ -97,13 +98,44 @@ figures are estimates.
 | Static IR drop | 0.364% | 0.314% |
 
 The top was built on the partition's views with the RTL of commit 0cc190e
-(run top-route-11). It routed with 0 markers, and three repair rounds and
-the clock gate stage each ended in one attempt. Its first sign-off failed
-shift-mode setup by 2,592 ps: the slew repairs had chained `scan_en`
-through 112 buffers in series. A fifth stage now drives the 6,027 loads of
-`scan_en` by a tree of clusters (184 buffers in four levels, 0 markers).
-The top's sign-off and its revision B are being run on that layout, and
-their verdicts are not yet recorded here.
+and the flow of commit 191ea69 (runs top-route-11 and top-enable-11). It
+routed with 0 markers, and three repair rounds, the clock gate stage and
+the scan enable stage each ended in one attempt. Its sign-off (top-route-11
+sign-off 3) fails one check, the clock slew at TT of one leaf of spare
+flops:
+
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 71.327 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
+
+The tree stage placed that leaf's buffer on the first of its flops, 86 µm
+from the farthest. The buffer now goes to the centre of its flops (commit
+e5bc16a), which is not yet laid out, so the top of release 1.1 is not
+signed off. Every other check that ended passed, among them shift-mode
+timing with `scan_en` timed (+222.3 ps at SS at the partitions' pins),
+which the first sign-off of this layout failed by 2,592 ps before
+`scan_en` was driven by a tree. The DRC check had not ended when this
+README was written, so the run has no verdict line here.
+
+Revision B of the top (top-revb-5) maps change B to 27 spare cells,
+against 30, with 0 markers, and its base layers below M1 compare as
+identical to the base's at the partition. A partial sign-off passed
+equivalence, timing, electrical and crossing checks and failed the same
+clock slew. Its full sign-off was not run, and its bench, coverage, mutant
+and gate-level runs hold the open mid-step case.
+
+The table gives the top's main figures.
+
+| Figure | top-route-11 with its scan enable tree |
+|---|---|
+| Setup at SS, func (flow extraction) | +38.3 ps |
+| Hold at FF, func (flow extraction) | +7.7 ps |
+| Shift setup at SS, `scan_en` to the partitions | +222.3 ps |
+| Hold cells at the tree stage | 1,878 |
+| Detailed route | 6,327 s, 0 markers |
+| Scan shift, final database and revision B | 34 chains, 0 mismatches each |
+| Flat timing, func | setup +19.6 ps at SS, hold +3.5 ps at FF |
+| Spare map | pass at both levels |
+| Revision B, change B | 27 spare cells, 0 markers |
 
 The changes since release 1.0 are listed below.
 
@@ -125,9 +157,10 @@ The changes since release 1.0 are listed below.
 
 ## Open items
 
-- The sign-off of the top and of its revision B on the layout with the
-  scan enable tree, flat timing, the spare map, the layer comparison and
-  the scan shift of the top's final databases on it.
+- The top's clock slew at one leaf of spare flops (above): the top is to
+  be built again from its tree stage and signed off, with its revision B
+  and that revision's full sign-off, the top's layer comparison and the
+  IR budget check, which reads the top's sign-off report.
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
