@@ -198,7 +198,8 @@ A full sign-off of revision B could not end within the session, because
 the top's own sign-off still held most of the cores. A partial run
 (``--only`` of ``design``, ``structure``, ``crossings``, ``equiv``,
 ``placement``, ``electrical``, ``slack``, ``clocks`` and ``routing``, 6
-jobs) gave the results below, and equivalence to the revision B RTL passed::
+jobs) ended ``SIGNOFF FAIL lre_top-revb: 8 passed; failed: clocks`` with the
+lines below, and equivalence to the revision B RTL passed::
 
     PASS  equiv        6 of 6 items passed
     PASS  slack        30 of 30 items passed
@@ -218,12 +219,12 @@ bad case failed as it should.
 Check                  Result
 ====================== =========================================================
 Scan shift, top final  34 chains, 0 mismatches (300 s); bad case fails on chain 5
-Scan shift, top rev. B 34 chains, 0 mismatches (238 s); bad case run (below)
+Scan shift, top rev. B 34 chains, 0 mismatches (238 s); bad case fails on chain 33
 Flat timing            pass, func and shift; func setup +19.6 ps at SS, hold
                        +3.5 ps at FF (inside a partition), crossing hold +9.5 ps
 Floorplan, top         0 targets missed; bad case fails on a channel
 Spare map              pass at both levels (see below); bad case fails
-Layer comparison       partition: all 14 base layers identical; top (below)
+Layer comparison       all 14 base layers identical at both levels
 IR budget              not run: it reads the top's sign-off report
 ====================== =========================================================
 

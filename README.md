@@ -117,10 +117,10 @@ which the first sign-off of this layout failed by 2,592 ps before
 README was written, so the run has no verdict line here.
 
 Revision B of the top (top-revb-5) maps change B to 27 spare cells,
-against 30, with 0 markers, and its base layers below M1 compare as
-identical to the base's at the partition. A partial sign-off passed
-equivalence, timing, electrical and crossing checks and failed the same
-clock slew. Its full sign-off was not run, and its bench, coverage, mutant
+against 30, with 0 markers, and all 14 of its layers below M1 compare as
+identical to the base's at both levels. A partial sign-off passed
+equivalence, timing, electrical, crossing and routing checks and failed the
+same clock slew. Its full sign-off was not run, and its bench, coverage, mutant
 and gate-level runs hold the open mid-step case.
 
 The table gives the top's main figures.
@@ -159,8 +159,8 @@ The changes since release 1.0 are listed below.
 
 - The top's clock slew at one leaf of spare flops (above): the top is to
   be built again from its tree stage and signed off, with its revision B
-  and that revision's full sign-off, the top's layer comparison and the
-  IR budget check, which reads the top's sign-off report.
+  and that revision's full sign-off, and the IR budget check, which reads
+  the top's sign-off report.
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
