@@ -224,7 +224,7 @@ Flat timing            pass, func and shift; func setup +19.6 ps at SS, hold
                        +3.5 ps at FF (inside a partition), crossing hold +9.5 ps
 Floorplan, top         0 targets missed; bad case fails on a channel
 Spare map              pass at both levels (see below); bad case fails
-Layer comparison       all 14 base layers identical at both levels
+Layer comparison       all 14 base layers identical at both levels; bad case fails
 IR budget              not run: it reads the top's sign-off report
 ====================== =========================================================
 

@@ -196,7 +196,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
 a line `N passed, N failed`. The last CI run, on a fresh clone of commit
-9e5f7d9 with an empty HOME, passed all 20 checks in 19 min 40 s.
+a6f06f5 with an empty HOME, passed all 20 checks in 22 min 0 s.
 
 The main make targets are listed below.
 
