@@ -169,11 +169,14 @@ top-route-11 sign-off 3) failed one check::
           fail slew/func/TT: 71.327 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
           fail slew/shift/TT: 71.327 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
 
-Every other check that had ended when this record was written passed,
-among them ``slack`` (30 of 30), ``electrical`` (13 of 13), ``crossings``
-(11 of 11), ``bench`` (16 of 16), ``equiv``, ``gatesim`` (24 of 24),
-``lvs``, ``ir`` and ``mutants``. The ``drc`` check had not ended, so the
-run has no verdict line here. ``scan_en`` now
+The run ended ``SIGNOFF FAIL lre_top (not signed off): 28 passed; failed:
+clocks``. Every other check passed, among them ``slack`` (30 of 30),
+``electrical`` (13 of 13), ``crossings`` (11 of 11), ``bench`` (16 of 16),
+``equiv``, ``gatesim`` (24 of 24), ``lvs``, ``ir``, ``mutants`` and ``drc``
+(5,865 s). Its figures: setup +19.6 ps, hold +12.0 ps, 32,791 timed
+endpoints, 4,084.1 um2 of top cells, 201.22 mW at the workload (an
+estimate, on the SRAMs' typical-only view). They are recorded in
+``runs/signoff.csv``. ``scan_en`` now
 meets shift setup with +222.3 ps at SS at ``u_head2/scan_en``.
 
 The clock slew miss is the same value as on the first tree, so it does not

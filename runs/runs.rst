@@ -102,7 +102,7 @@ top-route-11 sign-off 1    9e5f7d9 sign-off stop -2,592.3  \-       \-       0  
 top-enable-11 first tree   0c31b2b repair        +37.9 ext 0        +8.2     0          0     \-           release_1_1.rst
 top-route-11 sign-off 2    5d37573 sign-off stop \-        \-       \-       0          \-    \-           release_1_1.rst
 top-enable-11              191ea69 repair        +38.3 ext 0        +7.7     0          0     \-           release_1_1.rst
-top-route-11 sign-off 3    191ea69 sign-off FAIL \-        \-       \-       0          \-    \-           release_1_1.rst
+top-route-11 sign-off 3    191ea69 sign-off FAIL +19.6     0        +12.0    0          pass  4,084 (top)  release_1_1.rst
 top-revb-5                 191ea69 revision B    \-        \-       \-       0          0     \-           release_1_1.rst
 top-revb-5 partial         191ea69 sign-off part \-        \-       \-       0          \-    \-           release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================

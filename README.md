@@ -107,14 +107,17 @@ flops:
     FAIL  clocks       14 of 16 items passed
           fail slew/func/TT: 71.327 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
 
+    SIGNOFF FAIL lre_top (not signed off): 28 passed; failed: clocks
+
 The tree stage placed that leaf's buffer on the first of its flops, 86 µm
 from the farthest. The buffer now goes to the centre of its flops (commit
 e5bc16a), which is not yet laid out, so the top of release 1.1 is not
-signed off. Every other check that ended passed, among them shift-mode
+signed off. Every other check passed, DRC included, among them shift-mode
 timing with `scan_en` timed (+222.3 ps at SS at the partitions' pins),
 which the first sign-off of this layout failed by 2,592 ps before
-`scan_en` was driven by a tree. The DRC check had not ended when this
-README was written, so the run has no verdict line here.
+`scan_en` was driven by a tree. Sign-off reads setup +19.6 ps at SS and
+hold +12.0 ps, with 4,084.1 µm² of top cells and 201.22 mW at the workload
+(an estimate, on the SRAMs' typical-only view).
 
 Revision B of the top (top-revb-5) maps change B to 27 spare cells,
 against 30, with 0 markers, and all 14 of its layers below M1 compare as
