@@ -6,24 +6,22 @@
 # floorplan keeps cells out of them), so a net that runs up such a channel
 # from the bottom margin to the spine cannot be buffered on its way. On M3,
 # which the global router takes first for a vertical run, the 190 um of a
-# channel come to about 7 kohm, and in top-route-7 such scan links read up
-# to 723 ps of slew once extracted, against the 320 ps limit. Every layer
-# below M7 is therefore closed in the channels by routing obstructions, and
-# a run across a row of partitions goes on M7 (12.5 ohm/um), in the channel
-# or over a partition. No pin stands in a channel: the partitions' pins face
+# channel come to about 7 kohm, and such a scan link reads about 700 ps of
+# slew once extracted, against the 320 ps limit. Every layer below M7 is
+# therefore closed in the channels by routing obstructions, and a run
+# across a row of partitions goes on M7 (12.5 ohm/um), in the channel or
+# over a partition. No pin stands in a channel: the partitions' pins face
 # the spine.
 #
 # The channels are found from the placed partitions: two partitions of one
 # row with a gap of at most 20 um between them. The partition's abstract
-# leaves 1.08 um at its side edges free of obstruction, and a first try that
-# closed the channel alone routed the same scan links on M3 in that strip,
-# so the closed area reaches 1.2 um into each partition. A second try
-# (top-route-8) closed it by a global routing capacity adjustment; the
-# global routing cells that straddle the channel's edge kept their tracks
-# in that strip, and three scan links still ran 190 um of M3 there (544.7 ps
-# extracted). Obstructions close the exact area for both routers. The area
-# stops 3 um short of the partitions' ends, so that the bottom margin and
-# the spine, where cells stand, stay open.
+# leaves 1.08 um at its side edges free of obstruction, where the router
+# would run the same links on M3, so the closed area reaches 1.2 um into
+# each partition. A global routing capacity adjustment would not do: the
+# global routing cells that straddle the channel's edge keep their tracks
+# in that strip. Obstructions close the exact area for both routers. The
+# area stops 3 um short of the partitions' ends, so that the bottom margin
+# and the spine, where cells stand, stay open.
 #
 # The obstructions exist only while a stage routes: each stage closes the
 # channels before its global route and opens them before it writes a

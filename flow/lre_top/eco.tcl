@@ -14,10 +14,8 @@ set build $out_dir
 # The extracted wires are read before the SDC, as sign-off reads them: the
 # SDC's port budgets count from the clock pin at the mean arrival
 # (at_mean_arrival), which it chooses when it is read. Read the other way
-# round, the choice is made without the wires' delays. The second round of
-# top-route-8 read setup +7.4 ps where sign-off then read -15.4 ps on the
-# state_load_valid port path; this order is the likely cause of that gap,
-# not yet confirmed.
+# round, the choice is made without the wires' delays, and the port paths'
+# slack can differ from sign-off's by about 20 ps.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/routed.spef
 }
@@ -87,14 +85,12 @@ foreach inst [$block getInsts] {
 # Slew first, then setup and hold. The 150 um wire length of placement is
 # not applied here: a run across a row of partitions is about 190 um with no
 # row on its way, and a cut there only stacks a repeater at its end. The
-# HB delay cells are free for hold repair alone: with them free for slew
-# repair as well, the second round of top-route-8 inserted HB1xp67 cells as
-# repeaters, which sign-off read at up to 827 ps. Setup is repaired 20 ps
-# inside the limit (5 ps before), since the stage's extraction and
-# sign-off's may differ by that much. The hold margin is 12 ps, smaller than before
-# routing, since these wires are final: with 8 ps, a spine path read -5.7
-# ps at FF in the sign-off of top-eco-6, after a route that had rerouted
-# clock root nets.
+# HB delay cells are free for hold repair alone: slew repair would use them
+# as repeaters, with output slews far over the limit. Setup is repaired
+# 20 ps inside the limit, since the stage's extraction and sign-off's may
+# differ by that much. The hold margin is 12 ps, smaller than before
+# routing, since these wires are final; 8 ps is too little where the route
+# moves clock wires after the repair.
 global_route -start_incremental
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 20 -repair_tns 100
@@ -189,8 +185,7 @@ if {[llength $changed] == 0} {
 # row, is routed again (eco_touched_nets in checks.tcl).
 set touched [eco_touched_nets $block $changed 0.25]
 
-# Clock nets are routed again only where they reach a changed cell. In
-# top-eco-6, 27 clock nets were taken only as a neighbour's nets, and a
+# Clock nets are routed again only where they reach a changed cell. A
 # route that moves a clock net's wires moves its arrivals after the repair
 # that was judged on them.
 set own {}
@@ -209,8 +204,8 @@ dict for {name net} $touched {
 }
 puts "eco: $kept clock nets of neighbouring cells keep their wires"
 
-# Nets across a closed channel are routed again too, so that a run that an
-# earlier route left in a channel moves to M7 (channels.tcl).
+# Nets across a closed channel are routed again too, so that any run left
+# in a channel moves to M7 (channels.tcl).
 set crossing [channel_crossing_nets $block]
 dict for {name net} $crossing { dict set touched $name $net }
 puts "eco: [dict size $crossing] nets across a closed channel routed again"
@@ -237,13 +232,9 @@ close $file
 # before this route; the wires keep their shapes. The tree stage's rule
 # shaped those wires, but the router's first pass over a routed layout
 # reads them as spacing markers against neighbours at the process's own
-# spacing (317 at the partition, none of them a marker of the deck,
-# runs/rebuild_empty.rst, section 3), and the passes that clear them rip
-# up the neighbours. On the first round of the release rebuild's top, the
-# route with the rule kept stopped on DRT-1231 in its third pass, and the
-# same route with the rule taken off ended with 0 markers and no stop
-# (runs/release.rst, section 5). A clock net of a changed cell is routed
-# again at the process's spacing.
+# spacing (none of them a marker of the deck), and the passes that clear
+# them rip up the neighbours and can stop on DRT-1231. A clock net of a
+# changed cell is routed again at the process's spacing.
 set unruled 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

@@ -14,21 +14,16 @@
 # the delay of its own gated tree (about 200 ps at SS in the top's store
 # buffer), while an input port's budget counts from the mean flop arrival,
 # so a port path to a gate's enable has that much less time than one to a
-# flop. In the sign-off of the third repair round of top-route-8 one such
-# path, state_store_ready to u_collector/u_store_buffer/u_out_gate/u_icg,
-# missed by 2.9 ps at SS, and the RVT gate's enable setup was 67 ps of it.
-# Each clock gate whose enable has less than the margin of setup slack
-# gets the SLVT master of the same gate.
+# flop, and an RVT gate's enable setup alone is about 67 ps at SS. Each
+# clock gate whose enable has less than the margin of setup slack gets the
+# SLVT master of the same gate.
 #
 # Cells on paths short of setup. The repair rounds free the HB delay cells
 # for hold repair alone (eco.tcl), so their setup repair never resizes or
-# swaps a hold cell that an earlier round inserted. In the mended top's
-# first repair round, a hold cell (HB4xp67, RVT, 121 ps at SS) went onto
-# the out_ready port path to u_collector/u_out_buffer/read_select[4],
-# where the round's estimate of the newly sized AO21's input wire (127 um
-# from the port buffer) read about 95 ps faster than its extraction; the
-# later rounds read the path short of setup but could not touch the cell,
-# and sign-off read -34.3 ps (runs/release.rst, section 7). Each endpoint
+# swaps a hold cell that an earlier round inserted. A round's estimate of a
+# newly sized cell's input wire can read about 95 ps faster than its
+# extraction, so a hold cell (an HB4xp67 is 121 ps at SS) can land on a
+# path that the later rounds then read short of setup but cannot mend. Each endpoint
 # with less than the margin of setup slack has the combinational cells of
 # its worst path, hold cells included, swapped one at a time to their
 # SLVT variant. A swap that takes the worst hold slack below both its

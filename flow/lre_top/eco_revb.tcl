@@ -345,10 +345,10 @@ eco_connect $hold_flop D $hold_d
 
 # refresh_capture is driven in the crossing by a gate of the smallest
 # strength that also enables the copy clock gate there, and the copy sits
-# about 160 um up the column. Run straight, that wire read 388.8 ps of slew
-# at SS at the copy's two gates in the sign-off of top-revb-2 (limit 320 ps)
-# and slowed the clock gate's enable to 343.4 ps. Two spare inverters half
-# way repeat it, so each part of the wire is about 80 um.
+# about 160 um up the column. Run straight, that wire is far over the
+# 320 ps slew limit at SS at the copy's two gates and slows the clock
+# gate's enable. Two spare inverters half way repeat it, so each part of
+# the wire is about 80 um.
 lassign [eco_centre $copy_gate] capture_x capture_y
 set middle_x [expr {($capture_x + $room_x) / 2}]
 set middle_y [expr {($capture_y + $room_y) / 2}]
@@ -358,11 +358,9 @@ set capture_far [eco_gate $change inverter $middle_x $middle_y revb_refresh_capt
   [list A $capture_middle_n]]
 
 # hold_ordered runs the same way, from the hold flop in the crossing up to
-# the copy's mux, and its spare inverter (INVx1) drove that wire straight:
-# 309.0 ps of slew at SS at the copy's mux in the sign-off of top-revb-3,
-# and 442.0 ps there (370.9 ps at the hold mux beside the driver) in that
-# of the release rebuild's revision B (limit 320 ps). Two more spare
-# inverters half way repeat it; the hold mux keeps the near end.
+# the copy's mux; a spare INVx1 driving that wire straight is over the
+# 320 ps slew limit at SS at both muxes. Two more spare inverters half way
+# repeat it; the hold mux keeps the near end.
 set hold_middle_n [eco_gate $change inverter $middle_x $middle_y revb_hold_ordered_middle_n \
   [list A $hold_q]]
 set hold_far [eco_gate $change inverter $middle_x $middle_y revb_hold_ordered_far \

@@ -222,10 +222,8 @@ $(TOP_DIR)/eco2/lre_top.odb: $(TOP_DIR)/eco2.hash
 	@$(TOP_ENV) TOP_OUT=$(TOP_DIR)/eco2 $(TOP_ECO2_ENV) \
 	  flow/common/eco_stage.sh top $(TOP_DIR)/logs/eco2 flow/lre_top/eco.tcl
 
-# A third round, in the same way, reads the second round's layout. In
-# top-route-8 the second round's slew repair used HB1xp67 delay cells as
-# repeaters, which sign-off read at up to 827 ps; the repair now keeps the
-# delay cells for hold alone.
+# A third round, in the same way, reads the second round's layout. The
+# repair keeps the HB delay cells for hold alone (eco.tcl).
 TOP_ECO3_ENV := TOP_ROUTED=$(TOP_DIR)/eco2/lre_top.odb ECO_ROUND=3 \
                 ECO_LEVEL=lre_top ECO_DB_IN=$(TOP_DIR)/eco3/pre_route.odb \
                 ECO_DB_OUT=$(TOP_DIR)/eco3/lre_top.odb ECO_NETS=$(TOP_DIR)/eco3/retry_nets.txt \
@@ -253,10 +251,8 @@ $(TOP_DIR)/eco3/lre_top.odb: $(TOP_DIR)/eco3.hash
 # cells included, on each path short of setup (eco_gates.tcl).
 # repair_timing leaves cells on the clock network as they are, and the
 # repair rounds' setup repair does not touch the HB delay cells that their
-# hold repair inserted; in the sign-off of the third round of top-route-8 a
-# port path to a clock gate's enable missed setup by 2.9 ps, and in that of
-# the mended top a port path behind a hold cell by 34.3 ps. The VT variants
-# share outline, pins and blockages, so nothing is routed again.
+# hold repair inserted. The VT variants share outline, pins and blockages,
+# so nothing is routed again.
 TOP_ECO4_ENV := TOP_ROUTED=$(TOP_DIR)/eco3/lre_top.odb
 
 $(eval $(call top_hash,eco4,$(TOP_DIR)/eco3/lre_top.odb $(TOP_HEAD_LIBS) $(TOP_SDC) $(TOP_KIT) flow/lre_top/eco_extract.tcl flow/lre_top/eco_gates.tcl flow/lre_top/vt_swap.tcl flow/lre_top/scan_ports.tcl flow/common/checks.tcl,$(TOP_VT)))
@@ -280,9 +276,9 @@ $(TOP_DIR)/eco4/lre_top.odb: $(TOP_DIR)/eco4.hash
 	@cat $(TOP_DIR)/logs/eco_gates.time
 
 # A fifth stage builds the scan enable net again as a tree of clusters.
-# The slew repairs of the earlier stages buffer it along its Steiner tree,
-# which gave a serial chain of 112 buffers, 3.5 ns at SS from the port to
-# the partitions' pins, against the shift budget of about 0.9 ns.
+# The slew repairs of the earlier stages buffer it along its Steiner tree
+# as a serial chain of over 100 buffers, about 3.5 ns at SS from the port
+# to the partitions' pins, against the shift budget of about 0.9 ns.
 TOP_ECO5_ENV := TOP_ROUTED=$(TOP_DIR)/eco4/lre_top.odb \
                 ECO_LEVEL=lre_top ECO_DB_IN=$(TOP_DIR)/eco5/pre_route.odb \
                 ECO_DB_OUT=$(TOP_DIR)/eco5/lre_top.odb ECO_NETS=$(TOP_DIR)/eco5/retry_nets.txt \

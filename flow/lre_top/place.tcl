@@ -151,7 +151,7 @@ hold_spare_cells $spare_cells
 # ============================================================================
 
 # A buffer at every port, so that no port meets logic or a partition pin
-# directly (71 did in top-route-2).
+# directly.
 buffer_ports
 
 # A tie cell beside each load. One TIELO in the corner of the die held ten

@@ -26,14 +26,14 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- constant outputs
 # Synthesis drives each constant bit of hrdata from a tie cell through a
-# BUFx2, and placement left those pairs beside the register file at x = 399
-# um, 400 um of M4 from their pins on the left edge (553 ps of slew in
-# top-route-7). repair_design repairs no constant net. So where such a
-# buffer stands more than 100 um from its port, a tie cell of the same value
-# beside the port drives it, and the buffer and its tie, which then drive
-# nothing, are removed. Moved beside the ports instead, as in release 1.0,
-# those cells of the register block stood 400 um from its spare clusters.
-# A driver that is not a buffer of one tie is moved with its ties.
+# BUFx2, and placement puts those pairs beside the register file, about
+# 400 um of M4 from their pins on the left edge: far over the slew limit,
+# and repair_design repairs no constant net. So where such a buffer stands
+# more than 100 um from its port, a tie cell of the same value beside the
+# port drives it, and the buffer and its tie, which then drive nothing, are
+# removed. The buffers are not moved beside the ports, since those cells of
+# the register block would then stand 400 um from its spare clusters. A
+# driver that is not a buffer of one tie is moved with its ties.
 set dbu [$block getDbUnitsPerMicron]
 set moved_ports 0
 foreach bterm [$block getBTerms] {
@@ -118,8 +118,8 @@ puts "route: $moved_ports constant outputs driven from beside their pins"
 
 # Signals use M2 to M7, and only M7 crosses the partitions. M8 and M9
 # carry the supply alone. Clocks stay on M5 to M7, whose resistance the
-# tree stage balanced with: on M2 and M3 the partitions' trunk came out
-# about 400 ps late at global route. Any overflow left fails the stage.
+# tree stage balanced with: on M2 and M3 the partitions' trunk would be
+# about 400 ps late. Any overflow left fails the stage.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 close_channel_layers $block
@@ -149,10 +149,10 @@ report_worst_slack -min -digits 1 >> $report
 # ---------------------------------------------------------------- repair
 # Routed wires replace the placement estimate, so setup and hold are
 # repaired once more with the margins of the clock tree stage. Incremental
-# global routing stopped here on a usage underflow (GRT-0228), so the design
-# is routed again from the start after the repair. Slew is repaired 10%
-# inside the Liberty limit, since a few SRAM data nets came out 1% over it
-# once extracted.
+# global routing can stop here on a usage underflow (GRT-0228), so the
+# design is routed again from the start after the repair. Slew is repaired
+# 10% inside the Liberty limit, since extraction can read a few SRAM data
+# nets about 1% above the global route's estimate.
 repair_design -slew_margin 10 -max_wire_length 150
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 10
@@ -164,16 +164,15 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- slew after legalisation
 # Legalisation moves a repeater that repair_design put over a partition to
-# the nearest row, which can be the far side of the partition: in
-# top-route-7 such a move left a 230 um net from the bottom margin to the
-# spine that nothing checked before detailed routing. The design is routed
-# globally again and its slew read on those wires, and while pins miss the
-# limit, repair_design runs again on the new wires (10% inside the limit),
-# up to four rounds. These rounds repair slew alone, without the 150 um
-# wire length: a run across a row of partitions is about 190 um with no
-# row on its way, and in a first try with the length limit each round
-# stacked one more repeater at the end of such a run. What is left is
-# reported, and the extracted repair stage takes it.
+# the nearest row, which can be the far side of the partition, leaving a
+# net of up to 230 um from the bottom margin to the spine. The design is
+# routed globally again and its slew read on those wires, and while pins
+# miss the limit, repair_design runs again on the new wires (10% inside the
+# limit), up to four rounds. These rounds repair slew alone, without the
+# 150 um wire length: a run across a row of partitions is about 190 um with
+# no row on its way, and a length limit there only stacks one more repeater
+# at the end of such a run in each round. What is left is reported, and the
+# extracted repair stage takes it.
 proc slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators

@@ -144,9 +144,9 @@ proc drive {group cell} {
 
 # Leaves of at most 48 loads within 80 um and a level of at most 8 leaves
 # within 250 um. Above them each buffer drives two neighbours, up to one
-# root, which the port buffer drives. With eight buffers to a net there,
-# the nets crossed the die, and sign-off read 531 ps of slew at SS on the
-# farthest inputs (top-route-11, limit 320 ps).
+# root, which the port buffer drives. A level of eight buffers to a net
+# above the first would cross the die, far over the 320 ps slew limit at
+# its farthest inputs.
 set level 0
 set items $sinks
 while {[llength $items] > 1} {
@@ -209,8 +209,8 @@ set touched [eco_touched_nets $block $changed 0.25]
 dict set touched [$trunk getName] $trunk
 
 # Clock nets keep their wires unless they reach a tree buffer, as in the
-# repair rounds. Rerouted as neighbours' nets, a leaf net of the spare
-# flops read 71.3 ps of clock slew at TT (limit 60 ps).
+# repair rounds: a route that moves a clock net's wires moves its arrivals
+# and slews after the stages that judged them.
 set own {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

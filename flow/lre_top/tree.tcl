@@ -90,15 +90,13 @@ proc clock_buffer {name x y input} {
 
 # One leaf buffer for each group of up to 20 sinks within 25 um along x,
 # taken in order, at the group's centre. A stage's flops spread along up to
-# 300 um of spine, and groups of 20 alone left one leaf net 200 um long and
-# a flop's clock at 265 ps of slew.
+# 300 um of spine; a group bounded by count alone can span most of that,
+# and a leaf wire that long breaks the 60 ps clock slew limit at TT.
 #
 # The sinks are first split into bands along y wherever two sinks, taken in
 # order of y, lie more than 25 um apart, and each band is grouped along x
-# on its own. Grouped along x alone, one flop of u_spine_left placed 73 um
-# below the rest of its stage shared a leaf with 19 flops at the spine; on
-# the routed layout of the release rebuild its clock pin read 62.2 ps of
-# slew at TT against the specification's 60 ps (runs/release.rst, section 4).
+# on its own, so that a flop placed away from the rest of its stage gets a
+# leaf of its own rather than a long wire from the spine.
 proc leaf_buffers {prefix net sinks} {
   set span [expr {round(25 * $::dbu)}]
   set by_y [lsort -integer -index 1 [lmap iterm $sinks {
@@ -207,10 +205,10 @@ dict for {stage iterms} $stage_pins {
   set leaves [leaf_buffers spine_clock_$stage $root_net $iterms]
 
   # The flops behind the stage's clock gates hang on a buffer at the gate's
-  # output. With the leaf buffers of a stage spread along 200 um of spine
-  # on the gate itself, the ICGx1 took 146 ps to rise at SS, and the port
-  # budgets, which count from a register near the mean arrival, were
-  # measured from one of those flops.
+  # output. An ICGx1 that drove leaf buffers spread along 200 um of spine
+  # itself would rise in about 146 ps at SS, and the port budgets, which
+  # count from a register near the mean arrival, would be measured from one
+  # of those flops.
   foreach iterm $iterms {
     set gate [$iterm getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -455,33 +453,65 @@ foreach clock {clk hclk} {
       dict lappend free_groups [[$iterm getNet] getName] $iterm
     }
   }
+  # Each leaf of free flops gets a buffer of its own, which the balance
+  # below can delay. A leaf's flops are first split into clusters, as the
+  # stage trees' leaves are (bands 25 um apart along y, then spans of 25 um
+  # along x), and each cluster's buffer stands at the centre of its flops.
+  # The spare flops of one leaf of the tree builder can stand 90 um apart,
+  # and one buffer for all of them leaves a wire that long, which breaks
+  # the 60 ps clock slew limit at TT.
+  set span [expr {round(25 * $dbu)}]
   dict for {name iterms} $free_groups {
     set leaf [$block findNet $name]
-    set driver [odb::dbInst_create $block $buffer_master free_clock_$delay_index]
-    set net [odb::dbNet_create $block free_clock_${delay_index}_out]
-    incr delay_index
-    $net setSigType CLOCK
-    [$driver findITerm A] connect $leaf
-    [$driver findITerm Y] connect $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    # The buffer goes to the centre of its flops. Placed on the first of
-    # them, a leaf of spare flops ran 86 um from its buffer and read 71.3 ps
-    # of clock slew at TT in the sign-off of top-route-11 (limit 60 ps).
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
+    set by_y [lsort -integer -index 1 [lmap iterm $iterms {
       lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      list $x $y $iterm
+    }]]
+    set bands {}
+    set band {}
+    foreach entry $by_y {
+      if {[llength $band] && [lindex $entry 1] - [lindex $band end 1] > $span} {
+        lappend bands $band
+        set band {}
+      }
+      lappend band $entry
     }
-    $driver setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-    $driver setPlacementStatus PLACED
-    set key [$driver getName]
-    dict set group_pins $key [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/CLK" }]
-    dict set group_inputs $key [$driver findITerm A]
+    lappend bands $band
+    set clusters {}
+    foreach band $bands {
+      set cluster {}
+      foreach entry [lsort -integer -index 0 $band] {
+        if {[llength $cluster] && [lindex $entry 0] - [lindex $cluster 0 0] > $span} {
+          lappend clusters $cluster
+          set cluster {}
+        }
+        lappend cluster $entry
+      }
+      lappend clusters $cluster
+    }
+    foreach cluster $clusters {
+      set driver [odb::dbInst_create $block $buffer_master free_clock_$delay_index]
+      set net [odb::dbNet_create $block free_clock_${delay_index}_out]
+      incr delay_index
+      $net setSigType CLOCK
+      [$driver findITerm A] connect $leaf
+      [$driver findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $cluster {
+        lassign $entry x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set size [llength $cluster]
+      $driver setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+      $driver setPlacementStatus PLACED
+      set key [$driver getName]
+      dict set group_pins $key [lmap entry $cluster { sta::find_pin "[[[lindex $entry 2] getInst] getName]/CLK" }]
+      dict set group_inputs $key [$driver findITerm A]
+    }
   }
   estimate_parasitics -placement
 
@@ -569,12 +599,12 @@ dict for {stage root} $stage_roots {
 detailed_placement
 estimate_parasitics -placement
 
-# Once routed and extracted, the trunk came out 270 ps faster than the
-# placement estimate and the flops' tree 170 ps, which left the spine
-# registers 86 ps late. A second balance on a trial global route did not
-# help: its estimate gave the partitions' pins 629 ps against 354 ps
-# extracted, and delay cells added after it carry no routed wire, which
-# threw the loop off by up to 130 ps.
+# The balance above is judged on the placement estimate. Routed and
+# extracted, the trunk is about 270 ps faster than that estimate and the
+# flops' tree about 170 ps, so the spine registers end up later than the
+# balance shows; the cts stage measures and mends that. A balance on a trial
+# global route is no better: that estimate overstates the partitions' pins
+# by about 280 ps, and delay cells added after it carry no routed wire.
 
 set balance [open $out_dir/spine_balance.rpt w]
 puts $balance [format "%-6s %10s %10s %10s %10s %10s" corner head_pin internal head_regs spine_regs difference]
