@@ -238,3 +238,80 @@ read as off the chains, while the scan shift passed every chain. The trace
 now passes a lockup latch from its D input, and the map passes: every unit
 with a rule has each spare type within 15 um. The miss of release 1.0 at
 ``u_registers`` is gone, and its row is taken out of ``signoff/pending``.
+
+6. Top Rebuilt from the Tree Stage
+==================================
+
+6.1 Free Clock Leaves
+---------------------
+
+The tree stage gives every leaf of the tree builder that clocks free flops
+(flops behind no clock gate and in no spine stage) a buffer of its own,
+which its balance then delays. The database of top-route-11 was read with
+``scripts/clock_leaf_reach.tcl``, which lists for every net that drives
+register clock pins the register farthest from its driver. Of its 656 such
+nets, only free-flop leaves stood more than 43 um from a register: 86.1 um
+(``free_clock_49``, the failing leaf), 52.7, 39.4 and 38.7 um. The stage
+trees' leaves, which the stage groups within 25 um and drives from each
+group's centre, reached at most 18.6 um, and the tree builder's own leaves
+20.5 um, apart from one leaf of a single clock gate at 42.8 um.
+
+The placement at the centre of the flops (commit e5bc16a) alone would have
+left ``free_clock_49`` 44.8 um from its farthest flop, since its four flops
+stand in one column 85.6 um high. The stage now splits the free flops of
+each leaf into clusters in the way it groups the stage trees' sinks (bands
+25 um apart along y, then spans of 25 um along x) and places each cluster's
+buffer at the centre of its flops (commit f39b182). On the new tree stage's
+database, the same read gives 657 nets; the farthest register of any free
+leaf is 30.6 um from its buffer (``free_clock_24``), and the longest leaf is
+the single clock gate's at 42.8 um.
+
+6.2 Layout
+----------
+
+The top was built again from its tree stage by the flow of commit f39b182
+(run top-route-12, 8 threads), on the partition views of head-route-7 and
+the RTL of commit 0cc190e. The placement stage ran again (131.4 s)
+because a comment in its script changed; it gave 17,772 top cells of
+3,482.8 um2 and 80 spare clusters, the figures of top-route-11. The stages
+are given below. Each repair round
+reads the extraction of the layout before it.
+
+============================== ============ ===============================================
+Stage                          Time         Result
+============================== ============ ===============================================
+Tree, chains and clock tree    472 s        90 lockup latches; 1,737 hold cells (6 on a
+                                            scan data pin); setup -116.9 ps before
+                                            repair, -12.4 ps after, hold +16.4 ps
+Route                          6,807.7 s    global route 12.93% usage, no overflow; at
+                                            global route after repair setup -17.7 ps, hold
+                                            -9.5 ps; markers by pass 5,536; 743; 477; 15;
+                                            8; 8; 0
+Repair, first round            3,965 s      extracted: setup -33.1 ps, hold -12.9 ps, 19
+                                            slew pins over; 284 cells, 869 nets; the
+                                            first route stopped on DRT-1231 at
+                                            ``u_registers/g_shift[7].value[4]`` (SI) and
+                                            the second, with that net's wires removed,
+                                            ended with markers by pass 2,432; 60; 43; 2;
+                                            2; 0
+Repair, second round           1,817 s      setup -93.9 ps, hold +9.1 ps; 26 cells, 118
+                                            nets, markers 396; 16; 2; 0
+Repair, third round            1,820 s      setup -16.7 ps, hold +9.1 ps; 1 cell, 29
+                                            nets, markers 7; 0
+Clock gate stage               63.3 s       one ICGx1 (``u_store_buffer/u_out_gate``)
+                                            given the SLVT master, setup -16.7 to +12.7
+                                            ps, hold +9.1 ps
+Scan enable stage              2,166 s      112 serial buffers removed, 210 tree buffers
+                                            in 7 levels, 668 nets routed again, markers
+                                            2,743; 141; 84; 3; 2; 2; 0
+Finish and GDS                 about 150 s  setup +33.5 ps; hold +2.6 ps at FF and -9.2
+                                            ps at SS (the flow's own extraction, both
+                                            corners in one session)
+============================== ============ ===============================================
+
+The second round's setup of -93.9 ps was at
+``u_collector/u_out_buffer/read_select[2]``, after the first round's
+changes; that round's repair brought the design to -16.8 ps, where one
+path to the store buffer's output clock gate stayed, which the clock gate
+stage then mended. The tree stage's hold cells fell from 1,878
+(top-cts-11) to 1,737; the aim of about 1,000 is still missed.

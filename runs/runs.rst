@@ -105,6 +105,8 @@ top-enable-11              191ea69 repair        +38.3 ext 0        +7.7     0  
 top-route-11 sign-off 3    191ea69 sign-off FAIL +19.6     0        +12.0    0          pass  4,084 (top)  release_1_1.rst
 top-revb-5                 191ea69 revision B    \-        \-       \-       0          0     \-           release_1_1.rst
 top-revb-5 partial         191ea69 sign-off part \-        \-       \-       0          \-    \-           release_1_1.rst
+top-cts-12                 f39b182 clock tree    -12.4     -12.4    +16.4    \-         \-    3,483 (top)  release_1_1.rst
+top-route-12               f39b182 routed, GDS   +33.5 ext 0        +2.6     0          0     \-           release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -98,47 +98,26 @@ figures are estimates.
 | Static IR drop | 0.364% | 0.314% |
 
 The top was built on the partition's views with the RTL of commit 0cc190e
-and the flow of commit 191ea69 (runs top-route-11 and top-enable-11). It
-routed with 0 markers, and three repair rounds, the clock gate stage and
-the scan enable stage each ended in one attempt. Its sign-off (top-route-11
-sign-off 3) fails one check, the clock slew at TT of one leaf of spare
-flops:
+and the flow of commit f39b182 (run top-route-12, from its tree stage). It
+routed with 0 markers; the three repair rounds, the clock gate stage and
+the scan enable stage each ended with 0 markers, the first round in its
+second attempt. The tree stage gives each cluster of free flops its own
+clock buffer at the cluster's centre, and no register of a free leaf
+stands more than 30.6 µm from its buffer on the tree stage's database.
+Its sign-off and that of its
+revision B have not ended at this commit, so the top is not signed off in
+either revision.
 
-    FAIL  clocks       14 of 16 items passed
-          fail slew/func/TT: 71.327 ps (at most 60), spare_clk_10_flop/CLK; 2 of 6063 pins over
+The table gives the top's main figures. Figures from the flow's own
+extraction are not sign-off's.
 
-    SIGNOFF FAIL lre_top (not signed off): 28 passed; failed: clocks
-
-The tree stage placed that leaf's buffer on the first of its flops, 86 µm
-from the farthest. The buffer now goes to the centre of its flops (commit
-e5bc16a), which is not yet laid out, so the top of release 1.1 is not
-signed off. Every other check passed, DRC included, among them shift-mode
-timing with `scan_en` timed (+222.3 ps at SS at the partitions' pins),
-which the first sign-off of this layout failed by 2,592 ps before
-`scan_en` was driven by a tree. Sign-off reads setup +19.6 ps at SS and
-hold +12.0 ps, with 4,084.1 µm² of top cells and 201.22 mW at the workload
-(an estimate, on the SRAMs' typical-only view).
-
-Revision B of the top (top-revb-5) maps change B to 27 spare cells,
-against 30, with 0 markers, and all 14 of its layers below M1 compare as
-identical to the base's at both levels. A partial sign-off passed
-equivalence, timing, electrical, crossing and routing checks and failed the
-same clock slew. Its full sign-off was not run, and its bench, coverage, mutant
-and gate-level runs hold the open mid-step case.
-
-The table gives the top's main figures.
-
-| Figure | top-route-11 with its scan enable tree |
+| Figure | top-route-12 |
 |---|---|
-| Setup at SS, func (flow extraction) | +38.3 ps |
-| Hold at FF, func (flow extraction) | +7.7 ps |
-| Shift setup at SS, `scan_en` to the partitions | +222.3 ps |
-| Hold cells at the tree stage | 1,878 |
-| Detailed route | 6,327 s, 0 markers |
-| Scan shift, final database and revision B | 34 chains, 0 mismatches each |
-| Flat timing, func | setup +19.6 ps at SS, hold +3.5 ps at FF |
-| Spare map | pass at both levels |
-| Revision B, change B | 27 spare cells, 0 markers |
+| Setup at SS, func (flow extraction) | +33.5 ps |
+| Hold at FF, func (flow extraction) | +2.6 ps (-9.2 ps at SS, both corners in one session) |
+| Hold cells at the tree stage | 1,737 |
+| Detailed route | 6,808 s, 0 markers |
+| Farthest register of a free clock leaf | 30.6 µm |
 
 The changes since release 1.0 are listed below.
 
@@ -160,10 +139,9 @@ The changes since release 1.0 are listed below.
 
 ## Open items
 
-- The top's clock slew at one leaf of spare flops (above): the top is to
-  be built again from its tree stage and signed off, with its revision B
-  and that revision's full sign-off, and the IR budget check, which reads
-  the top's sign-off report.
+- The sign-off of the top (top-route-12) and the full sign-off of its
+  revision B, which had not ended at this commit, and the IR budget
+  check, which reads the top's sign-off report.
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
@@ -174,12 +152,14 @@ The changes since release 1.0 are listed below.
   buffers by the routed repair's slew fix, 2.04 ns from the port to the
   farthest SE pin. It meets the shift budget with 841.4 ps to spare, and
   the top's window for its own tree is about 0.9 ns because of it.
-- The top's hold cells at its clock tree stage (1,878 in top-cts-11) miss
+- The top's hold cells at its clock tree stage (1,737 in top-cts-12) miss
   the aim of about 1,000.
 - The spine's single-cycle segments reach about 350 µm against about
   200 µm, after three placements (listed in `signoff/pending`).
-- The partition's repair stage retries its detailed route after DRT-1231,
-  with the tree's rule taken off (two attempts in head-route-7).
+- The repair stages retry their detailed route after DRT-1231 on a pin
+  of an untouched net, with that net's wires removed (two attempts in the
+  partition's repair of head-route-7 and in the top's first repair round
+  of top-route-12).
 - One mutant of the partition survives, argued equivalent.
 
 Each item of release 1.0, with its cause, is in LRE Run Record: Release
@@ -238,3 +218,16 @@ The folders are listed below.
 | `scripts/` | Own checks and CI steps |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table, run records, pictures and sign-off figures |
+
+Some scripts in `scripts/` read or try out a database for a run record
+and are outside the build and CI. Each runs at the commit given below, and
+its run record says what it read.
+
+| Script | Runs at | Run record |
+|---|---|---|
+| `spine_boxes_trial.tcl` | 5fc9e88 | Top with Spine Stages: Placement and Tree |
+| `readback_markers.py` | 065efc3 | LRE Run Record: Rebuild from an Empty Build Folder, head-route-5 |
+| `hold_compare.tcl` | c83dc92 | LRE Run Record: Hold Cell Recovery |
+| `route_rule_trial.tcl` | b81f965 | LRE Run Record: Release Runs, section 5 |
+| `report_figures.py` | e76e090 | LRE Run Record: Release Runs |
+| `clock_leaf_reach.tcl` | 521a992 | LRE Run Record: Release 1.1 Top and Revision B, section 6 |
