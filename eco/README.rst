@@ -192,8 +192,8 @@ limit of 30. These are synthesis estimates.
 The revision B stage of the top (``flow/lre_top/eco_revb.tcl``) maps change B
 by hand onto the placed spares, where a flop's ``QN`` or a net of the base
 replaces several of the inverters counted above. The cells by part are listed
-below, as the stage mapped them on the routed top of run top-route-11 (27
-cells, LRE Run Record: Release 1.1 Top and Revision B, section 2). Two parts
+below, as the stage mapped them on the routed top of run top-route-12 (27
+cells, LRE Run Record: Release 1.1 Top and Revision B, section 6). Two parts
 depend on the nets that the stage finds in the base. On that synthesis the
 ``CTRL`` write strobe exists only inverted, which costs one inverter, and no
 single net carries the request at the output pointer, so an AO22 selects it
@@ -284,10 +284,8 @@ Specification, section 5.2, Collector     Round-robin or ascending head grant of
 7. Open Items
 =============
 
-The items below are open.
+The item below is open.
 
 - The order of the outputs after ``ORDERED`` takes effect in mid-step
   (section 3.3). It cannot be kept within the spare cells of change B, and
   the bench check that shows it is listed in ``signoff/pending``.
-- The sign-off of the revision B top with the pointer reset, on the layout
-  of run top-route-11 with its scan enable tree.

@@ -315,3 +315,76 @@ changes; that round's repair brought the design to -16.8 ps, where one
 path to the store buffer's output clock gate stayed, which the clock gate
 stage then mended. The tree stage's hold cells fell from 1,878
 (top-cts-11) to 1,737; the aim of about 1,000 is still missed.
+
+6.3 Sign-off of the Top
+-----------------------
+
+A ``make top-signoff`` at commit 6068988 (6 jobs) first ran the partition's
+sign-off again, since the SRAM power view that both sign-offs read was
+written anew in the fresh checkout. It ended ``SIGNOFF PASS lre_head: 28
+passed``, with every figure in ``runs/signoff.csv`` equal to that of
+head-route-7 sign-off 2. In the top's sign-off (run top-route-12
+sign-off), every check that had ended when this record was written passed,
+26 in all; ``drc`` was still running::
+
+    PASS  crossings    11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+
+The clock slew at TT now passes at every register's clock pin. The
+sign-off's figures are written to ``runs/signoff.csv`` only when the run
+ends, so none are given here.
+
+6.4 Revision B
+--------------
+
+The revision B stage (run top-revb-6, 8 threads, 2,336 s) read the final
+database of top-route-12. It found every base signal by function, passed
+every functional check on 1,024 patterns, and wired the 27 spare cells of
+LRE State Engine: Revision B RTL, section 4.3 (4 flops, 10 inverters, 1 NAND2, 1
+NOR2 and 11 AO22 muxes), against 30. It added, removed, moved or resized
+no cell, made 23 nets, and routed 60 nets again in two rounds with 0
+markers. All 14 layers below M1 of its GDS compare as identical to the
+base's, at both levels.
+
+The partition's revision B sign-off of commit f8316c3 (head-revb-4 sign-off
+3) was kept: none of its inputs has changed in content since, and its
+netlist and report were given the checkout's dates so that make would not
+run it again. In the full sign-off of the top's revision B (6 jobs), 23
+checks had passed when this record was written, among them ``slack`` (30
+of 30), ``clocks`` (16 of 16), ``electrical``, ``crossings`` (12 of 12),
+``equiv``, ``frozen`` and ``lvs``; ``drc`` was still running. Four checks
+are open, each only on the listed mid-step case of the ordered grant::
+
+    OPEN  coverage     1 of 2 items passed
+    OPEN  gatesim      22 of 24 items passed
+    OPEN  bench        15 of 16 items passed
+    OPEN  mutants      0 of 1 items passed
+
+6.5 Own Checks
+--------------
+
+The project's own checks on these databases gave the results below. Each
+bad case failed as it should.
+
+====================== =========================================================
+Check                  Result
+====================== =========================================================
+Scan shift, top final  34 chains, 0 mismatches (325 s); bad case fails on chain 5
+Scan shift, top rev. B 34 chains, 0 mismatches (307 s); bad case fails on chain 33
+Flat timing            not run on this layout: it reads the top's sign-off
+                       outputs, and it started before that sign-off had written
+                       them; its func runs read the previous layout's, and its
+                       shift runs ended with an error once they were removed
+Floorplan, top         0 targets missed; bad case fails on a channel (17 um)
+Spare map              pass at both levels (560 spare cells at the top); bad case
+                       fails
+Layer comparison       all 14 base layers identical at both levels; bad case fails
+IR budget              not run: it reads the top's sign-off report
+====================== =========================================================

@@ -72,7 +72,8 @@ Record: Release 1.1 Top and Revision B gives their stages and results.
 
 The partition was rebuilt from an empty folder (run head-route-7, RTL and
 stage inputs of commit 60f1f6d) and signed off again with the testbench of
-commit f8316c3 (head-route-7 sign-off 2). It equals head-route-6 in every
+commit f8316c3 (head-route-7 sign-off 2), and again at commit 6068988 with
+the same figures. It equals head-route-6 in every
 layout figure. Its revision B passes every layout, timing and equivalence
 check, but is not signed off, because the revision B bench, which runs
 through the revision B top, holds the open mid-step case of the ordered
@@ -102,22 +103,39 @@ and the flow of commit f39b182 (run top-route-12, from its tree stage). It
 routed with 0 markers; the three repair rounds, the clock gate stage and
 the scan enable stage each ended with 0 markers, the first round in its
 second attempt. The tree stage gives each cluster of free flops its own
-clock buffer at the cluster's centre, and no register of a free leaf
-stands more than 30.6 µm from its buffer on the tree stage's database.
-Its sign-off and that of its
-revision B have not ended at this commit, so the top is not signed off in
-either revision.
+clock buffer at the cluster's centre, and on the tree stage's database no
+register of a free leaf stands more than 30.6 µm from its buffer. Its
+sign-off (top-route-12 sign-off, commit 6068988) passed every check that
+had ended (26 checks, among them slack 30 of 30,
+clocks 16 of 16 with the clock slew within 60 ps at TT, electrical 13 of
+13, crossings 11 of 11, bench 16 of 16, equiv, gatesim 24 of 24, lvs, ir
+and mutants). Its DRC had not ended when this commit was made, so the top
+is not yet signed off.
 
-The table gives the top's main figures. Figures from the flow's own
-extraction are not sign-off's.
+Revision B of the top (top-revb-6) maps change B to 27 spare cells,
+against 30, with 0 markers, and all 14 of its layers below M1 compare as
+identical to the base's at both levels. In its full sign-off, 23 checks
+passed, among them slack, clocks, electrical, equiv and lvs, and four are
+open, only on the listed mid-step case of the ordered grant:
+
+    OPEN  bench        15 of 16 items passed (the listed stalls +seed=3 case)
+    OPEN  gatesim      22 of 24 items passed (the same case on both netlists)
+    OPEN  coverage, mutants (they need every bench run to pass)
+
+Its DRC had not ended either when this commit was made.
+
+The table gives the top's main figures, from the flow's own extraction
+where so marked.
 
 | Figure | top-route-12 |
 |---|---|
 | Setup at SS, func (flow extraction) | +33.5 ps |
-| Hold at FF, func (flow extraction) | +2.6 ps (-9.2 ps at SS, both corners in one session) |
+| Hold at FF, func (flow extraction) | +2.6 ps (-9.2 ps at SS, both corners in one session; sign-off's slack check passes all 30 items) |
 | Hold cells at the tree stage | 1,737 |
 | Detailed route | 6,808 s, 0 markers |
-| Farthest register of a free clock leaf | 30.6 µm |
+| Scan shift, final database and revision B | 34 chains, 0 mismatches each |
+| Spare map | pass at both levels |
+| Revision B, change B | 27 spare cells, 0 markers |
 
 The changes since release 1.0 are listed below.
 
@@ -128,7 +146,7 @@ The changes since release 1.0 are listed below.
   of the fabric reset run fail before the mend and pass after it).
 - Revision B sets the output pointer to `u_head0` when `ORDERED` takes
   effect. Change B maps to 27 spare cells on the routed top of
-  top-route-11, against 30. The order after `ORDERED` is set in mid-step
+  top-route-12, against 30. The order after `ORDERED` is set in mid-step
   cannot be kept within the spare cells. It is a listed defect, and the
   Interface Specification, section 6.4, gives the step boundary at which
   software must set the bit.
@@ -139,9 +157,10 @@ The changes since release 1.0 are listed below.
 
 ## Open items
 
-- The sign-off of the top (top-route-12) and the full sign-off of its
-  revision B, which had not ended at this commit, and the IR budget
-  check, which reads the top's sign-off report.
+- The DRC of the top's sign-off (top-route-12) and of its revision B's,
+  which had not ended at this commit, and so the verdict of each, and the
+  flat timing and IR budget checks, which read the top's sign-off
+  outputs.
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
@@ -179,7 +198,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
 a line `N passed, N failed`. The last CI run, on a fresh clone of commit
-a6f06f5 with an empty HOME, passed all 20 checks in 22 min 0 s.
+f39b182 with an empty HOME, passed all 20 checks in 15 min 38 s.
 
 The main make targets are listed below.
 
