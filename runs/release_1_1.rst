@@ -323,9 +323,9 @@ A ``make top-signoff`` at commit 6068988 (6 jobs) first ran the partition's
 sign-off again, since the SRAM power view that both sign-offs read was
 written anew in the fresh checkout. It ended ``SIGNOFF PASS lre_head: 28
 passed``, with every figure in ``runs/signoff.csv`` equal to that of
-head-route-7 sign-off 2. In the top's sign-off (run top-route-12
-sign-off), every check that had ended when this record was written passed,
-26 in all; ``drc`` was still running::
+head-route-7 sign-off 2. The top's sign-off (run top-route-12 sign-off)
+then ended ``SIGNOFF PASS lre_top: 29 passed``, with ``drc`` passing in
+6,930 s. Among its checks::
 
     PASS  crossings    11 of 11 items passed
     PASS  bench        16 of 16 items passed
@@ -336,10 +336,15 @@ sign-off), every check that had ended when this record was written passed,
     PASS  clocks       16 of 16 items passed
     PASS  lvs          7 of 7 items passed
     PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
 
-The clock slew at TT now passes at every register's clock pin. The
-sign-off's figures are written to ``runs/signoff.csv`` only when the run
-ends, so none are given here.
+Its figures, recorded in ``runs/signoff.csv``: setup +13.3 ps at SS in
+func mode and +158.8 ps in shift mode, hold +14.9 ps at SS, +16.1 ps at TT
+and +10.0 ps at FF, the worst register clock slew 27.5 ps at TT (limit 60
+ps), clock skew 252.6 ps, 32,799 timed endpoints, 22,881 placed cells with
+4,074.3 um2 of top cells, 201.24 mW at the workload and 1.273% of static
+IR drop (both estimates, on the SRAMs' typical-only view), 0 DRC
+violations.
 
 6.4 Revision B
 --------------

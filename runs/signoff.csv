@@ -41,19 +41,19 @@ lre_top,bench_save_token_cycles,1023.2
 lre_top,bench_steady_end_ns,10455
 lre_top,bench_steady_start_ns,4311
 lre_top,bench_token_cycles,1024
-lre_top,cell_area_um2,4084.11
+lre_top,cell_area_um2,4074.34
 lre_top,core_area_um2,280683
 lre_top,die_area_um2,283079
 lre_top,excepted_endpoints,1602
 lre_top,exceptions,18
-lre_top,hold_slack_ns,0.011991
+lre_top,hold_slack_ns,0.009957
 lre_top,max_delays_ns,11.1
 lre_top,period_ns,1
-lre_top,power_mw,201.224
-lre_top,setup_slack_ns,0.019625
+lre_top,power_mw,201.24
+lre_top,setup_slack_ns,0.013331
 lre_top,synth_cells,14901
-lre_top,timed_endpoints,32791
-lre_top,wire_length_um,446737
+lre_top,timed_endpoints,32799
+lre_top,wire_length_um,445738
 lre_top-revb,bench_cycles,10662
 lre_top-revb,bench_head_major_stall_cycles,1013
 lre_top-revb,bench_save_token_cycles,1023.2

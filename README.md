@@ -105,12 +105,16 @@ the scan enable stage each ended with 0 markers, the first round in its
 second attempt. The tree stage gives each cluster of free flops its own
 clock buffer at the cluster's centre, and on the tree stage's database no
 register of a free leaf stands more than 30.6 µm from its buffer. Its
-sign-off (top-route-12 sign-off, commit 6068988) passed every check that
-had ended (26 checks, among them slack 30 of 30,
-clocks 16 of 16 with the clock slew within 60 ps at TT, electrical 13 of
-13, crossings 11 of 11, bench 16 of 16, equiv, gatesim 24 of 24, lvs, ir
-and mutants). Its DRC had not ended when this commit was made, so the top
-is not yet signed off.
+sign-off (top-route-12 sign-off, commit 6068988) passes, DRC included
+(6,930 s):
+
+    SIGNOFF PASS lre_top: 29 passed
+
+Sign-off reads setup +13.3 ps at SS (func) and +158.8 ps in shift mode,
+hold +10.0 ps at FF, the worst register clock slew 27.5 ps at TT (limit
+60 ps), 32,799 timed endpoints, 4,074.3 µm² of top cells, 201.24 mW at
+the workload and 1.273% of static IR drop (both estimates, on the SRAMs'
+typical-only view).
 
 Revision B of the top (top-revb-6) maps change B to 27 spare cells,
 against 30, with 0 markers, and all 14 of its layers below M1 compare as
@@ -122,7 +126,8 @@ open, only on the listed mid-step case of the ordered grant:
     OPEN  gatesim      22 of 24 items passed (the same case on both netlists)
     OPEN  coverage, mutants (they need every bench run to pass)
 
-Its DRC had not ended either when this commit was made.
+Its DRC had not ended when this commit was made, so its verdict is not
+given here.
 
 The table gives the top's main figures, from the flow's own extraction
 where so marked.
@@ -157,10 +162,10 @@ The changes since release 1.0 are listed below.
 
 ## Open items
 
-- The DRC of the top's sign-off (top-route-12) and of its revision B's,
-  which had not ended at this commit, and so the verdict of each, and the
-  flat timing and IR budget checks, which read the top's sign-off
-  outputs.
+- The DRC of the top's revision B sign-off (top-revb-6), which had not
+  ended at this commit, and so its verdict; and the flat timing and IR
+  budget checks on top-route-12, which read the top's sign-off outputs
+  and were not run on them.
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
