@@ -228,7 +228,8 @@ Flat timing            pass, func and shift; func setup +19.6 ps at SS, hold
 Floorplan, top         0 targets missed; bad case fails on a channel
 Spare map              pass at both levels (see below); bad case fails
 Layer comparison       all 14 base layers identical at both levels; bad case fails
-IR budget              not run: it reads the top's sign-off report
+IR budget              pass: 1.587% = partition 0.314% + top 1.273% (limit 3.0%,
+                       estimates); bad case fails at 3.014%
 ====================== =========================================================
 
 The spare map first failed at the top with 80 misses, "spare flop is on
@@ -383,13 +384,15 @@ Check                  Result
 ====================== =========================================================
 Scan shift, top final  34 chains, 0 mismatches (325 s); bad case fails on chain 5
 Scan shift, top rev. B 34 chains, 0 mismatches (307 s); bad case fails on chain 33
-Flat timing            not run on this layout: it reads the top's sign-off
-                       outputs, and it started before that sign-off had written
-                       them; its func runs read the previous layout's, and its
-                       shift runs ended with an error once they were removed
+Flat timing            not ended on this layout when this record was written: a
+                       first run started before the top's sign-off had written
+                       the outputs that it reads (its func runs read the previous
+                       layout's, its shift runs ended with an error), and the
+                       second was still running
 Floorplan, top         0 targets missed; bad case fails on a channel (17 um)
 Spare map              pass at both levels (560 spare cells at the top); bad case
                        fails
 Layer comparison       all 14 base layers identical at both levels; bad case fails
-IR budget              not run: it reads the top's sign-off report
+IR budget              pass: 1.587% = partition 0.314% + top 1.273% (limit 3.0%,
+                       estimates); bad case fails at 3.014%
 ====================== =========================================================

@@ -163,9 +163,9 @@ The changes since release 1.0 are listed below.
 ## Open items
 
 - The DRC of the top's revision B sign-off (top-revb-6), which had not
-  ended at this commit, and so its verdict; and the flat timing and IR
-  budget checks on top-route-12, which read the top's sign-off outputs
-  and were not run on them.
+  ended at this commit, and so its verdict; and flat timing on
+  top-route-12, which had not ended. The IR budget check passes on it
+  (1.587% of 3%, an estimate).
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
