@@ -362,16 +362,20 @@ base's, at both levels.
 The partition's revision B sign-off of commit f8316c3 (head-revb-4 sign-off
 3) was kept: none of its inputs has changed in content since, and its
 netlist and report were given the checkout's dates so that make would not
-run it again. In the full sign-off of the top's revision B (6 jobs), 23
-checks had passed when this record was written, among them ``slack`` (30
-of 30), ``clocks`` (16 of 16), ``electrical``, ``crossings`` (12 of 12),
-``equiv``, ``frozen`` and ``lvs``; ``drc`` was still running. Four checks
-are open, each only on the listed mid-step case of the ordered grant::
+run it again. The full sign-off of the top's revision B (6 jobs) ended::
 
     OPEN  coverage     1 of 2 items passed
     OPEN  gatesim      22 of 24 items passed
     OPEN  bench        15 of 16 items passed
     OPEN  mutants      0 of 1 items passed
+    PASS  drc          3 of 3 items passed, 6778 s
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF OPEN lre_top-revb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
+
+Every open item is the listed mid-step case of the ordered grant, and the
+level check is open because the partition's revision B is open on the same
+listed rows. ``slack`` (30 of 30), ``clocks`` (16 of 16), ``electrical``,
+``crossings`` (12 of 12), ``equiv``, ``frozen`` and ``lvs`` passed.
 
 6.5 Own Checks
 --------------
@@ -384,11 +388,10 @@ Check                  Result
 ====================== =========================================================
 Scan shift, top final  34 chains, 0 mismatches (325 s); bad case fails on chain 5
 Scan shift, top rev. B 34 chains, 0 mismatches (307 s); bad case fails on chain 33
-Flat timing            not ended on this layout when this record was written: a
-                       first run started before the top's sign-off had written
-                       the outputs that it reads (its func runs read the previous
-                       layout's, its shift runs ended with an error), and the
-                       second was still running
+Flat timing            func at SS passes (setup +13.3 ps, hold +14.9 ps); the
+                       other corners and modes had not ended when this record was
+                       written (a first run had started before the top's
+                       sign-off wrote the outputs that it reads)
 Floorplan, top         0 targets missed; bad case fails on a channel (17 um)
 Spare map              pass at both levels (560 spare cells at the top); bad case
                        fails

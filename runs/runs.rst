@@ -109,7 +109,7 @@ top-cts-12                 f39b182 clock tree    -12.4     -12.4    +16.4    \- 
 top-route-12               f39b182 routed, GDS   +33.5 ext 0        +2.6     0          0     \-           release_1_1.rst
 top-route-12 sign-off      6068988 sign-off PASS +13.3     0        +10.0    0          clean 4,074 (top)  release_1_1.rst
 top-revb-6                 6068988 revision B    \-        \-       \-       0          0     \-           release_1_1.rst
-top-revb-6 sign-off        6068988 sign-off part \-        \-       \-       0          \-    \-           release_1_1.rst
+top-revb-6 sign-off        6068988 sign-off OPEN \-        \-       \-       0          clean \-           release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -60,16 +60,16 @@ lre_top-revb,bench_save_token_cycles,1023.2
 lre_top-revb,bench_steady_end_ns,10455
 lre_top-revb,bench_steady_start_ns,4311
 lre_top-revb,bench_token_cycles,1024
-lre_top-revb,cell_area_um2,4432.47
+lre_top-revb,cell_area_um2,4074.34
 lre_top-revb,core_area_um2,280683
 lre_top-revb,die_area_um2,283079
-lre_top-revb,excepted_endpoints,646
+lre_top-revb,excepted_endpoints,1606
 lre_top-revb,exceptions,18
-lre_top-revb,hold_slack_ns,0.008395
-lre_top-revb,max_delays_ns,6.1
+lre_top-revb,hold_slack_ns,0.005082
+lre_top-revb,max_delays_ns,11.1
 lre_top-revb,period_ns,1
-lre_top-revb,power_mw,207.112
-lre_top-revb,setup_slack_ns,0.022401
-lre_top-revb,synth_cells,14895
-lre_top-revb,timed_endpoints,26598
-lre_top-revb,wire_length_um,443873
+lre_top-revb,power_mw,201.263
+lre_top-revb,setup_slack_ns,0.013192
+lre_top-revb,synth_cells,14926
+lre_top-revb,timed_endpoints,32807
+lre_top-revb,wire_length_um,446533

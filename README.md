@@ -118,7 +118,7 @@ typical-only view).
 
 Revision B of the top (top-revb-6) maps change B to 27 spare cells,
 against 30, with 0 markers, and all 14 of its layers below M1 compare as
-identical to the base's at both levels. In its full sign-off, 23 checks
+identical to the base's at both levels. In its full sign-off, 25 checks
 passed, among them slack, clocks, electrical, equiv and lvs, and four are
 open, only on the listed mid-step case of the ordered grant:
 
@@ -126,8 +126,10 @@ open, only on the listed mid-step case of the ordered grant:
     OPEN  gatesim      22 of 24 items passed (the same case on both netlists)
     OPEN  coverage, mutants (they need every bench run to pass)
 
-Its DRC had not ended when this commit was made, so its verdict is not
-given here.
+Its DRC passes (6,778 s), and the run ends open only on those rows and
+on the partition's open revision B verdict, which the level check reads:
+
+    SIGNOFF OPEN lre_top-revb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
 
 The table gives the top's main figures, from the flow's own extraction
 where so marked.
@@ -162,10 +164,9 @@ The changes since release 1.0 are listed below.
 
 ## Open items
 
-- The DRC of the top's revision B sign-off (top-revb-6), which had not
-  ended at this commit, and so its verdict; and flat timing on
-  top-route-12, which had not ended. The IR budget check passes on it
-  (1.587% of 3%, an estimate).
+- Flat timing on top-route-12 had passed in func mode at SS (setup
+  +13.3 ps, hold +14.9 ps) and its other runs had not ended at this
+  commit. The IR budget check passes on it (1.587% of 3%, an estimate).
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
