@@ -388,10 +388,10 @@ Check                  Result
 ====================== =========================================================
 Scan shift, top final  34 chains, 0 mismatches (325 s); bad case fails on chain 5
 Scan shift, top rev. B 34 chains, 0 mismatches (307 s); bad case fails on chain 33
-Flat timing            func at SS passes (setup +13.3 ps, hold +14.9 ps); the
-                       other corners and modes had not ended when this record was
-                       written (a first run had started before the top's
-                       sign-off wrote the outputs that it reads)
+Flat timing            func passes (setup +13.3 ps at SS, hold +3.5 ps at FF);
+                       shift mode had not ended when this record was written (a
+                       first run had started before the top's sign-off wrote the
+                       outputs that it reads)
 Floorplan, top         0 targets missed; bad case fails on a channel (17 um)
 Spare map              pass at both levels (560 spare cells at the top); bad case
                        fails

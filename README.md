@@ -164,9 +164,8 @@ The changes since release 1.0 are listed below.
 
 ## Open items
 
-- Flat timing on top-route-12 had passed in func mode at SS (setup
-  +13.3 ps, hold +14.9 ps) and its other runs had not ended at this
-  commit. The IR budget check passes on it (1.587% of 3%, an estimate).
+- Flat timing on top-route-12 passes in func mode (setup +13.3 ps at SS,
+  hold +3.5 ps at FF); its shift-mode runs had not ended at this commit. The IR budget check passes on it (1.587% of 3%, an estimate).
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
