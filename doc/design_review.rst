@@ -140,7 +140,7 @@ V1   With the ordered grant of revision B, the    serious  Revision B grants str
      lowest waiting head goes first, so after a            from a pointer that waits at the next head,
      stall a head's next output overtakes the              which needs one token to every head in each
      higher heads of the current token.                    layer step (Interface Specification,
-                                                           section 6.2).
+                                                           section 6.4).
 V2   Load and token beats share the receive bus,  serious  Token beats go first, and                    save_restore
      and a load during back-to-back tokens had no          ``state_load_ready`` may fall for a few
      stated outcome.                                       cycles during a load.
@@ -253,15 +253,14 @@ H8   A ``CMD`` write, then ``hresetn`` low at     serious  A fabric reset keeps 
      one ``hclk`` edge: ``STATUS`` in the first            and the core's handshake is reset by a core  both revisions
      cycle after reads ``BUSY`` 0, then 1 with no          reset only, so the command runs once and
      write, while the load runs.                           ``BUSY`` reads 1 until it completes.
-H9   Revision B, ``ORDERED`` set after            serious  The pointer goes to ``u_head0`` when the     revision B bench,
-     round-robin whose last grant was                      core's copy of ``ORDERED`` rises (27 spare   stalls and resets
-     ``u_head4``: every step leaves as 5 6 7 0             cells for change B as mapped).               (fabric)
-     1 2 3 4.
-H10  Revision B, ``ORDERED`` set when seven       serious  None within the change order: a record of    revision B bench,
-     heads have been granted in a step: head 3's           each head's step needs at least 35 spare     stalls (listed miss)
-     late output takes its next one's place, and           gates against 30. The Interface
-     its last output is held.                              Specification, section 6.4, gives the step
-                                                           boundary at which software sets the bit.
+H9   Revision B, ``ORDERED`` set after            serious  The core's copy of ``ORDERED`` rises only    revision B bench,
+     round-robin whose last grant was                      in the refresh after a core reset, which     stalls, commands and
+     ``u_head4``: every step leaves as 5 6 7 0             leaves the pointer at ``u_head0``; a bit     resets (fabric)
+     1 2 3 4.                                              set earlier leaves the grant round-robin.
+H10  Revision B, ``ORDERED`` set when seven       serious  As for H9: the ordered grant starts only     revision B bench,
+     heads have been granted in a step: head 3's           where the core holds no token or result, so  stalls
+     late output takes its next one's place, and           it needs no record of steps (27 spare cells
+     its last output is held.                              for change B by the gate count).
 H11  A chain broken, reordered or inverted after  serious  The shift simulation runs on the final       scan shift, final
      the chains stage passes every check, which            database of each level and revision, held    and revision B
      shifted the chains-stage databases only.              to the chains stage's order and polarity.

@@ -233,12 +233,11 @@ no port, pin, budget or beat format changes.
 =============
 
 Revision B adds ``CTRL`` bit 1, ``ORDERED``, which is reserved in revision A.
-The ordered grant and the step boundary at which the bit must be set are
+The ordered grant, and when a written value of the bit takes effect, are
 given in the Interface Specification, section 6.4. With the bit clear, the
-grant stays round-robin. The bit is cleared by ``hresetn`` and reaches the
-core within 64 ``clk`` cycles of its write, like ``ENABLE``. The ``ID``
-register is the same in both revisions, so software tells them apart by
-writing ``ORDERED`` and reading it back (0 in revision A).
+grant stays round-robin. The ``ID`` register is the same in both revisions,
+so software tells them apart by writing ``ORDERED`` and reading it back (0
+in revision A).
 
 Revision B also stores -32,767 where a negative overflow of the state update
 stored -32,768. The output saturation is unchanged. Neither change touches a
@@ -250,17 +249,18 @@ The steps that software must take after each reset are given below.
 Reset          Steps
 ============== ================================================================
 ``hresetn``    Rewrite every ``SHIFTh``, then ``CTRL``, and send no token until
-               64 ``clk`` cycles after the last write. In revision B, write
-               ``ORDERED`` only at a step boundary (Interface Specification,
-               section 6.4). ``BUSY`` reads 1, and a ``CMD`` write ends with
-               ERROR, until a command written before the reset has
-               completed.
+               64 ``clk`` cycles after the last write. In revision B
+               ``ORDERED`` reads 0 after the reset, and the Interface
+               Specification, section 6.4, gives when a rewritten
+               ``ORDERED`` takes effect. ``BUSY`` reads 1, and a ``CMD``
+               write ends with ERROR, until a command written before the
+               reset has completed.
 ``rst_n``      Wait for ``STATUS.CORE_READY``. Discard a partial save image and
                repeat the command. Reload each slot or restart it with START,
                because an update or load cut short leaves the slot partly
-               written. With ``ORDERED`` set, resume the token stream with a
-               whole step from the token of ``u_head0``, because the output
-               pointer waits there.
+               written. In revision B, with ``ORDERED`` set, the ordered
+               grant is in effect from the refresh after the reset: send one
+               token to every head in each step.
 ============== ================================================================
 
 9. Hand-off Views

@@ -105,12 +105,13 @@ Tokens are expected in token-major order, every head of a layer before any
 head's next token. In that order the engine sustains one token per head, of
 either slot, every 1,024 ``clk`` cycles, so with both layers in use each
 slot of a head advances every 2,048 cycles. A head-major burst is accepted
-while ``ORDERED`` is clear (section 6.4), and its outputs are correct, but a
-third token for a head whose two buffers are full holds ``tok_ready`` low
-for every head until that head frees a buffer, which takes one token time
-(1,024 cycles) after its current token started, plus at most 16 cycles for
-the buffer's credit to reach the top. While ``out_ready`` holds that
-head's finished result, the wait lasts as long as the stall.
+while the ordered grant is not in effect (section 6.4), and its outputs are
+correct, but a third token for a head whose two buffers are full holds
+``tok_ready`` low for every head until that head frees a buffer, which
+takes one token time (1,024 cycles) after its current token started, plus
+at most 16 cycles for the buffer's credit to reach the top. While
+``out_ready`` holds that head's finished result, the wait lasts as long as
+the stall.
 
 4. Output Stream
 ================
@@ -246,48 +247,49 @@ described below. The other fields and the rules of section 6.2 are unchanged.
 ========= ======= ============== ====== ==================================================
 Register  Bits    Field          Reset  Description
 ========= ======= ============== ====== ==================================================
-CTRL      [1]     ORDERED        0      1: outputs granted in strict ascending head order,
-                                        0: round-robin
+CTRL      [1]     ORDERED        0      1: outputs granted in strict ascending head order
+                                        from the next core reset, 0: round-robin
 ========= ======= ============== ====== ==================================================
 
 The collector keeps one output pointer, the partition after the one whose
-output was granted last, in both modes. With ``ORDERED`` clear the grant goes
-to the first partition at or after the pointer that has an output waiting.
-With ``ORDERED`` set it goes to the partition at the pointer only, and waits
-until that partition has an output. The pointer is set to ``u_head0`` in the
-cycle in which the core's copy of ``ORDERED`` rises, before the first ordered
-grant, and a core reset also sets it to ``u_head0``. Store bursts have their
-own round-robin pointer in both modes and are granted while an output grant
-waits.
+output was granted last, with either grant. The round-robin grant goes to
+the first partition at or after the pointer that has an output waiting. The
+ordered grant goes to the partition at the pointer only, and waits until
+that partition has an output. Store bursts have their own round-robin
+pointer with either grant and are granted while an output grant waits.
 
-A step is one output of every head. With ``ORDERED`` set, tokens must come
-in token-major order, one token to every head in each step, because a head
-without a token holds back the outputs of the heads after it. The outputs of
-every step then leave from ``u_head0`` to ``u_head7``, provided that
-``ORDERED`` took effect at a step boundary, where every head has had the same
-number of outputs granted since the last core reset. Software meets this by
-setting ``ORDERED`` only when every head has been sent the same number of
-tokens since the last core reset and every output of them has been received.
+The core holds a copy of ``ORDERED``, and the ordered grant is in effect
+while the copy is 1. The copy takes the register's value at every refresh
+of the core's copies (section 7.3), except that it can rise only in the
+first refresh after a core reset (section 7.1). The core then holds no
+token and no result, and the pointer is at ``u_head0``, so the ordered
+grant always starts at a step boundary. It follows that:
 
-Setting ``ORDERED`` elsewhere is a known defect of revision B. The heads
-already granted in the current step then stay one step ahead of the rest
-while ``ORDERED`` is set, every later step leaves out of order, and the last
-output of a head that is behind waits until a further step is sent or
-``ORDERED`` is cleared. A collector that tracks each head's step needs more
-spare gates than the 30 of the change order.
+- A write that sets ``ORDERED`` takes effect in the first refresh after the
+  next core reset, if the bit is still 1 then, and the grant stays
+  round-robin until then. Software that uses the ordered grant writes
+  ``CTRL`` with ``ORDERED`` set and then pulses ``rst_n``.
+- A write that clears ``ORDERED`` reaches the collector together with
+  ``ENABLE``, within the time given in section 6.2. Every grant made after
+  that is round-robin. A grant made earlier uses either grant, and the
+  choice is free.
+- ``CTRL`` reads the written value from the transfer after the write, also
+  while a written 1 has not yet taken effect.
+- A change of grant never splits an output, and the outputs of one head
+  slot always leave in token order.
 
-A written ``ORDERED`` value reaches the collector together with ``ENABLE``,
-within the time given in section 6.2. Every grant made after that uses the
-new value. A grant made earlier uses the old or the new value, and the
-choice is free. A change never splits an output, and the outputs of one head
-slot always leave in token order.
+A step is one output of every head. While the ordered grant is in effect,
+the outputs of every step leave from ``u_head0`` to ``u_head7``, in
+whatever order the tokens of the step were sent. Tokens should come in
+token-major order, one token to every head in each step, because a head
+without a token holds back the outputs of the heads after it until its
+token comes.
 
-Only ``hresetn`` resets the bit. After a fabric reset the outputs that are
-still waiting are granted round-robin once the refresh of section 7.3 is
-complete, and ``ORDERED`` is then set again by the rule above. A core reset
-leaves the bit as written. The refresh after the core reset restores the
-core's copy before any output can be waiting, and the stream then resumes
-at a step boundary with the token of ``u_head0``.
+Only ``hresetn`` resets the bit. The refresh after a fabric reset (section
+7.3) then ends the ordered grant, unless ``ORDERED`` has been written to 1
+again before that refresh, and the outputs still waiting leave by
+round-robin. ``ORDERED`` written after that refresh takes effect at the
+next core reset, as above. A core reset leaves the bit as written.
 
 7. Clocks, Resets and Refresh
 =============================

@@ -658,6 +658,9 @@ each lane. The output saturation is unchanged.
 
 The ordered grant adds ``CTRL`` bit 1, which is reserved in revision A. The bit
 is a spare ``hclk`` flop in the register block and crosses to ``clk`` with the
-held ``CTRL`` value in a spare ``clk`` flop. Its grant rule is given in the
-Interface Specification, section 6.4. It uses the spare clusters of the
-register block and the collector.
+held ``CTRL`` value in a spare ``clk`` flop. That core copy can rise only in
+the first refresh after a core reset, when the core holds no token or result
+and the output pointer is at ``u_head0``, so the ordered grant starts at a
+step boundary without a record of steps. Its grant rule, and when a written
+value takes effect, are given in the Interface Specification, section 6.4.
+It uses the spare clusters of the register block and the collector.

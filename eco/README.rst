@@ -40,13 +40,13 @@ inverter in each lane. The output saturation is unchanged.
 ----------
 
 ``CTRL`` bit 1 (``ORDERED``), reserved in revision A, selects the output
-grant. With the bit set, the collector grants an output only to the
-partition at its output pointer, which waits there and then moves on by one.
-The pointer is set to ``u_head0`` in the cycle in which the core's copy of the
-bit rises, and the ordered grant takes effect one cycle later, so it always
-starts at ``u_head0``. With the bit clear, the grant stays round-robin over
-the waiting partitions. Store bursts are always granted round-robin. The new
-signals are listed below.
+grant. While the core's copy of the bit is set, the collector grants an
+output only to the partition at its output pointer, which waits there and
+then moves on by one. While it is clear, the grant stays round-robin over
+the waiting partitions. Store bursts are always granted round-robin. The
+core's copy takes the held value at every refresh, but can rise only in the
+first refresh after a core reset, while ``core_refreshed`` is still clear.
+The new signals are listed below.
 
 ================== ====== ====================== ==========================================
 Signal             Clock  Module                 Function
@@ -54,89 +54,66 @@ Signal             Clock  Module                 Function
 ``ctrl_ordered``   hclk   ``lre_top_registers``  ``CTRL[1]``, cleared by ``hresetn``, read
                                                  back through ``ctrl_next``
 ``hold_ordered``   hclk   ``lre_top_crossing``   Held copy, loaded with ``hold_load``
-``ordered_copy``   clk    ``lre_top_crossing``   Core copy, loaded with ``refresh_capture``
-``ordered_active`` clk    ``lre_top_collector``  ``ordered_copy`` one cycle later, selects
-                                                 the grant
-``ordered_start``  clk    ``lre_top_collector``  ``ordered_copy`` set and ``ordered_active``
-                                                 clear, sets ``out_pointer`` to 0
+``ordered_copy``   clk    ``lre_top_crossing``   Core copy, loaded on ``refresh_capture``
+                                                 with ``hold_ordered && (ordered_copy ||
+                                                 !core_refreshed)``
 ``out_waiting``    clk    ``lre_top_collector``  The pointer's own request with
-                                                 ``ordered_active`` set, any request with
-                                                 it clear
+                                                 ``ordered_copy`` set, any request with it
+                                                 clear
 ================== ====== ====================== ==========================================
 
-The bit rides on the held mirror of ``CTRL``, so it reaches the core within
-the 64 ``clk`` cycles of Interface Specification, section 6.2. The held
-registers of revision A are clocked by the gated ``hold_clk``. A spare flop
-sits on an ungated ``hclk`` leaf, so ``hold_ordered`` takes ``hold_load`` as an
-enable instead. ``ordered_copy`` and ``ordered_active`` have no reset, which
-saves the gate that a reset costs on a spare scan flop. No output can wait
-between a core reset and the refresh that follows it, and the core reset
-sets the pointer to ``u_head0`` itself, so their values before that refresh
-are never used.
-
-The pointer is cleared by ``ordered_start``, which depends on ``clk``
-registers only. Clearing it on ``refresh_capture`` with ``hold_ordered`` set
-would be one cycle earlier, but would carry the ``hclk`` value to the pointer
-through logic. A grant in the cycle of ``ordered_start`` is still made by
-round-robin and keeps its place, and ``ordered_start`` overrides its move of
-the pointer.
+The bit rides on the held mirror of ``CTRL``, so a cleared bit reaches the
+core within the 64 ``clk`` cycles of Interface Specification, section 6.2.
+The held registers of revision A are clocked by the gated ``hold_clk``. A
+spare flop sits on an ungated ``hclk`` leaf, so ``hold_ordered`` takes
+``hold_load`` as an enable instead. ``ordered_copy`` has no reset, which
+saves the gate that a reset costs on a spare scan flop. Its value before
+the first refresh after a core reset is never used, because no output can
+wait then, and that refresh loads ``hold_ordered`` whatever the copy held,
+since ``core_refreshed`` is clear.
 
 3.2 Order of the Outputs
 ------------------------
 
-The grant keeps no record of steps. The outputs of every step leave in
-ascending head order from ``u_head0`` when ``ORDERED`` takes effect at a step
-boundary, where every head has had the same number of outputs granted, and
-software then sends one token to every head in each step. This holds
-wherever round-robin, or the round-robin drain that follows a fabric reset,
-left the pointer. Software meets the condition by writing ``ORDERED`` when
-every head has been sent the same number of tokens since the last core reset
-and every output of them has been received.
+The grant keeps no record of steps. The ordered grant starts only at a
+point that the design knows to be a step boundary: the first refresh after
+a core reset. The core reset discards every token and result and sets the
+output pointer to ``u_head0``, and no token header is accepted before that
+refresh, which also loads the core's copy of ``ENABLE``. From there, with
+one token to every head in each step, the outputs of every step leave in
+ascending head order from ``u_head0``, in whatever order the tokens of the
+step arrive, because the grant waits at the pointer. A cleared bit returns
+the grant to round-robin at the next refresh, at any point.
 
-When ``ORDERED`` takes effect with some heads already granted in the current
-step (after round-robin, after such a drain, or between the grants of one
-step), the grant still starts at ``u_head0``. The heads already granted then
-send their output of the next step in the same pass as the heads still due,
-so the two groups stay one step apart for as long as ``ORDERED`` is set, and
-every later step leaves out of order. The output of the last step sent to a
-head of the later group waits until a further step is sent or ``ORDERED`` is
-cleared. For example, with heads 0 to 2 and 4 to 7 granted by round-robin,
-``ORDERED`` set, and then head 3's token and one whole step sent, the outputs
-leave as 0 1 2 3 4 5 6 7, where 3 is head 3's earlier output, and head 3's
-output of the step waits while the grant waits at ``u_head0``.
+A bit set anywhere else (in mid-step, between the grants of one step, after
+round-robin, or after the round-robin drain that follows a fabric reset)
+takes effect only in the refresh after the next core reset, so the grant
+stays round-robin until then and no output is held. ``CTRL`` reads the
+written value at once. A fabric reset clears ``ctrl_ordered``, and the
+refresh after it clears the copy, unless the bit has been written again
+before that refresh; the ordered grant then goes on unbroken from the step
+boundary at which it started. The rule, as software sees it, is given in
+the Interface Specification, section 6.4.
 
 3.3 Limit of the Spare Cells
 ----------------------------
 
-Keeping the outputs in order after a change in mid-step needs the collector
-to know, when the bit takes effect, which heads have already been granted in
+An ordered grant that could start at any point would need the collector to
+know, when the bit takes effect, which heads have already been granted in
 the current step. After round-robin this can be any set of heads that holds
-the head granted last. For one pointer value that is 2^7 = 128 sets, for which
-the collector's base registers (pointer, requests and burst state) hold the
-same values, so at least seven more flops are needed. Each of them must keep
-its value over idle cycles and change on a grant, so its D input needs a new
-gate of its own, fed from its own ``QN``. The grant must then pass
-over the heads already granted. The base arbiter picks a partition from
-``out_pointer`` and the request registers alone, so at least three more gates
-must drive the pointer's next value or the pick. The end of a step must also
-be found over all eight heads, which is not counted here. The lower bound is
-listed below.
+the head granted last. For one pointer value that is 2^7 = 128 sets, for
+which the collector's base registers (pointer, requests and burst state)
+hold the same values, so at least seven more flops are needed, each with a
+gate of its own at its D input, and at least three more gates must drive the
+pointer's next value or the pick. With the change's other cells this comes
+to at least 35 spare cells, against the limit of 30. A rule that only
+avoided the hang would cost as much, because the held state of the mid-step
+case is the same as that of a legal step whose token for head 3 came before
+the token for head 0, where the ordered grant must wait.
 
-======================================================== ===========
-Part                                                     Spare cells
-======================================================== ===========
-Change B without the pointer reset, as mapped (4.3)      21
-Flops that record the heads granted in the step          7
-A gate at the D input of each of those flops             7
-Gates that drive the pointer's next value or the pick    3
-Total, at least                                          38
-======================================================== ===========
-
-The savings known in the 21 cells come to three (the inverter at
-``ctrl_ordered``, by storing the bit inverted, and two of the four repeaters,
-by placing ``ordered_copy`` beside the crossing). That still leaves at least 35 cells against the limit of 30, so the order after a change
-in mid-step cannot be kept within change B. It stays open as a defect of
-revision B, and the usage condition of section 3.2 applies.
+Starting the ordered grant only after a core reset needs no such record.
+It costs one term at the input of ``ordered_copy``, and change B stays
+within 30 spare cells (section 4).
 
 4. Spare Cell Count
 ===================
@@ -178,13 +155,13 @@ change B over the register block, the crossing and the collector.
 Change Inverter NAND2 NOR2 XOR2 Mux Flop Added Net
 ====== ======== ===== ==== ==== === ==== ===== ===
 A      +4       0     +4   0    -4  0    8     +4
-B      +13      +2    0    0    +8  +4   28    +27
+B      +13      +2    0    0    +8  +3   27    +26
 ====== ======== ===== ==== ==== === ==== ===== ===
 
-Change B adds 7 cells in the register block, 8 in the crossing and 13 in the
+Change B adds 7 cells in the register block, 12 in the crossing and 8 in the
 collector. Added exceeds the sum of the types by one, because the register
-block loses a NOR2 and the collector gains one. Both changes are within the
-limit of 30. These are synthesis estimates.
+block loses a NOR2. Both changes are within the limit of 30. These are
+synthesis estimates.
 
 4.3 Netlist Change
 ------------------
@@ -192,32 +169,37 @@ limit of 30. These are synthesis estimates.
 The revision B stage of the top (``flow/lre_top/eco_revb.tcl``) maps change B
 by hand onto the placed spares, where a flop's ``QN`` or a net of the base
 replaces several of the inverters counted above. The cells by part are listed
-below, as the stage mapped them on the routed top of run top-route-12 (27
-cells, LRE Run Record: Release 1.1 Top and Revision B, section 6). Two parts
-depend on the nets that the stage finds in the base. On that synthesis the
-``CTRL`` write strobe exists only inverted, which costs one inverter, and no
-single net carries the request at the output pointer, so an AO22 selects it
-by ``out_pointer[0]`` from two nets that each equal it for one value of that
-bit.
+below. Two parts depend on the nets that the stage finds in the base: if the
+``CTRL`` write strobe exists in one polarity only, the other costs one
+inverter, and if no single net carries the request at the output pointer, an
+AO22 selects it by one pointer bit from two nets that each equal it for one
+value of that bit. The counts below take one cell for each of these, as the
+stage found on the routed top of run top-route-12. The stage has not yet
+mapped this patch on a routed top, so the total of 23 is counted from the
+stage's code and those nets, and its run is still to confirm it.
 
 ============================== ===== ======== ===== ==== === =====
 Part                           Flop  Inverter NAND2 NOR2 Mux Total
 ============================== ===== ======== ===== ==== === =====
 ``CTRL`` bit and read data     1     2        0     1    4   8
-Held value and core copy       2     4        0     0    2   8
-Repeaters up the column        0     4        0     0    0   4
+Held value and core copy       2     3        2     0    3   10
+Repeaters up the column        0     3        0     0    0   3
 Grant wait at the pointer      0     0        0     0    2   2
-Pointer reset                  1     0        1     0    3   5
-Change B                       4     10       1     1    11  27
+Change B                       3     8        2     1    9   23
 ============================== ===== ======== ===== ==== === =====
 
-The pointer reset uses a spare ``clk`` flop for ``ordered_active`` (its D on
-the inverted ``QN`` of ``ordered_copy``), a NAND2 of ``ordered_copy`` and the
-``QN`` of ``ordered_active`` (low in the cycle of ``ordered_start``), and an
-AO22 at the D input of each ``out_pointer`` register that ANDs its base next
-value with that NAND2. The grant wait takes the ``QN`` of ``ordered_active`` in
-place of that of ``ordered_copy``. The stage checks the next values of both
-registers on signatures before it routes.
+The core copy's next value is formed as ``ordered_copy ? keep : rise``, in
+the AO22 at its D input, from two terms that the crossing forms from its own
+nets: ``keep = hold_ordered | !refresh_capture``, a NAND2 of
+``refresh_capture`` and the hold flop's ``QN``, and ``rise = refresh_capture
+& hold_ordered & !core_refreshed``, a NAND2 of ``refresh_capture`` and an
+AO22 used as an AND2 of ``hold_ordered`` and the ``QN`` of
+``core_refreshed``. Both terms run about 160 µm up the column to the copy,
+which sits by the arbiter's ``out_room`` load, and spare inverters half way
+repeat them: two on ``keep`` and one on the inverted ``rise``. The grant
+wait takes the ``QN`` of ``ordered_copy``. The stage checks the next values
+of ``ctrl_ordered``, ``hrdata[1]``, ``hold_ordered`` and ``ordered_copy``,
+and the arbiter's ``out_room`` in both modes, on signatures before it routes.
 
 The target was seen to fail on bad input. A patch that moves the clamp to
 -32,000 (written under ``build/eco/bad`` and not committed) gave 36 for
@@ -237,12 +219,18 @@ runs only. The results are listed below.
 =============================== ================== =========================== ==============================
 RTL                             Bench              Runs                        Result
 =============================== ================== =========================== ==============================
-Revision B                      Revision B,        All twelve runs of          11 of 12 pass, workload at
-                                ``LRE_REVISION_B`` ``designs/lre_top.json``    1,024.0 cycles a token.
-                                                                               ``stalls +seed=3`` fails on
-                                                                               ``ORDERED`` set in mid-step
-                                                                               (section 3.3), listed in
-                                                                               ``signoff/pending``
+Revision B                      Revision B,        All twelve runs of          All BENCH PASS, workload at
+                                ``LRE_REVISION_B`` ``designs/lre_top.json``    1,024.0 cycles a token
+Revision B, with the ordered    Revision B,        All twelve runs             9 of 12 pass. The stalls
+grant patch of commit 8ebf868,  ``LRE_REVISION_B``                             run holds head 3's output of
+whose grant starts at any                                                      the mid-step case (1 output of
+refresh by a pointer reset                                                     slot 3.0 missing after 3,072
+                                                                               cycles). The stalls, commands
+                                                                               and fabric reset runs see the
+                                                                               outputs leave 0 to 7 where
+                                                                               ``ORDERED`` was written
+                                                                               without a core reset, in place
+                                                                               of 3 to 7, 0 to 2
 Revision A                      Revision A         All twelve runs             All BENCH PASS
 Revision B                      Revision A         ``saturation +seed=4``      BENCH FAIL at the R2 token
                                                                                (head 1, slot 0): o[0] is
@@ -256,13 +244,31 @@ Revision B, collector hunk out  Revision B,        ``commands +seed=5``        B
                                 ``LRE_REVISION_B``                             order 3, 4, 5, 6, 7, 0, 1, 2
 =============================== ================== =========================== ==============================
 
-The first row is ``make eco-bench`` (``signoff run`` of the bench check) on
-the current patches. Its ordered grant checks cover round-robin traffic
-before ``ORDERED`` is set, a fabric reset while ordered outputs wait, and
-``ORDERED`` set in mid-step. The other rows were run before the pointer
-reset of section 3.1 and have not been repeated. These runs are not part of ``make
-eco-count``. The revision B sign-off configuration repeats the first through
-its bench check.
+The first two rows are ``make eco-bench`` (``signoff run`` of the bench
+check): on the current patches (104 s), and with ``ECO_PATCHES`` naming the
+ordered grant patch of commit 8ebf868 in place of the current one, under
+another ``BUILD`` folder (94 s). The ordered grant checks of the revision B
+bench cover:
+
+- ``ORDERED`` written without a core reset, which leaves the grant
+  round-robin: after a stall and after round-robin (stalls), after the bit
+  was cleared (commands), and after the round-robin drain that follows a
+  fabric reset (resets, fabric);
+- ``ORDERED`` written in mid-step, with head 3's token of the step after it
+  and a whole step behind that: all sixteen outputs leave, by round-robin
+  (stalls);
+- the ordered grant after a core reset: eight outputs that finish from head
+  3 onwards leave from head 0 (stalls, commands, resets), and two steps
+  whose tokens go in the head order 3, 0, 1, 2, 4, 5, 6, 7 leave as 0 to 7
+  twice (stalls);
+- a fabric reset while ordered outputs wait, after which they leave by
+  round-robin (resets, fabric), and ``CTRL`` read back after each write and
+  reset.
+
+The other rows were run on an earlier revision B patch, with the clock gate
+and SRAM models described above, and have not been repeated. These runs
+are not part of ``make eco-count``. The revision B sign-off configuration
+repeats the first row through its bench check.
 
 6. Document Changes
 ===================
@@ -286,6 +292,6 @@ Specification, section 5.2, Collector     Round-robin or ascending head grant of
 
 The item below is open.
 
-- The order of the outputs after ``ORDERED`` takes effect in mid-step
-  (section 3.3). It cannot be kept within the spare cells of change B, and
-  the bench check that shows it is listed in ``signoff/pending``.
+- The netlist change of section 4.3 has not yet run on a routed top with
+  the current patch, so its cell count, its checks and the revision B
+  sign-off of both levels are still to come from that run.

@@ -4,25 +4,32 @@
 
 --- a/tb/lre_tb.sv
 +++ b/tb/lre_tb.sv
-@@ -986,6 +986,40 @@
+@@ -986,6 +986,50 @@
      drain_in_order(order, base, what);
    endtask
  
 +  // ------------------------------------------------------------ ordered grant, revision B
-+  // CTRL.ORDERED reaches the collector within the 64-cycle crossing
++  // CTRL reads the written value at once. A cleared ORDERED reaches the
++  // collector within the 64-cycle crossing; a set one takes effect only in
++  // the refresh after the next core reset.
 +  task automatic set_ordered(bit ordered, string what);
 +    ahb_write(ADDR_CTRL, ordered ? 32'h3 : 32'h1, 1'b0, what);
 +    ahb_check(ADDR_CTRL, ordered ? 32'h3 : 32'h1, '1, what);
 +    repeat (SETTLE_CYCLES) @(posedge clk);
 +  endtask
 +
-+  function automatic int head_after_last_output();
-+    return output_order.size() == 0 ? 0 : (output_order[$] + 1) % HEADS;
-+  endfunction
++  // ORDERED written, then a core reset, after which the ordered grant is in
++  // effect from u_head0
++  task automatic set_ordered_and_reset(string what);
++    longint rise_cycle;
++    set_ordered(1'b1, what);
++    @(posedge clk);
++    pulse_core_reset(rise_cycle);
++    ahb_check(ADDR_CTRL, 32'h3, '1, {what, ", after the core reset"});
++  endtask
 +
-+  // With ORDERED set the grant waits at the pointer, so head `next` goes
-+  // first although head next+3 finishes first. Setting ORDERED puts the
-+  // pointer at head 0.
++  // With the ordered grant in effect the grant waits at the pointer, so
++  // head `next` goes first although head next+3 finishes first.
 +  task automatic ordered_grant_case(int next, string what);
 +    int base;
 +    int order [HEADS];
@@ -31,33 +38,38 @@
 +    drain_in_order(order, base, what);
 +  endtask
 +
-+  // ORDERED set, cleared and set again between tokens
++  // ORDERED set with a core reset, cleared, and set again: without a core
++  // reset the grant stays round-robin, and after one it is ordered again
 +  task automatic check_ordered_changes();
-+    set_ordered(1'b1, "CTRL with ORDERED");
++    set_ordered_and_reset("CTRL with ORDERED");
 +    ordered_grant_case(0, "ordered grant");
 +    set_ordered(1'b0, "CTRL without ORDERED");
 +    grant_order_case(3, "round-robin grant after ORDERED is cleared");
 +    set_ordered(1'b1, "CTRL with ORDERED again");
-+    ordered_grant_case(0, "ordered grant after ORDERED is set again");
++    grant_order_case(3, "round-robin grant with ORDERED set again before a core reset");
++    set_ordered_and_reset("CTRL with ORDERED again");
++    ordered_grant_case(0, "ordered grant after ORDERED is set again and a core reset");
 +    set_ordered(1'b0, "CTRL without ORDERED");
 +  endtask
 +
    // ------------------------------------------------------------ core reset
    // The core drops every buffered token, unsent result and command. A slot
    // with a token outstanding holds a mix of old and new values.
-@@ -1248,6 +1282,11 @@
+@@ -1248,6 +1292,13 @@
  
      // head 3 fills the output buffer first
      grant_order_case(3, "round-robin grant after a stall");
 +    if (REVISION_B) begin
-+      set_ordered(1'b1, "CTRL with ORDERED");
-+      ordered_grant_case(0, "ordered grant after a stall");
++      set_ordered(1'b1, "CTRL with ORDERED after a stall");
++      grant_order_case(3, "round-robin grant with ORDERED written after a stall");
++      set_ordered_and_reset("CTRL with ORDERED after a stall");
++      ordered_grant_case(0, "ordered grant after a stall and a core reset");
 +      set_ordered(1'b0, "CTRL without ORDERED");
 +    end
  
      // outputs move while state_store_ready is held low during a save
      store_hold_low = 1'b1;
-@@ -1261,6 +1300,68 @@
+@@ -1261,6 +1312,81 @@
  
      save_beside_held_result(2);
      stall_after_held_result(5);
@@ -83,7 +95,8 @@
 +  endfunction
 +
 +  // Round-robin leaves the pointer at head 5 with nothing waiting when
-+  // ORDERED is set, and two whole steps must then leave from head 0
++  // ORDERED is written. The grant stays round-robin until a core reset, and
++  // two whole steps sent in head order leave in head order, as they finish.
 +  task automatic ordered_after_round_robin();
 +    int base;
 +    int order [$];
@@ -101,15 +114,20 @@
 +        order.push_back(h);
 +      end
 +    wait_drained(4000, "two steps after ORDERED is set");
-+    check_order(order, base, "ordered grant after round-robin");
++    check_order(order, base, "round-robin grant with ORDERED written after round-robin");
++    set_ordered(1'b0, "CTRL without ORDERED");
 +  endtask
 +
-+  // ORDERED is set after seven tokens of a step have left round-robin, and
-+  // head 3's token of that step comes after it, followed by a whole step.
-+  // Head 3's first result must not hold back the second.
++  // ORDERED is written after seven tokens of a step have left round-robin,
++  // which leaves the pointer at head 0, and head 3's token of that step
++  // comes after it, followed by a whole step. The grant stays round-robin,
++  // so all sixteen outputs leave and no result is held. After a core reset
++  // the ordered grant is in effect, and two steps whose tokens go in the
++  // head order 3, 0, 1, 2, 4, 5, 6, 7 leave in ascending head order.
 +  task automatic ordered_mid_step();
 +    int base;
-+    int order [$] = '{0, 1, 2, 4, 5, 6, 7, 3, 0, 1, 2, 3, 4, 5, 6, 7};
++    int order [$] = '{0, 1, 2, 4, 5, 6, 7, 3, 0, 1, 2, 4, 5, 6, 7, 3};
++    int heads [$] = '{3, 0, 1, 2, 4, 5, 6, 7};
 +
 +    set_ordered(1'b0, "CTRL without ORDERED");
 +    base = output_order.size();
@@ -117,16 +135,23 @@
 +    set_ordered(1'b1, "CTRL with ORDERED in the middle of a step");
 +    send(workload_token(3, 0, 1'b1));
 +    for (int h = 0; h < HEADS; h++) send(workload_token(h, 0, 1'b0));
-+    wait_drained(3 * TOKEN_CYCLES, "head 3's token and the next step with ORDERED");
-+    check_order(order, base, "ORDERED set in the middle of a step");
++    wait_drained(3 * TOKEN_CYCLES, "head 3's token and the next step with ORDERED written");
++    check_order(order, base, "ORDERED written in the middle of a step");
 +
-+    // a result held by the grant leaves round-robin
++    set_ordered_and_reset("CTRL with ORDERED and a core reset");
++    base = output_order.size();
++    order.delete();
++    for (int step = 0; step < 2; step++) begin
++      foreach (heads[n]) send(workload_token(heads[n], 0, 1'b0));
++      for (int h = 0; h < HEADS; h++) order.push_back(h);
++    end
++    wait_drained(4000, "two steps with head 3's tokens first");
++    check_order(order, base, "ordered grant with head 3's tokens first");
 +    set_ordered(1'b0, "CTRL without ORDERED");
-+    wait_drained(2000, "outputs after ORDERED is cleared");
    endtask
  
    // ------------------------------------------------------------ held results
-@@ -1455,6 +1556,7 @@
+@@ -1455,6 +1581,7 @@
      // tokens still run normally
      send_round(1'b0);
      wait_drained(3000, "round after the commands");
@@ -134,7 +159,7 @@
  
      // Each case is a token of the slot to save with two tokens of the other
      // slot behind it. In the first pass the save is written while that token
-@@ -1630,6 +1732,101 @@
+@@ -1630,6 +1757,106 @@
      wait_drained(3000, "tokens after both resets");
      commands_across_fabric_resets();
      commands_cut_by_fabric_resets();
@@ -144,16 +169,17 @@
 +    end
 +  endtask
 +
-+  // Tokens for every head are in with ORDERED set when hresetn alone
-+  // pulses. The bit is 0 again before any output is ready, so the outputs
-+  // leave round-robin from head `first`, which finishes first.
++  // Tokens for every head are in with the ordered grant in effect when
++  // hresetn alone pulses. The bit is 0 again before any output is ready, so
++  // the outputs leave round-robin from head `first`, which finishes first,
++  // and not from u_head0, where the core reset left the pointer.
 +  task automatic ordered_across_fabric_reset();
 +    int base;
 +    int first;
 +    int order [HEADS];
 +
-+    set_ordered(1'b1, "CTRL with ORDERED before fabric reset");
-+    first = (head_after_last_output() + 3) % HEADS;
++    set_ordered_and_reset("CTRL with ORDERED before fabric reset");
++    first = 3;
 +    base = output_order.size();
 +    sink_hold_low = 1'b1;
 +    send(next_token(first, 0));
@@ -178,22 +204,24 @@
 +    drain_in_order(order, base, "round-robin grant after fabric reset");
 +  endtask
 +
-+  // A step with ORDERED set from its start, whose tokens for heads 4 to 7
-+  // go 300 cycles ahead of those for heads 0 to 3. hresetn pulses while the
-+  // outputs of heads 4 to 7 wait for head 0, and they then leave
-+  // round-robin. Once software has written every register again, each step
-+  // must leave from head 0.
++  // A step with the ordered grant in effect from its start, whose tokens
++  // for heads 4 to 7 go 300 cycles ahead of those for heads 0 to 3. hresetn
++  // pulses while the outputs of heads 4 to 7 wait for head 0, and they then
++  // leave round-robin. ORDERED written again after the round-robin drain
++  // leaves the grant round-robin, and after a core reset each step leaves
++  // from head 0.
 +  task automatic ordered_step_across_fabric_reset();
 +    int     base;
 +    int     order [$];
 +    Token   tokens [HEADS];
 +    longint limit;
 +
-+    // round-robin over a whole step leaves the pointer at head 0
++    // round-robin over a whole step leaves the pointer at head 0, and so
++    // does the core reset
 +    set_ordered(1'b0, "CTRL without ORDERED before the step");
 +    for (int h = 0; h < HEADS; h++) send(next_token(h, 0));
 +    wait_drained(3000, "step before ORDERED");
-+    set_ordered(1'b1, "CTRL with ORDERED before the step");
++    set_ordered_and_reset("CTRL with ORDERED before the step");
 +
 +    base = output_order.size();
 +    for (int h = 0; h < HEADS; h++) tokens[h] = next_token(h, 0);
@@ -224,6 +252,8 @@
 +
 +    for (int h = 0; h < HEADS; h++) write_shift(h, shift_value(h + 2, 9, 12 - h, 10));
 +    set_ordered(1'b1, "CTRL with ORDERED after the fabric reset");
++    grant_order_case(3, "round-robin grant with ORDERED written after the drain of a fabric reset");
++    set_ordered_and_reset("CTRL with ORDERED after the fabric reset");
 +    base = output_order.size();
 +    order.delete();
 +    for (int step = 0; step < 2; step++)
@@ -232,11 +262,11 @@
 +        order.push_back(h);
 +      end
 +    wait_drained(4000, "two steps after the fabric reset");
-+    check_order(order, base, "ordered grant after a fabric reset");
++    check_order(order, base, "ordered grant after a fabric reset and a core reset");
    endtask
  
    // ------------------------------------------------------------ commands across short fabric resets
-@@ -1909,10 +2106,28 @@
+@@ -1909,10 +2136,28 @@
      send_round(1'b0);
      wait_drained(3000, "second round after core reset");
      save_slot_and_check(5, 1, "save after core reset");

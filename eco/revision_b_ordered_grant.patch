@@ -12,7 +12,7 @@
    output logic [HEADS*16-1:0] shift_value,
    output logic                command_write,
    output logic [4:0]          command_value
-@@ -100,9 +101,11 @@
+@@ -105,9 +106,11 @@
  
    always_ff @(posedge hclk) begin
      if (!hresetn) begin
@@ -26,7 +26,7 @@
      end
    end
  
-@@ -147,12 +150,12 @@
+@@ -152,12 +155,12 @@
  
    // Read data shows each register as it is after the current edge, so that
    // a read right after a write returns the written value.
@@ -41,7 +41,7 @@
    assign command_next = command_write ? command_value : command;
  
    for (genvar h = 0; h < HEADS; h++) begin : g_shift_next
-@@ -163,7 +166,7 @@
+@@ -168,7 +171,7 @@
      read_value = '0;
      case (index)
        INDEX_ID     : read_value = ID_VALUE;
@@ -85,15 +85,18 @@
    // ==========================================================================
    // Register mirror, core side
    // ==========================================================================
-@@ -161,6 +173,14 @@
+@@ -161,6 +173,17 @@
      end
    end
  
-+  // No reset, as on the spare flop: no output can wait before the refresh
-+  // that follows a core reset.
++  // The copy rises only in the first refresh after a core reset, while
++  // core_refreshed is still clear: the core holds no token or result then,
++  // and the collector's pointer is at u_head0. It falls in any refresh. It
++  // has no reset, as on the spare flop, because no output can wait before
++  // the refresh that follows a core reset.
 +  always_ff @(posedge clk) begin
 +    if (refresh_capture) begin
-+      ordered_copy <= hold_ordered;
++      ordered_copy <= hold_ordered && (ordered_copy || !core_refreshed);
 +    end
 +  end
 +
@@ -110,50 +113,32 @@
    output logic                             state_store_valid,
    input  logic                             state_store_ready,
    output logic [BEAT_BITS-1:0]             state_store_data
-@@ -96,6 +97,9 @@
+@@ -96,6 +97,7 @@
    logic                   burst_open;
    logic [1:0]             settle;
    logic                   grant_idle;
 +  logic                   out_waiting;
-+  logic                   ordered_active;
-+  logic                   ordered_start;
    logic                   grant_out;
    logic                   grant_store;
  
-@@ -121,10 +125,20 @@
+@@ -121,10 +123,15 @@
      end
    end
  
 -  assign out_pick    = out_start + out_offset;
-+  // The ordered grant starts one cycle after the core's copy of ORDERED
-+  // rises, the cycle in which the pointer is back at u_head0. Like that
-+  // copy, the flop has no reset.
-+  always_ff @(posedge clk) begin
-+    ordered_active <= ordered_grant;
-+  end
-+
-+  assign ordered_start = ordered_grant && !ordered_active;
-+
-+  assign out_pick    = out_start + (ordered_active ? 3'd0 : out_offset);
++  // With ordered_grant set the grant waits at the pointer. The core's copy
++  // of ORDERED rises only in the refresh after a core reset, which leaves
++  // the pointer at u_head0 with no output waiting, so the ordered grant
++  // starts at a step boundary.
++  assign out_pick    = out_start + (ordered_grant ? 3'd0 : out_offset);
    assign store_pick  = store_pointer + store_offset;
    assign grant_idle  = !burst_open && (settle == 2'd0);
 -  assign grant_out   = grant_idle && (|out_requests) && out_room;
-+  assign out_waiting = ordered_active ? out_rotated[0] : (|out_requests);
++  assign out_waiting = ordered_grant ? out_rotated[0] : (|out_requests);
 +  assign grant_out   = grant_idle && out_waiting && out_room;
    assign grant_store = grant_idle && !grant_out && (|store_requests) && store_room;
  
    // ==========================================================================
-@@ -151,7 +165,9 @@
-       store_pointer <= '0;
-     end else begin
-       tx_grant <= grant_next;
--      if (grant_out) begin
-+      if (ordered_start) begin
-+        out_pointer <= '0;
-+      end else if (grant_out) begin
-         out_pointer <= out_pick + 1'b1;
-       end
-       if (grant_store) begin
 --- a/rtl/lre_top.sv
 +++ b/rtl/lre_top.sv
 @@ -62,6 +62,7 @@
@@ -206,32 +191,33 @@
      .state_store_data  (state_store_data)
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -122,7 +122,8 @@
+@@ -123,7 +123,8 @@
  
  The outputs of one head slot leave in token order. The outputs of
  different heads are interleaved by the collector's grant, which is
 -round-robin over the partitions with a waiting output. The nine beats of
 +round-robin over the partitions with a waiting output, or in ascending head
-+order with ``CTRL.ORDERED`` set (section 6.4). The nine beats of
++order while the ordered grant is in effect (section 6.4). The nine beats of
  one output are never interleaved with another output. A partition with an
  output and a store burst waiting sends the output first, but an output that
  becomes ready after a store burst has been granted to its partition, up to
-@@ -195,7 +196,7 @@
+@@ -196,7 +197,7 @@
  Register  Bits    Field          Description
  ========= ======= ============== ==========================================================
  CTRL      [0]     ENABLE         1: token headers may be accepted
 -CTRL      [1]     reserved       Kept for a collector grant mode; reads zero
-+CTRL      [1]     ORDERED        1: outputs granted in strict ascending head order, 0: round-robin
++CTRL      [1]     ORDERED        1: ascending head grant from the next core reset, 0: round-robin
  STATUS    [0]     BUSY           A save or load is pending or running
  STATUS    [1]     CORE_READY     Core out of reset and its register copies refreshed
  CMD       [2:0]   HEAD           Head of the slot to save or load
-@@ -373,7 +374,8 @@
+@@ -377,7 +378,9 @@
  ``out_ready`` held low                           Each partition stops before the last row of its next token;
                                                   no result is lost; the store stream keeps moving
  ``state_store_ready`` held low                   The save waits; outputs keep moving
 -Two partitions with results waiting              Round-robin over partitions, one whole output at a time
-+Two partitions with results waiting              Round-robin over partitions, or ascending head order with
-+                                                 ``CTRL.ORDERED`` set (section 6.4), one whole output at a time
++Two partitions with results waiting              Round-robin over partitions, or ascending head order while
++                                                 the ordered grant is in effect (section 6.4), one whole
++                                                 output at a time
  Output and store burst waiting in one partition  The output is sent first
  ================================================ ============================================================
  

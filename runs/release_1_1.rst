@@ -399,3 +399,85 @@ Layer comparison       all 14 base layers identical at both levels; bad case fai
 IR budget              pass: 1.587% = partition 0.314% + top 1.273% (limit 3.0%,
                        estimates); bad case fails at 3.014%
 ====================== =========================================================
+
+7. Ordered Grant Started After a Core Reset
+===========================================
+
+7.1 Case and Cause
+------------------
+
+On revision B as mapped in top-revb-6, with tokens of 21 beats back to back
+and every ready high, ``CTRL`` was written 0x1 and heads 0, 1, 2, 4, 5, 6
+and 7 were sent a START token of slot 0. Their outputs left by round-robin,
+which left the pointer at ``u_head0`` with nothing waiting. ``CTRL`` was
+then written 0x3, and after more than 64 ``clk`` cycles head 3's token of
+that step was sent, and then one token for each of heads 0 to 7. The
+outputs left as 0 1 2 4 5 6 7, then 0 1 2 3 4 5 6 7, where this 3 was head
+3's earlier result, and then nothing left: head 3's last result stayed in
+its partition while the collector waited at ``u_head0``, which had no
+token. This is the stalls run of the revision B bench, which the earlier
+records list under ``signoff/pending``.
+
+With the ordered grant in effect, the pointer is the only record of the
+step. The core's copy of ``ORDERED`` could rise at any refresh, so the
+ordered grant could start where some heads had had one more output
+granted than the others. The collector's state there is the same as at a
+step boundary, so those heads stayed one step ahead for as long as the
+bit was set. The pointer reset of that patch did not help here, because
+the pointer was already at ``u_head0``.
+
+7.2 Mend
+--------
+
+The core's copy of ``ORDERED`` is now loaded with ``hold_ordered &&
+(ordered_copy || !core_refreshed)`` on ``refresh_capture``, so it rises
+only in the first refresh after a core reset, where the core holds no token
+or result and the pointer is at ``u_head0``, and falls at any refresh. The
+collector takes its ordered grant from that copy, and the pointer reset
+(``ordered_active``, ``ordered_start``) is gone. A bit set anywhere else
+leaves the grant round-robin until the next core reset. The rule is given
+once, in LRE State Engine: Interface Specification, section 6.4, and the
+design in LRE State Engine: Revision B RTL, section 3. The patch and the
+top's revision B stage as they were before the mend are kept in
+``eco/superseded/``.
+
+The revision B bench gained the case of section 7.1, now with the outputs
+expected by round-robin (0 1 2 4 5 6 7 3 0 1 2 4 5 6 7 3), followed by a
+core reset with ``ORDERED`` set and two steps whose tokens go in the head
+order 3, 0, 1, 2, 4, 5, 6, 7, which must leave as 0 to 7 twice. Every other
+ordered grant case now writes ``ORDERED`` and pulses a core reset before it
+checks the ordered grant, and where the bit is written without a core
+reset (after a stall, after round-robin, after the bit was cleared, and
+after the round-robin drain of a fabric reset) the bench checks that the
+outputs leave by round-robin. Every check of order and every wait of the
+earlier cases stays.
+
+7.3 Results
+-----------
+
+============================================= =========================================================
+Run                                           Result
+============================================= =========================================================
+``make eco-count``                            change A 8, change B 27 spare cells (3 flops, 13
+                                              inverters, 2 NAND2, 8 AO22 muxes), limit 30
+``make eco-bench``, current patches           12 of 12 bench runs pass (104 s), workload at 1,024.0
+                                              cycles a token
+``make eco-bench``, ordered grant patch of    9 of 12 pass (94 s): the stalls run holds head 3's
+commit 8ebf868 with the new bench             output (1 output of slot 3.0 missing after 3,072 cycles)
+                                              and sees the outputs out of order; the stalls, commands
+                                              and fabric reset runs see 0 to 7 where ``ORDERED`` was
+                                              written without a core reset, in place of 3 to 7, 0 to 2
+``signoff run`` of the revision B bench,      design, bench (16 of 16, the pending rows of the
+coverage and mutants (bench-only              mid-step case removed), coverage (3 of 3) and
+configuration of ``make eco-bench``, 6 jobs,  mutants (2 of 2, 489 s) pass; the one surviving mutant
+491 s)                                        is a partition clock gate's scan enable stuck at 0
+                                              (``u_row_fifo``), which the bench, run with ``scan_en``
+                                              low, cannot see; no test kills it
+============================================= =========================================================
+
+The partition and the top have not been mapped or signed off with this
+patch in this record. The build folder of the machine was empty when this
+work began, and the partition's flow was started from an empty folder at
+commit 8ebf868, whose layout stage inputs equal those of head-route-7 in
+content (only the partition's shift constraints, which its views copy and
+sign-off reads, differ from commit 60f1f6d).

@@ -328,76 +328,59 @@ eco_connect $read_data_1 D $read_new
 # ============================================================================
 
 # hold_ordered sits on an ungated hclk leaf and takes hold_load as its
-# enable, ordered_copy takes the held value on refresh_capture. The copy is
-# placed by the arbiter's out_room load, beside the grant logic it drives.
+# enable. ordered_copy takes the held value on refresh_capture, but can rise
+# only while core_refreshed is clear, in the first refresh after a core
+# reset. Its next value is
+#   ordered_copy ? (hold_ordered | !refresh_capture)
+#                : (refresh_capture & hold_ordered & !core_refreshed)
+# The two terms are formed in the crossing from its own nets, and the copy
+# is placed by the arbiter's out_room load, beside the grant logic it drives.
 set hold_gate [clock_gate_of [register u_crossing/hold_enable]]
 set copy_gate [clock_gate_of [lindex [dict values [dict filter $registers key u_crossing/shift_copy*]] 0 0]]
 set hold_load [pin_net $hold_gate ENA]
 set capture   [pin_net $copy_gate ENA]
+set refreshed_n [pin_net [register u_crossing/core_refreshed] QN]
 
 lassign [eco_centre $hold_gate] hold_x hold_y
 set hold_flop   [eco_take $change flop $hold_x $hold_y hclk]
-set hold_q      [eco_gate $change inverter $hold_x $hold_y revb_hold_ordered [list A [pin_net $hold_flop QN]]]
+set hold_q_n    [pin_net $hold_flop QN]
+set hold_q      [eco_gate $change inverter $hold_x $hold_y revb_hold_ordered [list A $hold_q_n]]
 set hold_load_n [eco_gate $change inverter $hold_x $hold_y revb_hold_load_n [list A $hold_load]]
 set hold_d      [eco_gate $change mux $hold_x $hold_y revb_hold_ordered_next \
   [list A1 $hold_load A2 $ctrl_q B1 $hold_load_n B2 $hold_q]]
 eco_connect $hold_flop D $hold_d
 
-# refresh_capture is driven in the crossing by a gate of the smallest
-# strength that also enables the copy clock gate there, and the copy sits
-# about 160 um up the column. Run straight, that wire is far over the
-# 320 ps slew limit at SS at the copy's two gates and slows the clock
-# gate's enable. Two spare inverters half way repeat it, so each part of
-# the wire is about 80 um.
+# keep = hold_ordered | !refresh_capture, the NAND2 of refresh_capture and
+# the hold flop's QN; rise_n = !(refresh_capture & hold_ordered &
+# !core_refreshed), a NAND2 of refresh_capture and an AO22 used as an AND2.
 lassign [eco_centre $copy_gate] capture_x capture_y
+set keep   [eco_gate $change nand $capture_x $capture_y revb_ordered_keep [list A $capture B $hold_q_n]]
+set fresh  [eco_gate $change mux $capture_x $capture_y revb_ordered_fresh [list A1 $hold_q A2 $refreshed_n]]
+set rise_n [eco_gate $change nand $capture_x $capture_y revb_ordered_rise_n [list A $capture B $fresh]]
+
+# Both terms run about 160 um up the column to the copy's mux. Driven
+# straight by a spare x1 gate, such a wire is over the 320 ps slew limit at
+# SS, so spare inverters half way repeat them, each part of the wire being
+# about 80 um: two on keep, which the mux takes as it is, and one on rise_n,
+# which the mux takes inverted.
 set middle_x [expr {($capture_x + $room_x) / 2}]
 set middle_y [expr {($capture_y + $room_y) / 2}]
-set capture_middle_n [eco_gate $change inverter $middle_x $middle_y revb_refresh_capture_middle_n \
-  [list A $capture]]
-set capture_far [eco_gate $change inverter $middle_x $middle_y revb_refresh_capture_far \
-  [list A $capture_middle_n]]
-
-# hold_ordered runs the same way, from the hold flop in the crossing up to
-# the copy's mux; a spare INVx1 driving that wire straight is over the
-# 320 ps slew limit at SS at both muxes. Two more spare inverters half way
-# repeat it; the hold mux keeps the near end.
-set hold_middle_n [eco_gate $change inverter $middle_x $middle_y revb_hold_ordered_middle_n \
-  [list A $hold_q]]
-set hold_far [eco_gate $change inverter $middle_x $middle_y revb_hold_ordered_far \
-  [list A $hold_middle_n]]
+set keep_middle_n [eco_gate $change inverter $middle_x $middle_y revb_ordered_keep_middle_n [list A $keep]]
+set keep_far      [eco_gate $change inverter $middle_x $middle_y revb_ordered_keep_far [list A $keep_middle_n]]
+set rise_far      [eco_gate $change inverter $middle_x $middle_y revb_ordered_rise_far [list A $rise_n]]
 
 set copy_flop [eco_take $change flop $room_x $room_y clk]
-set ordered   [eco_gate $change inverter $room_x $room_y revb_ordered_copy [list A [pin_net $copy_flop QN]]]
-set capture_n [eco_gate $change inverter $room_x $room_y revb_refresh_capture_n [list A $capture_far]]
+set copy_q_n  [pin_net $copy_flop QN]
+set ordered   [eco_gate $change inverter $room_x $room_y revb_ordered_copy [list A $copy_q_n]]
 set copy_d    [eco_gate $change mux $room_x $room_y revb_ordered_copy_next \
-  [list A1 $capture_far A2 $hold_far B1 $capture_n B2 $ordered]]
+  [list A1 $ordered A2 $keep_far B1 $copy_q_n B2 $rise_far]]
 eco_connect $copy_flop D $copy_d
 
 # ============================================================================
 # Change B: strict ascending grant
 # ============================================================================
 
-# ordered_active is ordered_copy one cycle later and selects the grant. In
-# the cycle in which the copy is set and ordered_active is not, the output
-# pointer's next value is forced to u_head0, so the ordered grant always
-# starts there.
-set copy_q_n    [pin_net $copy_flop QN]
-set active_flop [eco_take $change flop $room_x $room_y clk]
-eco_connect $active_flop D $ordered
-set active_q_n  [pin_net $active_flop QN]
-set start_n     [eco_gate $change nand $room_x $room_y revb_ordered_start_n \
-  [list A $ordered B $active_q_n]]
-
-foreach bit {0 1 2} {
-  set pointer_flop($bit) [register u_collector/out_pointer\[$bit\]]
-  set pointer_old($bit)  [pin_net $pointer_flop($bit) D]
-  lassign [eco_centre $pointer_flop($bit)] pointer_x pointer_y
-  set pointer_new($bit)  [eco_gate $change mux $pointer_x $pointer_y revb_out_pointer_next_$bit \
-    [list A1 $pointer_old($bit) A2 $start_n]]
-  eco_connect $pointer_flop($bit) D $pointer_new($bit)
-}
-
-# The arbiter reads out_room & (!ordered_active | out_rotated[0]). With the
+# The arbiter reads out_room & (!ordered_copy | out_rotated[0]). With the
 # request at the pointer present, the base arbiter's offset is zero and it
 # grants the pointer's partition, so only the missing request needs a gate.
 if {$at_pointer_halves ne ""} {
@@ -413,7 +396,7 @@ if {$at_pointer_halves ne ""} {
   set at_pointer_net [eco_gate $change inverter $room_x $room_y revb_out_rotated_0 [list A $at_pointer_n_net]]
 }
 set room_gated [eco_gate $change mux $room_x $room_y revb_out_room_ordered \
-  [list A1 $room_net A2 $active_q_n B1 $room_net B2 $at_pointer_net]]
+  [list A1 $room_net A2 $copy_q_n B1 $room_net B2 $at_pointer_net]]
 foreach iterm $room_loads {
   eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $room_gated
 }
@@ -422,9 +405,9 @@ foreach iterm $room_loads {
 # Functional checks on signatures
 # ============================================================================
 
-# The register block, the crossing and the pointer must compute the next
-# values of the revision B RTL, and the arbiter must see out_room unchanged
-# with ordered_active clear and gated by the pointer's request with it set.
+# The register block and the crossing must compute the next values of the
+# revision B RTL, and the arbiter must see out_room unchanged
+# with ordered_copy clear and gated by the pointer's request with it set.
 set checks {}
 proc check {name passed} {
   global checks
@@ -443,22 +426,14 @@ check "hold_ordered next value" \
   [expr {[sig_of $hold_d] == (($hold_sig & $ctrl_q_sig) | (~$hold_sig & $hold_q_sig & $eco_mask))}]
 set capture_sig [sig_of $capture]
 set copy_q_sig [expr {~[sig_of $copy_q_n] & $eco_mask}]
+set unrefreshed_sig [sig_of $refreshed_n]
 check "ordered_copy next value" \
-  [expr {[sig_of $copy_d] == (($capture_sig & $hold_q_sig) | (~$capture_sig & $copy_q_sig & $eco_mask))}]
-check "ordered_active next value" [expr {[sig_of [pin_net $active_flop D]] == $copy_q_sig}]
-set active_sig [expr {~[sig_of $active_q_n] & $eco_mask}]
-set start_sig  [expr {$copy_q_sig & ~$active_sig & $eco_mask}]
-set pointer_same 1
-foreach bit {0 1 2} {
-  if {[sig_of $pointer_new($bit)] != ([sig_of $pointer_old($bit)] & ~$start_sig & $eco_mask)} {
-    set pointer_same 0
-  }
-}
-check "out_pointer next value" $pointer_same
+  [expr {[sig_of $copy_d] == (($capture_sig & $hold_q_sig & ($copy_q_sig | $unrefreshed_sig))
+                              | (~$capture_sig & $copy_q_sig & $eco_mask))}]
 
 foreach {label ordered_sig expected} [list "clear" 0 [sig_of $room_net] \
                                            "set" $eco_mask [expr {[sig_of $room_net] & $at_pointer}]] {
-  sig_set $active_q_n [expr {~$ordered_sig & $eco_mask}]
+  sig_set $copy_q_n [expr {~$ordered_sig & $eco_mask}]
   sig_clear
   set same 1
   foreach iterm $room_loads {
@@ -485,10 +460,8 @@ foreach {label net} [list "CTRL write" $write_net "CTRL write, inverted" $write_
                           "hresetn" $reset_net "hwdata\[1\]" $data_net \
                           "read select, words $select_words" $select_net \
                           "hold_load" $hold_load "refresh_capture" $capture \
-                          "out_room" $room_net "request at the pointer" $at_pointer_net \
-                          "out_pointer\[0\] next, base" $pointer_old(0) \
-                          "out_pointer\[1\] next, base" $pointer_old(1) \
-                          "out_pointer\[2\] next, base" $pointer_old(2)] {
+                          "core_refreshed, inverted" $refreshed_n \
+                          "out_room" $room_net "request at the pointer" $at_pointer_net] {
   puts $file [format "  %-28s %s" $label [$net getName]]
 }
 puts $file [format "  %-28s %s" "arbiter loads of out_room" \

@@ -29,8 +29,9 @@ is not signed off. Release 1.0 also carries four defects found since.
 `hclk` cycles while a command runs, and a `CMD` write cut by a fabric
 reset runs its command (both revisions). Revision B's ordered grant starts
 from wherever round-robin left its pointer, and it loses the order when
-`ORDERED` is set in mid-step. The first three are mended in release 1.1
-(below), and the fourth is open. In release 1.0 the project's own
+`ORDERED` is set in mid-step. All four are mended in the RTL of release
+1.1 (below). The revision B netlist change and sign-off of the fourth
+mend have not run yet (Open items). In release 1.0 the project's own
 spare-map check fails at the top, the spine segment target is missed, and
 the release build was made in three
 passes, not by one `make signoff` from an empty folder. How it was built,
@@ -74,10 +75,12 @@ The partition was rebuilt from an empty folder (run head-route-7, RTL and
 stage inputs of commit 60f1f6d) and signed off again with the testbench of
 commit f8316c3 (head-route-7 sign-off 2), and again at commit 6068988 with
 the same figures. It equals head-route-6 in every
-layout figure. Its revision B passes every layout, timing and equivalence
-check, but is not signed off, because the revision B bench, which runs
-through the revision B top, holds the open mid-step case of the ordered
-grant, and coverage and the mutant runs need every bench run to pass:
+layout figure. Its revision B (head-revb-4) passes every layout, timing
+and equivalence check. Its last sign-off (commit f8316c3) was open only on
+the revision B bench, which runs through the revision B top, and on the
+checks that need every bench run to pass, because of the mid-step case of
+the ordered grant that this commit mends. It has not been signed off again
+with the mended RTL:
 
     SIGNOFF PASS lre_head: 28 passed
     SIGNOFF OPEN lre_head-revb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
@@ -116,11 +119,13 @@ hold +10.0 ps at FF, the worst register clock slew 27.5 ps at TT (limit
 the workload and 1.273% of static IR drop (both estimates, on the SRAMs'
 typical-only view).
 
-Revision B of the top (top-revb-6) maps change B to 27 spare cells,
-against 30, with 0 markers, and all 14 of its layers below M1 compare as
-identical to the base's at both levels. In its full sign-off, 25 checks
-passed, among them slack, clocks, electrical, equiv and lvs, and four are
-open, only on the listed mid-step case of the ordered grant:
+The last finished revision B layout of the top is top-revb-6 (commit
+6068988). It maps change B as it was before this commit's mend (the patch
+and stage are kept in `eco/superseded/`) to 27 spare cells, against 30,
+with 0 markers, and all 14 of its layers below M1 compare as identical to
+the base's at both levels. In its full sign-off, 25 checks passed, among
+them slack, clocks, electrical, equiv and lvs, and four were open, only on
+the mid-step case of the ordered grant:
 
     OPEN  bench        15 of 16 items passed (the listed stalls +seed=3 case)
     OPEN  gatesim      22 of 24 items passed (the same case on both netlists)
@@ -142,7 +147,7 @@ where so marked.
 | Detailed route | 6,808 s, 0 markers |
 | Scan shift, final database and revision B | 34 chains, 0 mismatches each |
 | Spare map | pass at both levels |
-| Revision B, change B | 27 spare cells, 0 markers |
+| Revision B, change B (top-revb-6, before the mend) | 27 spare cells, 0 markers |
 
 The changes since release 1.0 are listed below.
 
@@ -151,12 +156,16 @@ The changes since release 1.0 are listed below.
 - A write whose data phase ends at an edge that samples `hresetn` low is
   ignored, so a `CMD` write cut by the reset starts no command (four cases
   of the fabric reset run fail before the mend and pass after it).
-- Revision B sets the output pointer to `u_head0` when `ORDERED` takes
-  effect. Change B maps to 27 spare cells on the routed top of
-  top-route-12, against 30. The order after `ORDERED` is set in mid-step
-  cannot be kept within the spare cells. It is a listed defect, and the
-  Interface Specification, section 6.4, gives the step boundary at which
-  software must set the bit.
+- Revision B's core copy of `ORDERED` rises only in the first refresh
+  after a core reset, where the core holds no token or result and the
+  output pointer is at `u_head0`, so the ordered grant starts at a step
+  boundary. A bit set anywhere else leaves the grant round-robin until the
+  next core reset, and no output is held (Interface Specification, section
+  6.4). Change B counts 27 spare cells in `make eco-count`, and 23 as the
+  top's revision B stage maps it, counted from the stage's code on the nets
+  of top-route-12 (not yet run). The revision B bench passes all twelve
+  runs, and on the patch before the mend its stalls run holds head 3's
+  output (LRE Run Record: Release 1.1 Top and Revision B, section 7).
 - Shift mode times `scan_en` against its 2.0 ns port budget at both levels,
   and the top drives it by a tree.
 - The scan shift runs on the final database of each level and revision,
@@ -170,8 +179,12 @@ The changes since release 1.0 are listed below.
   this machine the partition alone takes 3.1 h to its views and the top
   about 4.4 h from synthesis to GDS, so the whole build runs past a
   session.
-- Revision B's ordered grant after `ORDERED` is set in mid-step (listed in
-  `signoff/pending` under the revision B bench).
+- Change B of this commit has not been mapped on a routed top, and the
+  revision B sign-off of both levels has not run with it. The build
+  folder of the machine was empty when this work began, so the partition
+  and the top are being rebuilt from committed files before the mapping.
+  The last finished layouts are top-route-12 (base, signed off at commit
+  6068988) and top-revb-6 (change B before the mend, commit 6068988).
 - The partition's scan enable net is split into a serial chain of 21
   buffers by the routed repair's slew fix, 2.04 ns from the port to the
   farthest SE pin. It meets the shift budget with 841.4 ps to spare, and
@@ -184,7 +197,11 @@ The changes since release 1.0 are listed below.
   of an untouched net, with that net's wires removed (two attempts in the
   partition's repair of head-route-7 and in the top's first repair round
   of top-route-12).
-- One mutant of the partition survives, argued equivalent.
+- Mutant runs leave survivors that no test kills. One, in the partition,
+  is argued equivalent (the clock into one `v` buffer beat's clock gate
+  inverted). The revision B bench-only run of this commit left another: a
+  partition clock gate's scan enable stuck at 0, which the bench, run with
+  `scan_en` low, cannot see.
 
 Each item of release 1.0, with its cause, is in LRE Run Record: Release
 Runs, section 10. Two limits of the top's timing view (its clock latency at
@@ -238,14 +255,16 @@ The folders are listed below.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis settings and flow stages of each level |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
-| `eco/` | Revision B patches, gate count and bench patch |
+| `eco/` | Revision B patches, gate count and bench patch; `eco/superseded/` holds change B before the mend of the ordered grant |
 | `scripts/` | Own checks and CI steps |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table, run records, pictures and sign-off figures |
 
 Some scripts in `scripts/` read or try out a database for a run record
-and are outside the build and CI. Each runs at the commit given below, and
-its run record says what it read.
+and are outside the build and CI, and so are the superseded revision B
+patches and stage in `eco/superseded/`, which built change B before the
+mend of the ordered grant. Each runs at the commit given below, and its
+run record says what it read.
 
 | Script | Runs at | Run record |
 |---|---|---|
@@ -255,3 +274,5 @@ its run record says what it read.
 | `route_rule_trial.tcl` | b81f965 | LRE Run Record: Release Runs, section 5 |
 | `report_figures.py` | e76e090 | LRE Run Record: Release Runs |
 | `clock_leaf_reach.tcl` | 521a992 | LRE Run Record: Release 1.1 Top and Revision B, section 6 |
+| `eco/superseded/revision_b_ordered_grant_8ebf868.patch`, `revision_b_bench_8ebf868.patch` | 8ebf868, as `eco/revision_b_ordered_grant.patch` and `eco/revision_b_bench.patch` | LRE Run Record: Release 1.1 Top and Revision B, sections 6 and 7 |
+| `eco/superseded/eco_revb_8ebf868.tcl` | 8ebf868, as `flow/lre_top/eco_revb.tcl` (run top-revb-6) | LRE Run Record: Release 1.1 Top and Revision B, section 6 |
