@@ -175,8 +175,10 @@ inverter, and if no single net carries the request at the output pointer, an
 AO22 selects it by one pointer bit from two nets that each equal it for one
 value of that bit. The counts below take one cell for each of these, as the
 stage found on the routed top of run top-route-12. The stage has not yet
-mapped this patch on a routed top, so the total of 23 is counted from the
-stage's code and those nets, and its run is still to confirm it.
+mapped this patch on a routed top. Run without routing on the clock tree
+stage's database of the same build (``scripts/eco_revb_dry_run.sh``), it
+found every signal, passed every functional check and took the 23 cells
+below.
 
 ============================== ===== ======== ===== ==== === =====
 Part                           Flop  Inverter NAND2 NOR2 Mux Total
@@ -200,6 +202,11 @@ repeat them: two on ``keep`` and one on the inverted ``rise``. The grant
 wait takes the ``QN`` of ``ordered_copy``. The stage checks the next values
 of ``ctrl_ordered``, ``hrdata[1]``, ``hold_ordered`` and ``ordered_copy``,
 and the arbiter's ``out_room`` in both modes, on signatures before it routes.
+``refresh_capture`` and ``hold_load`` get random patterns of their own there,
+because the base registers make them rare (``refresh_capture`` was 1 in 11
+of 1,024 patterns). Without them, the check of ``ordered_copy`` passed a
+copy built without the ``core_refreshed`` term; with them, that wrong
+mapping fails the check and stops the stage.
 
 The target was seen to fail on bad input. A patch that moves the clamp to
 -32,000 (written under ``build/eco/bad`` and not committed) gave 36 for

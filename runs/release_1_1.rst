@@ -475,9 +475,54 @@ configuration of ``make eco-bench``, 6 jobs,  mutants (2 of 2, 489 s) pass; the 
                                               low, cannot see; no test kills it
 ============================================= =========================================================
 
+The top's revision B stage was run without routing, by
+``scripts/eco_revb_dry_run.sh``, on the clock tree stage's database of the
+rebuilt top (section 7.4). It found every base signal, passed its six
+functional checks and took 23 spare cells (3 flops, 8 inverters, 2 NAND2,
+1 NOR2 and 9 AO22 muxes), each within 16.7 µm of its place. The check of
+the core copy's next value first passed a copy built without the
+``core_refreshed`` term as well, because ``refresh_capture`` was 1 in only
+11 of its 1,024 patterns. ``refresh_capture`` and ``hold_load`` now get
+random patterns of their own in the checks, and that wrong mapping, given
+to the same script as a sed expression, fails the check and stops the
+stage.
+
 The partition and the top have not been mapped or signed off with this
 patch in this record. The build folder of the machine was empty when this
 work began, and the partition's flow was started from an empty folder at
 commit 8ebf868, whose layout stage inputs equal those of head-route-7 in
 content (only the partition's shift constraints, which its views copy and
 sign-off reads, differ from commit 60f1f6d).
+
+7.4 Rebuild
+-----------
+
+The build folder was empty at the start, and the partition and the top
+were rebuilt from committed files by ``make head-views THREADS=8`` and
+``make top-final THREADS=8`` (runs head-route-8 and top-route-13, flow and
+RTL of commit 8ebf868, whose layout stage inputs equal those of
+head-route-7 and top-route-12 in content). The runs repeat the earlier ones
+at the same thread count on a faster machine:
+
+=============================== ================== ==================
+Figure                          head-route-7       head-route-8
+=============================== ================== ==================
+Markers after the first pass    14,402             14,402
+Markers after detailed route    0                  0
+Repair on the routed layout     2 attempts         2 attempts (909 s)
+                                (DRT-1231)         (DRT-1231, same net)
+Cells                           36,954             36,954
+Setup at SS, finish             +53.2 ps           +53.2 ps
+Hold at FF, finish              +3.5 ps            +3.5 ps
+Global and detailed route       8,063.3 s          3,873.6 s
+=============================== ================== ==================
+
+=============================== ================== ==================
+Figure                          top-cts-12         top-route-13
+=============================== ================== ==================
+Lockup latches                  90                 90
+Hold cells, clock tree stage    1,737              1,737
+Setup at SS, clock tree stage   -12.4 ps           -12.4 ps
+Hold at FF, clock tree stage    +16.4 ps           +16.4 ps
+Tree, chains and clock tree     472 s              280 s
+=============================== ================== ==================

@@ -414,7 +414,13 @@ proc check {name passed} {
   lappend checks [list $name [expr {$passed ? "pass" : "FAIL"}]]
 }
 
+# refresh_capture and hold_load are rare in random patterns of the base
+# registers (refresh_capture was 1 in 11 of 1,024 on the clock tree stage's
+# database), so both get patterns of their own here, and every combination
+# of the inputs of the held value and the core copy is tried.
 sig_clear
+sig_set $capture [sig_random]
+sig_set $hold_load [sig_random]
 set ctrl_q_sig [expr {~[sig_of $ctrl_q_n] & $eco_mask}]
 set next_1 [expr {($ctrl_write & $hwdata_1) | (~$ctrl_write & $ctrl_q_sig)}]
 check "ctrl_ordered next value" [expr {[sig_of $ctrl_d] == ($port_sig(hresetn) & $next_1)}]

@@ -162,8 +162,8 @@ The changes since release 1.0 are listed below.
   boundary. A bit set anywhere else leaves the grant round-robin until the
   next core reset, and no output is held (Interface Specification, section
   6.4). Change B counts 27 spare cells in `make eco-count`, and 23 as the
-  top's revision B stage maps it, counted from the stage's code on the nets
-  of top-route-12 (not yet run). The revision B bench passes all twelve
+  top's revision B stage maps it without routing on the clock tree stage's
+  database (`scripts/eco_revb_dry_run.sh`). The revision B bench passes all twelve
   runs, and on the patch before the mend its stalls run holds head 3's
   output (LRE Run Record: Release 1.1 Top and Revision B, section 7).
 - Shift mode times `scan_en` against its 2.0 ns port budget at both levels,
@@ -275,4 +275,5 @@ run record says what it read.
 | `report_figures.py` | e76e090 | LRE Run Record: Release Runs |
 | `clock_leaf_reach.tcl` | 521a992 | LRE Run Record: Release 1.1 Top and Revision B, section 6 |
 | `eco/superseded/revision_b_ordered_grant_8ebf868.patch`, `revision_b_bench_8ebf868.patch` | 8ebf868, as `eco/revision_b_ordered_grant.patch` and `eco/revision_b_bench.patch` | LRE Run Record: Release 1.1 Top and Revision B, sections 6 and 7 |
+| `eco_revb_dry_run.sh` | this commit and later | LRE Run Record: Release 1.1 Top and Revision B, section 7 |
 | `eco/superseded/eco_revb_8ebf868.tcl` | 8ebf868, as `flow/lre_top/eco_revb.tcl` (run top-revb-6) | LRE Run Record: Release 1.1 Top and Revision B, section 6 |
