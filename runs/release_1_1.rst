@@ -499,7 +499,8 @@ sign-off reads, differ from commit 60f1f6d).
 
 The build folder was empty at the start, and the partition and the top
 were rebuilt from committed files by ``make head-views THREADS=8`` and
-``make top-final THREADS=8`` (runs head-route-8 and top-route-13, flow and
+``make top-final THREADS=8`` (runs head-route-8, top-cts-13 and
+top-route-13, flow and
 RTL of commit 8ebf868, whose layout stage inputs equal those of
 head-route-7 and top-route-12 in content). The runs repeat the earlier ones
 at the same thread count on a faster machine:
@@ -518,7 +519,7 @@ Global and detailed route       8,063.3 s          3,873.6 s
 =============================== ================== ==================
 
 =============================== ================== ==================
-Figure                          top-cts-12         top-route-13
+Figure                          top-cts-12         top-cts-13
 =============================== ================== ==================
 Lockup latches                  90                 90
 Hold cells, clock tree stage    1,737              1,737
@@ -526,3 +527,26 @@ Setup at SS, clock tree stage   -12.4 ps           -12.4 ps
 Hold at FF, clock tree stage    +16.4 ps           +16.4 ps
 Tree, chains and clock tree     472 s              280 s
 =============================== ================== ==================
+
+7.5 Partition Revision B
+------------------------
+
+The partition's revision B stage (run head-revb-5, commit c54528a, 4
+threads, 692.8 s) wired change A into the rebuilt final database with 8
+spare cells, added, moved or resized no cell, and routed 21 nets again in
+one round with 0 markers. Its sign-off (commit ca8fdf7, 4 jobs, 1,408 s),
+whose bench and gate-level runs go through the revision B top with the
+mended ordered grant, ended::
+
+    PASS  bench        15 of 15 items passed, 826 s
+    PASS  gatesim      24 of 24 items passed, 1234 s
+    PASS  coverage     3 of 3 items passed, 681 s
+    PASS  mutants      2 of 2 items passed, 1342 s
+    PASS  drc          3 of 3 items passed, 1290 s
+    SIGNOFF PASS lre_head-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup reads +53.2 ps at SS and hold +3.5 ps at FF, with 44,439 timed
+endpoints, 24.44 mW at the workload and the other figures of
+``runs/signoff.csv`` unchanged by its ``--record``. The one surviving
+mutant is the argued-equivalent one of the partition (the clock into one
+``v`` buffer beat's clock gate inverted).

@@ -110,6 +110,10 @@ top-route-12               f39b182 routed, GDS   +33.5 ext 0        +2.6     0  
 top-route-12 sign-off      6068988 sign-off PASS +13.3     0        +10.0    0          clean 4,074 (top)  release_1_1.rst
 top-revb-6                 6068988 revision B    \-        \-       \-       0          0     \-           release_1_1.rst
 top-revb-6 sign-off        6068988 sign-off OPEN \-        \-       \-       0          clean \-           release_1_1.rst
+head-route-8               8ebf868 routed, GDS   +53.2 ext 0        +3.5     0          0     \-           release_1_1.rst
+top-cts-13                 8ebf868 clock tree    -12.4     -12.4    +16.4    \-         \-    \-           release_1_1.rst
+head-revb-5                c54528a revision B    \-        \-       \-       0          0     \-           release_1_1.rst
+head-revb-5 sign-off       ca8fdf7 sign-off PASS +53.2     0        +3.5     0          clean \-           release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

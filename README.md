@@ -29,9 +29,9 @@ is not signed off. Release 1.0 also carries four defects found since.
 `hclk` cycles while a command runs, and a `CMD` write cut by a fabric
 reset runs its command (both revisions). Revision B's ordered grant starts
 from wherever round-robin left its pointer, and it loses the order when
-`ORDERED` is set in mid-step. All four are mended in the RTL of release
-1.1 (below). The revision B netlist change and sign-off of the fourth
-mend have not run yet (Open items). In release 1.0 the project's own
+`ORDERED` is set in mid-step. All four are mended in release 1.1
+(below). The top's revision B netlist change and sign-off of the fourth
+mend have not ended at this commit (Open items). In release 1.0 the project's own
 spare-map check fails at the top, the spine segment target is missed, and
 the release build was made in three
 passes, not by one `make signoff` from an empty folder. How it was built,
@@ -75,15 +75,15 @@ The partition was rebuilt from an empty folder (run head-route-7, RTL and
 stage inputs of commit 60f1f6d) and signed off again with the testbench of
 commit f8316c3 (head-route-7 sign-off 2), and again at commit 6068988 with
 the same figures. It equals head-route-6 in every
-layout figure. Its revision B (head-revb-4) passes every layout, timing
-and equivalence check. Its last sign-off (commit f8316c3) was open only on
-the revision B bench, which runs through the revision B top, and on the
-checks that need every bench run to pass, because of the mid-step case of
-the ordered grant that this commit mends. It has not been signed off again
-with the mended RTL:
+layout figure. The build folder was empty again for the mend of the
+ordered grant, and the partition was rebuilt at commit 8ebf868 (run
+head-route-8), with every figure equal to head-route-7's. Its revision B
+(head-revb-5, 8 spare cells for change A) is signed off with the mended
+revision B bench, which runs through the revision B top (head-revb-5
+sign-off, commit ca8fdf7):
 
     SIGNOFF PASS lre_head: 28 passed
-    SIGNOFF OPEN lre_head-revb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF PASS lre_head-revb: 29 passed
 
 The table compares the partition with release 1.0. The power and IR
 figures are estimates.
@@ -180,11 +180,12 @@ The changes since release 1.0 are listed below.
   about 4.4 h from synthesis to GDS, so the whole build runs past a
   session.
 - Change B of this commit has not been mapped on a routed top, and the
-  revision B sign-off of both levels has not run with it. The build
-  folder of the machine was empty when this work began, so the partition
-  and the top are being rebuilt from committed files before the mapping.
-  The last finished layouts are top-route-12 (base, signed off at commit
-  6068988) and top-revb-6 (change B before the mend, commit 6068988).
+  top's revision B sign-off has not run with it. The build folder of the
+  machine was empty when this work began, so the top is being rebuilt
+  from committed files (top-route-13, equal to top-cts-12 at its clock
+  tree stage) before the mapping. The last finished top layouts are
+  top-route-12 (base, signed off at commit 6068988) and top-revb-6
+  (change B before the mend, commit 6068988).
 - The partition's scan enable net is split into a serial chain of 21
   buffers by the routed repair's slew fix, 2.04 ns from the port to the
   farthest SE pin. It meets the shift budget with 841.4 ps to spare, and
