@@ -259,8 +259,8 @@ H9   Revision B, ``ORDERED`` set after            serious  The core's copy of ``
      1 2 3 4.                                              set earlier leaves the grant round-robin.
 H10  Revision B, ``ORDERED`` set when seven       serious  As for H9: the ordered grant starts only     revision B bench,
      heads have been granted in a step: head 3's           where the core holds no token or result, so  stalls
-     late output takes its next one's place, and           it needs no record of steps (27 spare cells
-     its last output is held.                              for change B by the gate count).
+     late output takes its next one's place, and           it needs no record of steps (23 spare cells
+     its last output is held.                              for change B as mapped).
 H11  A chain broken, reordered or inverted after  serious  The shift simulation runs on the final       scan shift, final
      the chains stage passes every check, which            database of each level and revision, held    and revision B
      shifted the chains-stage databases only.              to the chains stage's order and polarity.

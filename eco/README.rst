@@ -173,12 +173,12 @@ below. Two parts depend on the nets that the stage finds in the base: if the
 ``CTRL`` write strobe exists in one polarity only, the other costs one
 inverter, and if no single net carries the request at the output pointer, an
 AO22 selects it by one pointer bit from two nets that each equal it for one
-value of that bit. The counts below take one cell for each of these, as the
-stage found on the routed top of run top-route-12. The stage has not yet
-mapped this patch on a routed top. Run without routing on the clock tree
-stage's database of the same build (``scripts/eco_revb_dry_run.sh``), it
-found every signal, passed every functional check and took the 23 cells
-below.
+value of that bit. The counts below are as the stage mapped change B on the
+routed top of run top-route-13, which repeats top-route-12 (run top-revb-7,
+23 cells, LRE Run Record: Release 1.1 Top and Revision B, section 7), where
+each of these parts cost one cell. Run without routing on the clock tree
+stage's database of the same build (``scripts/eco_revb_dry_run.sh``), the
+stage took the same 23 cells.
 
 ============================== ===== ======== ===== ==== === =====
 Part                           Flop  Inverter NAND2 NOR2 Mux Total
@@ -297,8 +297,6 @@ Specification, section 5.2, Collector     Round-robin or ascending head grant of
 7. Open Items
 =============
 
-The item below is open.
-
-- The netlist change of section 4.3 has not yet run on a routed top with
-  the current patch, so its cell count, its checks and the revision B
-  sign-off of both levels are still to come from that run.
+No item of change B is open. The revision B sign-off of both levels passes
+on the mapping of section 4.3 (LRE Run Record: Release 1.1 Top and
+Revision B, section 7).

@@ -487,12 +487,9 @@ random patterns of their own in the checks, and that wrong mapping, given
 to the same script as a sed expression, fails the check and stops the
 stage.
 
-The partition and the top have not been mapped or signed off with this
-patch in this record. The build folder of the machine was empty when this
-work began, and the partition's flow was started from an empty folder at
-commit 8ebf868, whose layout stage inputs equal those of head-route-7 in
-content (only the partition's shift constraints, which its views copy and
-sign-off reads, differ from commit 60f1f6d).
+Sections 7.4 to 7.6 give the rebuild of both levels, which the empty
+build folder of the machine made necessary, and the mapping and sign-off
+of both levels with this patch.
 
 7.4 Rebuild
 -----------
@@ -500,10 +497,13 @@ sign-off reads, differ from commit 60f1f6d).
 The build folder was empty at the start, and the partition and the top
 were rebuilt from committed files by ``make head-views THREADS=8`` and
 ``make top-final THREADS=8`` (runs head-route-8, top-cts-13 and
-top-route-13, flow and
-RTL of commit 8ebf868, whose layout stage inputs equal those of
-head-route-7 and top-route-12 in content). The runs repeat the earlier ones
-at the same thread count on a faster machine:
+top-route-13, flow and RTL of commit 8ebf868). Their layout stage inputs
+equal those of head-route-7 and top-route-12 in content; only the
+partition's shift constraints, which its views copy and sign-off reads,
+differ from commit 60f1f6d. The top's synthesis, which needs no view of
+the partition, was run ahead of it by ``make top-synth THREADS=4`` (26.8
+s). The runs repeat the earlier ones at the same thread count on a faster
+machine:
 
 =============================== ================== ==================
 Figure                          head-route-7       head-route-8
@@ -519,14 +519,37 @@ Global and detailed route       8,063.3 s          3,873.6 s
 =============================== ================== ==================
 
 =============================== ================== ==================
-Figure                          top-cts-12         top-cts-13
+Figure                          top-route-12       top-route-13
 =============================== ================== ==================
 Lockup latches                  90                 90
 Hold cells, clock tree stage    1,737              1,737
 Setup at SS, clock tree stage   -12.4 ps           -12.4 ps
 Hold at FF, clock tree stage    +16.4 ps           +16.4 ps
 Tree, chains and clock tree     472 s              280 s
+Global route usage, overflow    12.93%, 0          12.93%, 0
+Markers by pass, route          5,536; 743; 477;   5,536; 743; 477;
+                                15; 8; 8; 0        15; 8; 8; 0
+Setup, hold at global route     -17.7, -9.5 ps     -17.7, -9.5 ps
+Route                           6,807.7 s          3,180.2 s
+Repair, first round             setup -33.1, hold  the same; 2 attempts
+                                -12.9 ps; 284      (DRT-1231 at the same
+                                cells, 869 nets;   SI pin), 1,690 s
+                                2 attempts
+Repair, second and third        setup -93.9 and    the same (782 s and
+rounds                          -16.7 ps; 26 and   747 s)
+                                1 cells
+Clock gate stage                one SLVT swap      the same (33.4 s)
+Scan enable stage               210 buffers in 7   the same (927 s)
+                                levels, 668 nets
+Finish, flow extraction         setup +33.5 ps,    setup +33.5 ps,
+                                hold +2.6 ps (FF)  hold +2.6 ps (FF)
 =============================== ================== ==================
+
+Every stage of both levels gave the figures of the earlier runs, so the
+base sign-off of top-route-12 (SIGNOFF PASS lre_top: 29 passed, commit
+6068988) and of head-route-7 are taken to stand for these layouts; the
+databases themselves were not compared with the earlier ones, which no
+longer exist.
 
 7.5 Partition Revision B
 ------------------------
@@ -550,3 +573,45 @@ endpoints, 24.44 mW at the workload and the other figures of
 ``runs/signoff.csv`` unchanged by its ``--record``. The one surviving
 mutant is the argued-equivalent one of the partition (the clock into one
 ``v`` buffer beat's clock gate inverted).
+
+7.6 Top Revision B
+------------------
+
+The top's revision B stage (run top-revb-7, commit c7caf0f, 8 threads,
+516.6 s) read the final database of top-route-13. It found every base
+signal by function, passed its six functional checks on 1,024 patterns,
+and wired 23 spare cells for change B (3 flops, 8 inverters, 2 NAND2, 1
+NOR2 and 9 AO22 muxes), against 30, each within 16.7 µm of its place. It
+added, removed, moved or resized no cell, made 20 nets, and routed 49 nets
+again in one round with 0 markers. The project's own checks on it:
+
+====================== =========================================================
+Check                  Result
+====================== =========================================================
+Layer comparison       all 14 base layers identical at both levels (top: 53.8
+                       um2 of change on M1 and up, 272 s for both levels)
+Spare map              pass at both levels (560 spare cells at the top; the map
+                       in ``runs/spare_map_lre_top.rst`` marks the 23 in use)
+Scan shift, top rev. B 34 chains, 0 mismatches (91 s)
+====================== =========================================================
+
+The full sign-off of the top's revision B (top-revb-7 sign-off, commit
+c7caf0f, 8 jobs, 2,575 s) ended::
+
+    PASS  bench        16 of 16 items passed, 459 s
+    PASS  gatesim      24 of 24 items passed, 586 s
+    PASS  coverage     3 of 3 items passed, 484 s
+    PASS  mutants      2 of 2 items passed, 1225 s
+    PASS  drc          3 of 3 items passed, 2568 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS lre_top-revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``slack`` (30 of 30), ``clocks`` (16 of 16), ``electrical``, ``crossings``
+(12 of 12), ``equiv``, ``rtl``, ``frozen`` and ``lvs`` passed. Setup reads
++13.3 ps at SS and hold +10.0 ps at FF, with 32,805 timed endpoints,
+14,932 synthesized cells, 4,074.3 µm² of top cells and 201.26 mW at the
+workload (an estimate, on the SRAMs' typical-only view); the figures are
+in ``runs/signoff.csv``. The goals count 50 nets rerouted, where the stage
+reports 49. The level check reads the partition's revision B verdict of
+section 7.5. The DRC deck ran on 576 of the die's 2,880 windows, as in the
+earlier top sign-offs.

@@ -114,6 +114,9 @@ head-route-8               8ebf868 routed, GDS   +53.2 ext 0        +3.5     0  
 top-cts-13                 8ebf868 clock tree    -12.4     -12.4    +16.4    \-         \-    \-           release_1_1.rst
 head-revb-5                c54528a revision B    \-        \-       \-       0          0     \-           release_1_1.rst
 head-revb-5 sign-off       ca8fdf7 sign-off PASS +53.2     0        +3.5     0          clean \-           release_1_1.rst
+top-route-13               8ebf868 routed, GDS   +33.5 ext 0        +2.6     0          0     \-           release_1_1.rst
+top-revb-7                 c7caf0f revision B    \-        \-       \-       0          0     \-           release_1_1.rst
+top-revb-7 sign-off        c7caf0f sign-off PASS +13.3     0        +10.0    0          clean 4,074 (top)  release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -65,11 +65,11 @@ lre_top-revb,core_area_um2,280683
 lre_top-revb,die_area_um2,283079
 lre_top-revb,excepted_endpoints,1606
 lre_top-revb,exceptions,18
-lre_top-revb,hold_slack_ns,0.005082
+lre_top-revb,hold_slack_ns,0.009991
 lre_top-revb,max_delays_ns,11.1
 lre_top-revb,period_ns,1
 lre_top-revb,power_mw,201.263
-lre_top-revb,setup_slack_ns,0.013192
-lre_top-revb,synth_cells,14926
-lre_top-revb,timed_endpoints,32807
-lre_top-revb,wire_length_um,446533
+lre_top-revb,setup_slack_ns,0.013334
+lre_top-revb,synth_cells,14932
+lre_top-revb,timed_endpoints,32805
+lre_top-revb,wire_length_um,446422

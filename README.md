@@ -30,11 +30,9 @@ is not signed off. Release 1.0 also carries four defects found since.
 reset runs its command (both revisions). Revision B's ordered grant starts
 from wherever round-robin left its pointer, and it loses the order when
 `ORDERED` is set in mid-step. All four are mended in release 1.1
-(below). The top's revision B netlist change and sign-off of the fourth
-mend have not ended at this commit (Open items). In release 1.0 the project's own
-spare-map check fails at the top, the spine segment target is missed, and
-the release build was made in three
-passes, not by one `make signoff` from an empty folder. How it was built,
+(below). In release 1.0 the project's own spare-map check fails at the
+top, the spine segment target is missed, and the release build was made
+in three passes, not by one `make signoff` from an empty folder. How it was built,
 with its deviations and stage times, is in LRE Run Record: Release Runs,
 section 8.
 
@@ -109,7 +107,10 @@ second attempt. The tree stage gives each cluster of free flops its own
 clock buffer at the cluster's centre, and on the tree stage's database no
 register of a free leaf stands more than 30.6 µm from its buffer. Its
 sign-off (top-route-12 sign-off, commit 6068988) passes, DRC included
-(6,930 s):
+(6,930 s). The build folder was empty again for the mend of the ordered
+grant, and the top was rebuilt at commit 8ebf868 (run top-route-13), with
+every stage's figures equal to top-route-12's, so that sign-off is taken
+to stand for it:
 
     SIGNOFF PASS lre_top: 29 passed
 
@@ -119,35 +120,29 @@ hold +10.0 ps at FF, the worst register clock slew 27.5 ps at TT (limit
 the workload and 1.273% of static IR drop (both estimates, on the SRAMs'
 typical-only view).
 
-The last finished revision B layout of the top is top-revb-6 (commit
-6068988). It maps change B as it was before this commit's mend (the patch
-and stage are kept in `eco/superseded/`) to 27 spare cells, against 30,
-with 0 markers, and all 14 of its layers below M1 compare as identical to
-the base's at both levels. In its full sign-off, 25 checks passed, among
-them slack, clocks, electrical, equiv and lvs, and four were open, only on
-the mid-step case of the ordered grant:
+Revision B of the top (top-revb-7, commit c7caf0f) maps change B to 23
+spare cells on top-route-13, against 30, with 0 markers, and all 14 of
+its layers below M1 compare as identical to the base's at both levels.
+Its full sign-off (top-revb-7 sign-off, 8 jobs, DRC in 2,568 s) reads:
 
-    OPEN  bench        15 of 16 items passed (the listed stalls +seed=3 case)
-    OPEN  gatesim      22 of 24 items passed (the same case on both netlists)
-    OPEN  coverage, mutants (they need every bench run to pass)
+    SIGNOFF PASS lre_top-revb: 30 passed
 
-Its DRC passes (6,778 s), and the run ends open only on those rows and
-on the partition's open revision B verdict, which the level check reads:
-
-    SIGNOFF OPEN lre_top-revb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
+The previous mapping, top-revb-6 (commit 6068988, change B before the
+mend, kept in `eco/superseded/`), used 27 spare cells and its sign-off was
+open only on the mid-step case of the ordered grant.
 
 The table gives the top's main figures, from the flow's own extraction
 where so marked.
 
-| Figure | top-route-12 |
+| Figure | top-route-12 (and top-route-13) |
 |---|---|
 | Setup at SS, func (flow extraction) | +33.5 ps |
 | Hold at FF, func (flow extraction) | +2.6 ps (-9.2 ps at SS, both corners in one session; sign-off's slack check passes all 30 items) |
 | Hold cells at the tree stage | 1,737 |
-| Detailed route | 6,808 s, 0 markers |
+| Detailed route | 6,808 s (3,180 s for top-route-13, on a faster machine), 0 markers |
 | Scan shift, final database and revision B | 34 chains, 0 mismatches each |
 | Spare map | pass at both levels |
-| Revision B, change B (top-revb-6, before the mend) | 27 spare cells, 0 markers |
+| Revision B, change B (top-revb-7) | 23 spare cells, 0 markers |
 
 The changes since release 1.0 are listed below.
 
@@ -162,10 +157,10 @@ The changes since release 1.0 are listed below.
   boundary. A bit set anywhere else leaves the grant round-robin until the
   next core reset, and no output is held (Interface Specification, section
   6.4). Change B counts 27 spare cells in `make eco-count`, and 23 as the
-  top's revision B stage maps it without routing on the clock tree stage's
-  database (`scripts/eco_revb_dry_run.sh`). The revision B bench passes all twelve
-  runs, and on the patch before the mend its stalls run holds head 3's
-  output (LRE Run Record: Release 1.1 Top and Revision B, section 7).
+  top's revision B stage maps it (top-revb-7). The revision B bench
+  passes all twelve runs, and on the patch before the mend its stalls run
+  holds head 3's output (LRE Run Record: Release 1.1 Top and Revision B,
+  section 7).
 - Shift mode times `scan_en` against its 2.0 ns port budget at both levels,
   and the top drives it by a tree.
 - The scan shift runs on the final database of each level and revision,
@@ -174,18 +169,14 @@ The changes since release 1.0 are listed below.
 ## Open items
 
 - Flat timing on top-route-12 passes in func mode (setup +13.3 ps at SS,
-  hold +3.5 ps at FF); its shift-mode runs had not ended at this commit. The IR budget check passes on it (1.587% of 3%, an estimate).
-- One `make signoff` from an empty folder (`scripts/signoff_all.sh`). On
-  this machine the partition alone takes 3.1 h to its views and the top
-  about 4.4 h from synthesis to GDS, so the whole build runs past a
-  session.
-- Change B of this commit has not been mapped on a routed top, and the
-  top's revision B sign-off has not run with it. The build folder of the
-  machine was empty when this work began, so the top is being rebuilt
-  from committed files (top-route-13, equal to top-cts-12 at its clock
-  tree stage) before the mapping. The last finished top layouts are
-  top-route-12 (base, signed off at commit 6068988) and top-revb-6
-  (change B before the mend, commit 6068988).
+  hold +3.5 ps at FF). Its shift-mode runs had not ended when that build
+  folder was lost, and flat timing has not been run on top-route-13. The
+  IR budget check passes on top-route-12 (1.587% of 3%, an estimate).
+- One `make signoff` from an empty folder (`scripts/signoff_all.sh`). The
+  partition and the top were rebuilt from an empty folder by their own
+  targets (head-route-8 took 1.5 h to its views and top-route-13 2.2 h to
+  GDS), but the whole build with every sign-off has not run as one
+  command.
 - The partition's scan enable net is split into a serial chain of 21
   buffers by the routed repair's slew fix, 2.04 ns from the port to the
   farthest SE pin. It meets the shift budget with 841.4 ps to spare, and
@@ -200,9 +191,10 @@ The changes since release 1.0 are listed below.
   of top-route-12).
 - Mutant runs leave survivors that no test kills. One, in the partition,
   is argued equivalent (the clock into one `v` buffer beat's clock gate
-  inverted). The revision B bench-only run of this commit left another: a
-  partition clock gate's scan enable stuck at 0, which the bench, run with
-  `scan_en` low, cannot see.
+  inverted). The revision B bench-only run of commit c54528a left
+  another: a partition clock gate's scan enable stuck at 0, which the
+  bench, run with `scan_en` low, cannot see. The top's revision B
+  sign-off set that mutant aside as a scan-mode change.
 
 Each item of release 1.0, with its cause, is in LRE Run Record: Release
 Runs, section 10. Two limits of the top's timing view (its clock latency at
@@ -221,7 +213,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
 a line `N passed, N failed`. The last CI run, on a fresh clone of commit
-f39b182 with an empty HOME, passed all 20 checks in 15 min 38 s.
+c54528a with an empty HOME, passed all 20 checks in 13 min 6 s.
 
 The main make targets are listed below.
 
