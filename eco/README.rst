@@ -254,7 +254,10 @@ Revision B, collector hunk out  Revision B,        ``commands +seed=5``        B
 The first two rows are ``make eco-bench`` (``signoff run`` of the bench
 check): on the current patches (104 s), and with ``ECO_PATCHES`` naming the
 ordered grant patch of commit 8ebf868 in place of the current one, under
-another ``BUILD`` folder (94 s). The ordered grant checks of the revision B
+another ``BUILD`` folder (94 s). The second is ``make eco-bench
+BUILD=OTHER ECO_PATCHES="eco/revision_b_saturation.patch
+eco/superseded/revision_b_ordered_grant_8ebf868.patch
+eco/revision_b_bench.patch"``. The ordered grant checks of the revision B
 bench cover:
 
 - ``ORDERED`` written without a core reset, which leaves the grant

@@ -4,7 +4,8 @@
 # Superseded. This is change B as it was built at commit 8ebf868, with
 # the ordered grant started by a pointer reset at any refresh. It is kept
 # for the runs of that commit (top-revb-6) and is outside the build and
-# CI: it applies, and runs, only on the tree of commit 8ebf868.
+# CI. It also applies to later trees, where it is the bad case of the
+# revision B bench (LRE State Engine: Revision B RTL, section 5).
 
 --- a/rtl/lre_top_registers.sv
 +++ b/rtl/lre_top_registers.sv

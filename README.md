@@ -213,7 +213,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 CI runs `.ci/run`, which checks the tools and then runs the landing checks
 with `make test THREADS=4`. The same command runs them by hand and ends in
 a line `N passed, N failed`. The last CI run, on a fresh clone of commit
-c54528a with an empty HOME, passed all 20 checks in 13 min 6 s.
+34f64ea with an empty HOME, passed all 20 checks in 11 min 27 s.
 
 The main make targets are listed below.
 
