@@ -551,6 +551,22 @@ base sign-off of top-route-12 (SIGNOFF PASS lre_top: 29 passed, commit
 databases themselves were not compared with the earlier ones, which no
 longer exist.
 
+The base sign-offs were then run on the rebuilt layouts as well, at commit
+3633f86. The partition's (head-route-8 sign-off, 6 jobs, 782 s) ended
+``SIGNOFF PASS lre_head: 28 passed``, and its ``--record`` left every
+figure of ``runs/signoff.csv`` as it was. The top's first run
+(top-route-13 sign-off 1, 8 jobs, 2,533 s) was started beside the
+partition's, before that had written its report, and ended ``SIGNOFF FAIL
+lre_top (not signed off): 28 passed; failed: levels``: the level check
+found no run of the partition that had judged its GDS (``lre_head: no run
+of its own has judged this GDS``), and the power check, for the same
+reason, counted the partitions at their Liberty power alone (5.77 mW in
+place of 201.24 mW). Every other check passed, with setup +13.3 ps at SS,
+hold +10.0 ps at FF and 32,799 timed endpoints, the figures of
+top-route-12. Its changed power figure was not kept in
+``runs/signoff.csv``, and the top's sign-off was started again once the
+partition's report existed (top-route-13 sign-off 2).
+
 7.5 Partition Revision B
 ------------------------
 

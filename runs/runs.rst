@@ -117,6 +117,8 @@ head-revb-5 sign-off       ca8fdf7 sign-off PASS +53.2     0        +3.5     0  
 top-route-13               8ebf868 routed, GDS   +33.5 ext 0        +2.6     0          0     \-           release_1_1.rst
 top-revb-7                 c7caf0f revision B    \-        \-       \-       0          0     \-           release_1_1.rst
 top-revb-7 sign-off        c7caf0f sign-off PASS +13.3     0        +10.0    0          clean 4,074 (top)  release_1_1.rst
+head-route-8 sign-off      3633f86 sign-off PASS +53.2     0        +3.5     0          clean \-           release_1_1.rst
+top-route-13 sign-off 1    3633f86 sign-off FAIL +13.3     0        +10.0    0          clean 4,074 (top)  release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -75,8 +75,8 @@ commit f8316c3 (head-route-7 sign-off 2), and again at commit 6068988 with
 the same figures. It equals head-route-6 in every
 layout figure. The build folder was empty again for the mend of the
 ordered grant, and the partition was rebuilt at commit 8ebf868 (run
-head-route-8), with every figure equal to head-route-7's, so that its
-sign-off is taken to stand for it. Its revision B
+head-route-8), with every figure equal to head-route-7's, and signed off
+again (head-route-8 sign-off, commit 3633f86). Its revision B
 (head-revb-5, 8 spare cells for change A) is signed off with the mended
 revision B bench, which runs through the revision B top (head-revb-5
 sign-off, commit ca8fdf7):
@@ -173,12 +173,13 @@ The changes since release 1.0 are listed below.
   hold +3.5 ps at FF). Its shift-mode runs had not ended when that build
   folder was lost, and flat timing has not been run on top-route-13. The
   IR budget check passes on top-route-12 (1.587% of 3%, an estimate).
-- The base sign-offs of the partition and the top were not run again on
-  the rebuilt layouts (head-route-8, top-route-13). Every stage figure of
-  those runs equals that of the signed-off runs (head-route-7,
-  top-route-12), but the databases themselves were not compared, since
-  the earlier ones no longer exist. The revision B sign-offs ran on the
-  rebuilt layouts, and their frozen checks compare revision B with them.
+- The top's base sign-off on its rebuilt layout (top-route-13) has not
+  passed at this commit. Its first run failed only its level check,
+  because it was started before the rebuilt partition's sign-off had
+  written its report; a second run had not ended. The partition's base
+  sign-off on its rebuilt layout passes (`SIGNOFF PASS lre_head: 28
+  passed`, head-route-8 sign-off), and every stage figure of top-route-13
+  equals that of the signed-off top-route-12.
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). The
   partition and the top were rebuilt from an empty folder by their own
   targets (head-route-8 took 1.5 h to its views and top-route-13 2.2 h to
