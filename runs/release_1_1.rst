@@ -565,7 +565,11 @@ place of 201.24 mW). Every other check passed, with setup +13.3 ps at SS,
 hold +10.0 ps at FF and 32,799 timed endpoints, the figures of
 top-route-12. Its changed power figure was not kept in
 ``runs/signoff.csv``, and the top's sign-off was started again once the
-partition's report existed (top-route-13 sign-off 2).
+partition's report existed (top-route-13 sign-off 2, commit 946f448, 12
+jobs, 1,790 s). It ended ``SIGNOFF PASS lre_top: 29 passed``, DRC on 576
+of 2,880 windows included, and its ``--record`` left every figure of
+``runs/signoff.csv`` as top-route-12 had written it (setup +13.3 ps, hold
++10.0 ps, 32,799 timed endpoints, 201.24 mW).
 
 7.5 Partition Revision B
 ------------------------

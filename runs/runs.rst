@@ -119,6 +119,7 @@ top-revb-7                 c7caf0f revision B    \-        \-       \-       0  
 top-revb-7 sign-off        c7caf0f sign-off PASS +13.3     0        +10.0    0          clean 4,074 (top)  release_1_1.rst
 head-route-8 sign-off      3633f86 sign-off PASS +53.2     0        +3.5     0          clean \-           release_1_1.rst
 top-route-13 sign-off 1    3633f86 sign-off FAIL +13.3     0        +10.0    0          clean 4,074 (top)  release_1_1.rst
+top-route-13 sign-off 2    946f448 sign-off PASS +13.3     0        +10.0    0          clean 4,074 (top)  release_1_1.rst
 ========================== ======= ============= ========= ======== ======== ========== ===== ============ =========================
 
 The area column of a partition run is the placed cell area plus the macro

@@ -110,8 +110,10 @@ register of a free leaf stands more than 30.6 µm from its buffer. Its
 sign-off (top-route-12 sign-off, commit 6068988) passes, DRC included
 (6,930 s). The build folder was empty again for the mend of the ordered
 grant, and the top was rebuilt at commit 8ebf868 (run top-route-13), with
-every stage's figures equal to top-route-12's, so that sign-off is taken
-to stand for it:
+every stage's figures equal to top-route-12's. Its sign-off on the rebuilt
+layout (top-route-13 sign-off 2, commit 946f448) passes with the same
+figures; a first run failed only its level check, because it started
+before the rebuilt partition's report existed:
 
     SIGNOFF PASS lre_top: 29 passed
 
@@ -173,13 +175,6 @@ The changes since release 1.0 are listed below.
   hold +3.5 ps at FF). Its shift-mode runs had not ended when that build
   folder was lost, and flat timing has not been run on top-route-13. The
   IR budget check passes on top-route-12 (1.587% of 3%, an estimate).
-- The top's base sign-off on its rebuilt layout (top-route-13) has not
-  passed at this commit. Its first run failed only its level check,
-  because it was started before the rebuilt partition's sign-off had
-  written its report; a second run had not ended. The partition's base
-  sign-off on its rebuilt layout passes (`SIGNOFF PASS lre_head: 28
-  passed`, head-route-8 sign-off), and every stage figure of top-route-13
-  equals that of the signed-off top-route-12.
 - One `make signoff` from an empty folder (`scripts/signoff_all.sh`). The
   partition and the top were rebuilt from an empty folder by their own
   targets (head-route-8 took 1.5 h to its views and top-route-13 2.2 h to
